@@ -16,11 +16,15 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SYNTH_INPUTS     = design.json $(RTL)
-FLOORPLAN_INPUTS = $(STAMPS)/synth.hash constraints/func.sdc constraints/matching.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash constraints/func.sdc constraints/flow.sdc constraints/matching.tcl \
                    flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/connect_supplies.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spare_cells.tcl \
+                   flow/scan_stitch.tcl flow/connect_supplies.tcl
+CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.hash
+FINISH_INPUTS    = $(STAMPS)/route.hash flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
 
 all: place
 
@@ -35,6 +39,15 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	@flow/stamp.sh $@ PLACEMENT "$(ORFS_SETTINGS)" $(PLACE_INPUTS)
 
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	@flow/stamp.sh $@ "CLOCK TREE" "$(ORFS_SETTINGS)" $(CTS_INPUTS)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	@flow/stamp.sh $@ ROUTING "$(ORFS_SETTINGS)" $(ROUTE_INPUTS)
+
+$(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
+	@flow/stamp.sh $@ FINISH "$(ORFS_SETTINGS)" $(FINISH_INPUTS)
+
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys
 	cp $< $@
@@ -42,7 +55,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 # The SDC is read into the netlist's database here, so that a change of the
 # constraints alone does not repeat synthesis.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	cp $< $@
 
@@ -51,9 +64,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $< $@
 
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	cp $< $@
+
+# The final report writes the netlist, DEF and SPEF; the GDS is streamed from
+# its DEF.
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $< $@
+
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done reports
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 FORCE:
 
@@ -121,6 +152,72 @@ ci:
 
 ci-bench:
 	signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci -j 6
+
+# SIGN-OFF
+# Builds whatever is missing or out of date, by content, so a clean checkout
+# rebuilds everything to GDS. Then the signoff command and the project's own
+# checks on the final database, each with its log in build/signoff/own.
+FINAL_DB = $(RESULTS)/6_final.odb
+OWN      = build/signoff/own
+OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
+
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
+signoff: finish
+	$(MAKE) --no-print-directory -k signoff-command own-checks
+
+signoff-command:
+	signoff run signoff/cclm_sync.toml --out build/signoff/cclm_sync -j 8
+
+own-checks: $(OWN_CHECKS)
+	@echo "own checks: $(OWN_CHECKS) passed"
+
+own-scan-shift:
+	@mkdir -p $(OWN)
+	FLOW_HOME=$(FLOW_HOME) SCAN_DB=$(abspath $(FINAL_DB)) \
+	  SCAN_STITCH_LOG=$(abspath $(WORK))/logs/asap7/cclm_sync/base/3_3_place_gp.log \
+	  SCAN_OUT=$(abspath $(OWN))/scan_shift scripts/scan_shift.sh > $(OWN)/scan_shift.log 2>&1 \
+	  || { tail -5 $(OWN)/scan_shift.log; exit 1; }
+	@tail -1 $(OWN)/scan_shift.log
+
+own-four-state:
+	@mkdir -p $(OWN)
+	BUILD_DIR=$(abspath $(OWN))/four_state scripts/four_state.sh > $(OWN)/four_state.log 2>&1 \
+	  || { tail -5 $(OWN)/four_state.log; exit 1; }
+	@tail -1 $(OWN)/four_state.log
+
+own-floorplan:
+	@mkdir -p $(OWN)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(abspath $(FINAL_DB)) > $(OWN)/floorplan.log 2>&1 \
+	  || { tail -20 $(OWN)/floorplan.log; exit 1; }
+	@grep -E "^utilization|CHECK" $(OWN)/floorplan.log
+
+own-spare-cells:
+	@mkdir -p $(OWN)
+	CHECK_DB=$(abspath $(FINAL_DB)) SPARE_MAP=$(abspath $(OWN))/spare_cells.csv \
+	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > $(OWN)/spare_cells.log 2>&1 \
+	  || { tail -10 $(OWN)/spare_cells.log; exit 1; }
+	@grep -E "^spare cells|CHECK" $(OWN)/spare_cells.log
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with its corner alone, because with
+# both loaded the fast view takes the slow clock-to-output.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: finish own-spare-cells
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cclm_sync.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cclm_sync.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/cclm_sync.spef
+	cp $(RESULTS)/cclm_sync.lef $(HANDOFF)/cclm_sync.lef
+	cp $(RESULTS)/cclm_sync_slow.lib $(HANDOFF)/cclm_sync_ss.lib
+	cp $(RESULTS)/cclm_sync_fast.lib $(HANDOFF)/cclm_sync_ff.lib
+	cp constraints/func.sdc constraints/shift.sdc constraints/matching.tcl $(HANDOFF)/
+	cp $(OWN)/spare_cells.csv $(HANDOFF)/spare_cells.csv
+	ls -l $(HANDOFF)
 
 # MODELS AND BENCH
 model:

@@ -471,6 +471,38 @@ on the routed database.
 * Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
   straps, and M8 and M9 straps that are the block's supply pins.
 
+Spare cells
+-----------
+
+Spare groups are placed right after global placement on a grid of 18 by 10
+groups, about 11.6 um by 12.9 um apart. A group holds a NAND2, a NOR2, an
+inverter, an AO22 (ASAP7 has no mux cell, so the AO22 with the group's
+inverter serves as one), an XOR2, an AOI21 and a scan flop, all LVT and of
+drive 1, with one TIEHI and one TIELO that tie every input. Rewiring a spare
+therefore never touches M1. A grid point inside a memory or its halo moves
+to the nearest free edge, so every point of the core, memories included,
+stays within about 16 um of a group.
+
+The 1,260 spare gates and flops come to about 2% of the routed instances.
+Spare gates and ties are marked do-not-touch. The spare flops are not,
+because the tree builder must be free to drive them. Their data inputs are
+tied low, and their clock comes from the nearest ungated flop of their
+domain: ``hclk`` for groups over the AHB logic and ``clk`` elsewhere. They
+join the scan chains of their clock when the chains are stitched.
+
+Clock tree
+----------
+
+The trees of ``clk`` and ``hclk`` are built by the flow's tree builder from
+LVT buffers (x4, x8 and x12), with levels balanced across clock gates and
+the clock wires estimated on M5. The fourteen memory clock pins are taken
+off their nets before the tree is built and hung afterwards on the leaf net
+of the nearest ungated flop, so the memories are clocked with the logic
+around them. The constraints are then read again with the built tree, so
+that port budgets count from its mean arrival, and setup and hold are
+repaired at SS and FF together. The memories need 50 ps of hold at their
+inputs at every corner.
+
 Margins
 -------
 

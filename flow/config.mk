@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = cclm_sync
 export PLATFORM        = asap7
 
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-export CONSTRAINTS_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export SDC_FILE         = $(CONSTRAINTS_FILE)
 
 MACRO_NAMES = fakeram_256x64 fakeregfile_128x64
@@ -57,9 +57,22 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY            = 0.62
-export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL          = $(FLOW_DIR)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT          = 100
 export HOLD_SLACK_MARGIN        = 20
 export SETUP_SLACK_MARGIN       = 0
+
+# CLOCK TREE
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
+
+# FINISH
+# The memories have no layout of their own, and M8 and M9 need a resistance
+# for the flow's drop analysis.
+export GDS_ALLOW_EMPTY     = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl

@@ -36,6 +36,28 @@ if {abs($utilization - 53.0) > 2.0} {
   fail [format "utilization %.1f%%, not 53 +- 2" $utilization]
 }
 
+# THRESHOLD VOLTAGES
+# At most 35% of the logic cells are SLVT. Taps, fill and decap don't count.
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 0.0}]
+if {$logic_cells == 0} {
+  fail "no logic cells"
+} elseif {$slvt_share > 35.0} {
+  fail [format "SLVT is %.1f%% of the logic cells, over 35" $slvt_share]
+}
+
 # MEMORIES
 # Halos of 4 um hold no cell. A memory lies flush with the core edge or leaves
 # at least 14 um of rows beyond its halo. Its pins, all on its west edge
@@ -283,7 +305,8 @@ if {$stitched} {
   puts "chains not stitched yet: [dict size $scan_flops] scan flops"
 }
 
-puts [format "utilization %.1f%%, outline %.1f x %.1f um (%.3f)" $utilization [um [$die dx]] [um [$die dy]] $ratio]
+puts [format "utilization %.1f%%, outline %.1f x %.1f um (%.3f), SLVT %.1f%% of %d logic cells" \
+  $utilization [um [$die dx]] [um [$die dy]] $ratio $slvt_share $logic_cells]
 if {[llength $failures] > 0} {
   puts "FLOORPLAN CHECK FAILED"
   foreach failure [lrange $failures 0 49] {

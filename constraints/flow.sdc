@@ -1,0 +1,18 @@
+if {[info exists ::env(PROJECT_DIR)]} {
+  source $::env(PROJECT_DIR)/constraints/func.sdc
+} else {
+  source [file join [file dirname [info script]] func.sdc]
+}
+
+# SCAN ENABLE AND TEST MODE
+# The flow leaves both free, so that repair buffers the scan enable, which
+# reaches every scan flop and clock gate, and shift paths get hold repair.
+# Sign-off holds them in each mode by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# The scan enable has an input delay against each clock. Only the paths to the
+# flops of the same clock are real, because the tester drives it for each
+# domain with that domain's timing, so the crossed pairs are not timed.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
