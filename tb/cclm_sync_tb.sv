@@ -116,7 +116,20 @@ module cclm_sync_tb;
   logic [7:0]                 scan_out;
 
   // Single subordinate on the bus, so its own hreadyout closes the loop.
-  assign hready = hreadyout;
+  // With fabric_hready set, hready comes from the subordinate that owns the data phase, and from a
+  // default subordinate (always ready) when that is not this block.
+  bit   fabric_hready = 1'b0;
+  logic fabric_owner = 1'b0;              // this block owns the data phase
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_owner <= 1'b0;
+    end else if (hready) begin
+      fabric_owner <= hsel;
+    end
+  end
+
+  assign hready = fabric_hready && !fabric_owner ? 1'b1 : hreadyout;
 
   // DESIGN UNDER TEST
   cclm_sync dut (
@@ -1119,7 +1132,7 @@ module cclm_sync_tb;
       ahb_address_phase(0);
       forever begin
         @(posedge hclk);
-        if (hreadyout) begin
+        if (hready) begin
           if (data_index >= 0) begin
             ahb_rdata[data_index] = hrdata;
             ahb_waits[data_index] = waits;
@@ -1627,6 +1640,9 @@ module cclm_sync_tb;
     if (ahb_rdata[3] != ID_VALUE) begin
       error("ID not read back in the fourth hclk cycle after AHB reset");
     end
+    if (ahb_rdata[1] != ID_VALUE) begin
+      error("ID read with its address phase at the second hclk edge after AHB reset was lost");
+    end
     expect_irq(1'b1, "core keeps its configuration and events over AHB reset");
     expect_read(ADDR_EVENTS, 32'h1, 32'h1, "EVENTS kept over AHB reset");
 
@@ -1647,6 +1663,74 @@ module cclm_sync_tb;
     expect_read(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h0, "CONFIG after a write in AHB reset");
     expect_irq(1'b0, "write in AHB reset reached the core");
     wait_idle("traffic through the AHB resets");
+  endtask
+
+  // AHB ACCESS RIGHT AFTER AN AHB RESET
+  // hresetn is released just after an hclk edge, as AHB-Lite requires, and the manager drives its
+  // first address phase after the next edge, so that phase completes at the second edge after the
+  // release. hready comes from a fabric, so nothing in this block can hold that address phase off.
+  task automatic ahb_reset_pulse();
+    @(posedge hclk);
+    #(0.3);
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #(0.2);
+    hresetn = 1'b1;
+    @(posedge hclk);
+  endtask
+
+  task automatic case_access_after_ahb_reset();
+    fabric_hready = 1'b1;
+    write_reg(ADDR_CONFIG, 32'h0);
+    expect_irq(1'b0, "interrupt disabled before the AHB resets");
+    expect_read(ADDR_EVENTS, 32'h1, 32'h1, "region_done set before the AHB resets");
+
+    // write first, read behind it
+    ahb_reset_pulse();
+    ahb_queue(1'b1, ADDR_CONFIG, 32'h1);
+    ahb_queue(1'b0, ADDR_CONFIG, 32'h0);
+    ahb_run();
+    $display("CONFIG write in the first hclk cycle after AHB reset: %0d wait states, read back 0x%08h", ahb_waits[0],
+             ahb_rdata[1]);
+    if (ahb_rdata[1] != 32'h1) begin
+      error($sformatf("CONFIG write in the first hclk cycle after AHB reset lost: read back 0x%08h", ahb_rdata[1]));
+    end
+    expect_irq(1'b1, "CONFIG write in the first hclk cycle after AHB reset");
+
+    // read first, then a write and a core read
+    ahb_reset_pulse();
+    ahb_queue(1'b0, ADDR_ID, 32'h0);
+    ahb_queue(1'b1, ADDR_CONFIG, 32'h0);
+    ahb_queue(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    $display("ID read in the first hclk cycle after AHB reset: 0x%08h after %0d wait states", ahb_rdata[0],
+             ahb_waits[0]);
+    if (ahb_rdata[0] != ID_VALUE) begin
+      error($sformatf("ID read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
+    end
+    if (ahb_rdata[2][5:0] != 6'd0) begin
+      error($sformatf("STATUS read behind the first access after AHB reset gave 0x%08h", ahb_rdata[2]));
+    end
+    expect_irq(1'b0, "CONFIG cleared behind the first access after AHB reset");
+
+    // a core read first
+    ahb_reset_pulse();
+    ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
+    ahb_run();
+    if (ahb_rdata[0] != 32'h1) begin
+      error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
+    end
+
+    // a reserved word that decodes like CONFIG in haddr[3:2], with a CONFIG read waiting behind it
+    ahb_reset_pulse();
+    ahb_queue(1'b1, 12'h014, 32'h1);
+    ahb_queue(1'b0, ADDR_CONFIG, 32'h0);
+    ahb_run();
+    if (ahb_rdata[1] != 32'h0) begin
+      error($sformatf("reserved write in the first hclk cycle after AHB reset reached CONFIG: 0x%08h", ahb_rdata[1]));
+    end
+    expect_read(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h0, "CONFIG after the AHB resets");
+    fabric_hready = 1'b0;
   endtask
 
   task automatic test_ahb();
@@ -2149,6 +2233,7 @@ module cclm_sync_tb;
       "resets": begin
         irq_enabled = 1'b1;
         test_resets();
+        case_access_after_ahb_reset();
       end
       "ahb": begin
         irq_enabled = 1'b1;
