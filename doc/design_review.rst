@@ -136,3 +136,20 @@ specification and were handled the same way.
        then.
      - bench runs ``workload`` and ``review`` (BL blocks with above-right
        available)
+   * - R14
+     - ``hresetn`` is released after an ``hclk`` edge, and a manager on the
+       same reset starts a ``CONFIG`` write in its first cycle. The address
+       phase completes at the second edge on the fabric's ``hready``, while
+       ``reset_sync`` still holds ``cclm_regs`` in reset, so nothing captured
+       it. ``hreadyout`` was high and the write ended with OKAY and was lost.
+       The bench tied ``hready`` to ``hreadyout`` and checked only the fourth
+       read after the reset.
+     - medium
+     - Fixed. An address phase that completes while ``hrst`` is high is kept
+       in flops without reset (``HTRANS`` is IDLE in reset) and started at the
+       first edge after ``hrst`` falls, with ``hreadyout`` low until then.
+       ``hreadyout`` stays high while ``hresetn`` is asserted and until the
+       second edge after its release.
+     - bench run ``resets`` (``hready`` from a fabric model, a write, a read,
+       a core read and a reserved write as the first access after four AHB
+       resets; failed before the fix), ``scripts/four_state.sh``

@@ -201,6 +201,10 @@ whatever ``hsize``; ``hburst``, ``hprot`` and ``hmastlock`` are ignored and
 acknowledge handshake: the data phase waits (``hreadyout`` low) until the
 core acknowledges, or completes at once while the core is in reset.
 
+``hreadyout`` is high while ``hresetn`` is asserted and until the second
+``hclk`` edge after its release. A transfer whose address phase completes
+before that edge is ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -257,3 +261,5 @@ Requests that meet
      - the grant uses the slot state before the free; the slot can be allocated in the next cycle, with its done bits clear
    * - a ``STATUS`` read served in the core cycle in which a slot is freed
      - returns the slot state and regions-freed count from before the free
+   * - an access whose address phase completes at the second ``hclk`` edge after ``hresetn`` rises (the first access of a manager on the same reset), while the subordinate is still in reset
+     - the address phase is held, ``hreadyout`` is low in the next cycle, and the access starts at the third edge and takes effect as usual

@@ -422,11 +422,21 @@ three cycles of its running clock.
   without waiting for it, and a status read then returns ``core_reset`` set and
   every other field zero.
 * ``hresetn`` alone: the AHB side accepts nothing (``hreadyout`` high, transfers
-  ignored) and ``irq`` is low, until the second ``hclk`` edge after the release,
-  so an access in the first two cycles after the reset is ignored. The ``hclk`` copy of ``CONFIG`` returns to 0, while
+  ignored) while the reset is asserted and at the first ``hclk`` edge after the
+  release, and ``irq`` is low until the second edge. The ``hclk`` copy of ``CONFIG`` returns to 0, while
   the core keeps its last configuration until the next write or core reset,
   and keeps running. A configuration handshake cut by the reset delivers either the old
   word or the whole new one.
+
+AHB-Lite releases ``hresetn`` just after a rising edge of ``hclk``. A manager on
+the same reset sees the release at the next edge (edge 1) and drives its first
+address phase in the cycle after it, so that phase completes at edge 2, where
+``cclm_regs`` is still in reset. The subordinate keeps an address phase that
+completes while it is in reset in registers without reset, drives ``hreadyout``
+low in the cycle after edge 2, and starts the access at edge 3 like any other.
+The first access after an AHB reset therefore takes effect, with one wait state
+more than usual. An address phase at edge 1 can only come from a manager
+released before the block and is ignored, like one during the reset.
 
 Crossings
 ---------

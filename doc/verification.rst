@@ -55,6 +55,11 @@ Runs
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
+       (design review R14: with ``hready`` from a fabric model and
+       ``hresetn`` released just after an ``hclk`` edge, a ``CONFIG`` write, an
+       ``ID`` read and an ``EVENTS`` read, each as the first access, must take
+       effect, shown by reads behind them and by ``irq``, and a first write to
+       a reserved word that aliases ``CONFIG`` in ``haddr[3:2]`` must not)
    * - ``ahb``
      - every register, ``irq``, access in core reset, the ``EVENTS`` set against a
        write-of-one clear in the same core cycle, ``hresetn`` cutting a ``CONFIG``

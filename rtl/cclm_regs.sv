@@ -35,21 +35,47 @@ module cclm_regs
   localparam logic [31:0] ID_VALUE = 32'h43434C00 + 32'(LANES);
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0020;  // core_reset alone, for STATUS and EVENTS
 
+  // ADDRESS PHASE HELD OVER RESET
+  // hrst falls two hclk edges after hresetn, so a manager released with hresetn can complete an
+  // address phase while hrst is still high. It is kept in flops without reset and started once hrst
+  // falls, with hreadyout low until then.
+  logic       bus_start;
+  logic       held;
+  logic       held_write;
+  logic       held_known;
+  logic [1:0] held_addr;
+
+  assign bus_start = hsel && htrans[1] && hready;
+
+  always_ff @(posedge hclk) begin
+    held <= hrst && bus_start;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hrst && bus_start) begin
+      held_write <= hwrite;
+      held_known <= haddr[11:4] == '0;
+      held_addr <= haddr[3:2];
+    end
+  end
+
   // ADDRESS PHASE
   logic       start;
+  logic       write;
   logic       known;
   logic [1:0] addr;
   logic       to_core;
 
-  assign start = hsel && htrans[1] && hready;
-  assign known = haddr[11:4] == '0;
-  assign addr = haddr[3:2];
+  assign start = held || bus_start;
+  assign write = held ? held_write : hwrite;
+  assign known = held ? held_known : haddr[11:4] == '0;
+  assign addr = held ? held_addr : haddr[3:2];
 
   // Reads of ID and CONFIG, and writes to read-only words, complete without the core.
   always_comb begin
     to_core = 1'b0;
     if (known) begin
-      if (hwrite) begin
+      if (write) begin
         to_core = addr == ADDR_CONFIG || addr == ADDR_EVENTS;
       end else begin
         to_core = addr == ADDR_STATUS || addr == ADDR_EVENTS;
@@ -62,9 +88,11 @@ module cclm_regs
   logic phase_config;
   logic phase_core;
   logic phase_first;
+  logic ready;
   logic waiting;
 
-  assign waiting = phase_core && !hreadyout;
+  assign waiting = phase_core && !ready;
+  assign hreadyout = ready && !held;
 
   always_ff @(posedge hclk) begin
     if (hrst) begin
@@ -73,16 +101,16 @@ module cclm_regs
       phase_core <= 1'b0;
       phase_first <= 1'b0;
       req_valid <= 1'b0;
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
       config_irq_en <= 1'b0;
     end else begin
       phase_first <= 1'b0;
       if (start) begin
-        phase_write <= hwrite;
+        phase_write <= write;
         phase_config <= known && addr == ADDR_CONFIG;
         phase_core <= to_core && !core_reset;
         phase_first <= 1'b1;
-        hreadyout <= !(to_core && !core_reset);
+        ready <= !(to_core && !core_reset);
       end else if (hready) begin
         phase_write <= 1'b0;
         phase_config <= 1'b0;
@@ -100,7 +128,7 @@ module cclm_regs
       // A core reset ends the wait at once.
       if (waiting && (req_done || core_reset)) begin
         req_valid <= 1'b0;
-        hreadyout <= 1'b1;
+        ready <= 1'b1;
       end
     end
   end
@@ -108,7 +136,7 @@ module cclm_regs
   // Request fields are held for the whole data phase.
   always_ff @(posedge hclk) begin
     if (start) begin
-      req_write <= hwrite;
+      req_write <= write;
       req_addr <= addr;
     end
   end
@@ -126,7 +154,7 @@ module cclm_regs
       hrdata <= '0;
     end else if (start) begin
       hrdata <= '0;
-      if (known && !hwrite) begin
+      if (known && !write) begin
         case (addr)
           ADDR_ID: hrdata <= ID_VALUE;
           ADDR_CONFIG: hrdata <= {31'd0, config_now};
