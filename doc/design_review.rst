@@ -6,6 +6,8 @@ alone, by working concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the specification and the test or run that
 covers it. R10 and R11 came up while the plan was turned into the
 specification and were handled the same way.
+R12 to R15 came from a second review of the plan, against the design as
+built, and each row says whether the case still held there.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +138,61 @@ specification and were handled the same way.
        then.
      - bench runs ``workload`` and ``review`` (BL blocks with above-right
        available)
+   * - R12
+     - Two 8x4 LM_T blocks at (0,4) of their regions. One sits in an 8x8
+       quarter that was halved, so the samples above right at (8..11, 3) come
+       later and VVC selects x = 1, 3, 5, 7. The other sits in a halved 16x4
+       row, the samples are decoded and VVC selects x = 1, 4, 7, 10. The plan
+       named no availability fields, so both would get one answer. A slice
+       starting inside a tile also hides the row above, which the tile flags
+       cannot show.
+     - high
+     - Already handled. The descriptor carries ``avail_t``, ``avail_l``,
+       ``avail_tr`` and ``avail_bl`` (four samples a unit), set upstream from
+       decoding order and slice and tile limits, and the model unit and the
+       reference model use them as given. The specification now states this
+       and the slice case (``avail_t`` = 0 on a CTU top row off the tile top).
+     - bench run ``review`` (case ``availability``: both LM_T blocks, and LM,
+       LM_T blocks at a slice start); unit tests of the selected positions
+       and of the generator's availability. A model unit that ignores
+       ``avail_tr`` or ``avail_t`` fails the case.
+   * - R13
+     - A region's last CCLM block is followed by a pass-through block with
+       ``last`` set whose luma is not all in. Respin change (a) would free the
+       slot once the CCLM block has read its last quad, so the pass-through
+       block would find no slot and hang the chroma stream. Its quads also
+       need the region's column and quadrant at the merge point, after the
+       next region's header may have replaced them in the slot.
+     - high (respin)
+     - Already handled in the base, and the respin is not built yet.
+       ``reads_done`` waits for the grant of the region's last block of any
+       mode, and every granted block carries its slot, tag, column, quadrant
+       and CTU-bottom flag to the merge point, which never reads the slot
+       header. The specification states both rules. RTL assertions check in
+       every run that a slot takes no grant, model read or lane read after
+       its event.
+     - bench run ``review`` (case ``trailing``: ``STATUS`` shows no
+       ``reads_done`` while the last descriptor is held, then ``reads_done``
+       with the slot held until the luma is in); the assertions fire on a
+       copy whose event ignores the last grant. The respin's own run is in
+       the test plan.
+   * - R15
+     - 64x64 CTUs in a tile one CTU wide. Region c is freed as a 32x32 LM
+       block of region c+1, directly below, is granted. The block reads words
+       2 and 6 of c's bottom row in the cycles in which the copy into the
+       luma above-row memories is still writing them, finds c no longer in a
+       slot, and would read the row above c.
+     - high
+     - Already handled by the rule of R10, so the design is unchanged. A read
+       of an above-row word waits while the other slot holds an older region
+       over the word's columns, and after the free while that region's copy
+       is pending and has not yet written the word. The copy's own source,
+       the slot's flop row, is rewritten only by the next region in the slot,
+       whose first bottom-row block comes at least sixteen blocks into its
+       luma, and an RTL assertion checks that no pair is overwritten before
+       it is copied.
+     - bench run ``review`` (case ``copy_window``: 16 regions, the last luma
+       block of each held and released at 15 offsets from 14 cycles before to
+       14 after the last east beat of the region above). The case fails on a
+       copy without the pending-copy term, and the assertion fires in run
+       ``ctu64`` on a copy whose bottom-row copy starts 400 cycles late.

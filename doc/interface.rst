@@ -144,6 +144,11 @@ West chroma descriptors (``rec_cdesc``)
      - 1
      - last block of its region
 
+The upstream engine sets the four availability fields from its decoding order
+and from slice and tile limits. The block uses them as given and never
+derives them from the block's position or the region header (specification,
+CCLM derivation).
+
 West chroma data (``rec_cdata``)
 --------------------------------
 

@@ -140,6 +140,18 @@ bit ``reads_done``: the region's last block has been granted and every model
 and lane read of its CCLM blocks has been issued. Trailing pass-through beats
 are not waited for, and the events leave in region order.
 
+The ``reads_done`` event of a region never comes before the grant of its last
+block, whatever that block's mode. A pass-through block that ends the region
+can follow the last CCLM block while the region's luma is still incomplete,
+and the event then waits for its grant. After the event the slot takes no
+grant and no model or lane read until it is freed. Every field that a block
+needs after its grant travels with it from the grant: slot, tag, region
+column, quadrant, the CTU-bottom flag and its quad bounds. The merge point
+addresses the chroma neighbor stores and the Cb and Cr above-row memories from
+these fields and never reads the slot header, because respin change (a) can
+free the slot and hand it to the next region while the block's last beats are
+still in the lanes.
+
 Luma neighbor stores
 --------------------
 
@@ -185,6 +197,13 @@ copied, has its bottom row pending over the word's columns (``col*32`` to
 once. The region in the other slot is the older one when its tag is one
 less.
 
+The copy reads the slot's flop row, so the next region in that slot must not
+write a pair of its own bottom row before the copy has written that pair out.
+The block under a bottom-row pair comes after every block above it in the
+same column, so it is at least the sixteenth block of its region, while the
+copy takes eight writes and loses a cycle only to a model read of the same
+memory.
+
 Chroma neighbor stores
 ----------------------
 
@@ -214,6 +233,18 @@ the descriptor's ``avail_tr`` and ``avail_bl``:
 * LM: ``numSampT = availT ? nTbW : 0``, ``numSampL = availL ? nTbH : 0``.
 * LM_T: ``numSampT = availT ? nTbW + Min(numTopRight, nTbH) : 0``, ``numSampL = 0``.
 * LM_L: ``numSampL = availL ? nTbH + Min(numLeftBelow, nTbW) : 0``, ``numSampT = 0``.
+
+The four availability fields are inputs. The upstream engine sets them from
+its decoding order and from slice and tile limits, and the block never
+derives them from a block's position, size or region header. Two blocks of
+the same position and size can need different counts. An 8x4 LM_T block at
+(0,4) of its region selects x = 1, 3, 5, 7 when the samples above right at
+(8..11, 3) are decoded after it (``avail_tr`` = 0), and x = 1, 4, 7, 10 when
+they are decoded before it (``avail_tr`` = 2). A slice that starts inside a
+tile holds whole CTU rows of that tile, so ``avail_t`` is 0 on the top row of
+its first CTU row although ``rec_luma_tile_top`` is 0. The above-row memories
+then still hold the previous slice's row, and they are not read. ``avail_l``
+is 0 only at the tile's left edge, as stated under luma downsampling.
 
 With ``numIs4N = (mode == LM && availT && availL) ? 0 : 1``, for each side N
 that is used and has samples: ``startPosN = numSampN >> (2 + numIs4N)``,

@@ -23,6 +23,10 @@ Checks in every run
   counterexamples.
 * ``hresp`` is always OKAY, and a final ``STATUS`` read shows no slot held and
   the right count of freed regions.
+* RTL assertions, in every run: no slot takes a grant, a model read or a
+  lane read after its ``reads_done`` event until it is freed, and no region
+  overwrites a pair of its slot's bottom row before the copy into the luma
+  above-row memories has written it.
 
 Runs
 ----
@@ -51,7 +55,14 @@ Runs
    * - ``review``
      - design review cases: CCLM blocks after a pass-through and after a CCLM
        neighbor, with and without backpressure; descriptor before its luma, in
-       the same cycle and with both slots full
+       the same cycle and with both slots full;
+       (R12, case ``availability``) two 8x4 LM_T blocks that differ only in
+       ``avail_tr``, and top blocks of a slice that starts off the tile top;
+       (R13, case ``trailing``) a pass-through block ending its region after
+       the last CCLM block, with its descriptor and then its luma held back
+       and ``STATUS`` read at each step; (R15, case ``copy_window``) 32x32 LM
+       blocks in a tile one 64x64 CTU wide, granted at a sweep of offsets
+       around the free of the region above
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
@@ -103,6 +114,14 @@ Not covered
 
 * The respin's own cases (the protocol models' younger-slot free and read
   after an early free, and the ordering-error flag) need the respin build.
+  Design review R13 adds one: with the free moved to ``reads_done``, the
+  case ``trailing`` must free the slot only after the trailing pass-through
+  block's grant and once the held luma is in, and that block's beats must
+  reach the chroma stores at their own region's column and quadrant while
+  the next region takes the slot (the LM_T block of the region below reads
+  that block's bottom row from the Cb and Cr above-row memories). On the base the slot
+  cannot be reused under those beats, so only the assertions and the
+  ``STATUS`` sequence cover the rule there.
 * Gate-level simulation is not run yet. The four-state run
   (``scripts/four_state.sh``, in CI) holds every control output known after
   each reset.

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cclm_ref as ref
 from cclm_ref import MODE_OTHER, MODE_LM, MODE_LM_L, MODE_LM_T
 
-MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single")
+MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single",
+         "availability", "trailing")
 CCLM_MODES = (MODE_LM, MODE_LM_L, MODE_LM_T)
 SIZES = (4, 8, 16, 32)
 
@@ -34,7 +35,7 @@ def make_regions(ctu, tile_width, rows):
                 regions.append({
                     "seq": seq, "tag": seq % 4, "col": col, "quad": quad,
                     "ctu_row": ctu_row, "tile_top": int(ctu_row == 0),
-                    "lx": col * 64, "ly": ctu_row * ctu + (quad >> 1) * 64,
+                    "lx": col * 64, "ly": ctu_row * ctu + (quad >> 1) * 64, "slice": 0,
                 })
     return regions
 
@@ -236,6 +237,35 @@ MASK_T_LAYOUTS = (
 )
 
 
+# Two 8x4 LM_T blocks at (0,4) with the same descriptor but for avail_tr. In
+# the first region the 16x16 corner is split into 8x8 quarters and the first
+# is halved, so the above-right samples (8..11, 3) come later. In the second
+# the corner is split into 16x4 rows and the second row is halved, so they
+# are decoded first. The third region starts a slice off the tile top, so
+# its top blocks have no above samples although the row above is decoded.
+AVAILABILITY_LAYOUTS = (
+    ((0, 0, 8, 4, MODE_OTHER), (0, 4, 8, 4, MODE_LM_T), (8, 0, 8, 8, MODE_OTHER), (0, 8, 8, 8, MODE_OTHER),
+     (8, 8, 8, 8, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER), (0, 16, 16, 16, MODE_OTHER),
+     (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 16, 4, MODE_OTHER), (0, 4, 8, 4, MODE_LM_T), (8, 4, 8, 4, MODE_OTHER), (0, 8, 16, 4, MODE_OTHER),
+     (0, 12, 16, 4, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER), (0, 16, 16, 16, MODE_OTHER),
+     (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 8, 8, MODE_LM_T), (8, 0, 8, 8, MODE_LM), (0, 8, 8, 8, MODE_OTHER), (8, 8, 8, 8, MODE_OTHER),
+     (16, 0, 16, 16, MODE_LM), (0, 16, 16, 16, MODE_OTHER), (16, 16, 16, 16, MODE_OTHER)),
+)
+AVAILABILITY_SLICE_ROW = 2
+
+# The region's last CCLM block is followed by a pass-through block that ends
+# the region and covers the luma that the bench holds back. The LM_T block of
+# the region below reads that block's bottom row.
+TRAILING_LAYOUTS = (
+    ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER), (0, 16, 16, 8, MODE_OTHER),
+     (0, 24, 8, 8, MODE_LM), (8, 24, 8, 8, MODE_OTHER), (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_LM_T), (0, 16, 16, 8, MODE_OTHER),
+     (0, 24, 8, 8, MODE_LM), (8, 24, 8, 8, MODE_OTHER), (16, 16, 16, 16, MODE_OTHER)),
+)
+
+
 def transpose_layout(layout):
     modes = {MODE_LM_T: MODE_LM_L, MODE_OTHER: MODE_OTHER}
     return tuple((y, x, h, w, modes[mode]) for x, y, w, h, mode in layout)
@@ -288,31 +318,35 @@ class OrderMap:
         self.width = width
         self.height = height
         self.units = [[None] * (width // 4) for _ in range(height // 4)]
+        self.slices = [[None] * (width // 4) for _ in range(height // 4)]
 
-    def mark(self, x, y, w, h, index):
+    def mark(self, x, y, w, h, index, slice_number=0):
         for uy in range(y // 4, (y + h) // 4):
             for ux in range(x // 4, (x + w) // 4):
                 self.units[uy][ux] = index
+                self.slices[uy][ux] = slice_number
 
     def at(self, x, y):
         if not (0 <= x < self.width and 0 <= y < self.height):
             return None
         return self.units[y // 4][x // 4]
 
-    def available(self, x, y, current):
+    # decoded earlier and in the same slice
+    def available(self, x, y, current, slice_number=0):
         index = self.at(x, y)
-        return index is not None and index < current
+        return index is not None and index < current and self.slices[y // 4][x // 4] == slice_number
 
 
 def availability(order, block):
     x, y, w, h, index = block["cx"], block["cy"], block["w"], block["h"], block["index"]
-    avail_t = int(order.available(x, y - 1, index))
-    avail_l = int(order.available(x - 1, y, index))
+    slice_number = block["region"]["slice"]
+    avail_t = int(order.available(x, y - 1, index, slice_number))
+    avail_l = int(order.available(x - 1, y, index, slice_number))
     top_right = 0
-    while avail_t and top_right < w // 4 and order.available(x + w + 4 * top_right, y - 1, index):
+    while avail_t and top_right < w // 4 and order.available(x + w + 4 * top_right, y - 1, index, slice_number):
         top_right += 1
     below_left = 0
-    while avail_l and below_left < h // 4 and order.available(x - 1, y + h + 4 * below_left, index):
+    while avail_l and below_left < h // 4 and order.available(x - 1, y + h + 4 * below_left, index, slice_number):
         below_left += 1
     return avail_t, avail_l, top_right, below_left
 
@@ -440,6 +474,9 @@ def build_case(args):
     regions = make_regions(args.ctu, args.tile_width, args.rows)
     if args.regions:
         regions = regions[:args.regions]
+    if args.mix == "availability":
+        for region in regions:
+            region["slice"] = int(region["ctu_row"] >= AVAILABILITY_SLICE_ROW)
     tile_height = args.rows * args.ctu
     luma = [[0] * args.tile_width for _ in range(tile_height)]
     flat_value = rng.randrange(0, 1024)
@@ -465,6 +502,10 @@ def build_case(args):
             layout = SINGLE_LAYOUT
         elif args.mix == "writers":
             layout = WRITERS_LAYOUT
+        elif args.mix == "availability":
+            layout = AVAILABILITY_LAYOUTS[region["seq"] % len(AVAILABILITY_LAYOUTS)]
+        elif args.mix == "trailing":
+            layout = TRAILING_LAYOUTS[region["seq"] % len(TRAILING_LAYOUTS)]
         elif args.mix == "mask":
             layout = MASK_LAYOUTS[region["seq"] % len(MASK_LAYOUTS)]
         else:
@@ -497,7 +538,7 @@ def build_case(args):
     order = OrderMap(args.tile_width // 2, tile_height // 2)
     beat = 0
     for block in blocks:
-        order.mark(block["cx"], block["cy"], block["w"], block["h"], block["index"])
+        order.mark(block["cx"], block["cy"], block["w"], block["h"], block["index"], block["region"]["slice"])
         block["beat"] = beat
         beat += (block["w"] // 2) * (block["h"] // 2)
     for block in blocks:

@@ -1,3 +1,4 @@
+import dataclasses
 import os
 import shlex
 import sys
@@ -68,6 +69,11 @@ class Selection(unittest.TestCase):
 
     def test_lm_t_unavailable(self):
         self.assertEqual(ref.select_positions(MODE_LM_T, 16, 16, 0, 1, 0, 16), ([], []))
+
+    def test_lm_t_8x4_above_right(self):
+        # numSampT = 8 + Min(0, 4) = 8: startPos 1, pickStep 2; 8 + Min(8, 4) = 12: pickStep 3
+        self.assertEqual(ref.select_positions(MODE_LM_T, 8, 4, 1, 0, 0, 0), ([1, 3, 5, 7], []))
+        self.assertEqual(ref.select_positions(MODE_LM_T, 8, 4, 1, 0, 8, 0), ([1, 4, 7, 10], []))
 
     def test_above_first(self):
         points = ref.neighbor_points(8, 8, [2, 6], [2, 6])
@@ -228,6 +234,35 @@ class Generator(unittest.TestCase):
                     sys.stdout = saved
             self.assertEqual(again[0][1:], stim[1:], name)
             self.assertEqual(again[1][1:], exp[1:], name)
+
+
+class Availability(unittest.TestCase):
+
+    def descriptors(self):
+        argv = ["--mix", "availability", "--ctu", "64", "--tile-width", "64", "--rows", "3", "--seed", "1"]
+        with tempfile.TemporaryDirectory() as folder, open(os.devnull, "w") as sink:
+            saved, sys.stdout = sys.stdout, sink
+            try:
+                gen_cases.main(argv + ["--out", os.path.join(folder, "case")])
+            finally:
+                sys.stdout = saved
+            with open(os.path.join(folder, "case.stim")) as stim:
+                _, descriptors, _ = ref.parse_stim(stim.readlines())
+        return descriptors
+
+    def test_decoding_order(self):
+        # the 8x4 LM_T blocks at (0,4) of the first two regions differ only in tag and avail_tr
+        blocks = [d for d in self.descriptors() if (d.x, d.y, d.w, d.h, d.mode) == (0, 1, 1, 0, MODE_LM_T)]
+        self.assertEqual(len(blocks), 2)
+        self.assertEqual((blocks[0].avail_tr, blocks[1].avail_tr), (0, 2))
+        self.assertEqual(dataclasses.replace(blocks[0], tag=0, avail_tr=0),
+                         dataclasses.replace(blocks[1], tag=0, avail_tr=0))
+
+    def test_slice_start(self):
+        # the third region starts a slice, so its top row has no above samples off the tile top
+        top = [d for d in self.descriptors() if d.tag == 2 and d.y == 0]
+        self.assertTrue(top)
+        self.assertTrue(all(d.avail_t == 0 and d.avail_tr == 0 for d in top))
 
 
 if __name__ == "__main__":

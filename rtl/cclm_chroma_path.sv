@@ -618,6 +618,32 @@ module cclm_chroma_path
     end
   end
 
+  // After its reads_done event a slot takes no grant and no model or lane read until it is freed,
+  // so that respin change (a) can free it there.
+  logic [SLOTS-1:0] reads_closed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_closed <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_free[slot]) begin
+          reads_closed[slot] <= 1'b0;
+        end else if (reads_done && reads_done_slot == 1'(slot)) begin
+          reads_closed[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(grant_take && reads_closed[grant.slot]));
+      assert (!(lane_read && reads_closed[b_slot[b_read]]));
+      assert (!(model_read && reads_closed[luma_slot]));
+    end
+  end
+
   // NEIGHBOR CONTEXT
   cclm_context u_context (
     .clk              (clk),

@@ -277,6 +277,19 @@ module cclm_context
     end
   end
 
+  // The next region in a slot must not overwrite a bottom-row pair that the copy still has to write.
+  logic bottom_write_pending;                  // bottom-row write into a slot whose copy is pending
+  logic bottom_write_copied;                   // its pair already written by the running copy
+
+  assign bottom_write_pending = ds_valid && ds_needs_copy && ds.qy == 4'd15 && copy_pending[ds.slot];
+  assign bottom_write_copied = copy_active && copy_slot == ds.slot && (ds.qx[3:1] < copy_word || ds.qx[3:1] == copy_word && copy_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!bottom_write_pending || bottom_write_copied);
+    end
+  end
+
   // LUMA ABOVE-ROW MEMORIES
   // A model read of an above word waits while an older region's bottom row
   // over the same columns is still to be copied, because the read would

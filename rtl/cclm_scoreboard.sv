@@ -383,4 +383,11 @@ module cclm_scoreboard
   assign grant_taken = grant_valid && grant_ready;
   assign grant = {head_desc, head_match[1]};
 
+  // A slot's reads_done event ends its region's grants.
+  always_ff @(posedge clk) begin
+    if (!rst && grant_taken) begin
+      assert (!slot_reads_done[head_match[1]]);
+    end
+  end
+
 endmodule

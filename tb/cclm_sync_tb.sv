@@ -257,6 +257,7 @@ module cclm_sync_tb;
   int  luma_hold = NEVER;            // no offer from this region on
   int  desc_hold = NEVER;
   int  luma_limit = NEVER;           // no offer from this luma block index on
+  int  desc_limit = NEVER;           // no offer from this descriptor index on
   int  luma_burst = 0;               // blocks per burst in trickle mode, 0 off
   int  luma_pause = 0;               // cycles left in the current pause
   int  luma_burst_left = 0;
@@ -924,6 +925,7 @@ module cclm_sync_tb;
     rec_luma_tile_top <= beat.tile_top;
 
     if (!desc_offer && desc_next < stim.desc_list.size() && stim.desc_list[desc_next].region < desc_hold &&
+        desc_next < desc_limit &&
         (!serial_desc || blocks_done == desc_next && mask_luma_done(desc_next)) && !stim.chance(desc_gap)) begin
       desc_offer = 1'b1;
     end
@@ -1514,6 +1516,88 @@ module cclm_sync_tb;
     case_desc_before_luma();
     case_desc_with_luma();
     case_desc_slots_full();
+    case_availability();
+    case_trailing_block();
+    case_copy_window();
+  endtask
+
+  // Two 8x4 LM_T blocks with the same position and size but for their above-right count, and a
+  // slice that starts off the tile top. Only the descriptor tells the blocks apart.
+  task automatic case_availability();
+    stim.load_case("availability");
+    wait_idle("availability from the descriptor");
+  endtask
+
+  // The region's last CCLM block is followed by a pass-through block that ends the region, while
+  // the luma under that block is held back. reads_done must wait for the grant of the last block,
+  // and the slot must stay held until the luma is in. The region below reads that block's bottom
+  // row through the above-row memories.
+  task automatic case_trailing_block();
+    int          luma_first, desc_last;
+    logic [31:0] status;
+
+    at_negedge();
+    luma_first = stim.luma_list.size();
+    stim.load_case("trailing");
+    desc_last = desc_list_first_of(stim.load_first_region + 1) - 1;
+    luma_limit = luma_first + 192;
+    desc_limit = desc_last;
+    while (blocks_done < desc_last || luma_next < luma_limit) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    read_status(status);
+    if (status[1:0] != 2'b01 && status[1:0] != 2'b10 || status[3:2] != 2'b00) begin
+      error($sformatf("trailing block: STATUS 0x%08h with the last descriptor held, expected one slot and no reads_done",
+                      status));
+    end
+
+    at_negedge();
+    desc_limit = NEVER;
+    while (blocks_done <= desc_last) begin
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    read_status(status);
+    if (status[1:0] != 2'b01 && status[1:0] != 2'b10 || status[3:2] != status[1:0]) begin
+      error($sformatf("trailing block: STATUS 0x%08h after the last block left east, expected its slot held with reads_done",
+                      status));
+    end
+
+    at_negedge();
+    luma_limit = NEVER;
+    wait_idle("pass-through block last in its region, luma held back");
+  endtask
+
+  // One 32x32 LM block a region in a tile one 64x64 CTU wide, so each block reads words 2 and 6 of
+  // the bottom row of the region above. The last luma block of each region is held and released
+  // at a sweep of offsets around the last east beat of the region above, so that the grant, the
+  // free of the region above and its copy into the above-row memories meet in every order.
+  localparam int COPY_LEAD_FIRST = 14;
+
+  task automatic case_copy_window();
+    int luma_first, chroma_first, regions, beats, lead, last_beat;
+
+    at_negedge();
+    luma_first = stim.luma_list.size();
+    chroma_first = stim.chroma_list.size();
+    stim.load_case("copy_window");
+    regions = stim.load_regions;
+    beats = (stim.chroma_list.size() - chroma_first) / regions;
+    for (int region = 1; region < regions; region++) begin
+      luma_limit = luma_first + 256 * region + 255;
+      lead = COPY_LEAD_FIRST - 2 * (region - 1);
+      last_beat = chroma_first + beats * region - 1;
+      while (chroma_next < last_beat - (lead > 0 ? lead : 0)) begin
+        @(posedge clk);
+      end
+      if (lead < 0) begin
+        wait_cycles(-lead);
+      end
+      at_negedge();
+    end
+    luma_limit = NEVER;
+    wait_idle("32x32 LM blocks granted around the free of the region above");
   endtask
 
   task automatic test_resets();
