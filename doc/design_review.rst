@@ -173,9 +173,12 @@ built, and each row says whether the case still held there.
        its event.
      - bench run ``review`` (case ``trailing``: ``STATUS`` shows no
        ``reads_done`` while the last descriptor is held, then ``reads_done``
-       with the slot held until the luma is in); the assertions fire on a
-       copy whose event ignores the last grant. The respin's own run is in
-       the test plan.
+       with the slot held until the luma is in; then the case again with
+       ``rec_cdata`` slowed). The check and the assertions fail on a copy
+       whose event ignores the last grant. A copy of the base with change (a)
+       applied passes the case, and fails it when the merge point takes
+       column and quadrant from the slot. The respin's own run is in the
+       test plan.
    * - R15
      - 64x64 CTUs in a tile one CTU wide. Region c is freed as a 32x32 LM
        block of region c+1, directly below, is granted. The block reads words

@@ -59,10 +59,10 @@ Runs
        (R12, case ``availability``) two 8x4 LM_T blocks that differ only in
        ``avail_tr``, and top blocks of a slice that starts off the tile top;
        (R13, case ``trailing``) a pass-through block ending its region after
-       the last CCLM block, with its descriptor and then its luma held back
-       and ``STATUS`` read at each step; (R15, case ``copy_window``) 32x32 LM
-       blocks in a tile one 64x64 CTU wide, granted at a sweep of offsets
-       around the free of the region above
+       the last CCLM block, with its descriptor and then its luma held back and
+       ``STATUS`` read at each step, then with ``rec_cdata`` slowed; (R15, case
+       ``copy_window``) 32x32 LM blocks in a tile one 64x64 CTU wide, granted
+       at a sweep of offsets around the free of the region above
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
@@ -118,10 +118,14 @@ Not covered
   case ``trailing`` must free the slot only after the trailing pass-through
   block's grant and once the held luma is in, and that block's beats must
   reach the chroma stores at their own region's column and quadrant while
-  the next region takes the slot (the LM_T block of the region below reads
-  that block's bottom row from the Cb and Cr above-row memories). On the base the slot
-  cannot be reused under those beats, so only the assertions and the
-  ``STATUS`` sequence cover the rule there.
+  the bottom-left region takes the slot (the LM block of the top-right
+  region reads that block's right column, and the LM_T block of the
+  bottom-left region its bottom row). The slowed ``rec_cdata`` pass makes
+  the bottom-left region take the slot before the block issues. On the base
+  the slot cannot be reused under those beats. A copy of the base with
+  change (a) applied and the base-only check on slot reuse turned off
+  passes the case, and fails it when the merge point takes column and
+  quadrant from the slot header.
 * Gate-level simulation is not run yet. The four-state run
   (``scripts/four_state.sh``, in CI) holds every control output known after
   each reset.

@@ -255,14 +255,18 @@ AVAILABILITY_LAYOUTS = (
 )
 AVAILABILITY_SLICE_ROW = 2
 
-# The region's last CCLM block is followed by a pass-through block that ends
-# the region and covers the luma that the bench holds back. The LM_T block of
-# the region below reads that block's bottom row.
+# The top-left region's last CCLM block is followed by a pass-through block
+# that ends the region and covers the luma that the bench holds back. The
+# top-right region reads its right column and the bottom-left region its
+# bottom row.
 TRAILING_LAYOUTS = (
     ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER), (0, 16, 16, 8, MODE_OTHER),
      (0, 24, 8, 8, MODE_LM), (8, 24, 8, 8, MODE_OTHER), (16, 16, 16, 16, MODE_OTHER)),
-    ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_LM_T), (0, 16, 16, 8, MODE_OTHER),
-     (0, 24, 8, 8, MODE_LM), (8, 24, 8, 8, MODE_OTHER), (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER), (0, 16, 16, 16, MODE_LM),
+     (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 16, 16, MODE_OTHER), (16, 0, 16, 16, MODE_LM_T), (0, 16, 16, 16, MODE_OTHER),
+     (16, 16, 16, 16, MODE_OTHER)),
+    ((0, 0, 32, 32, MODE_OTHER),),
 )
 
 

@@ -1528,10 +1528,10 @@ module cclm_sync_tb;
     wait_idle("availability from the descriptor");
   endtask
 
-  // The region's last CCLM block is followed by a pass-through block that ends the region, while
-  // the luma under that block is held back. reads_done must wait for the grant of the last block,
-  // and the slot must stay held until the luma is in. The region below reads that block's bottom
-  // row through the above-row memories.
+  // The top-left region's last CCLM block is followed by a pass-through block that ends the
+  // region, while the luma under that block is held back. reads_done must wait for the grant of the
+  // last block, and the slot must stay held until the luma is in. The top-right and bottom-left
+  // regions read that block's right column and bottom row.
   task automatic case_trailing_block();
     int          luma_first, desc_last;
     logic [31:0] status;
@@ -1567,6 +1567,14 @@ module cclm_sync_tb;
     at_negedge();
     luma_limit = NEVER;
     wait_idle("pass-through block last in its region, luma held back");
+
+    // With rec_cdata slowed, the bottom-left region is ready to take the slot before the pass-through
+    // block issues, which an early free would let it do.
+    cdata_gap = 60;
+    stim.load_case("trailing");
+    wait_idle("pass-through block last in its region, chroma data slowed");
+    at_negedge();
+    cdata_gap = 0;
   endtask
 
   // One 32x32 LM block a region in a tile one 64x64 CTU wide, so each block reads words 2 and 6 of
