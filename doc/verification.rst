@@ -23,6 +23,10 @@ Checks in every run
   counterexamples.
 * ``hresp`` is always OKAY, and a final ``STATUS`` read shows no slot held and
   the right count of freed regions.
+* RTL assertions, in every run: no slot takes a grant, a model read or a
+  lane read after its ``reads_done`` event until it is freed, and no region
+  overwrites a pair of its slot's bottom row before the copy into the luma
+  above-row memories has written it.
 
 Runs
 ----
@@ -51,7 +55,14 @@ Runs
    * - ``review``
      - design review cases: CCLM blocks after a pass-through and after a CCLM
        neighbor, with and without backpressure; descriptor before its luma, in
-       the same cycle and with both slots full
+       the same cycle and with both slots full;
+       (R12, case ``availability``) two 8x4 LM_T blocks that differ only in
+       ``avail_tr``, and top blocks of a slice that starts off the tile top;
+       (R13, case ``trailing``) a pass-through block ending its region after
+       the last CCLM block, with its descriptor and then its luma held back and
+       ``STATUS`` read at each step, then with ``rec_cdata`` slowed; (R15, case
+       ``copy_window``) 32x32 LM blocks in a tile one 64x64 CTU wide, granted
+       at a sweep of offsets around the free of the region above
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
@@ -108,6 +119,18 @@ Not covered
 
 * The respin's own cases (the protocol models' younger-slot free and read
   after an early free, and the ordering-error flag) need the respin build.
+  Design review R13 adds one: with the free moved to ``reads_done``, the
+  case ``trailing`` must free the slot only after the trailing pass-through
+  block's grant and once the held luma is in, and that block's beats must
+  reach the chroma stores at their own region's column and quadrant while
+  the bottom-left region takes the slot (the LM block of the top-right
+  region reads that block's right column, and the LM_T block of the
+  bottom-left region its bottom row). The slowed ``rec_cdata`` pass makes
+  the bottom-left region take the slot before the block issues. On the base
+  the slot cannot be reused under those beats. A copy of the base with
+  change (a) applied and the base-only check on slot reuse turned off
+  passes the case, and fails it when the merge point takes column and
+  quadrant from the slot header.
 * Gate-level simulation is not run yet. The four-state run
   (``scripts/four_state.sh``, in CI) holds every control output known after
   each reset.
