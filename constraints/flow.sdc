@@ -16,3 +16,8 @@ unset_case_analysis [get_ports test_mode]
 # domain with that domain's timing, so the crossed pairs are not timed.
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+
+# The scan enable changes only between shift and capture, and each sign-off
+# mode holds it constant, so it needs no hold repair. Without this the flow
+# pads every scan flop's SE pin.
+set_false_path -hold -from [get_ports scan_en]

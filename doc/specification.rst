@@ -535,8 +535,9 @@ Clock tree
 ----------
 
 The trees of ``clk`` and ``hclk`` are built by the flow's tree builder from
-LVT buffers (x4, x8 and x12), with levels balanced across clock gates and
-the clock wires estimated on M5. The fourteen memory clock pins are taken
+LVT buffers (x4, x8 and x12), with the clock wires estimated on M5. The
+tree builder balances the gated branches (275 clock gates) against the
+ungated ones. The fourteen memory clock pins are taken
 off their nets before the tree is built and hung afterwards on the leaf net
 of the nearest ungated flop, so the memories are clocked with the logic
 around them. The constraints are then read again with the built tree, so

@@ -68,7 +68,7 @@ export SETUP_SLACK_MARGIN       = 0
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # FINISH
