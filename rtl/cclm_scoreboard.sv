@@ -26,6 +26,7 @@ module cclm_scoreboard
   // WEST CHROMA DESCRIPTORS
   input  logic                   rec_cdesc_valid,
   output logic                   rec_cdesc_ready,  // low while the offered tag has not started
+  input  logic                   cdesc_port_open,  // reset_sync output, asserted asynchronously
   input  cdesc_t                 rec_cdesc,
 
   // GRANTS
@@ -230,7 +231,7 @@ module cclm_scoreboard
   logic   desc_skid_load;
 
   assign desc_started = started[rec_cdesc.tag] || (luma_offer && luma_offer_tag == rec_cdesc.tag);
-  assign rec_cdesc_ready = desc_room && desc_started;
+  assign rec_cdesc_ready = desc_room && cdesc_port_open && desc_started;
   assign desc_take = rec_cdesc_valid && rec_cdesc_ready;
   assign push = desc_main_valid && queue_room;
   assign desc_main_free = !desc_main_valid || push;

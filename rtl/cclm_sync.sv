@@ -227,6 +227,7 @@ module cclm_sync
     .ds_grain_y       (ds.qy[3:1]),
     .rec_cdesc_valid  (rec_cdesc_valid),
     .rec_cdesc_ready  (cdesc_ready),
+    .cdesc_port_open  (clk_rst_n),
     .rec_cdesc        (cdesc),
     .grant_valid      (grant_valid),
     .grant            (grant),
@@ -335,8 +336,10 @@ module cclm_sync
 
   // PORT GATES
   // Ready and valid fall with the reset itself, before any clock edge can count a transfer.
+  // The descriptor ready is gated inside the scoreboard, where the gate merges with the
+  // same-cycle started bypass on the path from rec_cdesc_tag.
   assign rec_luma_ready = intake_ready && clk_rst_n;
-  assign rec_cdesc_ready = cdesc_ready && clk_rst_n;
+  assign rec_cdesc_ready = cdesc_ready;
   assign rec_cdata_ready = cdata_ready && clk_rst_n;
   assign dbf_luma_valid = intake_valid && clk_rst_n;
   assign dbf_chroma_valid = chroma_valid && clk_rst_n;
