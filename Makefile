@@ -22,9 +22,10 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spa
                    flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.hash
-FINISH_INPUTS    = $(STAMPS)/route.hash flow/final_prepare.tcl
+ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_timing.tcl
+FINISH_INPUTS    = $(STAMPS)/eco.hash flow/final_prepare.tcl
 
-.PHONY: all synth floorplan place cts route finish reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
 
 all: place
 
@@ -45,7 +46,10 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	@flow/stamp.sh $@ ROUTING "$(ORFS_SETTINGS)" $(ROUTE_INPUTS)
 
-$(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	@flow/stamp.sh $@ ECO "$(ORFS_SETTINGS)" $(ECO_INPUTS)
+
+$(STAMPS)/finish.hash: $(STAMPS)/eco.hash FORCE
 	@flow/stamp.sh $@ FINISH "$(ORFS_SETTINGS)" $(FINISH_INPUTS)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -72,9 +76,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	cp $< $@
 
+# The ECO starts from the router's own database each time, and its result
+# takes the place of the routed database that the final stage reads.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $< $@
+
 # The final report writes the netlist, DEF and SPEF; the GDS is streamed from
 # its DEF.
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $< $@
@@ -84,6 +97,7 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done reports
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 FORCE:

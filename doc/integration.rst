@@ -86,7 +86,36 @@ its model of ``fakeram_256x64`` ORs a write into the old word.
 Hand-off views
 --------------
 
-The block is handed over as GDS, LEF, Liberty for the slow, typical and fast
-corners, the final netlist, SPEF, and the SDC of each mode, for the base and
-the respin revisions, with the spare-cell map and the respin script. None of
-these views exists yet: the flow currently stops after placement.
+``make handoff`` writes the views of the base revision to ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cclm_sync.gds``
+     - layout, streamed from the final database (the memories are empty
+       cells, since the platform ships no layout for them)
+   * - ``cclm_sync.lef``
+     - abstract, with the M8 and M9 supply straps as pins
+   * - ``cclm_sync_ss.lib``, ``cclm_sync_ff.lib``
+     - timing views, each written in a session with its corner alone
+   * - ``cclm_sync.v``
+     - final netlist, physical cells left out
+   * - ``cclm_sync.spef``
+     - parasitics extracted from the final layout
+   * - ``func.sdc``, ``shift.sdc``, ``matching.tcl``
+     - constraints of each mode; ``func.sdc`` takes its port budgets from
+       the built tree's mean arrival through the sign-off tool's helper
+   * - ``spare_cells.csv``
+     - the spare-cell map: group, cell, place and tied inputs of every spare
+
+The respin's views and script follow when the respin is built.
+
+Resets
+------
+
+``hresetn`` must be released in step with ``hclk``, as AHB-Lite requires. An
+address phase at the second ``hclk`` edge after the release is held and
+completed with one extra wait state; one at the first edge, which only a
+manager released before the block can issue, is ignored.

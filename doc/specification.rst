@@ -783,3 +783,14 @@ rewiring of at most 30 spare gates.
 * (b) A sticky ordering-error flag in the core is set in every cycle in which
   ``held_unstarted`` is set, is cleared by writing 1 to ``EVENTS[1]``, is ORed
   into the core interrupt level, and reads through the status handshake.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``1aaa81f``, after the first runs past
+placement. The last changes before the freeze were the AHB address phase
+kept through the end of ``hresetn`` (design review R14) and the reset gate
+of ``rec_cdesc_ready`` moved into the scoreboard, where synthesis can merge it
+with the started-bit bypass (run 008 missed that port path by 7.8 ps at SS).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and is listed in this section.
