@@ -5,8 +5,11 @@ REPORTS    = $(WORK)/reports/asap7/cclm_sync/base
 STAMPS     = $(WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so it goes on the command line.
-# DFFHQx4 has no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. The weak xp cells stay barred, except the HB
+# delay cells, which serve hold repair on the 12,800 scan paths.
+WEAK_CELLS = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+             AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
+DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4*
 
 ORFS_SETTINGS = WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=base NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
 # The flow's own steps depend on each other's files without make knowing it,

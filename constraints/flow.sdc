@@ -20,4 +20,4 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 # The scan enable changes only between shift and capture, and each sign-off
 # mode holds it constant, so it needs no hold repair. Without this the flow
 # pads every scan flop's SE pin.
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en] -to [all_registers]

@@ -61,7 +61,7 @@ export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL          = $(FLOW_DIR)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT          = 100
-export HOLD_SLACK_MARGIN        = 20
+export HOLD_SLACK_MARGIN        = 5
 export SETUP_SLACK_MARGIN       = 0
 
 # CLOCK TREE

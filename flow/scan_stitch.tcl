@@ -39,22 +39,53 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is clocked from '$port'"
   }
   set box [$inst getBBox]
-  dict lappend flops $port [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend flops $port [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock_net]
 }
 
 # CHAIN ORDER
 # A chain runs up the west half of its strip and back down the east half, so
-# that it starts and ends near the scan pins on the south edge.
+# that it starts and ends near the scan pins on the south edge. The half is
+# cut into bands 10 um high, and within a band the flops of one clock net
+# (one clock gate, or the ungated root) follow each other, so that most shift
+# paths join flops on one branch of the tree. Between branches the skew
+# reached 60 ps at FF, and every such link needs hold buffers.
+set ::band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+
+proc half_order {flops direction} {
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop 2] / $::band_height}] $flop
+  }
+  set order {}
+  foreach band [lsort -integer $direction [dict keys $bands]] {
+    set groups {}
+    foreach flop [dict get $bands $band] {
+      dict lappend groups [lindex $flop 3] $flop
+    }
+    set ranked {}
+    dict for {clock_net members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 1]
+      }
+      lappend ranked [list [expr {$sum / [llength $members]}] $members]
+    }
+    foreach group [lsort -integer -index 0 $ranked] {
+      foreach flop [lsort -integer $direction -index 2 [lindex $group 1]] {
+        lappend order [lindex $flop 0]
+      }
+    }
+  }
+  return $order
+}
+
 proc strip_order {flops} {
   set flops [lsort -integer -index 1 $flops]
   set half [expr {([llength $flops] + 1) / 2}]
-  set up [lsort -integer -index 2 [lrange $flops 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
-  set order {}
-  foreach flop [concat $up $down] {
-    lappend order [lindex $flop 0]
-  }
-  return $order
+  set up [half_order [lrange $flops 0 [expr {$half - 1}]] -increasing]
+  set down [half_order [lrange $flops $half end] -decreasing]
+  return [concat $up $down]
 }
 
 set chains [list [strip_order [dict get $flops hclk]]]

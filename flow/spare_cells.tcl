@@ -135,6 +135,7 @@ set members {
 
 set groups 0
 set spares 0
+set protected {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$core_lx + ($column + 0.5) * $pitch_x - $group_width / 2}]
@@ -173,14 +174,16 @@ for {set column 0} {$column < $columns} {incr column} {
       set cell_x [expr {$cell_x + [[$inst getMaster] getWidth] / double($dbu)}]
     }
 
-    # Spare gates and ties must survive repair; the flop stays free for the
-    # tree builder, and its scan chain keeps it.
-    foreach inst [lrange $placed 0 end-1] {
-      $inst setDoNotTouch 1
-    }
-    $high_net setDoNotTouch 1
-    $low_net setDoNotTouch 1
+    lappend protected {*}[lrange $placed 0 end-1] $high_net $low_net
     incr groups
   }
+}
+
+# Spare gates and ties must survive repair, so they become do-not-touch, but
+# only once their supplies are connected: global_connect skips such cells.
+# The flop stays free for the tree builder, and its scan chain keeps it.
+global_connect
+foreach object $protected {
+  $object setDoNotTouch 1
 }
 puts "Spare cells: $groups groups, $spares spares and [expr {2 * $groups}] tie cells"
