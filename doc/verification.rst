@@ -142,5 +142,11 @@ Not covered
   with one scan input cut (chain 5: 899 flops against 1,799, all 128 bits
   unknown) and on one with a scan enable tied low (chain 4: 66 of 128 bits
   wrong). Spare flops are not placed yet, so they are not in the chains.
+* ``scripts/spare_cells.tcl`` counts the spare gates and flops against the
+  placed cells, measures the farthest point of the core from a group's
+  centre on a 1 um grid, memories included, and writes the spare-cell map.
+  It failed as it should on a copy of run 008's placed database with the 16
+  groups of columns 4 to 7 and rows 3 to 6 removed (farthest point 29.0 um
+  at (71.2, 68.2)).
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.
