@@ -1,5 +1,7 @@
 include = "signoff/cclm_sync.limits.toml"
 design = "design.json"
+# About 63,000 placed cells, flat: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/orfs/results/asap7/cclm_sync/base/1_2_yosys.v"
