@@ -72,8 +72,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # ECO
-# Timing left over after routing is repaired on the routed database with its
-# extracted parasitics, down to these margins (ps).
+# Timing that routing leaves negative is repaired on the routed database with
+# its extracted parasitics, up to these margins (ps).
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN  = 5
 

@@ -20,7 +20,8 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-if {$setup_before >= $::env(ECO_SETUP_MARGIN) && $hold_before >= $::env(ECO_HOLD_MARGIN)} {
+# Only a real miss starts the ECO, which then repairs to the margins.
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
   puts "no ECO needed"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
