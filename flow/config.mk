@@ -71,6 +71,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
+# ROUTING
+# Cells that repair adds at global routing have no supply connections yet.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
 # ECO
 # Timing that routing leaves negative is repaired on the routed database with
 # its extracted parasitics, up to these margins (ps).

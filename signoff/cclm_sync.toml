@@ -30,6 +30,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# PORTS THAT THE LOGIC LEAVES ALONE
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hburst", "hmastlock", "hprot", "hsize", "htrans[0]"]
+reason = "registers are 32-bit words at word addresses, so byte lanes, bursts, protection and locking change no access, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register field (CONFIG and the EVENTS clear) is one bit wide, in hwdata[0]"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "reserved for the SoC's test controller; the scan flops have no asynchronous reset to bypass and the clock gates take their test enable from scan_en, so no logic needs it"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "bits that every register reads as 0: the ID word 0x43434c04 has them clear and the other registers are narrower"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "every access completes with OKAY, as the interface specifies"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
