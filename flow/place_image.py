@@ -39,7 +39,7 @@ os.remove(gds)
 # One colour per group of cells, in sorted order, printed as the legend
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f]
 names = {number + 1: name for number, name in enumerate(layers)}
-groups = sorted(name for name in layers if name not in ("die", "macro", "pin"))
+groups = sorted(name for name in layers if name not in ("die", "macro", "pin", "spares", "clock"))
 colours = {name: palette[index % len(palette)] for index, name in enumerate(groups)}
 for name in groups:
     print(f"{name}: #{colours[name]:06x}")
@@ -54,6 +54,12 @@ while not entry.at_end():
         layer.dither_pattern = 1
     elif name == "macro":
         layer.fill_color = 0x303030
+        layer.frame_color = 0x000000
+    elif name == "clock":
+        layer.fill_color = 0xb0b0b0
+        layer.frame_color = 0xb0b0b0
+    elif name == "spares":
+        layer.fill_color = 0x000000
         layer.frame_color = 0x000000
     elif name == "pin":
         layer.fill_color = 0xff0000

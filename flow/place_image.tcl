@@ -11,14 +11,18 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   } else {
     set kind cell
   }
   set parts [split [$inst getName] /]
   set group [lindex $parts 0]
-  if {[llength $parts] == 1} {
+  if {[string match spare_* [$inst getName]]} {
+    set group spares
+  } elseif {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+    set group clock
+  } elseif {[llength $parts] == 1} {
     set group top
   } elseif {$group in {u_regs u_cdc u_clk_reset u_hclk_reset}} {
     set group control

@@ -9,74 +9,81 @@ four neighbor pairs and are predicted and reconstructed in the lanes; chroma of
 other modes passes through in descriptor order. Control is AHB-Lite on a 400 MHz
 fabric clock.
 
-![placed layout](doc/img/placed.png)
+![layout after global routing](doc/img/placed.png)
 
-Placed layout at four lanes (run 007): above-row memories along the north
-edge, region memories in the south middle. Purple is the neighbor context,
-brown the model unit, red the lanes, green the rest of the chroma path, cyan
-the luma intake and pass-through, pink the downsampler, olive the scoreboard,
-blue the AHB registers and crossings.
+Run 010 after global routing (`make image IMAGE_STAGE=5_1_grt`): above-row
+memories along the north edge, region memories in the south middle. Purple
+is the neighbor context, brown the model unit, red the lanes, green the rest
+of the chroma path, cyan the luma intake and pass-through, pink the
+downsampler, olive the scoreboard, blue the AHB registers and crossings,
+orange the top-level buffers, grey the clock tree, and black the spare
+groups on their 18 by 10 grid.
 
 ## Targets and measured figures
 
-Figures are from commit 6882999 (`LANES` = 4). The placed figures come from
-run 007 in `runs/`, at the slow corner (SS, 0.63 V, 100 C) in the functional
-mode, before the clock tree; the bench figures from `make ci-bench`
-(`signoff run --only lock,design,bench,coverage,mutants,goals`) on that
-commit.
+Figures are from run 010 in `runs/`, a `make signoff` from a clean checkout
+of commit 4b8a048 (RTL frozen at 1aaa81f, `LANES` = 4), at global routing
+unless marked otherwise; timing is at SS (0.63 V, 100 C) and FF together in
+the flow's own session, with estimated parasitics. The bench figures come
+from `signoff run --only lock,design,bench,coverage,mutants,goals` on the
+same RTL.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup at SS, `func`, 909 ps | 0 ps at sign-off; -45 ps after placement | -7.4 ps WNS, -7.4 ps TNS | run 007 |
-| grant loop slack at SS | 100 ps or more | +371.1 ps | run 007 |
-| hold at SS and FF | 0 ps | +24.4 and +0.2 ps, before the tree | run 007 |
+| setup, `func`, 909 ps | 0 ps at sign-off | +0.03 ps WNS after global-route repair | run 010 |
+| hold at SS and FF | 0 ps | +5.0 ps after global-route repair | run 010 |
 | luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload` |
 | chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload` |
 | grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency` |
-| cells, spares included | about 48,000 (estimate) | 59,662 placed, no tree or spares yet | run 007 |
-| SLVT share | 35% at most | 16.8% | run 007 |
-| utilization | 53% | 51.7% placed, leaving room for the tree and spares | run 007 |
+| cells, spares included | about 48,000 (estimate) | 61,023 placed, tree and spares included | run 010 |
+| SLVT share | 35% at most | 13.1% | run 010 |
+| utilization | 53% | 55.6% | run 010 |
 | outline | 1.6:1, long side west to east | 213.84 x 133.65 um die | `flow/config.mk` |
-| signal routing | M2 to M7 | set in the flow; not routed yet | |
+| signal routing | M2 to M7 | M2 to M7, no global-route overflow | run 010 |
 | static IR drop | 2% a rail | not analysed yet | |
-| spare cells | 2% of instances, 20 um reach | not placed yet | |
+| spare cells | 2% of instances, 20 um reach | 2.06% of 61,023, farthest point 15.8 um | run 010 |
 | line and branch coverage | 90% | 100% and 100% | bench |
 | mutants caught | 26 of 30, 14 of 20 control | 26 and 15 | bench |
 
 ## Status
 
-The design is **not signed off**. The flow stops after placement, so
-every check that needs the clock tree, routing or GDS stands open in
-`signoff/pending`, each with its reason.
+The design is **not signed off**. Run 010 routed the design globally without
+overflow and with setup and hold met in the flow's own timing; detailed
+routing, the final stage and the sign-off run follow from the same
+`make signoff`, and every check that has not passed stands open in
+`signoff/pending` with its reason.
 
 Closed at this point:
 
-- the specification, the interface, the design review table and the
-  integration notes in `doc/`;
+- the specification, the interface, the design review table (R1 to R15) and
+  the integration notes in `doc/`;
 - the two Murphi models of the region protocol (`make model`), whose two
   findings (free only once the region's luma is complete, and only the older
   slot) are in the RTL;
 - the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
-  cell counts (runs 004 and 006);
+  cell counts (runs 004 and 006), frozen at commit 1aaa81f;
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
-  mutant bars and the rate and latency goals met;
+  mutant bars and the rate and latency goals met; coverage and mutants run in
+  CI;
 - the four-state Icarus run: no control output is unknown after either reset;
-- a scan shift simulation of the placed netlist (`make scan-shift`): all
-  eight chains (41 `hclk` flops in chain 0, about 1,800 `clk` flops in each
-  of chains 1 to 7) shift a pattern and its complement without a mismatch,
-  and no chain ends on a synchronizer's first stage;
-- constraints for `func` and `shift`, and the flow through placement within
-  45 ps of the period at SS.
+- scan: eight chains stitched by location (49 `hclk` flops in chain 0, 1,819
+  to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), with
+  a scan shift simulation of our own (`make scan-shift`);
+- spare groups (180 of seven cells, tied through TIEHI and TIELO), placed
+  after global placement, with their map written by `scripts/spare_cells.tcl`;
+- clock trees for `clk` and `hclk` with the memory clock pins hung on the
+  register tree, setup and hold repaired at SS and FF;
+- the flow through global routing with no overflow.
 
 Open:
 
-- clock trees, routing, GDS and the sign-off checks that follow from them;
-- spare cells and the metal-only respin, and a scan shift run with the spare
-  flops in the chains;
-- `scan_en` drives all 12,633 scan flops and 275 clock gates without a buffer
-  in the placed database, which the clock-tree and repair stages must fix;
-- the placed cell count is about 24% over the estimate of 48,000, because the
-  neighbor context, the model unit and the flip-flops (12,600 against about
+- detailed routing, the GDS and the sign-off run of run 010;
+- utilization is 55.6% at global routing against the 53% target: the core was
+  sized before the clock tree, the spares and hold repair were added, and the
+  outline that gives 53% is derived in `runs/010-first-route.rst`;
+- the metal-only respin and its equivalence proof and base-layer XOR;
+- the placed cell count is about 27% over the estimate of 48,000, because the
+  neighbor context, the model unit and the flip-flops (12,800 against about
   7,500 planned) are larger than the plan's estimate; no ``LANES`` setting
   comes nearer;
 - nine mutants survive (listed in `doc/verification.rst`); eight are traced
@@ -93,9 +100,9 @@ Open:
 | `tb/` | the self-checking testbench and our models of the two memory macros |
 | `model/` | the bit-exact Python reference model, the case generator and the Murphi region-protocol models |
 | `tests/cases/` | stimulus and expected output written by `model/gen_cases.py` |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan and report hooks |
-| `scripts/` | the project's own checks (floorplan and scan targets, luma-order assertion) |
+| `constraints/` | one SDC per mode (`func`, `shift`), and the flow's SDC, which leaves the scan enable free |
+| `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan, spare-cell, clock-tree, ECO and report hooks |
+| `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -113,7 +120,9 @@ signed off. `make model` also needs `rumur` (Debian package).
 | --- | --- |
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
-| `make synth`, `make floorplan`, `make place` | the flow stage by stage; a stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
+| `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml` and the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) |
+| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture of the placed design |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
