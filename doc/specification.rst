@@ -576,7 +576,12 @@ and ``test_mode`` are 1. Chain 0 holds the ``hclk`` flops and chains 1 to 7 the
 ``clk`` flops. The reset synchronizers' flops are the only unscanned
 registers. Clock gates are ICGs whose test enable is ``scan_en``. Scan ports are
 declared in the RTL with ``scan_out`` tied low; the chains are stitched after
-placement.
+global placement, spare flops included. The ``clk`` flops are cut into seven
+strips of equal count from west to east, and each chain runs up the west half
+of its strip and down the east half, in bands 10 um high within which the
+flops of one clock net follow each other. Shift links then mostly join flops
+of one tree branch, which keeps hold repair on the 12,800 shift paths small.
+In run 010 chain 0 holds 49 flops and chains 1 to 7 hold 1,819 to 1,825.
 
 Region protocol model check
 ---------------------------
