@@ -64,3 +64,36 @@ Cells, taps and memories take 0.556 x 27,097 um2 = 15,066 um2 at global
 routing. At 53% the core needs 28,426 um2. With the 2.16 um margins and the
 die at 1.6:1 (core width = 1.6 x core height + 2.59 um), the core is 214.6 x
 132.5 um and the die 218.9 x 136.8 um.
+
+Preview sign-off on the globally routed database
+------------------------------------------------
+
+While detailed routing ran, ``signoff`` was run with a scratch copy of the
+configuration whose database was ``5_1_grt.odb`` (no GDS), on gatesim,
+equiv, rtl, structure, crossings, placement, macros and grid::
+
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         6 of 7 items passed
+   FAIL  structure    4 of 6 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  rtl          3 of 6 items passed
+
+* grid: 684 supply pins of the buffers that global-route repair added were
+  on no net. The final stage's ``global_connect`` reaches them, and a hook
+  after global routing now connects them there too (``03fd5ea``).
+* structure: 46 inputs that the registers never read (byte lanes, bursts,
+  protection, locking, ``htrans[0]``, ``hwdata[31:1]``, ``test_mode``) and 11
+  outputs that are always 0 (``hresp`` and the read-data bits clear in every
+  register). They are now listed under ``[[allow]]`` with their reasons.
+* rtl: 982 registers unmatched, 24 differ, 17 undecided. Synthesis merged
+  the read-data registers that are always equal (``hrdata[16]``, ``[17]``,
+  ``[22]``, ``[24]`` and ``[30]`` into ``hrdata[25]``), dropped constant bits
+  (bit 0 of ``b_qx_first`` and ``b_qy_first``, after which the remaining bits
+  appear renamed), and its FSM pass recoded ``u_chroma.st_phase`` (the only
+  state register that ``fsm_detect`` finds). Registers of one name, such as
+  ``u_chroma.b_count``, still stand unmatched on both sides, so the cause is
+  not fully traced. Equivalence of the final netlist with the synthesized one
+  passed, and so did the bench on both netlists.
