@@ -97,3 +97,14 @@ equiv, rtl, structure, crossings, placement, macros and grid::
   ``u_chroma.b_count``, still stand unmatched on both sides, so the cause is
   not fully traced. Equivalence of the final netlist with the synthesized one
   passed, and so did the bench on both netlists.
+
+A scratch synthesis with ``(* fsm_encoding = "none" *)`` on ``st_phase``
+(not committed) left the rtl check as it was (1,018 registers unmatched or
+different), so the FSM pass is not the cause. What the unmatched registers
+share is a bit that synthesis found constant: ``b_qx_first`` holds
+``{x, 1'b0}``, and the netlist keeps its bits 0 to 2 where the RTL names 1 to
+3, so every bit is paired with its neighbour; the same holds for ``b_qx_end``
+(bit 0 always 1), ``b_qy_first``, ``b_qy_end`` and the model unit's source
+and address registers. Registers that read them then fail too. The next
+step is to find where the bits are renumbered (the array reader or the
+constant-bit removal) and keep their names.
