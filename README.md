@@ -47,11 +47,21 @@ same RTL.
 
 ## Status
 
-The design is **not signed off**. Run 010 routed the design globally without
-overflow and with setup and hold met in the flow's own timing; detailed
-routing, the final stage and the sign-off run follow from the same
-`make signoff`, and every check that has not passed stands open in
-`signoff/pending` with its reason.
+The design is **not signed off**. `make signoff` from a clean checkout (run
+010) has placed, clocked and globally routed the frozen RTL with setup and
+hold met in the flow's own timing and no routing overflow; its detailed
+routing was still running when these figures were taken, so routing, the
+GDS, DRC, LVS, extracted timing, power and IR drop have not been judged.
+Every check that has not passed stands in `signoff/pending` with its figure
+or reason.
+
+A preview `signoff` run on run 010's globally routed database passed
+gatesim (every bench run on the synthesized and the routed netlist),
+equivalence of the two netlists, crossings, placement and macros. It failed
+`rtl`: registers with a bit that synthesis found constant keep their other
+bits under shifted indices, so the name-based pairing with the RTL breaks
+(`runs/010-first-route.rst`). Its structure and grid findings are fixed in
+the configuration and the flow.
 
 Closed at this point:
 
@@ -64,25 +74,30 @@ Closed at this point:
   cell counts (runs 004 and 006), frozen at commit 1aaa81f;
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
-  CI;
+  CI, which passed in 20 minutes on commit 8b3a3ee;
 - the four-state Icarus run: no control output is unknown after either reset;
 - scan: eight chains stitched by location (49 `hclk` flops in chain 0, 1,819
-  to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), with
-  a scan shift simulation of our own (`make scan-shift`);
+  to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), and a
+  scan shift simulation of our own (`make scan-shift`), which passed on the
+  placed netlists of runs 006 and 007;
 - spare groups (180 of seven cells, tied through TIEHI and TIELO), placed
   after global placement, with their map written by `scripts/spare_cells.tcl`;
 - clock trees for `clk` and `hclk` with the memory clock pins hung on the
   register tree, setup and hold repaired at SS and FF;
-- the flow through global routing with no overflow.
+- the flow through global routing with no overflow, and an ECO stage for
+  what routing leaves negative.
 
 Open:
 
-- detailed routing, the GDS and the sign-off run of run 010;
+- detailed routing, the GDS and the full sign-off run of run 010, with the
+  shift simulation on the routed netlist;
+- the `rtl` check, as above;
 - utilization is 55.6% at global routing against the 53% target: the core was
   sized before the clock tree, the spares and hold repair were added, and the
-  outline that gives 53% is derived in `runs/010-first-route.rst`;
+  outline that gives 53% (a 214.6 x 132.5 um core in a 218.9 x 136.8 um die)
+  is derived in `runs/010-first-route.rst`;
 - the metal-only respin and its equivalence proof and base-layer XOR;
-- the placed cell count is about 27% over the estimate of 48,000, because the
+- the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
   7,500 planned) are larger than the plan's estimate; no ``LANES`` setting
   comes nearer;
