@@ -131,9 +131,11 @@ Not covered
   change (a) applied and the base-only check on slot reuse turned off
   passes the case, and fails it when the merge point takes column and
   quadrant from the slot header.
-* Gate-level simulation is not run yet. The four-state run
-  (``scripts/four_state.sh``, in CI) holds every control output known after
-  each reset.
+* Gate-level simulation ran once, in a preview ``signoff`` run on run 010's
+  globally routed database: every bench run passed on the synthesized and
+  the routed netlist, from three random starts and from all ones. The
+  four-state run (``scripts/four_state.sh``, in CI) holds every control
+  output known after each reset.
 * ``scripts/scan_shift.sh`` writes the placed netlist, traces the eight chains
   (length, inversion, clock, no chain ending on a synchronizer's first stage)
   and shifts 64 random bits and their complement through every chain in
@@ -141,7 +143,8 @@ Not covered
   007 (41 flops in chain 0, 1,798 or 1,799 in each other chain). It failed as it should on a copy of the netlist
   with one scan input cut (chain 5: 899 flops against 1,799, all 128 bits
   unknown) and on one with a scan enable tied low (chain 4: 66 of 128 bits
-  wrong). Spare flops are not placed yet, so they are not in the chains.
+  wrong). Since run 010 the spare flops are in the chains; the shift simulation has
+  not yet run on that netlist.
 * ``scripts/spare_cells.tcl`` counts the spare gates and flops against the
   placed cells, measures the farthest point of the core from a group's
   centre on a 1 um grid, memories included, and writes the spare-cell map.

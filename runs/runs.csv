@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 007-placement-four-lanes-core,2026-12-20,6882999,placement,-7.4,-7.4,0.2,0.195,,59662,13999
 008-first-clock-tree,2026-12-20,c081a5b,clock tree (stopped in hold repair),-6.8,,-46.2,,,,
 009-clock-tree-hold,2026-12-20,1aaa81f,clock tree (stopped in hold repair),1.6,,-67.9,,,,
+010-first-route,2026-12-20,4b8a048,global route (detailed routing running),0.03,0.0,5.0,0,,61023,15066
