@@ -143,8 +143,9 @@ Not covered
   007 (41 flops in chain 0, 1,798 or 1,799 in each other chain). It failed as it should on a copy of the netlist
   with one scan input cut (chain 5: 899 flops against 1,799, all 128 bits
   unknown) and on one with a scan enable tied low (chain 4: 66 of 128 bits
-  wrong). Since run 010 the spare flops are in the chains; the shift simulation has
-  not yet run on that netlist.
+  wrong). Since run 010 the spare flops are in the chains. On run 010's globally
+  routed netlist all eight chains (49 flops in chain 0, 1,819 to 1,825 in the
+  others) shifted 128 bits each without a mismatch.
 * ``scripts/spare_cells.tcl`` counts the spare gates and flops against the
   placed cells, measures the farthest point of the core from a group's
   centre on a 1 um grid, memories included, and writes the spare-cell map.

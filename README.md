@@ -78,8 +78,8 @@ Closed at this point:
 - the four-state Icarus run: no control output is unknown after either reset;
 - scan: eight chains stitched by location (49 `hclk` flops in chain 0, 1,819
   to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), and a
-  scan shift simulation of our own (`make scan-shift`), which passed on the
-  placed netlists of runs 006 and 007;
+  scan shift simulation of our own (`make scan-shift`), which passed on run
+  010's globally routed netlist;
 - spare groups (180 of seven cells, tied through TIEHI and TIELO), placed
   after global placement, with their map written by `scripts/spare_cells.tcl`;
 - clock trees for `clk` and `hclk` with the memory clock pins hung on the
@@ -90,7 +90,7 @@ Closed at this point:
 Open:
 
 - detailed routing, the GDS and the full sign-off run of run 010, with the
-  shift simulation on the routed netlist;
+  shift simulation on the final netlist;
 - the `rtl` check, as above;
 - utilization is 55.6% at global routing against the 53% target: the core was
   sized before the clock tree, the spares and hold repair were added, and the
