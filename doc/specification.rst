@@ -797,5 +797,8 @@ placement. The last changes before the freeze were the AHB address phase
 kept through the end of ``hresetn`` (design review R14) and the reset gate
 of ``rec_cdesc_ready`` moved into the scoreboard, where synthesis can merge it
 with the started-bit bypass (run 008 missed that port path by 7.8 ps at SS).
+The move did not close the path by itself: in run 010 it still missed by
+7.2 ps after placement, with ideal clocks, and met once the port budgets
+counted from the built tree.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and is listed in this section.
