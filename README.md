@@ -74,7 +74,7 @@ Closed at this point:
   cell counts (runs 004 and 006), frozen at commit 1aaa81f;
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
-  CI, which passed in 20 minutes on commit 8b3a3ee;
+  CI, which passed in 21 minutes on commit 8dcfbb2;
 - the four-state Icarus run: no control output is unknown after either reset;
 - scan: eight chains stitched by location (49 `hclk` flops in chain 0, 1,819
   to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), and a
