@@ -108,3 +108,12 @@ share is a bit that synthesis found constant: ``b_qx_first`` holds
 and address registers. Registers that read them then fail too. The next
 step is to find where the bits are renumbered (the array reader or the
 constant-bit removal) and keep their names.
+
+Detailed routing
+----------------
+
+Detailed routing on 8 threads (24 GB) was still running when this record
+was written. Pin access took 15 minutes; the first pass ended with 27,303
+violations after about 60 minutes, the second with 3,902 after another 26,
+and the third had reached 20% after 20 minutes, slowed for part of that
+time by a CI run beside it. Nothing after global routing is judged yet.
