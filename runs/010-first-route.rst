@@ -114,6 +114,6 @@ Detailed routing
 
 Detailed routing on 8 threads (24 GB) was still running when this record
 was written. Pin access took 15 minutes; the first pass ended with 27,303
-violations after about 60 minutes, the second with 3,902 after another 26,
+violations after about 55 minutes, the second with 3,902 after another 86,
 and the third had reached 20% after 20 minutes, slowed for part of that
 time by a CI run beside it. Nothing after global routing is judged yet.
