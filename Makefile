@@ -11,7 +11,7 @@ WEAK_CELLS = *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
              AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7*
 DONT_USE = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4*
 
-ORFS_SETTINGS = WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=base NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+ORFS_SETTINGS = WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=base NUM_CORES=12 DONT_USE_CELLS='$(DONT_USE)'
 # The flow's own steps depend on each other's files without make knowing it,
 # so they run one at a time even when make ci runs the bench beside them.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) $(ORFS_SETTINGS)

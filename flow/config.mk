@@ -39,12 +39,13 @@ export ABC_CLOCK_PERIOD_IN_PS  = 909
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # FLOORPLAN
-# At four lanes the placed cells and taps take 8,678 um2 and the memories
-# 5,337 um2 (run 006). At 51.7% after placement, which leaves room for the
-# clock tree and spares to reach 53%, the core is 209.52 x 129.33 um (3880
-# sites by 479 rows), and the die with 2.16 um margins is 1.6 to 1.
-export CORE_AREA = 2.160 2.160 211.680 131.490
-export DIE_AREA  = 0 0 213.840 133.650
+# Run 010 reached global routing with cells, taps and memories on 15,066 um2,
+# 55.6% of the first core (sized before the tree, the spares and hold
+# repair), against the target of 53%. At 53% the core needs 28,426 um2; with
+# 2.16 um margins and the die at 1.6 to 1, it is 214.596 x 132.57 um (3974
+# sites by 491 rows) and the die 218.916 x 136.89 um.
+export CORE_AREA = 2.160 2.160 216.756 134.730
+export DIE_AREA  = 0 0 218.916 136.890
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
