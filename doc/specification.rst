@@ -488,11 +488,13 @@ Floorplan
 ---------
 
 The block follows its data flow from west to east. The outline is 1.6:1 with
-its long side west to east: a core of 209.52 x 129.33 um inside a die of
-213.84 x 133.65 um. Four lanes place 8,662 um2 of cells and taps, and the ten
-memories take 5,337 um2, so the core holds 51.7% after placement and leaves
-about 1.3 points for the clock tree and spare cells to reach the 53% target
-on the routed database.
+its long side west to east: a core of 214.596 x 132.57 um (3,974 sites by
+491 rows) inside a die of 218.916 x 136.89 um, with 2.16 um margins. The
+first core (209.52 x 129.33 um) was sized from the placed cells of run 006;
+run 010 then reached global routing with 15,066 um2 of cells, taps and
+memories, the clock tree, spare cells and hold buffers included, which is
+55.6% of that core. The present core puts the same area at 53.0%, the
+target (runs/010-first-route.rst, Outline for 53%).
 
 * The six above-row memories stand in a band along the north edge, spread
   over the width with channels between them and rows beyond both ends, so

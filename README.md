@@ -38,7 +38,7 @@ same RTL.
 | cells, spares included | about 48,000 (estimate) | 61,023 placed, tree and spares included | run 010 |
 | SLVT share | 35% at most | 13.1% | run 010 |
 | utilization | 53% | 55.6% | run 010 |
-| outline | 1.6:1, long side west to east | 213.84 x 133.65 um die | `flow/config.mk` |
+| outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (core 214.596 x 132.57 um) | `flow/config.mk` |
 | signal routing | M2 to M7 | M2 to M7, no global-route overflow | run 010 |
 | static IR drop | 2% a rail | not analysed yet | |
 | spare cells | 2% of instances, 20 um reach | 2.06% of 61,023, farthest point 15.8 um | run 010 |
