@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_INPUTS     = design.json $(RTL)
+SYNTH_INPUTS     = design.json $(RTL) flow/synth_canonicalize.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash constraints/func.sdc constraints/flow.sdc constraints/matching.tcl \
                    flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spare_cells.tcl \
