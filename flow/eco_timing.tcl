@@ -1,6 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# SCAN ENABLE
+# The flow's SDC leaves scan_en free so that its tree is buffered and shift
+# paths get hold repair, which also times it at the functional period. It
+# switches only in shift, which sign-off times at 10 ns and which func holds at
+# 0 by case analysis, so its paths take the shift period here (11 periods of
+# clk, 4 of hclk). Without this, the clock gates' SE pins alone missed setup
+# by up to 24 ps after global routing in run 011.
+set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
+set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks hclk]
 set block [ord::get_db_block]
 
 # PARASITICS
