@@ -219,16 +219,16 @@ own-spare-cells:
 	@grep -E "^spare cells|CHECK" $(OWN)/spare_cells.log
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session with its corner alone, because with
-# both loaded the fast view takes the slow clock-to-output.
+# Each timing view is written in a session with its corner alone, from the
+# func constraints (flow/handoff_views.tcl).
 HANDOFF = build/handoff
 
 .PHONY: handoff
 handoff: finish own-spare-cells
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/cclm_sync.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/cclm_sync.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/cclm_sync.spef
