@@ -8,3 +8,18 @@ yosys proc
 yosys memory_collect
 yosys memory_map
 yosys opt_clean
+
+# FLIP-FLOPS
+# Flip-flops are mapped to the library here, after the word-level clean-up,
+# so that the later bit-level passes leave them alone. Those passes merged
+# equal flip-flops and removed bits that are written with a constant, both of
+# which hold only after the first write, and the comparison with the RTL
+# could not pair them (hrdata[16], b_qx_end[i][0] and others). State machines
+# keep their RTL encoding for the same reason.
+yosys opt
+yosys wreduce
+yosys opt -full
+yosys simplemap t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$adffe t:\$dffsr t:\$dffsre t:\$aldff t:\$aldffe
+yosys rename -wire t:\$_*
+yosys dfflibmap -liberty $::env(DFF_LIB_FILE) {*}$::lib_dont_use_args
+yosys opt_clean
