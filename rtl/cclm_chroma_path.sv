@@ -92,9 +92,9 @@ module cclm_chroma_path
   logic [5:0]       b_col [BLOCKS];
   logic             b_ctu_bottom [BLOCKS];
   logic [3:0]       b_qx_first [BLOCKS];
-  logic [3:0]       b_qx_end [BLOCKS];         // right quad column
+  logic [3:1]       b_qx_end [BLOCKS];         // right quad column, bit 0 always 1
   logic [3:0]       b_qy_first [BLOCKS];
-  logic [3:0]       b_qy_end [BLOCKS];         // bottom quad row
+  logic [3:1]       b_qy_end [BLOCKS];         // bottom quad row, bit 0 always 1
   logic [1:0]       b_write;
   logic [1:0]       b_read;
   logic [2:0]       b_count;
@@ -134,9 +134,9 @@ module cclm_chroma_path
       b_col[b_write] <= grant_col;
       b_ctu_bottom[b_write] <= grant_ctu_bottom;
       b_qx_first[b_write] <= grant_qx;
-      b_qx_end[b_write] <= grant_qx + 4'((5'd2 << grant_desc.w) - 5'd1);
+      b_qx_end[b_write] <= grant_desc.x + 3'((4'd1 << grant_desc.w) - 4'd1);
       b_qy_first[b_write] <= grant_qy;
-      b_qy_end[b_write] <= grant_qy + 4'((5'd2 << grant_desc.h) - 5'd1);
+      b_qy_end[b_write] <= grant_desc.y + 3'((4'd1 << grant_desc.h) - 4'd1);
     end
   end
 
@@ -190,10 +190,10 @@ module cclm_chroma_path
 
   assign cur_phase = fresh ? 2'd0 : st_phase;
   assign cur_qx = fresh ? b_qx_first[b_read] : st_qx;
-  assign cur_qy = fresh ? b_qy_end[b_read] : st_qy;
+  assign cur_qy = fresh ? {b_qy_end[b_read], 1'b1} : st_qy;
   assign cur_component = COMPONENT_BEATS == 2 && !fresh && st_component;
   assign position_done = COMPONENT_BEATS == 1 || cur_component;
-  assign position_last = cur_phase == 2'd2 && cur_qx == b_qx_end[b_read] - 4'd1 && cur_qy == b_qy_end[b_read] - 4'd1;
+  assign position_last = cur_phase == 2'd2 && cur_qx == {b_qx_end[b_read], 1'b1} - 4'd1 && cur_qy == {b_qy_end[b_read], 1'b1} - 4'd1;
   assign cur_last = position_last && position_done;
 
   always_comb begin
@@ -202,7 +202,7 @@ module cclm_chroma_path
     next_qy = cur_qy;
     case (cur_phase)
       2'd0: begin
-        if (cur_qx == b_qx_end[b_read]) begin
+        if (cur_qx == {b_qx_end[b_read], 1'b1}) begin
           next_phase = 2'd1;
           next_qy = cur_qy - 4'd1;
         end else begin
@@ -218,7 +218,7 @@ module cclm_chroma_path
         end
       end
       default: begin
-        if (cur_qx == b_qx_end[b_read] - 4'd1) begin
+        if (cur_qx == {b_qx_end[b_read], 1'b1} - 4'd1) begin
           next_qx = b_qx_first[b_read];
           next_qy = cur_qy + 4'd1;
         end else begin
@@ -236,7 +236,7 @@ module cclm_chroma_path
     issue_beat.last = cur_last;
     issue_beat.block_last = cur_last && b_last[b_read];
     issue_beat.bottom = cur_phase == 2'd0;
-    issue_beat.right = cur_phase == 2'd1 || (cur_phase == 2'd0 && cur_qx == b_qx_end[b_read]);
+    issue_beat.right = cur_phase == 2'd1 || (cur_phase == 2'd0 && cur_qx == {b_qx_end[b_read], 1'b1});
     issue_beat.edge_last = cur_phase == 2'd1 && cur_qy == b_qy_first[b_read] && position_done;
     issue_beat.component = cur_component;
     issue_beat.ctu_bottom = b_ctu_bottom[b_read];
