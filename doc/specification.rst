@@ -804,3 +804,21 @@ The move did not close the path by itself: in run 010 it still missed by
 counted from the built tree.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and is listed in this section.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``d0678aa``
+     - ``b_qx_end`` and ``b_qy_end`` in the chroma path store bits 3 to 1;
+       bit 0, always 1, is implied at every read
+     - The sign-off ``rtl`` check on run 011's synthesized netlist showed
+       that these words are always written with bit 0 set
+       (``{x, 0} + 2^(w+1) - 1``), so their bit-0 flip-flops carried no
+       information. A Yosys induction proof of the old and new chroma path
+       (bits 3 to 1 paired, old bit 0 against 1) proved all 2,601 points;
+       the bench, coverage and mutants gave the same results as before.

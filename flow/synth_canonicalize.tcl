@@ -14,7 +14,7 @@ yosys opt_clean
 # so that the later bit-level passes leave them alone. Those passes merged
 # equal flip-flops and removed bits that are written with a constant, both of
 # which hold only after the first write, and the comparison with the RTL
-# could not pair them (hrdata[16], b_qx_end[i][0] and others). State machines
+# could not pair them (hrdata[16] and the model unit's source bits). State machines
 # keep their RTL encoding for the same reason.
 yosys opt
 yosys wreduce
