@@ -21,3 +21,11 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 # mode holds it constant, so it needs no hold repair. Without this the flow
 # pads every scan flop's SE pin.
 set_false_path -hold -from [get_ports scan_en] -to [all_registers]
+
+# Sign-off times the scan enable only in shift, at 10 ns, since func holds it
+# at 0. Its setup paths take that period here (11 periods of clk, 4 of hclk),
+# or repair chases the clock gates' SE pins at the functional period.
+set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
+set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks hclk]

@@ -585,6 +585,15 @@ flops of one clock net follow each other. Shift links then mostly join flops
 of one tree branch, which keeps hold repair on the 12,800 shift paths small.
 In run 010 chain 0 holds 49 flops and chains 1 to 7 hold 1,819 to 1,825.
 
+The flow runs with one SDC, which leaves ``scan_en`` and ``test_mode`` free
+so that the scan enable is buffered and the shift paths get hold repair. Its
+paths from ``scan_en`` carry a setup multicycle of 11 ``clk`` periods (4 of
+``hclk``), which is the 10 ns that sign-off's ``shift`` mode gives them,
+because the enable changes only between shift and capture and ``func`` holds
+it at 0 by case analysis. Without it, repair after global routing chased the
+clock gates' SE pins at 909 ps (run 011). Sign-off times these paths in
+``shift`` at 10 ns, with nothing relaxed.
+
 Region protocol model check
 ---------------------------
 
