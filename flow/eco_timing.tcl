@@ -79,8 +79,8 @@ puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+# The routing layers are the floorplan's, kept in the database.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
