@@ -32,8 +32,17 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - 53.0) > 2.0} {
-  fail [format "utilization %.1f%%, not 53 +- 2" $utilization]
+
+# The target holds for the routed design. At global placement the tree, the
+# spares and the repair buffers are still to come, and they added 2.7 points
+# in run 011 (50.2% there, 52.9% after global routing), so the band moves down
+# by as much.
+set target 53.0
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+  set target [expr {$target - 2.7}]
+}
+if {abs($utilization - $target) > 2.0} {
+  fail [format "utilization %.1f%%, not %.1f +- 2" $utilization $target]
 }
 
 # THRESHOLD VOLTAGES
