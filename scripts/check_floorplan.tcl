@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 
 # The target holds for the routed design. At global placement the tree, the
-# spares and the repair buffers are still to come, and they added 2.7 points
-# in run 011 (50.2% there, 52.9% after global routing), so the band moves down
-# by as much.
+# spares and the repair buffers are still to come, and they added 2.8 points
+# in run 011 (50.1% there, 52.9% after global routing), so the band moves down
+# by 2.7.
 set target 53.0
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
   set target [expr {$target - 2.7}]
