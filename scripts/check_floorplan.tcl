@@ -36,10 +36,10 @@ set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 # The target holds for the routed design. At global placement the tree, the
 # spares and the repair buffers are still to come, and they added 2.8 points
 # in run 011 (50.1% there, 52.9% after global routing), so the band moves down
-# by 2.7.
+# by as much.
 set target 53.0
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
-  set target [expr {$target - 2.7}]
+  set target [expr {$target - 2.8}]
 }
 if {abs($utilization - $target) > 2.0} {
   fail [format "utilization %.1f%%, not %.1f +- 2" $utilization $target]
