@@ -184,13 +184,35 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# A wire's path may start on an M1 pin under its first via. Only two points in
+# a row on one layer (a segment) or a patch count as routing on that layer.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set after_point 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer ""
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$after_point} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set after_point 1
+    } else {
+      if {$op == $::odb::dbWireDecoder_RECT} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set after_point 0
+    }
+    if {$layer ne "" && $layer ni $allowed} {
+      fail "net [$net getName] is routed on $layer"
       break
     }
   }
