@@ -9,9 +9,9 @@ four neighbor pairs and are predicted and reconstructed in the lanes; chroma of
 other modes passes through in descriptor order. Control is AHB-Lite on a 400 MHz
 fabric clock.
 
-![layout after global routing](doc/img/placed.png)
+![layout of the final database](doc/img/placed.png)
 
-Run 010 after global routing (`make image IMAGE_STAGE=5_1_grt`): above-row
+Run 011's final database (`make image IMAGE_STAGE=6_final`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -21,47 +21,64 @@ groups on their 18 by 10 grid.
 
 ## Targets and measured figures
 
-Figures are from run 010 in `runs/`, a `make signoff` from a clean checkout
-of commit 4b8a048 (RTL frozen at 1aaa81f, `LANES` = 4), at global routing
-unless marked otherwise; timing is at SS (0.63 V, 100 C) and FF together in
-the flow's own session, with estimated parasitics. The bench figures come
-from `signoff run --only lock,design,bench,coverage,mutants,goals` on the
-same RTL.
+Figures are from run 011 in `runs/`, a `make signoff` from a clean checkout
+of commit 7242e66 (with the ECO fix fcb016c), routed and signed off without
+its ECO, which stopped in detailed routing; the finish stage and `signoff`
+then ran by hand on the router's database. Timing is `signoff`'s, on
+extracted parasitics, one corner at a time with 5% OCV. The bench figures
+come from the same `signoff` run.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup, `func`, 909 ps | 0 ps at sign-off | +0.03 ps WNS after global-route repair | run 010 |
-| hold at SS and FF | 0 ps | +5.0 ps after global-route repair | run 010 |
+| setup, `func`, 909 ps | 0 ps | -10.9 ps at SS (5 end points), +162.7 at TT, +236.3 at FF | run 011 |
+| hold, both modes | 0 ps | -1.3 ps at SS, -0.4 at TT, -0.3 at FF (1 or 2 end points) | run 011 |
+| setup, `shift`, 10 ns | 0 ps | +6,961.6 ps at SS | run 011 |
 | luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload` |
 | chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload` |
 | grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency` |
-| cells, spares included | about 48,000 (estimate) | 61,023 placed, tree and spares included | run 010 |
-| SLVT share | 35% at most | 13.1% | run 010 |
-| utilization | 53% | 55.6% | run 010 |
-| outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (core 214.596 x 132.57 um) | `flow/config.mk` |
-| signal routing | M2 to M7 | M2 to M7, no global-route overflow | run 010 |
-| static IR drop | 2% a rail | not analysed yet | |
-| spare cells | 2% of instances, 20 um reach | 2.06% of 61,023, farthest point 15.8 um | run 010 |
-| line and branch coverage | 90% | 100% and 100% | bench |
-| mutants caught | 26 of 30, 14 of 20 control | 26 and 15 | bench |
+| cells, spares included | about 48,000 (estimate) | 61,095 placed, tree and spares included | run 011 |
+| cell area, memories | | 9,554 um2 of cells, 5,337 um2 of memories | run 011 |
+| SLVT share | 35% at most | 12.7% | run 011 |
+| utilization | 53% | 52.9% | run 011 |
+| outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (core 214.596 x 132.57 um) | run 011 |
+| signal routing | M2 to M7 | M2 to M7, 0 violations after detailed routing | run 011 |
+| static IR drop | 2% a rail | 2.15% (VDD), 2.16% (VSS) at a region memory | run 011 |
+| power, workload at TT | | 86.4 mW (memories as Liberty and the specification state) | run 011 |
+| spare cells | 2% of instances, 20 um reach | 2.06% of 61,095, farthest point 15.9 um | run 011 |
+| line and branch coverage | 90% | 100% and 100% | run 011 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 and 15 | run 011 |
 
 ## Status
 
-The design is **not signed off**. `make signoff` from a clean checkout (run
-010) has placed, clocked and globally routed the frozen RTL with setup and
-hold met in the flow's own timing and no routing overflow; its detailed
-routing was still running when these figures were taken, so routing, the
-GDS, DRC, LVS, extracted timing, power and IR drop have not been judged.
-Every check that has not passed stands in `signoff/pending` with its figure
-or reason.
+The design is **not signed off**. Run 011 took the design from a clean
+checkout through routing to GDS and through the whole `signoff` run for the
+first time. It ended in `SIGNOFF FAIL`: most failures were pending rows that
+still described run 010 and now pass (gatesim, equiv, structure, crossings,
+placement, macros, grid, routing, antenna, power, LVS, corners, parasitics,
+SDC, constrained, exceptions). Still open, each in `signoff/pending` with its
+figure:
 
-A preview `signoff` run on run 010's globally routed database passed
-gatesim (every bench run on the synthesized and the routed netlist),
-equivalence of the two netlists, crossings, placement and macros. It failed
-`rtl`: registers with a bit that synthesis found constant keep their other
-bits under shifted indices, so the name-based pairing with the RTL breaks
-(`runs/010-first-route.rst`). Its structure and grid findings are fixed in
-the configuration and the flow.
+- slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps, because the
+  ECO that repairs them (five threshold-voltage swaps and 120 hold buffers,
+  which gave +3.2 ps and +5.0 ps in the flow's timing) stopped in detailed
+  routing with 777,764 reported violations, a fault not traced yet;
+- clock slew of 94.7 ps at TT (60 allowed) on the 63 spare flops' clock
+  pins, hung on existing leaves after the tree;
+- 28 signal pins over the 0.32 ns slew limit and 6 scan ports without a
+  buffer;
+- IR drop 2.15% and 2.16% at a region memory, against 2%;
+- DRC: 86 markers of M6.W.2 where the grid's M5-to-M8 via stacks land on M6;
+- rtl: 661 registers pair wrongly with the RTL because synthesis merged or
+  folded registers without reset; fixed after run 011 (below) and seen to
+  pass on a synthesized netlist, not yet on a routed one;
+- the signed-off figures record, which needs a passing run.
+
+Since run 011 (commit 62fa8a5 and later): the synthesis hook maps flip-flops
+before Yosys's bit-level passes (cc4e7b3), the chroma path stores its block
+end words as bits 3 to 1 (d0678aa, an RTL change after the freeze, with its
+reason and proof in the specification), the flow's SDC times `scan_en` at the
+shift period, and the floorplan check reads routed wires. None of these has
+been through the flow to GDS yet.
 
 Closed at this point:
 
@@ -71,31 +88,26 @@ Closed at this point:
   findings (free only once the region's luma is complete, and only the older
   slot) are in the RTL;
 - the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
-  cell counts (runs 004 and 006), frozen at commit 1aaa81f;
+  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed once since
+  (d0678aa);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
-  CI, which passed in 21 minutes on commit 8dcfbb2;
-- the four-state Icarus run: no control output is unknown after either reset;
-- scan: eight chains stitched by location (49 `hclk` flops in chain 0, 1,819
-  to 1,825 `clk` flops in each of chains 1 to 7, spare flops included), and a
-  scan shift simulation of our own (`make scan-shift`), which passed on run
-  010's globally routed netlist;
-- spare groups (180 of seven cells, tied through TIEHI and TIELO), placed
-  after global placement, with their map written by `scripts/spare_cells.tcl`;
-- clock trees for `clk` and `hclk` with the memory clock pins hung on the
-  register tree, setup and hold repaired at SS and FF;
-- the flow through global routing with no overflow, and an ECO stage for
-  what routing leaves negative.
+  CI;
+- in run 011's `signoff` run: gatesim on the synthesized and final netlists,
+  equivalence, structure, crossings, placement, macros, grid, routing,
+  antennas, LVS (metal traced to pins; the kit has no LVS deck), parasitics,
+  corners, SDC, constrained, exceptions, power, port skew and output budgets;
+- the own checks on run 011's final database: scan shift through all eight
+  chains (49 `hclk` flops in chain 0, 1,818 to 1,824 `clk` flops in each of
+  chains 1 to 7, spare flops included), the four-state Icarus run, spare
+  cells (180 groups, tied through TIEHI and TIELO), and floorplan and SLVT;
+- the 53% outline, derived from run 010 and met in run 011.
 
 Open:
 
-- detailed routing, the GDS and the full sign-off run of run 010, with the
-  shift simulation on the final netlist;
-- the `rtl` check, as above;
-- utilization is 55.6% at global routing against the 53% target: the core was
-  sized before the clock tree, the spares and hold repair were added, and the
-  outline that gives 53% (a 214.6 x 132.5 um core in a 218.9 x 136.8 um die)
-  is derived in `runs/010-first-route.rst`;
+- the items above, in `signoff/pending`;
+- the hand-off views from the final database (`make handoff`; see
+  `runs/011-first-signoff.rst` for what was built);
 - the metal-only respin and its equivalence proof and base-layer XOR;
 - the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
@@ -139,7 +151,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml` and the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
-| `make image` | the layout picture of the placed design |
+| `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 
 Build results go to `build/`, which a checkout creates empty.
