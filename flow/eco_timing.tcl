@@ -78,17 +78,6 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# The routed database keeps every net's guides, and the router reroutes each
-# net that has them, over its own wires. Only the touched nets keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "ECO: guides cleared on $cleared untouched nets"
-
 # ROUTING
 # The routing layers are the floorplan's, kept in the database.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
