@@ -41,59 +41,65 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 }
 
 # REPAIR
-# Every instance's cell and place is noted first, so that only the nets of
-# new, resized or moved cells lose their wires.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Only threshold-voltage swaps, which keep each cell's footprint and pins, so
+# the routing stands as the router left it. An ECO that adds buffers and
+# reroutes their nets stopped in run 011 (runs/011-first-signoff.rst).
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
+
+# Hold: the register that launches each failing path moves to the next slower
+# flavour (SL, L, R), where every one of its pins keeps 20 ps of setup slack.
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq ""} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$next]
 }
 
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+  # Names first, since a swap invalidates the path ends.
+  set starts {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set start [[get_property $path_end startpoint] instance]
+    if {$start ne "NULL"} {
+      dict set starts [get_full_name $start] 1
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set changed 0
+  foreach name [dict keys $starts] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $swapped $name]} {
+      continue
+    }
+    set setup_slack 1e6
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $setup_slack} {
+        set setup_slack $slack
+      }
+    }
+    set master [slower_master [$inst getMaster]]
+    if {$master eq "NULL" || $setup_slack < 20.0} {
+      continue
+    }
+    $inst swapMaster $master
+    dict set swapped $name [$master getName]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
   }
 }
-puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental
-
-# The routed database keeps every net's guides, and the router reroutes each
-# net that has them, over its own wires. Only the touched nets keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
-  }
+puts "ECO: [dict size $swapped] launching registers moved to a slower flavour for hold"
+dict for {name master} $swapped {
+  puts "  $name -> $master"
 }
-puts "ECO: guides cleared on $cleared untouched nets"
-
-# ROUTING
-# The routing layers are the floorplan's, kept in the database.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts [format "after ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

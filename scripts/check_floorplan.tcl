@@ -32,8 +32,17 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-if {abs($utilization - 53.0) > 2.0} {
-  fail [format "utilization %.1f%%, not 53 +- 2" $utilization]
+
+# The target holds for the routed design. At global placement the tree, the
+# spares and the repair buffers are still to come, and they added 2.8 points
+# in run 011 (50.1% there, 52.9% after global routing), so the band moves down
+# by as much.
+set target 53.0
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+  set target [expr {$target - 2.8}]
+}
+if {abs($utilization - $target) > 2.0} {
+  fail [format "utilization %.1f%%, not %.1f +- 2" $utilization $target]
 }
 
 # THRESHOLD VOLTAGES
@@ -175,13 +184,35 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# A wire's path may start on an M1 pin under its first via. Only two points in
+# a row on one layer (a segment) or a patch count as routing on that layer.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set after_point 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer ""
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$after_point} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set after_point 1
+    } else {
+      if {$op == $::odb::dbWireDecoder_RECT} {
+        set layer [[$decoder getLayer] getName]
+      }
+      set after_point 0
+    }
+    if {$layer ne "" && $layer ni $allowed} {
+      fail "net [$net getName] is routed on $layer"
       break
     }
   }
