@@ -44,6 +44,9 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 # Only threshold-voltage swaps, which keep each cell's footprint and pins, so
 # the routing stands as the router left it. An ECO that adds buffers and
 # reroutes their nets stopped in run 011 (runs/011-first-signoff.rst).
+# The global router's callbacks follow every swap, and crash unless it holds
+# the routing (seen in run 011), so it is started here and closed below.
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 
@@ -100,6 +103,7 @@ puts "ECO: [dict size $swapped] launching registers moved to a slower flavour fo
 dict for {name master} $swapped {
   puts "  $name -> $master"
 }
+global_route -end_incremental
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts [format "after ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
