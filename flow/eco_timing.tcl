@@ -91,12 +91,35 @@ for {set round 0} {$round < 4} {incr round} {
     if {$master eq "NULL" || $setup_slack < 20.0} {
       continue
     }
+    # A slower register also needs more hold at its own inputs: the swap
+    # stays only where those keep the margin.
+    set old_master [$inst getMaster]
     $inst swapMaster $master
+    set hold_slack 1e6
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $hold_slack} {
+        set hold_slack $slack
+      }
+    }
+    if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
+      $inst swapMaster $old_master
+      dict set swapped $name kept
+      continue
+    }
     dict set swapped $name [$master getName]
     incr changed
   }
   if {$changed == 0} {
     break
+  }
+}
+dict for {name master} $swapped {
+  if {$master eq "kept"} {
+    dict unset swapped $name
   }
 }
 puts "ECO: [dict size $swapped] launching registers moved to a slower flavour for hold"
