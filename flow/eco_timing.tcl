@@ -63,6 +63,20 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
+proc worst_hold {name direction} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == $direction"] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set swapped {}
 for {set round 0} {$round < 4} {incr round} {
   # Names first, since a swap invalidates the path ends.
@@ -91,21 +105,15 @@ for {set round 0} {$round < 4} {incr round} {
     if {$master eq "NULL" || $setup_slack < 20.0} {
       continue
     }
-    # A slower register also needs more hold at its own inputs: the swap
-    # stays only where those keep the margin.
+    # The swap stays only where the paths that the register launches gain
+    # hold and its own inputs keep the margin: the flavours differ in clock
+    # pin load and, at FF, not always in the expected direction.
     set old_master [$inst getMaster]
+    set launch_before [worst_hold $name output]
     $inst swapMaster $master
-    set hold_slack 1e6
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] eq "CLK"} {
-        continue
-      }
-      set slack [get_property $pin slack_min]
-      if {$slack ne "INF" && $slack < $hold_slack} {
-        set hold_slack $slack
-      }
-    }
-    if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
+    set launch_after [worst_hold $name output]
+    set hold_slack [worst_hold $name input]
+    if {$launch_after <= $launch_before || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
       $inst swapMaster $old_master
       dict set swapped $name kept
       continue
