@@ -41,8 +41,8 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 }
 
 # REPAIR
-# Only threshold-voltage swaps, which keep each cell's footprint and pins, so
-# the routing stands as the router left it. An ECO that adds buffers and
+# Only threshold-voltage swaps for setup, which keep each cell's footprint and
+# pins, so the routing stands as the router left it. An ECO that adds buffers and
 # reroutes their nets stopped in run 011 (runs/011-first-signoff.rst).
 # The global router's callbacks follow every swap, and crash unless it holds
 # the routing (seen in run 011), so it is started here and closed below.
@@ -50,90 +50,9 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 
-# Hold: the register that launches each failing path moves to the next slower
-# flavour (SL, L, R), where every one of its pins keeps 20 ps of setup slack.
-proc slower_master {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
-    return NULL
-  }
-  set next [dict get {SL L L R R {}} $flavour]
-  if {$next eq ""} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $stem$next]
-}
-
-proc worst_hold {name direction} {
-  set worst 1e6
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == $direction"] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
-      continue
-    }
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-set swapped {}
-for {set round 0} {$round < 4} {incr round} {
-  # Names first, since a swap invalidates the path ends.
-  set starts {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max $::env(ECO_HOLD_MARGIN)] {
-    set start [[get_property $path_end startpoint] instance]
-    if {$start ne "NULL"} {
-      dict set starts [get_full_name $start] 1
-    }
-  }
-  set changed 0
-  foreach name [dict keys $starts] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [dict exists $swapped $name]} {
-      continue
-    }
-    set setup_slack 1e6
-    foreach pin [get_pins -of_objects [get_cells $name]] {
-      set slack [get_property $pin slack_max]
-      if {$slack ne "INF" && $slack < $setup_slack} {
-        set setup_slack $slack
-      }
-    }
-    set master [slower_master [$inst getMaster]]
-    if {$master eq "NULL" || $setup_slack < 20.0} {
-      continue
-    }
-    # The swap stays only where the paths that the register launches gain
-    # hold and its own inputs keep the margin: the flavours differ in clock
-    # pin load and, at FF, not always in the expected direction.
-    set old_master [$inst getMaster]
-    set launch_before [worst_hold $name output]
-    $inst swapMaster $master
-    set launch_after [worst_hold $name output]
-    set hold_slack [worst_hold $name input]
-    if {$launch_after <= $launch_before || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
-      $inst swapMaster $old_master
-      dict set swapped $name kept
-      continue
-    }
-    dict set swapped $name [$master getName]
-    incr changed
-  }
-  if {$changed == 0} {
-    break
-  }
-}
-dict for {name master} $swapped {
-  if {$master eq "kept"} {
-    dict unset swapped $name
-  }
-}
-puts "ECO: [dict size $swapped] launching registers moved to a slower flavour for hold"
-dict for {name master} $swapped {
-  puts "  $name -> $master"
-}
+# Hold is left as it is. Moving the launching register to a slower flavour
+# was tried on run 011 and made hold worse (-1.3 to -5.7 ps at FF), and a hold
+# buffer needs the routing ECO, which stopped there.
 global_route -end_incremental
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
