@@ -79,21 +79,57 @@ Extracted at both corners, the routed database read::
 
    routed: setup -10.9 ps, hold -1.3 ps
 
-The ECO repaired setup by five threshold-voltage swaps (+3.2 ps) and hold by
-120 buffers (+5.0 ps), and ripped up 572 nets. Its detailed routing then
-stopped at once on an option that the router no longer takes (DRT-0509,
-``-bottom_routing_layer``), fixed in ``fcb016c``. On the second attempt the
-router's first iteration reported 777,764 violations at 30% of the die, after
-0 at 10% and 20%, with memory at 28 GB, and the stage was stopped after 7
-minutes. The finish stage and sign-off were then run by hand from the
-router's own database (``5_route.odb``), with the commands of the ``finish``
-stage and ``make -k signoff-command own-checks``, so the sign-off figures
-below are those of the routed design without any ECO.
+The ECO stage took six attempts on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - result
+   * - 1
+     - 5 threshold-voltage swaps (setup +3.2 ps), 120 hold buffers (+5.0
+       ps), 572 nets ripped up
+     - detailed routing refused ``-bottom_routing_layer`` (DRT-0509); fixed
+       in ``fcb016c``
+   * - 2
+     - the same
+     - 777,764 violations at 30% of the router's first iteration (0 at 10%
+       and 20%), 28 GB; stopped after 7 minutes
+   * - 3
+     - the same, with the guides of the 60,234 untouched nets cleared
+     - 777,886 violations at 30%; stopped, and the change reverted
+   * - 4
+     - swaps only: setup by ``repair_timing -sequence vt_swap``, hold by
+       moving each failing path's launching register to a slower flavour
+     - crashed in ``grt::GRouteDbCbk::instItermsDirty`` at the first swap,
+       since the global router held no routing
+   * - 5, 6
+     - the same, inside ``global_route -start_incremental`` and
+       ``-end_incremental``, with each hold swap checked first at the
+       register's own inputs, then at the paths it launches
+     - setup +3.7 ps, but hold -5.7 ps after extraction, on a path that a
+       spare flop moved to RVT launches at FF (clock-to-output 35.8 ps),
+       although the session's own slack had improved at each swap
+   * - 7
+     - setup swaps only; hold left as it was
+     - see below
+
+The cause of the router's blow-up is not found. A probe that made no change
+at all showed the same growth of memory in the first iteration, but was
+stopped at 20%, before the point where the count jumps, so it does not
+decide whether the blow-up needs a change.
 
 Sign-off
 --------
 
-``signoff run signoff/cclm_sync.toml`` on the final database (no ECO) ended
+After attempt 3 the finish stage was run by hand on the router's own
+database (``5_route.odb``), with the ORFS steps of the ``finish`` stage,
+then ``make -k signoff-command own-checks``. That first sign-off, without
+any ECO, is what this section reports; the run after attempt 7 follows in
+the next.
+
+``signoff run signoff/cclm_sync.toml`` on that final database ended
 in ``SIGNOFF FAIL``. Sixteen checks failed only on their own rows in
 ``signoff/pending``, which still described run 010 (``nothing fails under the
 pending row ...: remove the row``): gatesim, equiv, structure, crossings,
