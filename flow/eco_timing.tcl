@@ -45,7 +45,8 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 # pins, so the routing stands as the router left it. An ECO that adds buffers and
 # reroutes their nets stopped in run 011 (runs/011-first-signoff.rst).
 # The global router's callbacks follow every swap, and crash unless it holds
-# the routing (seen in run 011), so it is started here and closed below.
+# the routing (seen in run 011), so it is started here. It is never closed:
+# -end_incremental rerouted the swapped cells' nets and left 18 of them open.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
@@ -53,7 +54,6 @@ repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) 
 # Hold is left as it is. Moving the launching register to a slower flavour
 # was tried on run 011 and made hold worse (-1.3 to -5.7 ps at FF), and a hold
 # buffer needs the routing ECO, which stopped there.
-global_route -end_incremental
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 puts [format "after ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
