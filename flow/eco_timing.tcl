@@ -32,30 +32,13 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Only a real miss starts the ECO, which then repairs to the margins.
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
-  puts "no ECO needed"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-  exit
-}
-
 # REPAIR
-# Only threshold-voltage swaps for setup, which keep each cell's footprint and
-# pins, so the routing stands as the router left it. An ECO that adds buffers and
-# reroutes their nets stopped in run 011 (runs/011-first-signoff.rst).
-# The global router's callbacks follow every swap, and crash unless it holds
-# the routing (seen in run 011), so it is started here. It is never closed:
-# -end_incremental rerouted the swapped cells' nets and left 18 of them open.
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence "vt_swap" -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -verbose
-
-# Hold is left as it is. Moving the launching register to a slower flavour
-# was tried on run 011 and made hold worse (-1.3 to -5.7 ps at FF), and a hold
-# buffer needs the routing ECO, which stopped there.
-
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
-puts [format "after ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+# No repair is made for now, and the routed database passes on unchanged. On
+# run 011 the routing ECO (hold buffers) blew up in detailed routing, and
+# threshold-voltage swaps for setup left 18 nets open, whether or not the
+# global router was closed after them (runs/011-first-signoff.rst).
+if {$setup_before < 0.0 || $hold_before < 0.0} {
+  puts "ECO needed but not made: see runs/011-first-signoff.rst"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
