@@ -2,6 +2,8 @@
 ===========================================
 
 ``make signoff`` from a clean checkout of commit ``7242e66`` on 12 threads,
+its ECO, finish and sign-off steps repeated up to commit ``d000110`` as the
+ECO stage changed (below),
 with two changes since run 010: the core at the outline that gives 53%
 (214.596 x 132.57 um in a 218.916 x 136.89 um die, ``7b2c53c``) and a
 synthesis hook that maps unpacked arrays to word registers before Yosys
@@ -79,7 +81,7 @@ Extracted at both corners, the routed database read::
 
    routed: setup -10.9 ps, hold -1.3 ps
 
-The ECO stage took six attempts on this database:
+The ECO stage took eight attempts on this database:
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +115,20 @@ The ECO stage took six attempts on this database:
        although the session's own slack had improved at each swap
    * - 7
      - setup swaps only; hold left as it was
-     - see below
+     - setup +3.7 ps and hold -1.3 ps after extraction, but sign-off found
+       18 nets open (``u_chroma/u_context/net8894`` and others, with no or
+       partial parasitics) and 15 wires or vias missing from the GDS;
+       extraction found 614,525 segments against 615,782 on the routed
+       database
+   * - 8
+     - as 7, with the global router never closed
+       (``-end_incremental`` left out)
+     - again 614,525 segments after the ECO, so wires were lost again;
+       stopped before sign-off
+
+From ``d000110`` on the ECO stage only extracts the routed database, reports
+its slack and passes it on unchanged, and ``make signoff`` was run once
+more so that the committed flow gives the database that was signed off.
 
 The cause of the router's blow-up is not found. A probe that made no change
 at all showed the same growth of memory in the first iteration, but was
@@ -126,8 +141,8 @@ Sign-off
 After attempt 3 the finish stage was run by hand on the router's own
 database (``5_route.odb``), with the ORFS steps of the ``finish`` stage,
 then ``make -k signoff-command own-checks``. That first sign-off, without
-any ECO, is what this section reports; the run after attempt 7 follows in
-the next.
+any ECO, is what this section reports. The last ``make signoff``, with the
+ECO stage judging only, is compared with it at the end.
 
 ``signoff run signoff/cclm_sync.toml`` on that final database ended
 in ``SIGNOFF FAIL``. Sixteen checks failed only on their own rows in
@@ -206,6 +221,17 @@ floorplan check stopped at ``dbWire getShapes``, which this OpenROAD lacks,
 on the first routed database it read; with the wire decoder in its place
 (``62fa8a5``) it passed on the same database: 52.9% utilization, a 218.9 x
 136.9 um outline (1.599), 12.7% SLVT, and every signal on M2 to M7.
+
+Hand-off views
+--------------
+
+The steps of ``make handoff`` were run by hand on the router's database
+(its ``finish`` prerequisite would have rerun the ECO stage): ``flow/
+handoff_views.tcl`` in one session a corner, then the copies. They gave the
+GDS, the abstract LEF, Liberty at SS and FF, the netlist, the SPEF, the two
+mode SDCs and the spare-cell map. The views differ by corner as they should:
+``clk`` to ``dbf_luma_valid`` is 479.6 ps in the SS view and 284.2 ps in the
+FF view at the smallest load.
 
 The rtl check
 -------------

@@ -22,11 +22,10 @@ groups on their 18 by 10 grid.
 ## Targets and measured figures
 
 Figures are from run 011 in `runs/`, a `make signoff` from a clean checkout
-of commit 7242e66 (with the ECO fix fcb016c), routed and signed off without
-its ECO, which stopped in detailed routing; the finish stage and `signoff`
-then ran by hand on the router's database. Timing is `signoff`'s, on
-extracted parasitics, one corner at a time with 5% OCV. The bench figures
-come from the same `signoff` run.
+of commit 7242e66 whose ECO, finish and sign-off steps were repeated up to
+commit d000110, where the ECO stage judges the routed database and changes
+nothing. Timing is `signoff`'s, on extracted parasitics, one corner at a
+time with 5% OCV. The bench figures come from the same `signoff` run.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
@@ -58,10 +57,11 @@ placement, macros, grid, routing, antenna, power, LVS, corners, parasitics,
 SDC, constrained, exceptions). Still open, each in `signoff/pending` with its
 figure:
 
-- slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps, because the
-  ECO that repairs them (five threshold-voltage swaps and 120 hold buffers,
-  which gave +3.2 ps and +5.0 ps in the flow's timing) stopped in detailed
-  routing with 777,764 reported violations, a fault not traced yet;
+- slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps. The ECO
+  stage only judges for now: its routing repair (120 hold buffers) made the
+  router report 777,764 violations in its first iteration, and its
+  setup-only threshold-voltage swaps, which met setup (+3.7 ps), left 18
+  nets open; neither cause is found yet;
 - clock slew of 94.7 ps at TT (60 allowed) on the 63 spare flops' clock
   pins, hung on existing leaves after the tree;
 - 28 signal pins over the 0.32 ns slew limit and 6 scan ports without a
@@ -73,7 +73,7 @@ figure:
   pass on a synthesized netlist, not yet on a routed one;
 - the signed-off figures record, which needs a passing run.
 
-Since run 011 (commit 62fa8a5 and later): the synthesis hook maps flip-flops
+Since run 011's synthesis (commit cc4e7b3 and later): the synthesis hook maps flip-flops
 before Yosys's bit-level passes (cc4e7b3), the chroma path stores its block
 end words as bits 3 to 1 (d0678aa, an RTL change after the freeze, with its
 reason and proof in the specification), the flow's SDC times `scan_en` at the
@@ -106,8 +106,11 @@ Closed at this point:
 Open:
 
 - the items above, in `signoff/pending`;
-- the hand-off views from the final database (`make handoff`; see
-  `runs/011-first-signoff.rst` for what was built);
+- `make handoff` as a whole: its views (GDS, LEF, Liberty at SS and FF from
+  one session each, netlist, SPEF, SDCs, spare-cell map) were built from run
+  011's router database by the target's own steps, run by hand, since its
+  `finish` prerequisite would have rerun the ECO stage while that was being
+  changed;
 - the metal-only respin and its equivalence proof and base-layer XOR;
 - the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
