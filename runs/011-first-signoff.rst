@@ -176,8 +176,10 @@ clean checkout, which holds no locked limits beside it. What stays open:
        ``u_ds_ram2``
    * - drc
      - 86 markers of M6.W.2 (M6 over 640 nm wide) in the 62 windows that the
-       deck ran on, one M6 strap pitch apart, where the M5-to-M8 via stacks
-       land on M6
+       deck ran on; the database holds 520 M6 pads of 0.054 x 1.302 to 1.536
+       um, the middle of the grid's M5-to-M8 via stacks, one where each M5
+       strap crosses an M8 strap (the first marker, at 83.46, 47.76 um, is
+       the M5 strap at x = 83.6 under the M8 strap at y = 47.76)
    * - rtl
      - 5 outputs, 661 registers and 36 memory inputs differ (below)
    * - record
