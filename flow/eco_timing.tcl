@@ -40,5 +40,9 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before < 0.0 || $hold_before < 0.0} {
   puts "ECO needed but not made: see runs/011-first-signoff.rst"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# The routed files pass on as they are. Extraction reorders the wires in the
+# session, and a database written after it lost 15 M2 shapes from the GDS
+# (sign-off's LVS, run 011).
+file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
