@@ -2,7 +2,7 @@
 ===========================================
 
 ``make signoff`` from a clean checkout of commit ``7242e66`` on 12 threads,
-its ECO, finish and sign-off steps repeated up to commit ``d000110`` as the
+its ECO, finish and sign-off steps repeated up to commit ``a5a8809`` as the
 ECO stage changed (below),
 with two changes since run 010: the core at the outline that gives 53%
 (214.596 x 132.57 um in a 218.916 x 136.89 um die, ``7b2c53c``) and a
@@ -81,7 +81,7 @@ Extracted at both corners, the routed database read::
 
    routed: setup -10.9 ps, hold -1.3 ps
 
-The ECO stage took eight attempts on this database:
+The ECO stage took nine attempts on this database:
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +126,18 @@ The ECO stage took eight attempts on this database:
      - again 614,525 segments after the ECO, so wires were lost again;
        stopped before sign-off
 
-From ``d000110`` on the ECO stage only extracts the routed database, reports
-its slack and passes it on unchanged, and ``make signoff`` was run once
-more so that the committed flow gives the database that was signed off.
+   * - 9
+     - no repair; the session's database written out
+     - parasitics whole again (615,782 segments), but sign-off's LVS found
+       15 M2 shapes of the database missing from the GDS, the same 15 as
+       after attempt 7; the first sign-off, on the router's own file, had
+       none. The session extracts before it writes, which apparently
+       reorders the wires
+
+From ``a5a8809`` on the ECO stage extracts the routed database, reports its
+slack and passes the router's files on unchanged (copied, not written from
+the session), and ``make signoff`` was run once more so that the committed
+flow gives the database that was signed off.
 
 The cause of the router's blow-up is not found. A probe that made no change
 at all showed the same growth of memory in the first iteration, but was

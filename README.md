@@ -23,7 +23,7 @@ groups on their 18 by 10 grid.
 
 Figures are from run 011 in `runs/`, a `make signoff` from a clean checkout
 of commit 7242e66 whose ECO, finish and sign-off steps were repeated up to
-commit d000110, where the ECO stage judges the routed database and changes
+commit a5a8809, where the ECO stage judges the routed database and changes
 nothing. Timing is `signoff`'s, on extracted parasitics, one corner at a
 time with 5% OCV. The bench figures come from the same `signoff` run.
 
@@ -61,7 +61,9 @@ figure:
   stage only judges for now: its routing repair (120 hold buffers) made the
   router report 777,764 violations in its first iteration, and its
   setup-only threshold-voltage swaps, which met setup (+3.7 ps), left 18
-  nets open; neither cause is found yet;
+  nets open; neither cause is found yet, and a database written after
+  extraction also lost 15 M2 shapes from the GDS, so the stage now passes
+  the router's files on as they are;
 - clock slew of 94.7 ps at TT (60 allowed) on the 63 spare flops' clock
   pins, hung on existing leaves after the tree;
 - 28 signal pins over the 0.32 ns slew limit and 6 scan ports without a
