@@ -94,7 +94,8 @@ Closed at this point:
   (d0678aa);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
-  CI;
+  CI, which passed in 17 minutes on commit 8190f90 from an empty work folder
+  with only PATH set;
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing,
   antennas, LVS (metal traced to pins; the kit has no LVS deck), parasitics,
