@@ -233,6 +233,13 @@ on the first routed database it read; with the wire decoder in its place
 (``62fa8a5``) it passed on the same database: 52.9% utilization, a 218.9 x
 136.9 um outline (1.599), 12.7% SLVT, and every signal on M2 to M7.
 
+The last ``make signoff``, at ``a5a8809`` with the ECO stage passing the
+router's files on, ended in ``SIGNOFF OPEN``: 21 checks passed, every
+failure stands in ``signoff/pending`` (rtl, ir, drc, slack, clocks,
+electrical, record), and the figures of each open item are the ones above.
+Antenna is not applicable, since the kit has no antenna rules; lock, frozen,
+rebuilt, levels and faults have nothing to judge here.
+
 Hand-off views
 --------------
 

@@ -51,11 +51,8 @@ time with 5% OCV. The bench figures come from the same `signoff` run.
 
 The design is **not signed off**. Run 011 took the design from a clean
 checkout through routing to GDS and through the whole `signoff` run for the
-first time. It ended in `SIGNOFF FAIL`: most failures were pending rows that
-still described run 010 and now pass (gatesim, equiv, structure, crossings,
-placement, macros, grid, routing, antenna, power, LVS, corners, parasitics,
-SDC, constrained, exceptions). Still open, each in `signoff/pending` with its
-figure:
+first time. Its last `make signoff` ended in `SIGNOFF OPEN`: 21 checks
+passed, and every failure stands in `signoff/pending` with its figure:
 
 - slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps. The ECO
   stage only judges for now: its routing repair (120 hold buffers) made the
