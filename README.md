@@ -94,9 +94,10 @@ Closed at this point:
   CI, which passed in 17 minutes on commit 8190f90 from an empty work folder
   with only PATH set;
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
-  equivalence, structure, crossings, placement, macros, grid, routing,
-  antennas, LVS (metal traced to pins; the kit has no LVS deck), parasitics,
-  corners, SDC, constrained, exceptions, power, port skew and output budgets;
+  equivalence, structure, crossings, placement, macros, grid, routing (the
+  kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
+  deck), parasitics, corners, SDC, constrained, exceptions, power, port skew
+  and output budgets;
 - the own checks on run 011's final database: scan shift through all eight
   chains (49 `hclk` flops in chain 0, 1,818 to 1,824 `clk` flops in each of
   chains 1 to 7, spare flops included), the four-state Icarus run, spare
