@@ -239,6 +239,9 @@ failure stands in ``signoff/pending`` (rtl, ir, drc, slack, clocks,
 electrical, record), and the figures of each open item are the ones above.
 Antenna is not applicable, since the kit has no antenna rules; lock, frozen,
 rebuilt, levels and faults have nothing to judge here.
+The four own checks then passed inside ``make signoff`` as well: scan shift,
+the four-state run, floorplan and SLVT (52.9%, 12.7%), and spare cells
+(2.06%, 15.9 um).
 
 Hand-off views
 --------------
