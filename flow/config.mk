@@ -63,8 +63,13 @@ export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL          = $(FLOW_DIR)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT          = 100
-export HOLD_SLACK_MARGIN        = 5
-export SETUP_SLACK_MARGIN       = 0
+# Run 011 ended 10.9 ps short of setup at SS and 0.35 ps short of hold at FF
+# after routing, and 28 pins over the slew limit that the estimates had met:
+# repair now aims past each by a margin (ps and percent).
+export HOLD_SLACK_MARGIN        = 8
+export SETUP_SLACK_MARGIN       = 20
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
 
 # CLOCK TREE
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prepare.tcl

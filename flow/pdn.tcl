@@ -15,16 +15,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The M8 pair sits in the gap between two M6 pairs, so that the via stacks
-# from M5 pass M6 clear of the other net's strap.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# from M5 pass M6 clear of the other net's strap. Run 011 fed the M5 straps
+# every 21.6 um and read 2.15% of static drop at a region memory; at 10.8 um
+# each M5 strap carries its cells' current half as far. M8 and M9 lie above
+# the signal layers, so the denser straps take no routing track.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays above M6 break the cut spacing rules, hence the pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 leaves an M6 pad as tall as its cut array, and M6 may
+# be at most 0.64 um wide across its direction (rule M6.W.2): run 011's
+# arrays of 17 to 20 rows left pads of 1.30 to 1.54 um. Seven rows at
+# 0.078 um give 6 x 0.078 + 0.054 = 0.522 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES

@@ -130,9 +130,49 @@ proc output_net {block inst} {
   return $net
 }
 
+# PORT BUFFERS
+# The flow buffers ports before global placement, when the scan ports are
+# still unread or tied, so run 011 left six of them without a buffer. Each
+# scan port gets one here, beside its pin, and detailed placement legalises
+# it. Input: port -> buffer -> chain; output: chain -> buffer -> port.
+set core [$block getCoreArea]
+proc place_at_port {block bterm inst core} {
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc buffer_port {block name core} {
+  set db [ord::get_db]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set clean [string map {[ _ ] {}} $name]
+  set port_net [odb::dbNet_create $block ${clean}_port]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${clean}_buffer]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  place_at_port $block $bterm $buffer $core
+  return $buffer
+}
+
 set index 0
+set port_buffers 0
 foreach chain $chains {
   set previous [port_net $block "scan_in\[$index\]"]
+  buffer_port $block "scan_in\[$index\]" $core
+  incr port_buffers
   foreach name $chain {
     set inst [$block findInst $name]
     set scan_input [$inst findITerm SI]
@@ -161,9 +201,14 @@ foreach chain $chains {
     }
   }
 
+  buffer_port $block "scan_out\[$index\]" $core
+  incr port_buffers
+
   puts "Scan chain $index: [llength $chain] flops"
   incr index
 }
+
+puts "Scan port buffers: $port_buffers"
 
 # SUPPLIES
 # Buffers that timing-driven placement added have no supply connections yet.
