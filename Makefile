@@ -25,7 +25,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spa
                    flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.hash
-ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_timing.tcl
+ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco_timing.tcl
 FINISH_INPUTS    = $(STAMPS)/eco.hash flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place cts route eco finish reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
@@ -82,8 +82,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # The ECO starts from the router's own database each time, and its result
 # takes the place of the routed database that the final stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_before \
+	  ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_after \
+	  ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	cp $< $@

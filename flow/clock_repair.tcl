@@ -2,9 +2,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MEMORY CLOCK PINS
-# Each memory clock pin joins the leaf net of the nearest flop that hangs on
-# the same root net without a clock gate, so it is clocked with its
-# neighbours.
+# Each memory gets a leaf buffer of its own, of the same cell and on the same
+# parent net as the leaf of the nearest flop that hangs on the same root net
+# without a clock gate, so it is clocked with its neighbours. Run 011 hung the
+# memory pins on that leaf itself, whose 1 to 2 memory clock pins then slowed
+# the edge at every flop of the leaf (112 ps at SS on the estimates of run
+# 012's tree, against the 60 ps at TT that the specification allows).
 proc leaf_of_root {block root_name} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -37,18 +40,36 @@ proc leaf_of_root {block root_name} {
   return $leaves
 }
 
-set leaves_by_root {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The pins of each memory, with their root net
+set memories {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
+  dict lappend memories $inst_name [list $pin_name $root_name]
+}
+
+set leaves_by_root {}
+set index 0
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  set root_name [lindex $pins 0 1]
   if {![dict exists $leaves_by_root $root_name]} {
     dict set leaves_by_root $root_name [leaf_of_root $block $root_name]
   }
   set leaves [dict get $leaves_by_root $root_name]
   if {[llength $leaves] == 0} {
-    error "no leaf net of $root_name for $inst_name/$pin_name"
+    error "no leaf net of $root_name for $inst_name"
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  set first [$inst findITerm [lindex $pins 0 0]]
+  lassign [$first getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -60,8 +81,40 @@ foreach entry $::macro_clock_pins {
       set best $net
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its flop" $inst_name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  set leaf_driver [net_driver $best]
+  if {$leaf_driver eq "NULL"} {
+    error "leaf net [$best getName] has no driver"
+  }
+  set leaf_buffer [$leaf_driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $net
+  }
+
+  # Beside the memory's clock pins, outside its halo; detailed placement
+  # below makes it legal.
+  set width [[$leaf_buffer getMaster] getWidth]
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 5 * $dbu - $width}]
+  } else {
+    set x [expr {[$box xMax] + 5 * $dbu}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$leaf_buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: %d clock pins on %s from %s (leaf %s), %.1f um from its flop" \
+    $inst_name [llength $pins] [$buffer getName] [$parent getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
 }
 
 # CONSTRAINTS WITH THE TREE

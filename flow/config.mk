@@ -75,7 +75,9 @@ export CAP_MARGIN               = 20
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Spare flops stand alone on a 16 um grid: clusters of at most 25 um keep
+# their leaves short (run 012's first tree had leaves of up to 38 um).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 25 -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # ROUTING

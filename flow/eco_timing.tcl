@@ -1,48 +1,179 @@
+# ECO on the routed database: threshold-voltage swaps for setup, delay cells
+# for hold, then a routing ECO for the delay cells alone. The slack comes from
+# the extracted SPEF that flow/eco_extract.tcl wrote of the same database;
+# this session never extracts, since a database written after extraction lost
+# M2 shapes from the GDS in run 011.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# SCAN ENABLE
-# The flow's SDC leaves scan_en free so that its tree is buffered and shift
-# paths get hold repair, which also times it at the functional period. It
-# switches only in shift, which sign-off times at 10 ns and which func holds at
-# 0 by case analysis, so its paths take the shift period here (11 periods of
-# clk, 4 of hclk). Without this, the clock gates' SE pins alone missed setup
-# by up to 24 ps after global routing in run 011.
-set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
-set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks hclk]
-set block [ord::get_db_block]
+proc capture_report {script} {
+  sta::redirect_string_begin
+  uplevel 1 $script
+  return [sta::redirect_string_end]
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 
-# PARASITICS
-# The routed wires are extracted once and read for each corner, since a SPEF
-# read without a corner leaves the fast corner's hold a few ps off.
-proc read_routed_parasitics {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc slack_line {label} {
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+slack_line "routed"
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+
+# Cells on the worst paths, one path an end point: each as its database
+# instance and the STA pin of the output that the path leaves it by.
+proc path_cells {min_max count slack_max} {
+  set cells {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $count \
+                      -endpoint_path_count 1 -slack_max $slack_max] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        lappend cells [list $inst $pin]
+      }
+    }
+  }
+  return $cells
+}
+
+# SETUP
+# A cell on a path short of the margin takes the SLVT flavour of its master,
+# which has the same layout (only the implant layers differ), so no wire
+# moves. Registers, clock-tree cells, spares and do-not-touch cells stay, as
+# does a cell whose outputs have less than 10 ps of hold slack.
+set swaps 0
+for {set round 0} {$round < 10 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+  set changed 0
+  foreach cell [path_cells max 200 $setup_margin] {
+    lassign $cell inst output
+    set name [$inst getName]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isSequential] || [$master isBlock] || [string match spare_* $name] ||
+        [regexp {^(clkbuf|clkload|cts)} [file tail $name]] ||
+        ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
+      continue
+    }
+    set faster [$db findMaster ${stem}SL]
+    set hold_slack [get_property $output slack_min]
+    if {$faster eq "NULL" || ($hold_slack ne "INF" && $hold_slack < 10.0)} {
+      continue
+    }
+    $inst swapMaster $faster
+    incr swaps
+    incr changed
+  }
+  slack_line "setup round $round, $changed swaps"
+  if {$changed == 0} {
+    break
+  }
+}
+puts "Setup swaps: $swaps"
+
+# HOLD
+# An end point short of the hold margin gets a delay cell in front of its pin,
+# where its setup slack leaves room for one.
+set delay_cells {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [[$path_end vertex] pin]
+  set setup_slack [get_property $pin slack_max]
+  if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+    puts "Hold end point [get_full_name $pin] left alone: a port"
+  } elseif {$setup_slack ne "INF" && $setup_slack < 60.0} {
+    puts "Hold end point [get_full_name $pin] left alone: setup slack $setup_slack ps"
+  } else {
+    lappend delay_cells $pin
   }
 }
 
-read_routed_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+# ROUTING ECO
+# Fill comes out, every placed cell is locked so that legalisation moves only
+# the new delay cells, and only the nets whose pins changed are routed again.
+proc routing_eco {block delay_cells} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
 
-# REPAIR
-# No repair is made for now, and the routed database passes on unchanged. On
-# run 011 the routing ECO (hold buffers) blew up in detailed routing, and
-# threshold-voltage swaps for setup left 18 nets open, whether or not the
-# global router was closed after them (runs/011-first-signoff.rst).
-if {$setup_before < 0.0 || $hold_before < 0.0} {
-  puts "ECO needed but not made: see runs/011-first-signoff.rst"
+  set index 0
+  set new_nets {}
+  foreach pin $delay_cells {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net_before [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend new_nets $net_before [$iterm getNet]
+    incr index
+  }
+  puts "Hold delay cells: $index"
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set destroyed 0
+  foreach net [lsort -unique $new_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Wires taken off for the ECO: $destroyed"
+  global_route -end_incremental
+  global_connect
+
+  # The router's arguments are the flow's own (scripts/detail_route.tcl).
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  lappend arguments -verbose 1 -drc_report_iter_step 5 \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route {*}$arguments
+  if {![design_is_routed]} {
+    error "ECO: the design has unrouted nets"
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
-# The routed files pass on as they are. Extraction reorders the wires in the
-# session, and a database written after it lost 15 M2 shapes from the GDS
-# (sign-off's LVS, run 011).
-file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+if {[llength $delay_cells] > 0} {
+  routing_eco $block $delay_cells
+}
+slack_line "after the ECO (new nets without parasitics)"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
