@@ -1,13 +1,17 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MEMORY CLOCK PINS
-# Each memory gets a leaf buffer of its own, of the same cell and on the same
-# parent net as the leaf of the nearest flop that hangs on the same root net
-# without a clock gate, so it is clocked with its neighbours. Run 011 hung the
-# memory pins on that leaf itself, whose 1 to 2 memory clock pins then slowed
-# the edge at every flop of the leaf (112 ps at SS on the estimates of run
-# 012's tree, against the 60 ps at TT that the specification allows).
+# Each memory gets a clock buffer of its own on the parent net of the leaf of
+# the nearest flop that hangs on the same root net without a clock gate, so it
+# is clocked with its neighbours. A memory clock pin loads as much as 50
+# flops (25 fF). Run 011 hung the pins on that leaf itself, which then slowed
+# the edge at every flop of the leaf (112 ps at SS on run 012's first tree,
+# against 60 ps at TT in the specification); a leaf-size buffer beside the
+# memory was 55 ps late and gave the two-pin memories a 71 ps edge. So the
+# buffer is a strong one (BUFx12f, BUFx16f for two pins), half-way between
+# the parent net's driver and the memory's pins.
 proc leaf_of_root {block root_name} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -88,7 +92,8 @@ dict for {inst_name pins} $memories {
   }
   set leaf_buffer [$leaf_driver getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+  set buffer_master [$db findMaster [expr {[llength $pins] > 1 ? "BUFx16f_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -97,18 +102,18 @@ dict for {inst_name pins} $memories {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
 
-  # Beside the memory's clock pins, outside its halo; detailed placement
-  # below makes it legal.
-  set width [[$leaf_buffer getMaster] getWidth]
-  set box [$inst getBBox]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - 5 * $dbu - $width}]
-  } else {
-    set x [expr {[$box xMax] + 5 * $dbu}]
+  # Half-way between the parent net's driver and the memory's clock pins;
+  # detailed placement below makes it legal.
+  set parent_driver [net_driver $parent]
+  if {$parent_driver eq "NULL"} {
+    error "parent net [$parent getName] has no driver"
   }
+  lassign [$parent_driver getAvgXY] found driver_x driver_y
+  set x [expr {($driver_x + $pin_x) / 2}]
+  set y [expr {($driver_y + $pin_y) / 2}]
   set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$leaf_buffer getMaster] getHeight])}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "%s: %d clock pins on %s from %s (leaf %s), %.1f um from its flop" \

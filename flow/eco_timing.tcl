@@ -90,10 +90,14 @@ puts "Setup swaps: $swaps"
 # HOLD
 # An end point short of the hold margin gets a delay cell in front of its pin,
 # where its setup slack leaves room for one.
+# The end pins are read off before any other query, since a slack query can
+# free the path ends that find_timing_paths returned (it crashed so).
 set delay_cells {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [[$path_end vertex] pin]
+set hold_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                                -endpoint_path_count 1 -slack_max $hold_margin] {
+  [$path_end vertex] pin
+}]
+foreach pin $hold_pins {
   set setup_slack [get_property $pin slack_max]
   if {[sta::sta_to_db_pin $pin] eq "NULL"} {
     puts "Hold end point [get_full_name $pin] left alone: a port"
@@ -104,35 +108,138 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
   }
 }
 
-# ROUTING ECO
-# Fill comes out, every placed cell is locked so that legalisation moves only
-# the new delay cells, and only the nets whose pins changed are routed again.
-proc routing_eco {block delay_cells} {
+# SIZING
+# Where swaps leave setup short, a cell on a failing path takes a stronger
+# master of its own function and flavour (NAND2x1 to NAND2x2, say), if that
+# raises the end point's slack without costing hold. A new size changes the
+# footprint, so these cells go through the routing ECO below.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc stronger_masters {db master} {
+  if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> family vt]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {$candidate eq $master || [dont_use $name] ||
+          ![regexp "^[string map {. \\.} $family]x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] ||
+          [$candidate getWidth] <= [$master getWidth] ||
+          [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      lappend found [list [$candidate getWidth] $candidate]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+set resized {}
+set hold_floor [expr {min($hold_before, 0.0)}]
+set need_sizing [expr {[sta::worst_slack -max] < $setup_margin}]
+if {$need_sizing || [llength $delay_cells] > 0} {
   remove_fillers
+  global_route -start_incremental
+}
+for {set round 0} {$round < 4 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+  set changed 0
+  set failing [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 \
+                                -endpoint_path_count 1 -slack_max $setup_margin] {
+    list [[$path_end vertex] pin] [[$path_end path] pins]
+  }]
+  foreach entry $failing {
+    lassign $entry end_pin path_pins
+    foreach pin $path_pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock] ||
+          [string match spare_* [$inst getName]] ||
+          [regexp {^(clkbuf|clkload|cts)} [file tail [$inst getName]]]} {
+        continue
+      }
+      set best $master
+      set best_slack [get_property $end_pin slack_max]
+      foreach candidate [stronger_masters $db $master] {
+        $inst swapMaster $candidate
+        set slack [get_property $end_pin slack_max]
+        if {$slack > $best_slack + 0.5 && [sta::worst_slack -min] >= $hold_floor} {
+          set best $candidate
+          set best_slack $slack
+        }
+      }
+      $inst swapMaster $best
+      if {$best ne $master} {
+        puts [format "Sized %s: %s to %s, end point %.1f ps" [$inst getName] \
+          [$master getName] [$best getName] $best_slack]
+        if {$inst ni $resized} {
+          lappend resized $inst
+        }
+        incr changed
+      }
+    }
+  }
+  slack_line "sizing round $round, $changed cells"
+  if {$changed == 0} {
+    break
+  }
+}
+puts "Cells sized: [llength $resized]"
+
+# ROUTING ECO
+# Every other placed cell is locked, so that legalisation moves only the
+# delay cells and the sized cells, and only the nets on them are routed again.
+proc routing_eco {block delay_cells resized} {
+  # The delay cells are made in the database directly: insert_buffer stops
+  # with EST-0104 while the global router is in incremental mode.
+  set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set index 0
+  set nets {}
+  foreach pin $delay_cells {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master eco_hold_$index]
+    set new_net [odb::dbNet_create $block eco_hold_net_$index]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend nets $net $new_net
+    incr index
+  }
+  puts "Hold delay cells: $index"
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+
   set locked {}
+  set moved {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized &&
+        ![string match eco_hold_* [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  global_route -start_incremental
-
-  set index 0
-  set new_nets {}
-  foreach pin $delay_cells {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net_before [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend new_nets $net_before [$iterm getNet]
-    incr index
-  }
-  puts "Hold delay cells: $index"
-
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -140,13 +247,13 @@ proc routing_eco {block delay_cells} {
   check_placement -verbose
 
   set destroyed 0
-  foreach net [lsort -unique $new_nets] {
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "Wires taken off for the ECO: $destroyed"
+  puts "Wires taken off for the ECO: $destroyed of [llength [lsort -unique $nets]] nets"
   global_route -end_incremental
   global_connect
 
@@ -161,6 +268,10 @@ proc routing_eco {block delay_cells} {
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   lappend arguments -verbose 1 -drc_report_iter_step 5 \
     -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if {[env_var_equals ECO_DRY_RUN 1]} {
+    puts "ECO_DRY_RUN: detailed routing left out"
+    return
+  }
   detailed_route {*}$arguments
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
@@ -171,9 +282,14 @@ proc routing_eco {block delay_cells} {
   check_placement
 }
 
-if {[llength $delay_cells] > 0} {
-  routing_eco $block $delay_cells
+if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
+  routing_eco $block $delay_cells $resized
+} elseif {$need_sizing} {
+  # Fill came out for sizing that found nothing to change; it goes back.
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-slack_line "after the ECO (new nets without parasitics)"
+slack_line "after the ECO (new and sized nets without extracted parasitics)"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
