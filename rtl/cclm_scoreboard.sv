@@ -217,21 +217,31 @@ module cclm_scoreboard
 
   // DESCRIPTOR PORT
   // Ready falls in the cycle a descriptor of a region not yet started is offered. The same-cycle
-  // term accepts it in the cycle its region's first block is offered.
+  // term accepts it in the cycle its region's first block is offered. Ready is formed for each
+  // tag first and the offered tag only selects among the four, so that the tag reaches the port
+  // through one 4:1 selection (its in-to-out path missed setup in runs 003 to 012).
   cdesc_t desc_main;
   cdesc_t desc_skid;
   logic   desc_main_valid;
   logic   desc_skid_valid;
   logic   desc_room;
   logic   desc_started;
+  logic [3:0] tag_started;
+  logic [3:0] tag_ready;
   logic   desc_take;
   logic   queue_room;
   logic   push;
   logic   desc_main_free;
   logic   desc_skid_load;
 
-  assign desc_started = started[rec_cdesc.tag] || (luma_offer && luma_offer_tag == rec_cdesc.tag);
-  assign rec_cdesc_ready = desc_room && cdesc_port_open && desc_started;
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      tag_started[t] = started[t] || (luma_offer && luma_offer_tag == 2'(t));
+      tag_ready[t]   = desc_room && cdesc_port_open && tag_started[t];
+    end
+  end
+  assign desc_started = tag_started[rec_cdesc.tag];
+  assign rec_cdesc_ready = tag_ready[rec_cdesc.tag];
   assign desc_take = rec_cdesc_valid && rec_cdesc_ready;
   assign push = desc_main_valid && queue_room;
   assign desc_main_free = !desc_main_valid || push;
