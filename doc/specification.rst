@@ -831,3 +831,19 @@ Changes after the freeze:
        information. A Yosys induction proof of the old and new chroma path
        (bits 3 to 1 paired, old bit 0 against 1) proved all 2,601 points;
        the bench, coverage and mutants gave the same results as before.
+   * - ``fae472b``
+     - the scoreboard forms ``rec_cdesc_ready`` for each of the four tags
+       (started or offered this cycle, queue room, port open) and the
+       offered tag selects one; the function is unchanged
+     - The same-cycle port path from ``rec_cdesc_tag`` to
+       ``rec_cdesc_ready`` missed setup at SS in runs 003, 006, 007 and 011
+       and, in run 012's first global route, by 15.2 ps, its only failing
+       end point, with every cell on it already SLVT. The tag now passes one
+       4:1 selection instead of the started-bit selection, the bypass
+       compare and the AND behind them. ``scripts/prove_rtl_change.sh``
+       (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``, with
+       memories mapped to registers) proved all 1,051 points of the new
+       scoreboard equal to the old one. On a copy with the port-open term
+       left out of ``tag_ready`` it failed, with ``rec_cdesc_ready`` the one
+       point left unproven. The bench (15 of 15 runs), coverage and mutants
+       (26 of 30, 15 of 20 in control) gave the same results as before.

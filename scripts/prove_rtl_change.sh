@@ -2,9 +2,12 @@
 # Usage: scripts/prove_rtl_change.sh OLD_COMMIT MODULE FILE
 # Proves that MODULE in FILE of the work tree equals the same module at
 # OLD_COMMIT: Yosys pairs the registers by name (equiv_make), then proves each
-# pairing by SAT and induction (equiv_simple, equiv_induct). Exits 1 unless
-# every point is proven (equiv_status -assert). Used for RTL changes after
-# the freeze (specification, RTL freeze).
+# pairing by SAT and induction (equiv_simple, equiv_induct). Memories are
+# mapped to registers first, since the SAT passes cannot read memory cells.
+# Exits 1 unless every point is proven (equiv_status -assert), and then lists
+# the points that equiv_simple left unproven. equiv_induct cannot read the
+# clock gate's black box, so a point that only induction could prove fails.
+# Used for RTL changes after the freeze (specification, RTL freeze).
 set -euo pipefail
 old_commit=$1
 module=$2
@@ -35,12 +38,12 @@ context="$work/cells.sv $context"
 yosys -q -l "$work/prove.log" -p "
   read_slang $context $work/old.sv --top $module
   hierarchy -top $module
-  proc; opt_clean; flatten; memory -nomap; opt_clean
+  proc; opt_clean; flatten; memory; opt_clean
   rename $module gold
   design -stash gold
   read_slang $context $root/$file --top $module
   hierarchy -top $module
-  proc; opt_clean; flatten; memory -nomap; opt_clean
+  proc; opt_clean; flatten; memory; opt_clean
   rename $module gate
   design -stash gate
   design -copy-from gold -as gold gold
@@ -49,8 +52,10 @@ yosys -q -l "$work/prove.log" -p "
   hierarchy -top equiv
   async2sync
   equiv_simple -seq 5
+  tee -q -o $work/simple.txt equiv_status
   equiv_induct -seq 5
+  tee -o $work/status.txt equiv_status
   equiv_status -assert
-" || { tail -20 "$work/prove.log"; exit 1; }
+" || { tail -20 "$work/prove.log"; echo "Left unproven by equiv_simple:"; grep -A40 "unproven" "$work/simple.txt" 2>/dev/null || echo "(no status written)"; echo "NOT PROVEN: $module in $file against $old_commit"; exit 1; }
 grep -E "Found [0-9]+ \\\$equiv cells|Of those cells|proven" "$work/prove.log" | tail -4
 echo "PROVEN: $module in $file equals $old_commit"
