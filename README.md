@@ -74,10 +74,20 @@ passed, and every failure stands in `signoff/pending` with its figure:
 
 Since run 011's synthesis (commit cc4e7b3 and later): the synthesis hook maps flip-flops
 before Yosys's bit-level passes (cc4e7b3), the chroma path stores its block
-end words as bits 3 to 1 (d0678aa, an RTL change after the freeze, with its
-reason and proof in the specification), the flow's SDC times `scan_en` at the
-shift period, and the floorplan check reads routed wires. None of these has
-been through the flow to GDS yet.
+end words as bits 3 to 1 (d0678aa) and the scoreboard forms
+`rec_cdesc_ready` for each tag (fae472b), two RTL changes after the freeze
+with their reasons and proofs in the specification; the flow's SDC times
+`scan_en` at the shift period; the grid has M8 and M9 straps every 10.8 um
+and shorter M5-to-M8 via stacks; the 16 scan ports have buffers; each
+memory's clock pins get a strong buffer of their own; and the ECO stage
+swaps, sizes and adds delay cells with a routing ECO. Run 012, a
+`make signoff` from a clean checkout of fae472b, took all of these through
+global routing: no overflow, 61,501 cells, 53.0% utilization, 15.0% SLVT,
+flow timing setup -14.6 ps at `rec_cdesc_ready` (now from `rec_luma_first`)
+and hold +8.0 ps. Its detailed routing ran at a third of run 011's pace on
+this machine and had not finished when these figures were written, so none
+of these changes has been through GDS and sign-off yet
+(`runs/012-second-signoff.rst`).
 
 Closed at this point:
 
@@ -91,8 +101,8 @@ Closed at this point:
   (d0678aa);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
-  CI, which passed in 17 minutes on commit 8190f90 from an empty work folder
-  with only PATH set;
+  CI, which passed on commit 5eacbf0 from an empty work folder with only
+  PATH set (in 24 minutes, at low priority beside a routing run);
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing (the
   kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
