@@ -83,7 +83,9 @@ The gated flops of the neighbor context hang below clock gates on the
 ``clk`` tree and are clocked earlier than the ungated flops on the
 ``clk_regs`` tree, which reach 363 to 440 ps at SS against 299 ps for that
 gated flop. Hold repair after the tree took the memory inputs from -75.2 ps
-to -22.3 ps, and repair after global routing closed them (+8.0 ps).
+to -22.3 ps with 1,967 delay buffers, and repair after global routing closed
+them (+8.0 ps); the globally routed database holds 2,161 hold buffers
+(instances named ``hold*``, counted in the database).
 
 A trial on the clock tree database hung the ten buffers higher in the tree,
 85% of the way to the memory, one level at a time, and kept for each memory
