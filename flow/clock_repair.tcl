@@ -3,15 +3,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # MEMORY CLOCK PINS
-# Each memory gets a clock buffer of its own on the parent net of the leaf of
-# the nearest flop that hangs on the same root net without a clock gate, so it
-# is clocked with its neighbours. A memory clock pin loads as much as 50
-# flops (25 fF). Run 011 hung the pins on that leaf itself, which then slowed
-# the edge at every flop of the leaf (112 ps at SS on run 012's first tree,
-# against 60 ps at TT in the specification); a leaf-size buffer beside the
-# memory was 55 ps late and gave the two-pin memories a 71 ps edge. So the
-# buffer is a strong one (BUFx12f, BUFx16f for two pins), half-way between
-# the parent net's driver and the memory's pins.
+# Each memory gets a clock buffer of its own, first on the parent net of the
+# leaf of the nearest flop that hangs on the same root net without a clock
+# gate. A memory clock pin loads as much as 50 flops (25 fF). Run 011 hung the
+# pins on that leaf itself, which then slowed the edge at every flop of the
+# leaf (112 ps at SS on run 012's first tree, against 60 ps at TT in the
+# specification); a leaf-size buffer beside the memory was 55 ps late and
+# gave the two-pin memories a 71 ps edge. So the buffer is a strong one
+# (BUFx12f, BUFx16f for two pins). Half-way from the parent net's driver it
+# clocked the memories 60 to 100 ps after the flops that launch into them
+# (run 012), so flow/memory_clock.tcl then moves each buffer up the tree and
+# near its memory, once the constraints are read again below.
 proc leaf_of_root {block root_name} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -61,6 +63,7 @@ foreach entry $::macro_clock_pins {
 }
 
 set leaves_by_root {}
+set ::memory_clock_buffers {}
 set index 0
 dict for {inst_name pins} $memories {
   set inst [$block findInst $inst_name]
@@ -102,22 +105,15 @@ dict for {inst_name pins} $memories {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
 
-  # Half-way between the parent net's driver and the memory's clock pins;
-  # detailed placement below makes it legal.
   set parent_driver [net_driver $parent]
   if {$parent_driver eq "NULL"} {
     error "parent net [$parent getName] has no driver"
   }
-  lassign [$parent_driver getAvgXY] found driver_x driver_y
-  set x [expr {($driver_x + $pin_x) / 2}]
-  set y [expr {($driver_y + $pin_y) / 2}]
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s: %d clock pins on %s from %s (leaf %s), %.1f um from its flop" \
-    $inst_name [llength $pins] [$buffer getName] [$parent getName] [$best getName] \
+  set clock_iterms [lmap pin $pins {$inst findITerm [lindex $pin 0]}]
+  lappend ::memory_clock_buffers [list $buffer $inst $clock_iterms $best]
+  puts [format "%s: %d clock pins on %s (leaf %s), %.1f um from its flop" \
+    $inst_name [llength $pins] [$buffer getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
   incr index
 }
@@ -128,6 +124,10 @@ dict for {inst_name pins} $memories {
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
 estimate_parasitics -placement
+
+# MEMORY CLOCK BUFFER LEVEL (flow/memory_clock.tcl)
+source $::env(PROJECT_DIR)/flow/memory_clock.tcl
+place_memory_clock_buffers $block $::memory_clock_buffers 20 45
 
 # SETUP AND HOLD
 # Both corners are loaded, so hold is repaired at SS and FF together. The

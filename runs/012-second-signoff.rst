@@ -87,16 +87,53 @@ to -22.3 ps with 1,967 delay buffers, and repair after global routing closed
 them (+8.0 ps); the globally routed database holds 2,161 hold buffers
 (instances named ``hold*``, counted in the database).
 
-A trial on the clock tree database hung the ten buffers higher in the tree,
-85% of the way to the memory, one level at a time, and kept for each memory
-the level whose clock arrival came nearest 20 ps before its earliest
-launching flop. The memory clocks came 30 to 90 ps earlier, and the memory
-inputs left the list of hold misses, but the buffers' input wires on the
-shared upper nets moved other flops' clocks (hold -29.1 ps at spare flops'
-scan inputs), and with the hold buffers of the first repair still in place
-the memory inputs missed setup by up to 63.8 ps (``u_ds_ram3/ren_in``). So
-it is not in the flow; a tree that takes the memories as sinks of their own
-is the next thing to try.
+A first trial on the clock tree database hung the ten buffers higher in the
+tree after the fact, with the hold buffers of the first repair still in
+place: the memory inputs left the list of hold misses but missed setup by
+up to 63.8 ps (``u_ds_ram3/ren_in``). So the choice belongs before repair.
+``flow/memory_clock.tcl`` (``clock_repair.tcl`` calls it once the
+constraints are read again) places each buffer 85% of the way from a clock
+net's driver to its memory, tries all ten buffers one level up the tree,
+then two, and so on, with one parasitic estimate a level, and keeps for each
+memory the level whose clock arrival at SS comes closest to 20 ps before its
+earliest launching flop. The memories need 50 ps of hold at their inputs and
+give their data 218 ps after the clock, so an early clock helps hold at
+their inputs and setup on the read paths, and costs write setup.
+
+Judged on run 012's own placed database (``3_place.odb``), through the
+clock tree and global routing on 3 threads, against run 012 itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - run 012 (half-way on the parent net)
+     - memory buffers by level
+   * - clock tree: hold before repair
+     - -75.2 ps (memory input), TNS -19,681 ps, 2,506 end points
+     - -82.7 ps (spare flop scan input), TNS -10,437 ps, 2,245 end points
+   * - clock tree: after repair
+     - setup -8.2 ps, hold -22.3 ps (memory input)
+     - setup -8.2 ps, hold +2.6 ps
+   * - clock tree: hold buffers
+     - 1,967
+     - 1,903
+   * - global route: after repair
+     - setup -14.6 ps, hold +8.0 ps, 390 hold buffers added
+     - setup -14.6 ps, hold +8.0 ps, 176 hold buffers added
+   * - global route: hold buffers in all, wire
+     - 2,161, 522,364 um
+     - 2,046, 519,853 um, no overflow
+
+Memory clock arrivals at SS came to 331 to 352 ps (394 to 444 ps for the six
+memories measured so in run 012),
+within 0 to 40 ps of their targets, with edges of 36 to 53 ps (estimates).
+The change is in the flow from the commit after this record, for the next
+run; it has not been through detailed routing. Most hold buffers are not at
+the memories: the gated flops on the ``clk`` tree take their clock up to
+about 140 ps before the ungated flops on ``clk_regs`` at SS, and the scan
+links and short paths between the two need the delay. Balancing the gated
+subtrees against ``clk_regs`` is the larger lever.
 
 Detailed routing
 ----------------
