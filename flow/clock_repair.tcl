@@ -11,9 +11,10 @@ set dbu [$block getDbUnitsPerMicron]
 # specification); a leaf-size buffer beside the memory was 55 ps late and
 # gave the two-pin memories a 71 ps edge. So the buffer is a strong one
 # (BUFx12f, BUFx16f for two pins). Half-way from the parent net's driver it
-# clocked the memories 60 to 100 ps after the flops that launch into them
-# (run 012), so flow/memory_clock.tcl then moves each buffer up the tree and
-# near its memory, once the constraints are read again below.
+# clocked the memories up to 100 ps after the flops that launch into them, as
+# the hold check at FF sees it (run 012), so flow/memory_clock.tcl then moves
+# each buffer up the tree and near its memory, once the constraints are read
+# again below.
 proc leaf_of_root {block root_name} {
   set leaves {}
   foreach inst [$block getInsts] {

@@ -79,10 +79,7 @@ clocked late. Read on the clock tree database with placement parasitics,
 pin and wire in 59.5 ps, while the gated flop that launches into its
 ``wd_in[26]`` takes its clock at 185.5 ps. With the memory's 50 ps hold and
 10 ps of uncertainty, that path needs 162 ps of delay at FF and has 121.
-The gated flops of the neighbor context hang below clock gates on the
-``clk`` tree and are clocked earlier than the ungated flops on the
-``clk_regs`` tree, which reach 363 to 440 ps at SS against 299 ps for that
-gated flop. Hold repair after the tree took the memory inputs from -75.2 ps
+Hold repair after the tree took the memory inputs from -75.2 ps
 to -22.3 ps with 1,967 delay buffers, and repair after global routing closed
 them (+8.0 ps); the globally routed database holds 2,161 hold buffers
 (instances named ``hold*``, counted in the database).
@@ -128,12 +125,15 @@ clock tree and global routing on 3 threads, against run 012 itself:
 Memory clock arrivals at SS came to 331 to 352 ps (394 to 444 ps for the six
 memories measured so in run 012),
 within 0 to 40 ps of their targets, with edges of 36 to 53 ps (estimates).
-The change is in the flow from the commit after this record, for the next
+The flow takes this change from here on, for the next
 run; it has not been through detailed routing. Most hold buffers are not at
-the memories: the gated flops on the ``clk`` tree take their clock up to
-about 140 ps before the ungated flops on ``clk_regs`` at SS, and the scan
-links and short paths between the two need the delay. Balancing the gated
-subtrees against ``clk_regs`` is the larger lever.
+the memories. On run 012's tree the late clock arrivals at SS spread over
+about 100 ps: 330 to 417 ps (median 375) at the 9,297 flops below clock
+gates and 364 to 437 ps (median 390) at the 3,524 others, one outlier at
+90 ps aside (placement parasitics, ``get_property arrival_max_rise`` on
+each clock pin). Hold checks pair an early launch with a late capture, so
+short paths between leaves far apart in that spread, the scan links above
+all, take the delay cells. A tree with less spread is the larger lever.
 
 Detailed routing
 ----------------
