@@ -138,8 +138,31 @@ all, take the delay cells. A tree with less spread is the larger lever.
 Detailed routing
 ----------------
 
-This machine ran every stage at about half of run 011's pace (global
-routing 18 minutes against 9), and detailed routing at a third: the first
-iteration took 57 minutes on 12 threads (22 in run 011) and ended with
-26,108 violations (26,557 in run 011), and the second was at 20% after 21
-minutes.
+This machine ran every stage slower than run 011's: synthesis 4.7 minutes
+against 3, global routing 18 against 9, and detailed routing most of all,
+with 12 threads busy throughout (11.5 cores of CPU time an hour)::
+
+   [INFO DRT-0199]   Number of violations = 26108.   (0th iteration, 57 minutes; run 011: 26,557 in 22)
+   [INFO DRT-0199]   Number of violations = 3530.    (1st, 71 minutes more; run 011: 3,750 in 12)
+   2nd iteration: 40% after 22 minutes
+
+The counts follow run 011's, and after the first iteration they sit on M2
+to M4 (end-of-line keep-out on M2, 1,104; metal spacing on M3, 508), not
+on M5 to M7 where the grid's new via stacks are, so the grid change is not
+the cause that these figures point to; the pace is this machine's.
+Run 011 needed 81 minutes after its second iteration; at this pace the
+router needed hours more than the session had, so it was still routing
+when the session ended, and the ECO, finish and sign-off of run 012 did not
+run. The ECO stage's routing repair has still not met a routed database.
+
+Next
+----
+
+* A ``make signoff`` from a clean checkout with the memory clock change,
+  started at the beginning of a session on this kind of machine, which
+  needs about five hours to route.
+* ``rec_cdesc_ready``: the path from ``rec_luma_first`` needs about 15 ps at
+  SS; the ECO stage's sizing is the first step, the scoreboard's bypass
+  logic the second.
+* A tree whose clock arrivals spread less than 100 ps at SS, for fewer hold
+  buffers.

@@ -84,10 +84,14 @@ swaps, sizes and adds delay cells with a routing ECO. Run 012, a
 `make signoff` from a clean checkout of fae472b, took all of these through
 global routing: no overflow, 61,501 cells, 53.0% utilization, 15.0% SLVT,
 flow timing setup -14.6 ps at `rec_cdesc_ready` (now from `rec_luma_first`)
-and hold +8.0 ps. Its detailed routing ran at a third of run 011's pace on
-this machine and had not finished when these figures were written, so none
-of these changes has been through GDS and sign-off yet
-(`runs/012-second-signoff.rst`).
+and hold +8.0 ps. Its detailed routing ran far slower on this machine than
+run 011's (the first two iterations 57 and 71 minutes against 22 and 12)
+and had not finished when the session ended, so none of these changes has
+been through GDS and sign-off yet (`runs/012-second-signoff.rst`). After
+run 012's global routing, the memory clock buffers moved up the tree and
+near their memories (`flow/memory_clock.tcl`), judged on run 012's placed
+database through global routing (hold closed after the tree, 2,046 hold
+buffers against 2,161), not yet routed.
 
 Closed at this point:
 
