@@ -140,7 +140,8 @@ Detailed routing
 
 This machine ran every stage slower than run 011's: synthesis 4.7 minutes
 against 3, global routing 18 against 9, and detailed routing most of all,
-with 12 threads busy throughout (11.5 cores of CPU time an hour)::
+with its 12 threads busy throughout (the second iteration took 13.6 hours
+of CPU time in 71 minutes, 11.5 cores on average)::
 
    [INFO DRT-0199]   Number of violations = 26108.   (0th iteration, 57 minutes; run 011: 26,557 in 22)
    [INFO DRT-0199]   Number of violations = 3530.    (1st, 71 minutes more; run 011: 3,750 in 12)
