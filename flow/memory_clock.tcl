@@ -5,7 +5,7 @@
 # memory's nearest flop: all buffers are tried on the net one level up, then
 # two, and so on (one parasitic estimate a level, so the load that the
 # buffers add to shared nets is in the figures), and each memory keeps the
-# level whose clock arrival at SS comes closest to a set lead on the earliest
+# level whose clock arrival at SS comes closest to a set advance on the earliest
 # flop that launches into it. The memories need 50 ps of hold at their inputs
 # and give their data 218 ps after the clock, so an early memory clock costs
 # write setup, of which there is plenty, and helps both hold at the memory
@@ -89,7 +89,7 @@ proc memory_clock_launch {inst clock_iterms} {
 }
 
 # memories: list of {buffer memory_inst clock_iterms leaf_net}
-proc place_memory_clock_buffers {block memories lead slew_limit} {
+proc place_memory_clock_buffers {block memories advance slew_limit} {
   set core [$block getCoreArea]
   set chains {}
   set targets {}
@@ -103,7 +103,7 @@ proc place_memory_clock_buffers {block memories lead slew_limit} {
     if {$launch eq ""} {
       error "no launching flop found for [$inst getName]"
     }
-    lappend targets [expr {$launch - $lead}]
+    lappend targets [expr {$launch - $advance}]
   }
   set best [lrepeat [llength $memories] {}]
   for {set level 0} {$level < $depth} {incr level} {
@@ -134,7 +134,7 @@ proc place_memory_clock_buffers {block memories lead slew_limit} {
     lassign $entry buffer inst iterms leaf
     lassign $choice cost net level arrival slew
     memory_clock_hang $core $buffer $net [lindex $iterms 0]
-    puts [format "%s: %s on %s, level %d, clock arrival %.1f ps for %.1f ps (earliest launch less the lead), slew %.1f ps (SS, estimate)" \
+    puts [format "%s: %s on %s, level %d, clock arrival %.1f ps for %.1f ps (earliest launch less the advance), slew %.1f ps (SS, estimate)" \
       [$inst getName] [$buffer getName] [$net getName] $level $arrival $target $slew]
   }
   estimate_parasitics -placement

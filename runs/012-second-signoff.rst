@@ -152,15 +152,14 @@ to M4 (end-of-line keep-out on M2, 1,104; metal spacing on M3, 508), not
 on M5 to M7 where the grid's new via stacks are, so the grid change is not
 the cause that these figures point to; the pace is this machine's.
 Run 011 needed 81 minutes after its second iteration; at this pace the
-router needed hours more than the session had, so it was still routing
-when the session ended, and the ECO, finish and sign-off of run 012 did not
-run. The ECO stage's routing repair has still not met a routed database.
+router needed hours more than were left, so the run was stopped while it
+was still routing, and the ECO, finish and sign-off of run 012 did not run. The ECO stage's routing repair has still not met a routed database.
 
 Next
 ----
 
 * A ``make signoff`` from a clean checkout with the memory clock change,
-  started at the beginning of a session on this kind of machine, which
+  started early on this kind of machine, which
   needs about five hours to route.
 * ``rec_cdesc_ready``: the path from ``rec_luma_first`` needs about 15 ps at
   SS; the ECO stage's sizing is the first step, the scoreboard's bypass
