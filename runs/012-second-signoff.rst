@@ -155,6 +155,23 @@ Run 011 needed 81 minutes after its second iteration; at this pace the
 router needed hours more than were left, so the run was stopped while it
 was still routing, and the ECO, finish and sign-off of run 012 did not run. The ECO stage's routing repair has still not met a routed database.
 
+ECO stage on a small routed design
+----------------------------------
+
+Since run 012 never reached it, the ECO stage's three steps
+(``eco_extract.tcl``, ``eco_timing.tcl``, ``eco_extract.tcl``, as the
+Makefile runs them) were run on the flow's own ``gcd`` example for ASAP7,
+routed on 3 threads with the project's two corners and three flavours, and
+with the margins raised (setup 150 ps, hold 30 ps) so that every kind of
+change is made. The routed example read setup -373.4 ps and hold +13.4 ps
+(SS and FF, extracted). The stage made 5 SLVT swaps, sized 25 cells, put in
+3 delay cells, took the wires off 50 of 53 touched nets, and routed them
+again in four iterations (80, 24, 21, 0 violations); fill went back in.
+Extracted afresh, the result read setup -360.0 ps and hold +21.2 ps, with
+468 nets in the SPEF against 465 before (the three delay cells' nets), and
+the router found every net routed. This is the first time the routing
+repair has run to the end; on cclm_sync it has not.
+
 Next
 ----
 
