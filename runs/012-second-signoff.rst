@@ -134,6 +134,11 @@ gates and 364 to 437 ps (median 390) at the 3,524 others, one outlier at
 each clock pin). Hold checks pair an early launch with a late capture, so
 short paths between leaves far apart in that spread, the scan links above
 all, take the delay cells. A tree with less spread is the larger lever.
+Two options of the tree builder were tried on the same placed database with
+the memory change, through the tree: ``-delay_buffer_derate 0.5`` left the
+50 delay buffers of the default, and ``-balance_levels`` gave the same hold
+before repair to the last digit (-82.659 ps, TNS -10,437.251 ps, 2,245 end
+points), so neither is in the flow.
 
 Detailed routing
 ----------------
