@@ -134,6 +134,23 @@ gates and 364 to 437 ps (median 390) at the 3,524 others, one outlier at
 each clock pin). Hold checks pair an early launch with a late capture, so
 short paths between leaves far apart in that spread, the scan links above
 all, take the delay cells. A tree with less spread is the larger lever.
+By depth (buffers and gates from the clock port to the flop, same database
+and reading)::
+
+   clk_regs, ungated, depth 13   3,468 flops  mean 390.0  min 359.1  max 436.9 ps
+   below a clock gate, depth 7     221 flops  mean 370.8  min 360.8  max 376.9
+                       depth 8     255 flops  mean 340.6  min 330.1  max 351.8
+                       depth 9   1,108 flops  mean 357.1  min 342.2  max 368.3
+                       depth 10  2,287 flops  mean 364.6  min 348.8  max 380.7
+                       depth 11  2,786 flops  mean 377.0  min 355.0  max 406.2
+                       depth 12  2,640 flops  mean 394.8  min 381.8  max 417.3
+   hclk                depth 2      56 flops  mean 91.7
+
+The tree builder balances the clock gates as sinks, so the gated flops
+follow the depth of the tree below their gate (54 ps between the means of
+depths 8 and 12), and the ungated flops spread 78 ps at one depth. A step
+after the tree that delays the clock gates whose flops come early, and a
+closer look at the late ungated leaves, are the next things to try.
 Two options of the tree builder were tried on the same placed database with
 the memory change, through the tree: ``-delay_buffer_derate 0.5`` left the
 50 delay buffers of the default, and ``-balance_levels`` gave the same hold
