@@ -157,6 +157,19 @@ the memory change, through the tree: ``-delay_buffer_derate 0.5`` left the
 before repair to the last digit (-82.659 ps, TNS -10,437.251 ps, 2,245 end
 points), so neither is in the flow.
 
+A step after the tree that delays early clock gates was also tried there,
+with the memory change: each gate whose flops' mean clock arrival at SS
+came more than 15 ps before the ungated flops' mean got a BUFx4 in front of
+its clock pin, one a round (336 buffers in three rounds; gate means 383 to
+409 ps against 398 ps). The flops' clock arrivals then spread 67 ps (387 to
+454 ps) instead of 107, and hold before repair started at -56.5 ps instead
+of -82.7, but on more end points (2,786 against 2,245), and the hold
+buffers rose: 2,322 after the tree and 2,436 after global routing (248.6
+um2), against 1,931 and 2,046 (208.8 um2) without it, for setup -14.2 ps
+against -14.6. The spread that remains lies inside the ungated tree and
+inside the gates' subtrees, where the scan links run, so the step is not in
+the flow.
+
 Detailed routing
 ----------------
 
@@ -167,15 +180,17 @@ of CPU time in 71 minutes, 11.5 cores on average)::
 
    [INFO DRT-0199]   Number of violations = 26108.   (0th iteration, 57 minutes; run 011: 26,557 in 22)
    [INFO DRT-0199]   Number of violations = 3530.    (1st, 71 minutes more; run 011: 3,750 in 12)
-   2nd iteration: 40% after 22 minutes
+   [INFO DRT-0199]   Number of violations = 2433.    (2nd, 60 minutes; run 011: 2,822)
+   [INFO DRT-0199]   Number of violations = 91.      (3rd, 36 minutes; run 011: 206)
+   [INFO DRT-0199]   Number of violations = 26.      (4th, 15 minutes; run 011: 39)
 
 The counts follow run 011's, and after the first iteration they sit on M2
 to M4 (end-of-line keep-out on M2, 1,104; metal spacing on M3, 508), not
 on M5 to M7 where the grid's new via stacks are, so the grid change is not
 the cause that these figures point to; the pace is this machine's.
-Run 011 needed 81 minutes after its second iteration; at this pace the
-router needed hours more than were left, so the run was stopped while it
-was still routing, and the ECO, finish and sign-off of run 012 did not run. The ECO stage's routing repair has still not met a routed database.
+After four hours of routing the run was stopped while the router was
+still working on the last violations, so the ECO, finish and sign-off of
+run 012 did not run. The ECO stage's routing repair has still not met a routed database.
 
 ECO stage on a small routed design
 ----------------------------------
