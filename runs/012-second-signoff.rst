@@ -24,8 +24,8 @@ on a new machine with an empty build folder. Changes since run 011:
 Through global routing
 ----------------------
 
-Synthesis to global routing took 38 minutes (placement 7, tree 7, global
-route 18).
+Synthesis to global routing took 44 minutes of flow steps (synthesis 5,
+floorplan 3, placement 12, tree 7, global route 18).
 
 .. list-table::
    :header-rows: 1
