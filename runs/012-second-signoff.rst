@@ -183,14 +183,16 @@ of CPU time in 71 minutes, 11.5 cores on average)::
    [INFO DRT-0199]   Number of violations = 2433.    (2nd, 60 minutes; run 011: 2,822)
    [INFO DRT-0199]   Number of violations = 91.      (3rd, 36 minutes; run 011: 206)
    [INFO DRT-0199]   Number of violations = 26.      (4th, 15 minutes; run 011: 39)
+   [INFO DRT-0199]   Number of violations = 18.      (5th and 6th, 5 and 3 minutes)
 
 The counts follow run 011's, and after the first iteration they sit on M2
 to M4 (end-of-line keep-out on M2, 1,104; metal spacing on M3, 508), not
 on M5 to M7 where the grid's new via stacks are, so the grid change is not
 the cause that these figures point to; the pace is this machine's.
-After four hours of routing the run was stopped while the router was
-still working on the last violations, so the ECO, finish and sign-off of
-run 012 did not run. The ECO stage's routing repair has still not met a routed database.
+After 4 hours 30 minutes of routing the run was stopped in the seventh
+iteration, with 18 violations left (on M2 to M4 and one short on M6) and
+412,014 um of wire, so the ECO, finish and sign-off of run 012 did not
+run. The ECO stage's routing repair has still not met a routed database.
 
 ECO stage on a small routed design
 ----------------------------------

@@ -86,7 +86,8 @@ global routing: no overflow, 61,501 cells, 53.0% utilization, 15.0% SLVT,
 flow timing setup -14.6 ps at `rec_cdesc_ready` (now from `rec_luma_first`)
 and hold +8.0 ps. Its detailed routing ran far slower on this machine than
 run 011's (the first two iterations 57 and 71 minutes against 22 and 12)
-and was stopped before it finished, so none of these changes has
+and was stopped after 4 hours 30 minutes with 18 violations left, so none
+of these changes has
 been through GDS and sign-off yet (`runs/012-second-signoff.rst`). After
 run 012's global routing, the memory clock buffers moved up the tree and
 near their memories (`flow/memory_clock.tcl`), judged on run 012's placed
