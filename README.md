@@ -92,7 +92,9 @@ been through GDS and sign-off yet (`runs/012-second-signoff.rst`). After
 run 012's global routing, the memory clock buffers moved up the tree and
 near their memories (`flow/memory_clock.tcl`), judged on run 012's placed
 database through global routing (hold closed after the tree, 2,046 hold
-buffers against 2,161), not yet routed.
+buffers against 2,161), not yet routed. The ECO stage's routing repair
+has run end to end only on the flow's small `gcd` example (swaps, sizing
+and delay cells routed back to 0 violations), not yet on `cclm_sync`.
 
 Closed at this point:
 
