@@ -85,3 +85,16 @@ max = 269                         # 256 cycles a region at 8 lanes, proportional
 [[goal]]
 figure = "bench_cclm_latency_cycles"
 max = 24                          # grant to first CCLM quad at the east edge, no contention
+
+# OUTLINE
+# Fixed at RTL freeze: the die that gives 53% utilization at 1.6 to 1 with the
+# frozen RTL's routed cells and the ten memories.
+[[goal]]
+figure = "die_area_um2"
+max = 29968                       # 218.916 x 136.89 um
+
+[[goal]]
+figure = "die_aspect_west_east"
+value = "die_width_um / die_height_um"
+min = 1.55                        # 1.6 to 1, long side west to east
+max = 1.65
