@@ -58,7 +58,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY            = 0.62
+# Run 012's placement packed the band between the memory rows to 60-80% of
+# each 10.8 um bin (cells over bin area, 61,501 cells after repair and
+# hold buffers), while its south strip and the channels between the
+# north memories stayed under 40%; the average over the free rows was 41%.
+# Detailed routing spent its longest iterations there. A lower target
+# spreads the band into the empty rows.
+export PLACE_DENSITY            = 0.54
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/after_global_place.tcl
 export POST_RESIZE_TCL          = $(FLOW_DIR)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
@@ -81,6 +87,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 25 -repa
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 # Cells that repair adds at global routing have no supply connections yet.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 

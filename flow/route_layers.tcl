@@ -1,0 +1,13 @@
+# GLOBAL ROUTING LAYER CAPACITY
+# Run 012's global route used M2 to 36%, M3 to 25% and M4 to 27% of their
+# capacity, but M5 to 3.6%, M6 to 15% and M7 to 0.02%; its detailed router
+# then met 26,108 violations in the first iteration, 80% of them on M2 and M3
+# (end-of-line keep-out, spacing, shorts at pin access), and took 57 minutes
+# for it on 12 threads. Less capacity on the pin-access layers and more above
+# them moves the longer connections up and leaves M2 and M3 to the pins.
+# Set here, before global routing only, so that the placer's routability
+# model keeps the floorplan's uniform adjustment.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
