@@ -1,5 +1,5 @@
 # ECO on the routed database: threshold-voltage swaps for setup, delay cells
-# for hold, then a routing ECO for the delay cells alone. The slack comes from
+# for hold, then a routing ECO for the delay cells and the sized cells. The slack comes from
 # the extracted SPEF that flow/eco_extract.tcl wrote of the same database;
 # this session never extracts, since a database written after extraction lost
 # M2 shapes from the GDS in run 011.
@@ -147,7 +147,6 @@ set resized {}
 set hold_floor [expr {min($hold_before, 0.0)}]
 set need_sizing [expr {[sta::worst_slack -max] < $setup_margin}]
 if {$need_sizing || [llength $delay_cells] > 0} {
-  remove_fillers
   global_route -start_incremental
 }
 for {set round 0} {$round < 4 && [sta::worst_slack -max] < $setup_margin} {incr round} {
@@ -199,14 +198,52 @@ for {set round 0} {$round < 4 && [sta::worst_slack -max] < $setup_margin} {incr 
 puts "Cells sized: [llength $resized]"
 
 # ROUTING ECO
-# Every other placed cell is locked, so that legalisation moves only the
-# delay cells and the sized cells, and only the nets on them are routed again.
+# Fill comes out only in a window around each new or resized cell, and every
+# other placed cell is locked, so that legalisation moves only those cells and
+# the rest of the layout keeps its place and its wires.
+# The legaliser's reach (8 um, 2 um) stays inside the window.
+set fill_window_x 10.0
+set fill_window_y 2.16
+
+proc fill_around {block x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set dx [expr {round($::fill_window_x * $dbu)}]
+  set dy [expr {round($::fill_window_y * $dbu)}]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $dx && [$box xMin] < $x + $dx &&
+        [$box yMax] > $y - $dy && [$box yMin] < $y + $dy} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc net_of_pin {block name} {
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
 proc routing_eco {block delay_cells resized} {
   # The delay cells are made in the database directly: insert_buffer stops
   # with EST-0104 while the global router is in incremental mode.
   set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
   set index 0
   set nets {}
+  set eco_cells $resized
   foreach pin $delay_cells {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -220,6 +257,7 @@ proc routing_eco {block delay_cells resized} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend nets $net $new_net
+    lappend eco_cells $buffer
     incr index
   }
   puts "Hold delay cells: $index"
@@ -231,29 +269,58 @@ proc routing_eco {block delay_cells resized} {
     }
   }
 
+  # FILL OUT
+  set windows {}
+  set fill_removed 0
+  foreach inst $eco_cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend windows [list $inst $x $y]
+    incr fill_removed [fill_around $block $x $y]
+  }
+  puts "Fill cells taken out: $fill_removed, in [llength $windows] windows"
+
+  # LEGALISATION
   set locked {}
-  set moved {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized &&
-        ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {8 2}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
+  # A cell that legalisation took out of its window would overlap fill.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach window $windows {
+    lassign $window inst x y
+    set box [$inst getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $x) > $::fill_window_x * $dbu ||
+        abs(([$box yMin] + [$box yMax]) / 2 - $y) > $::fill_window_y * $dbu} {
+      error "ECO: [$inst getName] left its fill window in legalisation"
+    }
+  }
+
+  # WIRES
+  set touched [lsort -unique $nets]
   set destroyed 0
-  foreach net [lsort -unique $nets] {
+  foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "Wires taken off for the ECO: $destroyed of [llength [lsort -unique $nets]] nets"
+  puts "Wires taken off for the ECO: $destroyed of [llength $touched] nets"
+  set listing [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
+  foreach net $touched {
+    puts $listing [$net getName]
+  }
+  close $listing
   global_route -end_incremental
   global_connect
 
@@ -272,11 +339,40 @@ proc routing_eco {block delay_cells resized} {
     puts "ECO_DRY_RUN: detailed routing left out"
     return
   }
-  detailed_route {*}$arguments
+
+  # A neighbour's pin can lose its access points to a new cell (DRT-1231),
+  # on a net that the ECO did not touch. Such a net loses its wires too, and
+  # the router runs again, at most twice.
+  set started [clock seconds]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      break
+    }
+    set blocked {}
+    foreach name [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
+      set net [net_of_pin $block [string trimright $name .]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend blocked $net
+      }
+    }
+    set blocked [lsort -unique $blocked]
+    if {$attempt >= 2 || [llength $blocked] == 0} {
+      error "ECO: detailed routing failed: $message"
+    }
+    puts "ECO: routing stopped ($message); wires taken off [llength $blocked] more nets"
+    global_route -start_incremental
+    foreach net $blocked {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
+  puts "ECO routing time: [expr {[clock seconds] - $started}] s"
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
   }
 
+  # FILL BACK
+  # Only the windows are empty, so only they are filled.
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -285,10 +381,7 @@ proc routing_eco {block delay_cells resized} {
 if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
   routing_eco $block $delay_cells $resized
 } elseif {$need_sizing} {
-  # Fill came out for sizing that found nothing to change; it goes back.
   global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
 slack_line "after the ECO (new and sized nets without extracted parasitics)"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
