@@ -163,8 +163,10 @@ ci-check-%:
 
 # TEST COMMAND
 # The model's unit tests, the luma-order assertion check, the four-state run,
-# then signoff on the
-# lock, design, bench, coverage, mutants and goals beside the flow through global placement.
+# then signoff on the lock, design, bench, coverage and mutants beside the flow
+# through global placement. The goals check is left to make signoff, because
+# two of its goals (die area and aspect) need the final layout, and without
+# one it stops with an error.
 CI_STEPS = 5
 
 ci:
@@ -175,7 +177,7 @@ ci:
 	@echo "ci: $(CI_STEPS) passed, 0 failed"
 
 ci-bench:
-	signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci -j 6
+	signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 
 # SIGN-OFF
 # Builds whatever is missing or out of date, by content, so a clean checkout
