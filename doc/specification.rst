@@ -529,9 +529,11 @@ stays within about 16 um of a group.
 The 1,260 spare gates and flops come to about 2% of the routed instances.
 Spare gates and ties are marked do-not-touch. The spare flops are not,
 because the tree builder must be free to drive them. Their data inputs are
-tied low, and their clock comes from the nearest ungated flop of their
-domain: ``hclk`` for groups over the AHB logic and ``clk`` elsewhere. They
-join the scan chains of their clock when the chains are stitched.
+tied low. Each spare flop is connected to the port net of its clock when it
+is placed (``hclk`` for groups over the AHB logic, ``clk`` elsewhere), so
+the tree builder takes it as an ordinary sink and gives it a leaf among its
+neighbours. The spare flops join the scan chains of their clock when the
+chains are stitched.
 
 Clock tree
 ----------
@@ -539,12 +541,15 @@ Clock tree
 The trees of ``clk`` and ``hclk`` are built by the flow's tree builder from
 LVT buffers (x4, x8 and x12), with the clock wires estimated on M5. The
 tree builder balances the gated branches (275 clock gates) against the
-ungated ones. The fourteen memory clock pins are taken
-off their nets before the tree is built and hung afterwards on the leaf net
-of the nearest ungated flop, so the memories are clocked with the logic
-around them. The constraints are then read again with the built tree, so
-that port budgets count from its mean arrival, and setup and hold are
-repaired at SS and FF together. The memories need 50 ps of hold at their
+ungated ones, and it clusters the spare flops with the flops around them,
+in clusters of at most 25 um. The fourteen memory clock pins are taken off
+their nets before the tree is built. Afterwards each memory gets a strong
+buffer of its own (BUFx12f, or BUFx16f for the two-pin register files).
+The buffer hangs on one of the clock nets above the leaf of the memory's
+nearest ungated flop, the one whose arrival at SS comes closest to 20 ps
+before the earliest flop that launches into the memory. The constraints are read again with the built tree, so that
+port budgets count from its mean arrival, and setup and hold are repaired
+at SS and FF together. The memories need 50 ps of hold at their
 inputs at every corner.
 
 Margins

@@ -59,10 +59,9 @@ proc outside_macros {x y keepouts core_box} {
   return [list $x $y]
 }
 
-# CLOCK LEAVES
-# Groups inside the area of the hclk flops, widened by half a pitch, take
-# hclk and the others clk. A spare flop is clocked from the net of the
-# nearest ungated flop of its domain.
+# CLOCK DOMAINS
+# Groups inside the area of the ungated hclk flops, widened by half a pitch,
+# take hclk and the others clk.
 proc root_port {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -82,43 +81,38 @@ proc root_port {net} {
   return ""
 }
 
-set leaves {clk {} hclk {}}
+set hclk_x {}
+set hclk_y {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  set port [root_port $net]
-  if {$port ni {clk hclk}} {
+  if {[root_port [[$inst findITerm CLK] getNet]] ne "hclk"} {
     continue
   }
   set box [$inst getBBox]
-  dict lappend leaves $port [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $net]
+  lappend hclk_x [expr {[$box xMin] / double($dbu)}]
+  lappend hclk_y [expr {[$box yMin] / double($dbu)}]
 }
-foreach port {clk hclk} {
-  if {[llength [dict get $leaves $port]] == 0} {
-    error "no ungated scan flop on $port to take a spare flop's clock from"
-  }
+if {[llength $hclk_x] == 0} {
+  error "no ungated scan flop on hclk to place the hclk spare flops by"
 }
-
-set hclk_x [lsort -real [lmap leaf [dict get $leaves hclk] {lindex $leaf 0}]]
-set hclk_y [lsort -real [lmap leaf [dict get $leaves hclk] {lindex $leaf 1}]]
+set hclk_x [lsort -real $hclk_x]
+set hclk_y [lsort -real $hclk_y]
 set hclk_area [list \
   [expr {[lindex $hclk_x 0] - $pitch_x / 2}] [expr {[lindex $hclk_y 0] - $pitch_y / 2}] \
   [expr {[lindex $hclk_x end] + $pitch_x / 2}] [expr {[lindex $hclk_y end] + $pitch_y / 2}]]
 
-proc nearest_leaf {x y leaves} {
-  set best ""
-  set best_distance 1e9
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
+# Each spare flop hangs on the port net of its clock, the net that the tree
+# builder starts from, so that it becomes a sink like any other flop and gets
+# a leaf among its neighbours.
+set clock_nets {}
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on clock port $port"
   }
-  return $best
+  dict set clock_nets $port [$bterm getNet]
 }
 
 # GROUPS
@@ -163,7 +157,7 @@ for {set column 0} {$column < $columns} {incr column} {
         [$inst findITerm SE] connect $scan_enable
         lassign $hclk_area lx ly ux uy
         set port [expr {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy ? "hclk" : "clk"}]
-        [$inst findITerm CLK] connect [nearest_leaf $x $y [dict get $leaves $port]]
+        [$inst findITerm CLK] connect [dict get $clock_nets $port]
       }
       lappend placed $inst
       incr spares
