@@ -187,7 +187,7 @@ OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
 signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command own-checks
+	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew
 
 signoff-command:
 	signoff run signoff/cclm_sync.toml --out build/signoff/cclm_sync -j 8
@@ -221,6 +221,30 @@ own-spare-cells:
 	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > $(OWN)/spare_cells.log 2>&1 \
 	  || { tail -10 $(OWN)/spare_cells.log; exit 1; }
 	@grep -E "^spare cells|CHECK" $(OWN)/spare_cells.log
+
+# CLOCK MEASUREMENT
+# Insertion delay and skew of each clock for the README, at SS and at FF in
+# a session each, on the final database with its extracted parasitics. This
+# is no sign-off check. Shift mode clocks from the same two ports, so the
+# func constraints serve for both. ASAP7 has one extraction rule set, so the
+# final SPEF serves both corners. CLOCK_PARASITICS=placement estimates the
+# wires instead, for a database that is not routed yet.
+CLOCK_DB         = $(FINAL_DB)
+CLOCK_PARASITICS = $(RESULTS)/6_final.spef
+CLOCK_OUT        = build/clock_skew
+
+.PHONY: clock-skew
+clock-skew: clock-skew-slow clock-skew-fast
+	cat $(CLOCK_OUT)/slow.rpt $(CLOCK_OUT)/fast.rpt > $(CLOCK_OUT)/clock_skew.rpt
+	@echo "clock skew: $(CLOCK_OUT)/clock_skew.rpt"
+
+clock-skew-%:
+	@mkdir -p $(CLOCK_OUT)
+	rm -f $(CLOCK_OUT)/$*.rpt
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) RUN_LOG_NAME_STEM=clock_skew_$* CORNERS=$* \
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SDC=$(abspath constraints/func.sdc) \
+	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
+	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with its corner alone, from the

@@ -150,7 +150,7 @@ Open:
 | `tests/cases/` | stimulus and expected output written by `model/gen_cases.py` |
 | `constraints/` | one SDC per mode (`func`, `shift`), and the flow's SDC, which leaves the scan enable free |
 | `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan, spare-cell, clock-tree, ECO and report hooks |
-| `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion) |
+| `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion) and the clock insertion delay and skew measurement |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -169,7 +169,8 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml` and the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) |
+| `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) and the clock measurement |
+| `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
