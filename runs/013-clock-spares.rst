@@ -153,8 +153,10 @@ the memory clock buffers: hung higher in the tree, they load its shared
 nets, and the late flops of ``clk`` come 20 ps later at SS (401.3 against
 381.1 ps).
 
-On run 012's placed database, which has no tree, the script stops as it
-should::
+The SPEF branch was run once on the flow's routed ``gcd`` example
+(``5_4_eco.odb`` with its extracted SPEF, from the run 012 record): 35
+sinks, 59.1 to 60.9 ps at SS and 32.2 to 33.2 ps at FF. On run 012's placed
+database, which has no tree, the script stops as it should::
 
    Error: clock_skew.tcl, 126 clk: 3468 of 12765 flop clock pins hang on the port's own net, so the clock has no tree
 

@@ -178,11 +178,11 @@ puts $report "database: $::env(CLOCK_DB)"
 puts $report "parasitics: $::env(CLOCK_PARASITICS)"
 puts $report "constraints: $::env(CLOCK_SDC)"
 puts $report ""
-puts $report [format "%-6s %6s %8s %8s %8s %8s %10s %10s %9s" \
+puts $report [format "%-10s %6s %8s %8s %8s %8s %10s %10s %9s" \
   clock sinks minimum mean maximum skew "local (s)" "local (h)" "port net"]
 dict for {name row} $rows {
   lassign $row count minimum mean maximum skew port
-  puts $report [format "%-6s %6d %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f %9.1f" $name $count \
+  puts $report [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %10.1f %10.1f %9.1f" $name $count \
     $minimum $mean $maximum $skew [lindex [dict get $local $name setup] 0] [lindex [dict get $local $name hold] 0] $port]
 }
 puts $report ""
@@ -193,7 +193,7 @@ puts $report "registers that a timed path joins (report_clock_skew, clock gates 
 puts $report "less target latency less the CRPR credit, for setup (s) and hold (h):"
 dict for {name checks} $local {
   dict for {check entry} $checks {
-    puts $report [format "  %-5s %-5s %s -> %s" $name $check [lindex $entry 1] [lindex $entry 2]]
+    puts $report [format "  %-10s %-5s %s -> %s" $name $check [lindex $entry 1] [lindex $entry 2]]
   }
 }
 close $report
