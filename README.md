@@ -64,7 +64,7 @@ passed, and every failure stands in `signoff/pending` with its figure:
 - clock slew of 94.7 ps at TT (60 allowed) on 63 spare flops' clock pins,
   most likely from the memory clock pins that run 011 hung on their leaves
   after the tree (`runs/013-clock-spares.rst`); the spare flops themselves
-  have always been ordinary sinks of the tree;
+  are sinks of the tree like any other flop;
 - 28 signal pins over the 0.32 ns slew limit and 6 scan ports without a
   buffer;
 - IR drop 2.15% and 2.16% at a region memory, against 2%;
