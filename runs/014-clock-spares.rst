@@ -1,4 +1,4 @@
-013: spare flops on the clock tree, and the clock measurement
+014: spare flops on the clock tree, and the clock measurement
 =============================================================
 
 The tree step alone (``do-4_1_cts``) of the flow at commit ``ad3f5b9``, on

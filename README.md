@@ -63,7 +63,7 @@ passed, and every failure stands in `signoff/pending` with its figure:
   the router's files on as they are;
 - clock slew of 94.7 ps at TT (60 allowed) on 63 spare flops' clock pins,
   most likely from the memory clock pins that run 011 hung on their leaves
-  after the tree (`runs/013-clock-spares.rst`); the spare flops themselves
+  after the tree (`runs/014-clock-spares.rst`); the spare flops themselves
   are sinks of the tree like any other flop;
 - 28 signal pins over the 0.32 ns slew limit and 6 scan ports without a
   buffer;
