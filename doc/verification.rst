@@ -62,7 +62,12 @@ Runs
        the last CCLM block, with its descriptor and then its luma held back and
        ``STATUS`` read at each step, then with ``rec_cdata`` slowed; (R15, case
        ``copy_window``) 32x32 LM blocks in a tile one 64x64 CTU wide, granted
-       at a sweep of offsets around the free of the region above
+       at a sweep of offsets around the free of the region above; (case
+       ``above_macros``) 8x8 LM_T blocks in a tile two 64x64 CTUs wide whose
+       above samples alternate between the two Cb and Cr above-row memories,
+       granted at sixteen offsets a cycle apart before the CTU-bottom strip
+       of the region to their left, so that their reads of one memory meet
+       its writes of the other
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset

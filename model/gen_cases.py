@@ -12,7 +12,7 @@ import cclm_ref as ref
 from cclm_ref import MODE_OTHER, MODE_LM, MODE_LM_L, MODE_LM_T
 
 MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single",
-         "availability", "trailing")
+         "availability", "trailing", "above_macros")
 CCLM_MODES = (MODE_LM, MODE_LM_L, MODE_LM_T)
 SIZES = (4, 8, 16, 32)
 
@@ -270,6 +270,16 @@ TRAILING_LAYOUTS = (
 )
 
 
+# An 8x8 LM_T block opens the region. With the samples above right decoded,
+# it selects x = 2, 6, 10, 14, which lie in the even and odd words of the
+# chroma above-row memories in turn. A 32x4 strip ends the region and writes
+# every word of its column.
+ABOVE_MACROS_LAYOUT = (
+    (0, 0, 8, 8, MODE_LM_T), (0, 8, 8, 8, MODE_OTHER), (8, 0, 8, 16, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER),
+    (0, 16, 32, 8, MODE_OTHER), (0, 24, 32, 4, MODE_OTHER), (0, 28, 32, 4, MODE_OTHER),
+)
+
+
 def transpose_layout(layout):
     modes = {MODE_LM_T: MODE_LM_L, MODE_OTHER: MODE_OTHER}
     return tuple((y, x, h, w, modes[mode]) for x, y, w, h, mode in layout)
@@ -512,6 +522,8 @@ def build_case(args):
             layout = TRAILING_LAYOUTS[region["seq"] % len(TRAILING_LAYOUTS)]
         elif args.mix == "mask":
             layout = MASK_LAYOUTS[region["seq"] % len(MASK_LAYOUTS)]
+        elif args.mix == "above_macros":
+            layout = ABOVE_MACROS_LAYOUT
         else:
             layout = None
         if layout:

@@ -265,5 +265,27 @@ class Availability(unittest.TestCase):
         self.assertTrue(all(d.avail_t == 0 and d.avail_tr == 0 for d in top))
 
 
+class AboveMacros(unittest.TestCase):
+
+    def test_selected_words(self):
+        # from the second CTU row each LM_T block selects two words of each chroma above-row memory
+        argv = ["--mix", "above_macros", "--ctu", "64", "--tile-width", "128", "--rows", "2", "--seed", "1"]
+        with tempfile.TemporaryDirectory() as folder, open(os.devnull, "w") as sink:
+            saved, sys.stdout = sys.stdout, sink
+            try:
+                gen_cases.main(argv + ["--out", os.path.join(folder, "case")])
+            finally:
+                sys.stdout = saved
+            with open(os.path.join(folder, "case.stim")) as stim:
+                _, descriptors, _ = ref.parse_stim(stim.readlines())
+        blocks = [d for d in descriptors if d.mode == MODE_LM_T and d.tag >= 2]
+        self.assertEqual(len(blocks), 2)
+        for block in blocks:
+            top, left = ref.select_positions(block.mode, 4 << block.w, 4 << block.h, block.avail_t, block.avail_l,
+                                             4 * block.avail_tr, 4 * block.avail_bl)
+            self.assertEqual((top, left), ([2, 6, 10, 14], []))
+            self.assertEqual([(x >> 2) & 1 for x in top], [0, 1, 0, 1])
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1532,6 +1532,7 @@ module cclm_sync_tb;
     case_availability();
     case_trailing_block();
     case_copy_window();
+    case_above_macros();
   endtask
 
   // Two 8x4 LM_T blocks with the same position and size but for their above-right count, and a
@@ -1619,6 +1620,35 @@ module cclm_sync_tb;
     end
     luma_limit = NEVER;
     wait_idle("32x32 LM blocks granted around the free of the region above");
+  endtask
+
+  // Each region of a tile two 64x64 CTUs wide opens with an 8x8 LM_T block whose selected above
+  // samples lie in the even and the odd Cb and Cr above-row memories in turn, and ends with a 32x4
+  // strip that writes every word of its own column. From the second CTU row on, the last luma block
+  // under the LM_T block's mask is held and released at a sweep of offsets before the strip of the
+  // region to its left, so that reads of one memory meet writes of the other in every phase.
+  localparam int ABOVE_LEAD_FIRST = 24;
+
+  task automatic case_above_macros();
+    int luma_first, chroma_first, regions, beats, lead, strip_first;
+
+    at_negedge();
+    luma_first = stim.luma_list.size();
+    chroma_first = stim.chroma_list.size();
+    stim.load_case("above_macros");
+    regions = stim.load_regions;
+    beats = (stim.chroma_list.size() - chroma_first) / regions;
+    for (int region = 2; region < regions; region++) begin
+      luma_limit = luma_first + 256 * region + 63;
+      lead = ABOVE_LEAD_FIRST - (region - 2);
+      strip_first = chroma_first + beats * region - 32 / QUADS_PER_BEAT;
+      while (chroma_next < strip_first - lead) begin
+        @(posedge clk);
+      end
+      at_negedge();
+    end
+    luma_limit = NEVER;
+    wait_idle("LM_T reads of one above-row memory while the other is written");
   endtask
 
   task automatic test_resets();
