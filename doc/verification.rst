@@ -91,8 +91,12 @@ only if the intake's assertion fires.
 Mutants
 -------
 
-``signoff`` catches 26 of 30 mutants over all modules and 15 of 20 in control
-logic at ``LANES`` = 4 (bars 26 and 14). The survivors, by place:
+``signoff`` catches 26 of 30 mutants over all modules and 16 of 20 in control
+logic at ``LANES`` = 4 (bars 26 and 14). These figures come from
+``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants,goals``
+on commit ``75872a3``, in which design, bench, coverage and mutants passed.
+Its goals check failed on the die area and aspect goals, which have no figure
+without a layout. The survivors, by place:
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +119,15 @@ logic at ``LANES`` = 4 (bars 26 and 14). The survivors, by place:
      - position 3's writer is always at least as recent, so the wait only grows
    * - ``u_context``: the copy condition ``!ctu128`` stuck at 0
      - the extra bottom-row copies are overwritten before any read
-   * - ``u_context``: ``!chroma_above_macro`` stuck at 1 in the Cb above-row
-       write enable
-     - not traced yet
+
+The Cb above-row write enable with ``!chroma_above_macro`` stuck at 1 was the
+last survivor without a reason, and case ``above_macros`` now catches it. With
+the mutant, a model read of the even memory that falls in a cycle in which the
+odd memory is written becomes a write. The read then returns the memory's
+previous output, and the word it addresses is overwritten. No earlier case
+issued an above-row read in such a cycle. In the new case four of the sixteen
+LM_T blocks that read those memories do, and the run ``review`` fails on a
+copy of the design with that mutation made by hand, at the first of them.
 
 Not covered
 -----------

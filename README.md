@@ -45,7 +45,7 @@ time with 5% OCV. The bench figures come from the same `signoff` run.
 | power, workload at TT | | 86.4 mW (memories as Liberty and the specification state) | run 011 |
 | spare cells | 2% of instances, 20 um reach | 2.06% of 61,095, farthest point 15.9 um | run 011 |
 | line and branch coverage | 90% | 100% and 100% | run 011 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 and 15 | run 011 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | `signoff` bench, coverage and mutants on commit 75872a3 |
 
 ## Status
 
@@ -134,9 +134,8 @@ Open:
   neighbor context, the model unit and the flip-flops (12,800 against about
   7,500 planned) are larger than the plan's estimate; no ``LANES`` setting
   comes nearer;
-- nine mutants survive (listed in `doc/verification.rst`); eight are traced
-  to logic that legal traffic cannot reach or that only changes timing, one
-  is not traced yet;
+- eight mutants survive (listed in `doc/verification.rst`), each traced to
+  logic that legal traffic cannot reach or that only changes timing;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
