@@ -96,7 +96,7 @@ logic at ``LANES`` = 4 (bars 26 and 14). These figures come from
 ``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants,goals``
 on commit ``75872a3``, in which design, bench, coverage and mutants passed.
 Its goals check failed on the die area and aspect goals, which have no figure
-without a layout. The survivors, by place:
+without a layout, so CI leaves the goals check to ``make signoff``. The survivors, by place:
 
 .. list-table::
    :header-rows: 1
