@@ -25,7 +25,7 @@ module cclm_scoreboard
 
   // WEST CHROMA DESCRIPTORS
   input  logic                   rec_cdesc_valid,
-  output logic                   rec_cdesc_ready,  // low while the offered tag has not started
+  output logic                   rec_cdesc_ready,  // high from the cycle after the offered tag starts
   input  logic                   cdesc_port_open,  // reset_sync output, asserted asynchronously
   input  cdesc_t                 rec_cdesc,
 
@@ -216,10 +216,10 @@ module cclm_scoreboard
   end
 
   // DESCRIPTOR PORT
-  // Ready falls in the cycle a descriptor of a region not yet started is offered. The same-cycle
-  // term accepts it in the cycle its region's first block is offered. Ready is formed for each
-  // tag first and the offered tag only selects among the four, so that the tag reaches the port
-  // through one 4:1 selection (its in-to-out path missed setup in runs 003 to 012).
+  // Ready is formed for each tag from registers alone, and the offered tag selects among the
+  // four, because the ready's same-cycle paths from rec_luma and from the tag missed setup in
+  // runs 003 to 012. A descriptor offered with its region's first luma block is therefore taken
+  // one cycle later. held_unstarted keeps the same-cycle term, since that descriptor is not early.
   cdesc_t desc_main;
   cdesc_t desc_skid;
   logic   desc_main_valid;
@@ -237,7 +237,7 @@ module cclm_scoreboard
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       tag_started[t] = started[t] || (luma_offer && luma_offer_tag == 2'(t));
-      tag_ready[t]   = desc_room && cdesc_port_open && tag_started[t];
+      tag_ready[t]   = desc_room && cdesc_port_open && started[t];
     end
   end
   assign desc_started = tag_started[rec_cdesc.tag];
