@@ -238,9 +238,11 @@ module cclm_sync_tb;
   // STREAMS
   luma_beat_t   luma_expect[$];
   longint       desc_time[$];        // acceptance cycle by descriptor index
+  longint       desc_offered[int];   // cycle of the first offer by descriptor index
 
   int luma_next = 0;
   int desc_next = 0;
+  int desc_driven = -1;              // descriptor whose fields are on rec_cdesc, -1 for none
   int cdata_next = 0;
   int chroma_next = 0;
   int block_next = 0;                // next block to start east
@@ -699,6 +701,7 @@ module cclm_sync_tb;
   task automatic sample_inputs();
     luma_entry_t luma;
     int          key;
+    int          region;
 
     // first offer starts a region, accepted or not
     if (rec_luma_valid && rec_luma_first) begin
@@ -731,6 +734,20 @@ module cclm_sync_tb;
         end
       end
       last_progress = cycle;
+    end
+
+    // Descriptor ready comes only from the cycle after the first offer of its region's first luma
+    // block, whether or not the descriptor is offered.
+    if (rec_cdesc_ready && desc_driven >= 0) begin
+      region = stim.desc_list[desc_driven].region;
+      if (!region_started.exists(region) || region_started[region] >= cycle) begin
+        error($sformatf("rec_cdesc_ready high in cycle %0d for %s, its region's first luma block first offered in cycle %0d",
+                        cycle, desc_text(desc_driven), region_started.exists(region) ? region_started[region] : -1));
+      end
+    end
+
+    if (rec_cdesc_valid && !desc_offered.exists(desc_next)) begin
+      desc_offered[desc_next] = cycle;
     end
 
     if (rec_cdesc_valid && rec_cdesc_ready) begin
@@ -943,6 +960,7 @@ module cclm_sync_tb;
       desc_offer = 1'b1;
     end
     d = stim.desc_list.size() > desc_next ? stim.desc_list[desc_next].desc : '0;
+    desc_driven = stim.desc_list.size() > desc_next ? desc_next : -1;
     rec_cdesc_valid <= desc_offer;
     rec_cdesc_tag <= d.tag;
     rec_cdesc_x <= d.x;
@@ -1403,7 +1421,7 @@ module cclm_sync_tb;
     wait_idle("slow chroma data");
   endtask
 
-  // A descriptor is held until its region starts, then taken in the cycle of the first luma offer.
+  // A descriptor is held until its region starts, then taken in the cycle after the first luma offer.
   task automatic case_desc_before_luma();
     int          region, index;
     logic [31:0] status;
@@ -1432,7 +1450,7 @@ module cclm_sync_tb;
     luma_hold = NEVER;
     wait (desc_next > index);
     wait_cycles(1);
-    if (!region_started.exists(region) || desc_time[index] != region_started[region]) begin
+    if (!region_started.exists(region) || desc_time[index] != region_started[region] + 1) begin
       error($sformatf("descriptor before its luma: accepted in cycle %0d, first luma offer in cycle %0d",
                       desc_time[index], region_started.exists(region) ? region_started[region] : -1));
     end
@@ -1443,6 +1461,8 @@ module cclm_sync_tb;
     wait_idle("descriptor before its luma");
   endtask
 
+  // The descriptor and its region's first luma block are offered in one cycle. Ready stays low in
+  // that cycle and the descriptor is taken in the next one.
   task automatic case_desc_with_luma();
     int region, index;
 
@@ -1462,9 +1482,13 @@ module cclm_sync_tb;
     desc_hold = NEVER;
     wait (desc_next > index);
     wait_cycles(1);
-    if (!region_started.exists(region) || desc_time[index] != region_started[region]) begin
-      error($sformatf("descriptor with the first luma block: accepted in cycle %0d, first luma offer in cycle %0d",
-                      desc_time[index], region_started.exists(region) ? region_started[region] : -1));
+    if (!region_started.exists(region) || !desc_offered.exists(index) || desc_offered[index] != region_started[region]) begin
+      error($sformatf("descriptor with the first luma block: offered in cycle %0d, first luma offer in cycle %0d",
+                      desc_offered.exists(index) ? desc_offered[index] : -1,
+                      region_started.exists(region) ? region_started[region] : -1));
+    end else if (desc_time[index] != region_started[region] + 1) begin
+      error($sformatf("descriptor with the first luma block: both offered in cycle %0d, descriptor accepted in cycle %0d",
+                      region_started[region], desc_time[index]));
     end
     wait_idle("descriptor with the first luma block");
   endtask
@@ -1505,8 +1529,8 @@ module cclm_sync_tb;
     at_negedge();
     luma_hold = NEVER;
     wait_cycles(60);
-    if (desc_next == index || !region_started.exists(region) || desc_time[index] != region_started[region]) begin
-      error("slots full: descriptor not accepted in the cycle its region's first luma block was offered");
+    if (desc_next == index || !region_started.exists(region) || desc_time[index] != region_started[region] + 1) begin
+      error("slots full: descriptor not accepted in the cycle after its region's first luma block was offered");
     end
     if (luma_next != luma_index) begin
       error("slots full: first luma block of a third region accepted with both slots held");
