@@ -1,0 +1,9 @@
+// Clock gate cell left as a black box, since the proof clocks the gated registers by their enable.
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule
