@@ -6,7 +6,8 @@ alone, by working concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the specification and the test or run that
 covers it. R10 and R11 came up while the plan was turned into the
 specification and were handled the same way. R12 to R15 came from a second review of the plan, against the design as
-built, and each row says whether the case still held there.
+built, and each row says whether the case still held there. R16 came from the
+place-and-route runs after the RTL freeze and changes the descriptor port.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,21 @@ built, and each row says whether the case still held there.
        14 after the last east beat of the region above). The case fails on a
        copy without the pending-copy term, and the assertion fires in run
        ``ctu64`` on a copy whose bottom-row copy starts 400 cycles late.
+   * - R16
+     - Region R's descriptor is offered in the cycle R's first luma block is
+       offered. The descriptor ready took ``rec_luma_valid``,
+       ``rec_luma_first`` and ``rec_luma_tag`` of that cycle through the
+       started-bit bypass, a path from port to port with 360 ps outside at
+       each end of a 909 ps cycle. It missed setup at SS in runs 003, 004,
+       006 to 008 and 010 to 012, last by 14.6 ps in run 012's global route
+       through six SLVT gates, after two local fixes.
+     - high
+     - Fixed. ``rec_cdesc_ready`` comes from the started bit of the offered
+       tag, so the descriptor is accepted one cycle after the first luma
+       offer. ``held_unstarted`` keeps the same-cycle term, so that
+       descriptor is still not early, which respin change (b) relies on.
+     - ``scripts/prove_ready_change.sh`` (both tasks proven, and failed on
+       copies without the same-cycle status term and without the port-room
+       term); bench run ``review`` (descriptor with the first luma block,
+       accepted in the next cycle) and the ready check in every run; the
+       path in place and route is not yet run

@@ -49,12 +49,26 @@ neighbors' registers.
      - 25% of the period
      - 5 fF
 
-Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R``. ``rec_luma_ready`` and
-``rec_cdesc_ready`` depend on the same cycle's ``rec_luma_first``,
-``rec_luma_tag`` and ``rec_cdesc_tag``, because a descriptor must be accepted in
-the cycle its region's first luma block is offered. These are the only
-combinational port-to-port paths, and they need the reconstruction engines'
-outputs registered at their edge.
+Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R``.
+
+Same-cycle port paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Two readies depend on inputs of the same cycle, each on its own port only:
+
+* ``rec_luma_ready`` on ``rec_luma_first``, since a first block waits for a
+  free slot;
+* ``rec_cdesc_ready`` on ``rec_cdesc_tag``, which selects the ready of its tag.
+
+No output depends on another port's inputs in the same cycle. These two paths
+leave 162 ps at SS inside the block between the 360 ps budgets, so the
+reconstruction engines must drive these inputs from registers at their edge
+and take the readies into registers.
+
+The descriptor ready rises one cycle after the region's first luma block is
+first offered. An engine that offers a descriptor together with the first
+luma block of its region therefore has it accepted one cycle later at the
+earliest, and must hold it until then.
 
 Pins and floorplan
 ------------------

@@ -114,7 +114,7 @@ West chroma descriptors (``rec_cdesc``)
    * - ``rec_cdesc_valid``, ``rec_cdesc_ready``
      - in, out
      - 1 each
-     - handshake; ready is low while the tag's region has not started or the queue is full
+     - handshake; ready as stated below
    * - ``rec_cdesc_tag``
      - in
      - 2
@@ -148,6 +148,30 @@ The upstream engine sets the four availability fields from its decoding order
 and from slice and tile limits. The block uses them as given and never
 derives them from the block's position or the region header (specification,
 CCLM derivation).
+
+A region has started once its first luma block has been offered
+(``rec_luma_valid`` and ``rec_luma_first`` high with the region's tag on
+``rec_luma_tag``), accepted or not, until its slot is freed.
+``rec_cdesc_ready`` is high in a cycle exactly when all of these hold:
+
+* ``rst_n`` is high and the core has left reset (two ``clk`` edges after
+  ``rst_n`` rises);
+* the region of the tag on ``rec_cdesc_tag`` started in an earlier cycle;
+* the descriptor port register has room, which it lacks only while two
+  descriptors wait in it behind a full queue.
+
+``rec_cdesc_ready`` therefore depends on ``rec_cdesc_tag`` and on registers
+alone, never on ``rec_luma`` in the same cycle. A descriptor offered in the
+cycle of its region's first luma block is accepted one cycle later at the
+earliest. The status bit ``held_unstarted`` is set for each cycle in which a
+descriptor is offered whose region has not started in that cycle or before.
+A descriptor that meets its region's first luma block therefore does not
+set it.
+
+``rec_luma_ready`` depends in the same cycle on ``rec_luma_first`` alone: it
+is low for a first block while no slot is free. Its other terms are
+registers. Every other output comes from registers, apart from the reset
+gating of the readies and valids stated in the specification.
 
 West chroma data (``rec_cdata``)
 --------------------------------
@@ -260,8 +284,8 @@ Requests that meet
      - the read goes first and returns the old data, unless the region being copied is older than the reader and holds the word's columns, in which case the read waits until the copy has written the word
    * - luma completing a grain in the cycle its chroma block is checked
      - the grain counts as done one cycle later, so the grant waits one cycle
-   * - a descriptor offered in the cycle its region's first luma block is offered
-     - accepted in that cycle through the started-bit bypass
+   * - a descriptor offered in the cycle its region's first luma block is first offered
+     - ready is low in that cycle and the descriptor is accepted in the next one, if the port register has room; ``held_unstarted`` is not set
    * - a slot freed in the cycle a grant is evaluated
      - the grant uses the slot state before the free; the slot can be allocated in the next cycle, with its done bits clear
    * - a ``STATUS`` read served in the core cycle in which a slot is freed

@@ -114,10 +114,18 @@ from t+1.
 
 Started bits. A region counts as started from the cycle its first luma block
 is offered (``rec_luma_valid`` with ``rec_luma_first``), accepted or not. A
-started bit per tag is kept at the port, with a bypass for the same cycle. A
-descriptor whose tag has not started is held at ``rec_cdesc`` (ready low) and
-the status bit ``held_unstarted`` is set for that cycle. The started bit of a
-tag clears when its region's slot is freed.
+started bit per tag is kept at the port and is set at the end of that cycle.
+``rec_cdesc_ready`` is the started bit of the offered tag, with room in the
+port register and the core out of reset, so it takes nothing from
+``rec_luma`` in the same cycle. A descriptor is held at ``rec_cdesc`` (ready
+low) until the cycle after its region's first luma block is offered. When
+a descriptor and its region's first luma block meet in one cycle, the
+descriptor is therefore accepted one cycle later.
+The status bit ``held_unstarted`` is set for a cycle in which a descriptor
+is offered whose region has not started in that cycle or earlier. It keeps
+the same-cycle term, so a descriptor that meets its region's first luma
+block is not counted as early. The started bit of a tag clears when its
+region's slot is freed.
 
 Grant. Descriptors wait in an eight-entry queue behind a two-entry port
 register, so up to ten can be accepted and not yet granted. The mask of the head
@@ -505,8 +513,8 @@ target (runs/010-first-route.rst, Outline for 53%).
 * The luma pass-through runs along the middle of the core between the two
   bands.
 * Every ``rec_`` pin is on the west edge, with the handshake pins of the luma
-  and descriptor streams side by side, because ``rec_cdesc_ready`` depends on
-  ``rec_luma_first`` and the tags in the same cycle. Every ``dbf_`` pin is on the
+  and descriptor streams side by side, since each ready follows its own
+  stream's first-block flag or tag in the same cycle. Every ``dbf_`` pin is on the
   east edge. AHB, ``irq``, test ports, clocks and resets are on the south edge,
   the AHB group toward the south-west.
 * Memories keep halos of 4 um, with soft blockages in the channels between
@@ -568,7 +576,40 @@ Margins
    * - port budgets
      - 360 ps (west), 410 ps (east)
      - every port registered at its first or last stage, except the two
-       same-cycle readies of ``rec_luma`` and ``rec_cdesc``
+       same-cycle readies below
+
+Same-cycle port paths
+~~~~~~~~~~~~~~~~~~~~~
+
+Two outputs depend on inputs of the same cycle, each on its own port's
+inputs only. No output depends on another port's inputs in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - input of the same cycle
+     - registered terms
+   * - ``rec_luma_ready``
+     - ``rec_luma_first``
+     - room in the intake's port register, ``slot_avail``, core out of reset
+   * - ``rec_cdesc_ready``
+     - ``rec_cdesc_tag``, which selects one of four per-tag readies
+     - started bit of the tag, room in the port register, core out of reset
+
+Each path has 909 - 360 - 360 - 27 = 162 ps at SS for its input buffer,
+logic and output buffer. The core-reset term is the output of ``reset_sync``,
+which ``rst_n`` clears asynchronously (design review R7), so ``rst_n`` reaches
+every ``rec_`` ready and ``dbf_`` valid without a clock edge. OpenSTA leaves
+preset and clear arcs out of timing by default
+(``sta_preset_clear_arcs_enabled`` is 0), so that arc is not timed as a data
+path.
+
+Up to commit ``ad3f5b9``, ``rec_cdesc_ready`` also took ``rec_luma_valid``,
+``rec_luma_first`` and ``rec_luma_tag`` of the same cycle, so that a
+descriptor was accepted in the cycle its region's first luma block was
+offered. That path from port to port, last through six SLVT gates, missed
+setup at SS in runs 003, 004, 006 to 008 and 010 to 012 (RTL freeze, below).
 
 Test
 ----
@@ -655,8 +696,8 @@ registers below, applies the stalls and bypasses of the plan and writes the regi
    * - Register
      - Contents
    * - started bits
-     - one per tag at ``rec_cdesc``, set in the cycle the first luma block is offered, with a
-       bypass to a descriptor offered in that cycle, cleared in the free cycle
+     - one per tag at ``rec_cdesc``, set at the end of the cycle the first luma block is
+       offered and read by a descriptor from the next cycle, cleared in the free cycle
    * - slot table
      - valid, tag, grain counters, done bits, last descriptor granted, last quad out east
        (base), CCLM reads outstanding (respin), older slot, allocation pointer
@@ -847,3 +888,33 @@ Changes after the freeze:
        left out of ``tag_ready`` it failed, with ``rec_cdesc_ready`` the one
        point left unproven. The bench (15 of 15 runs), coverage and mutants
        (26 of 30, 15 of 20 in control) gave the same results as before.
+   * - ``8ddb834``
+     - ``rec_cdesc_ready`` is the started bit of the offered tag with port
+       room and the port-open term, without the same-cycle term from
+       ``rec_luma_valid``, ``rec_luma_first`` and ``rec_luma_tag``. A
+       descriptor offered with its region's first luma block is accepted
+       one cycle later. ``held_unstarted`` keeps the same-cycle term, so
+       that descriptor still counts as not early.
+     - The port-to-port path from ``rec_luma_first`` to ``rec_cdesc_ready``
+       (360 ps in and 360 ps out of 909 ps, with 27 ps of uncertainty)
+       missed setup at SS by 14.6 ps in run 012's global route, through six
+       SLVT gates, after the path from the tag had missed in runs 003, 004,
+       006 to 008, 010 and 011. The two changes before it (the reset gate
+       moved into the scoreboard, the ready formed for each tag) shortened
+       the path without closing it, so the same-cycle term was taken out. ``scripts/prove_ready_change.sh
+       ad3f5b9`` runs two SymbiYosys tasks (``formal/ready_change.sby``,
+       k-induction with Yices) on the frozen and the changed scoreboard side
+       by side, from one arbitrary state. With no descriptor offered in the
+       cycle of its unstarted region's first luma block, all 30 registers of
+       each copy, every output but the ready, and the descriptor transfers
+       agree (task ``same_cycle_excluded``, proven in 25 s). With any inputs,
+       the slot, grain and started-bit registers, ``held_unstarted`` and the
+       outputs they drive agree, and the changed ready equals the frozen one
+       except in that cycle, where it is low (task ``free_environment``,
+       proven in 21 s). The script failed on a copy whose ``held_unstarted``
+       lost the same-cycle term (``free_environment``), on one whose ready
+       lost the port-room term (both tasks), and on a miter that left one
+       register uncompared. The bench passed 15 of 15 runs with the figures
+       of the throughput table unchanged, and fails on the frozen
+       scoreboard (run ``review``: 18 cycles of ready before the region
+       started, and the three descriptor cases).

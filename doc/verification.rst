@@ -15,7 +15,9 @@ Checks in every run
 * An east valid never falls or changes before its transfer.
 * Every ``rec_`` ready and ``dbf_`` valid is low while ``rst_n`` is low and for two
   edges after.
-* No descriptor is accepted before its region's first luma block is offered.
+* ``rec_cdesc_ready`` is never high for the descriptor on the port before
+  the cycle after its region's first luma block is first offered, whether or
+  not the descriptor is offered.
 * A region's first luma block is not accepted while region r-2 still has
   chroma to send.
 * No CCLM quad leaves east until every luma block of its mask has been
@@ -55,7 +57,8 @@ Runs
    * - ``review``
      - design review cases: CCLM blocks after a pass-through and after a CCLM
        neighbor, with and without backpressure; descriptor before its luma, in
-       the same cycle and with both slots full;
+       the same cycle and with both slots full, each accepted exactly one
+       cycle after the first luma offer;
        (R12, case ``availability``) two 8x4 LM_T blocks that differ only in
        ``avail_tr``, and top blocks of a slice that starts off the tile top;
        (R13, case ``trailing``) a pass-through block ending its region after
@@ -82,6 +85,10 @@ Runs
 ``scripts/check_order_assertion.sh`` runs the bench on a luma block sent before
 its left neighbor, which is not a bench run because it must fail, and passes
 only if the intake's assertion fires.
+
+``scripts/prove_ready_change.sh ad3f5b9`` proves the scoreboard against the
+one before the descriptor ready change (specification, RTL freeze). It runs
+outside CI and takes about a minute.
 
 Mutants
 -------
@@ -152,5 +159,9 @@ Not covered
   It failed as it should on a copy of run 008's placed database with the 16
   groups of columns 4 to 7 and rows 3 to 6 removed (farthest point 29.0 um
   at (71.2, 68.2)).
+* ``held_unstarted`` is a live status bit, and a ``STATUS`` read cannot land
+  on one chosen core cycle, so the bench does not see whether a descriptor
+  that meets its region's first luma block sets it for that cycle. The
+  task ``free_environment`` of ``scripts/prove_ready_change.sh`` covers it.
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.

@@ -96,16 +96,23 @@ buffers against 2,161), not yet routed. The ECO stage's routing repair
 has run end to end only on the flow's small `gcd` example (swaps, sizing
 and delay cells routed back to 0 violations), not yet on `cclm_sync`.
 
+After run 012, `rec_cdesc_ready` takes nothing from `rec_luma` in the same
+cycle (8ddb834, a third RTL change after the freeze, proven against the
+scoreboard before it by `scripts/prove_ready_change.sh`). A descriptor that
+meets its region's first luma block is accepted one cycle later. The bench
+passes with the same rate and latency figures. No place-and-route run has
+taken this change yet.
+
 Closed at this point:
 
-- the specification, the interface, the design review table (R1 to R15) and
+- the specification, the interface, the design review table (R1 to R16) and
   the integration notes in `doc/`;
 - the two Murphi models of the region protocol (`make model`), whose two
   findings (free only once the region's luma is complete, and only the older
   slot) are in the RTL;
 - the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
-  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed once since
-  (d0678aa);
+  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed three
+  times since (d0678aa, fae472b, 8ddb834);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
   CI, which passed on commit 5eacbf0 from an empty work folder with only
