@@ -784,16 +784,20 @@ Results
      - pass
    * - grant loop
      - base
-     - 118,909
-     - 22
+     - 121,309
+     - 30
      - pass
    * - grant loop
      - respin
-     - 459,945
-     - 99
+     - 465,345
+     - 122
      - pass
 
-Each model also runs broken variants, and each must end in its counterexample.
+The message model's figures are from four threads. The grant-loop model's
+are from two threads (``MODEL_THREADS=2 model/protocol/run.sh``), after the
+descriptor ready change of the RTL freeze section took the started-bit bypass
+out of the model as well. Each model also runs broken variants, and each must
+end in its counterexample. All ten did in that run.
 
 .. list-table::
    :header-rows: 1

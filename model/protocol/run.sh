@@ -4,7 +4,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=$root/build/model
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mode=${1:-all}
 
