@@ -85,6 +85,7 @@ place-and-route runs after the RTL freeze and changes the descriptor port.
        started bit per tag at the port, with a same-cycle bypass, holds an
        early descriptor and shows ``held_unstarted``. The respin adds only the
        sticky flag, its clear, the OR into the interrupt and the read path.
+       Since R16 the bypass feeds only ``held_unstarted``.
      - bench run ``review`` (descriptor before its luma, in the same cycle,
        while both slots are full)
    * - R7

@@ -598,18 +598,22 @@ inputs only. No output depends on another port's inputs in the same cycle.
      - started bit of the tag, room in the port register, core out of reset
 
 Each path has 909 - 360 - 360 - 27 = 162 ps at SS for its input buffer,
-logic and output buffer. The core-reset term is the output of ``reset_sync``,
-which ``rst_n`` clears asynchronously (design review R7), so ``rst_n`` reaches
-every ``rec_`` ready and ``dbf_`` valid without a clock edge. OpenSTA leaves
-preset and clear arcs out of timing by default
-(``sta_preset_clear_arcs_enabled`` is 0), so that arc is not timed as a data
-path.
+logic and output buffer. ``rec_luma_ready`` is the intake's port-slice ready
+register ANDed with ``!rec_luma_first || slot_avail`` and the core-reset
+term, so it takes no other port's input and was left as it is.
+
+The core-reset term is the output of ``reset_sync``, which ``rst_n`` clears
+asynchronously (design review R7), so ``rst_n`` reaches every ``rec_`` ready
+and ``dbf_`` valid without a clock edge. OpenSTA leaves preset and clear
+arcs out of timing by default (``sta_preset_clear_arcs_enabled`` is 0), so
+that arc is not timed as a data path.
 
 Up to commit ``ad3f5b9``, ``rec_cdesc_ready`` also took ``rec_luma_valid``,
 ``rec_luma_first`` and ``rec_luma_tag`` of the same cycle, so that a
 descriptor was accepted in the cycle its region's first luma block was
-offered. That path from port to port, last through six SLVT gates, missed
-setup at SS in runs 003, 004, 006 to 008 and 010 to 012 (RTL freeze, below).
+offered. The ready then missed setup at SS in runs 003, 004, 006 to 008 and
+010 to 012, from ``rec_cdesc_tag`` up to run 011 and from ``rec_luma_first``
+through six SLVT gates in run 012 (RTL freeze, below).
 
 Test
 ----
