@@ -922,7 +922,10 @@ Changes after the freeze:
        proven in 21 s). The script failed on a copy whose ``held_unstarted``
        lost the same-cycle term (``free_environment``), on one whose ready
        lost the port-room term (both tasks), and on a miter that left one
-       register uncompared. The bench passed 15 of 15 runs with the figures
-       of the throughput table unchanged, and fails on the frozen
-       scoreboard (run ``review``: 18 cycles of ready before the region
-       started, and the three descriptor cases).
+       register uncompared. At commit ``deaff22`` the bench passed 15 of 15
+       runs with the figures of the throughput table unchanged, coverage
+       stayed at 100% of lines and branches, and mutants at 26 of 30 and 15
+       of 20 in control (``signoff run`` with ``--only
+       lock,design,bench,coverage,mutants,goals``). The bench fails on the
+       frozen scoreboard (run ``review``: 18 cycles of ready before the
+       region started, and the three descriptor cases).
