@@ -243,6 +243,20 @@ handoff: finish own-spare-cells
 	cp $(OWN)/spare_cells.csv $(HANDOFF)/spare_cells.csv
 	ls -l $(HANDOFF)
 
+# RESPIN
+# The dry run of the two respin changes on a base database (RESPIN_DB): the
+# gates each change needs, the spares it would take and the nets it joins. It
+# reads the database and writes nothing beside it.
+RESPIN_DB ?= $(RESULTS)/5_route.odb
+
+.PHONY: respin-dry-run
+respin-dry-run:
+	@test -f $(RESPIN_DB) || { echo "respin-dry-run: no database $(RESPIN_DB)"; exit 1; }
+	@mkdir -p build/respin
+	RESPIN_DB=$(abspath $(RESPIN_DB)) RESPIN_CHANGES=$(abspath eco/respin_changes.tcl) \
+	  openroad -no_init -exit -threads 1 flow/respin_dry_run.tcl > build/respin/dry_run.log 2>&1; \
+	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
+
 # MODELS AND BENCH
 model:
 	model/protocol/run.sh
