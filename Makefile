@@ -257,6 +257,23 @@ respin-dry-run:
 	  openroad -no_init -exit -threads 1 flow/respin_dry_run.tcl > build/respin/dry_run.log 2>&1; \
 	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
 
+# The respin's RTL and bench: the frozen files with the patches of eco/
+# applied in name order to a copy, and the bench run on that copy through
+# its own design.json.
+RESPIN_COPY = build/respin/copy
+
+.PHONY: respin-copy respin-bench
+respin-copy:
+	rm -rf $(RESPIN_COPY)
+	mkdir -p $(RESPIN_COPY)
+	cp -r design.json rtl tb tests model doc flow constraints signoff $(RESPIN_COPY)/
+	for patch in eco/*.patch; do \
+	  patch -d $(RESPIN_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+respin-bench: respin-copy
+	cd $(RESPIN_COPY) && signoff run signoff/cclm_sync.toml --only design,bench --out ../signoff-bench
+
 # MODELS AND BENCH
 model:
 	model/protocol/run.sh
