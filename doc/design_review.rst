@@ -163,7 +163,8 @@ built, and each row says whether the case still held there.
        need the region's column and quadrant at the merge point, after the
        next region's header may have replaced them in the slot.
      - high (respin)
-     - Already handled in the base, and the respin is not built yet.
+     - Already handled in the base. The respin's RTL and bench are patches,
+       applied to a copy.
        ``reads_done`` waits for the grant of the region's last block of any
        mode, and every granted block carries its slot, tag, column, quadrant
        and CTU-bottom flag to the merge point, which never reads the slot
@@ -176,8 +177,9 @@ built, and each row says whether the case still held there.
        ``rec_cdata`` slowed). The check and the assertions fail on a copy
        whose event ignores the last grant. A copy of the base with change (a)
        applied passes the case, and fails it when the merge point takes
-       column and quadrant from the slot. The respin's own run is in the
-       test plan.
+       column and quadrant from the slot. The patched copy's run ``respin``
+       frees the slot with its last LM quad and two pass-through blocks held
+       at east.
    * - R14
      - ``hresetn`` is released after an ``hclk`` edge, and a manager on the
        same reset starts a ``CONFIG`` write in its first cycle. The address

@@ -252,6 +252,8 @@ Requests that meet
      - outcome
    * - a write of 1 to ``EVENTS[0]`` in the core cycle in which a slot is freed
      - the set wins and the bit stays 1
+   * - a write of 1 to ``EVENTS[1]`` in a core cycle in which ``held_unstarted`` is set (respin)
+     - the set wins and the bit stays 1
    * - an access to ``CONFIG``, ``STATUS`` or ``EVENTS`` while ``rst_n`` is asserted
      - completes without waiting; a read of ``STATUS`` or ``EVENTS`` returns 0x20 (the ``core_reset`` bit of ``STATUS``); a ``CONFIG`` write updates the ``hclk`` copy, which reaches the core after its reset
    * - a read and a write of one Cb or Cr above-row word in one cycle

@@ -800,6 +800,23 @@ rewiring of at most 30 spare gates.
   ``held_unstarted`` is set, is cleared by writing 1 to ``EVENTS[1]``, is ORed
   into the core interrupt level, and reads through the status handshake.
 
+Both changes are patches in ``eco/``, applied to a copy of the RTL and bench
+(``make respin-bench``). At gate level (``eco/respin_changes.tcl``):
+
+* (a) takes no spare. The four input pins that read ``east_done`` and
+  ``east_done_slot`` in the next-state gates of ``free_pending`` move to
+  ``reads_done`` and ``reads_done_slot``.
+* (b) takes 13 spare gates and two spare flops. An ``hclk`` flop beside
+  ``held_data`` holds ``hwdata[1]`` of a host request, which the base leaves
+  unread at its pin, and a ``clk`` flop holds the flag. One AOI21 on the
+  existing next-state OR of ``irq_core`` adds the flag, and an AO22 on the
+  hold of ``rsp_data[1]`` adds the read.
+
+The dry run on run 012's globally routed database found every net and a free
+spare for every gate, the farthest 19.8 um from the logic it joins (record of
+run 013, Can the base carry change (b)?). It is repeated with
+``make respin-dry-run RESPIN_DB=...`` on the base database of record.
+
 RTL freeze
 ----------
 

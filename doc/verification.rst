@@ -117,8 +117,20 @@ logic at ``LANES`` = 4 (bars 26 and 14). The survivors, by place:
 Not covered
 -----------
 
-* The respin's own cases (the protocol models' younger-slot free and read
-  after an early free, and the ordering-error flag) need the respin build.
+* The respin's own cases run on the patched copy only (``make respin-bench``,
+  record of run 013). Its bench checks a region's first luma block against
+  the last descriptor and the luma of region r-2 instead of its last east
+  beat, models ``EVENTS[1]`` in every ``EVENTS`` read and ``irq`` check, and
+  adds the run ``respin``: a region freed at its last CCLM read with the
+  LM block's last quad and two pass-through blocks still held at east, the
+  waiting region taking the slot 8 cycles after the last descriptor's release,
+  and the ordering-error flag set by a descriptor held unstarted, kept, read,
+  driving ``irq`` with ``CONFIG[0]`` low, kept by a clear served while the
+  set holds and by a clear of ``EVENTS[0]``, cleared by a write of 1 to
+  ``EVENTS[1]``, kept over an ``hresetn`` and cleared by an ``rst_n`` in
+  mid-traffic. The run fails on the base RTL. Coverage, mutants and
+  gate-level simulation have not run on the copy, and the younger-slot free
+  of the protocol models has no directed case there.
   Design review R13 adds one: with the free moved to ``reads_done``, the
   case ``trailing`` must free the slot only after the trailing pass-through
   block's grant and once the held luma is in, and that block's beats must
@@ -130,7 +142,8 @@ Not covered
   the slot cannot be reused under those beats. A copy of the base with
   change (a) applied and the base-only check on slot reuse turned off
   passes the case, and fails it when the merge point takes column and
-  quadrant from the slot header.
+  quadrant from the slot header. The patched copy runs the case in
+  ``review`` without an error of its own.
 * Gate-level simulation ran once, in a preview ``signoff`` run on run 010's
   globally routed database: every bench run passed on the synthesized and
   the routed netlist, from three random starts and from all ones. The

@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 010-first-route,2026-12-20,4b8a048,global route (detailed routing running),0.03,0.0,5.0,0,,61023,15066
 011-first-signoff,2026-12-20,7242e66+fcb016c,sign-off (routed; ECO stopped),-10.9,-43.2,-1.3,0,86,61095,14891
 012-second-signoff,2026-12-20,fae472b,global route (detailed routing stopped at 18 violations),-14.6,-14.6,8.0,0,,61501,
+013-respin-dry-run,2026-12-21,53eaf2d,respin dry run on run 012's global route database (13 spare gates and 2 spare flops for change b; 4 moved pins for change a),,,,,,,

@@ -129,7 +129,12 @@ Open:
   011's router database by the target's own steps, run by hand, since its
   `finish` prerequisite would have rerun the ECO stage while that was being
   changed;
-- the metal-only respin and its equivalence proof and base-layer XOR;
+- the metal-only respin: its ECO script, sign-off configuration, equivalence
+  proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
+  copy passes 10 of the 12 bench runs (`review` and `ahb` fail as on the
+  base since 8ddb834), and the dry run on run 012's globally routed database
+  fits change (a) into four moved pins and change (b) into 13 spare gates
+  and two spare flops (`runs/013-respin-dry-run.rst`);
 - the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
   7,500 planned) are larger than the plan's estimate; no ``LANES`` setting
@@ -150,6 +155,7 @@ Open:
 | `tests/cases/` | stimulus and expected output written by `model/gen_cases.py` |
 | `constraints/` | one SDC per mode (`func`, `shift`), and the flow's SDC, which leaves the scan enable free |
 | `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan, spare-cell, clock-tree, ECO and report hooks |
+| `eco/` | the respin: both changes at gate level for the dry run, and the RTL and bench patches |
 | `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -174,5 +180,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
+| `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
+| `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run there |
 
 Build results go to `build/`, which a checkout creates empty.
