@@ -258,21 +258,21 @@ respin-dry-run:
 	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
 
 # The respin's RTL and bench: the frozen files with the patches of eco/
-# applied in name order to a copy, and the bench run on that copy through
-# its own design.json.
+# applied in name order to a copy, which eco/respin_design.json names for
+# the respin's own sign-off configuration.
 RESPIN_COPY = build/respin/copy
 
 .PHONY: respin-copy respin-bench
 respin-copy:
 	rm -rf $(RESPIN_COPY)
 	mkdir -p $(RESPIN_COPY)
-	cp -r design.json rtl tb tests model doc flow constraints signoff $(RESPIN_COPY)/
+	cp -r rtl tb $(RESPIN_COPY)/
 	for patch in eco/*.patch; do \
 	  patch -d $(RESPIN_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
 respin-bench: respin-copy
-	cd $(RESPIN_COPY) && signoff run signoff/cclm_sync.toml --only design,bench --out ../signoff-bench
+	signoff run signoff/cclm_sync_respin.toml --only design,bench --out build/respin/signoff-bench -j 2
 
 # MODELS AND BENCH
 model:

@@ -1,15 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -32,7 +32,7 @@
-     "data": ["tests/cases"],
-     "seconds": 40,
-     "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload", "+test=latency", "+test=dep4x4", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=ctu64", "+test=edges", "+test=review", "+test=resets", "+test=ahb", "+test=protocol"]
-+    "plusargs": ["+test=workload", "+test=latency", "+test=dep4x4", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=ctu64", "+test=edges", "+test=review", "+test=resets", "+test=ahb", "+test=protocol", "+test=respin"]
-   },
-   "spec": "doc/specification.rst",
-   "model": "model/cclm_ref.py",
 diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 --- a/tb/cclm_sync_tb.sv
 +++ b/tb/cclm_sync_tb.sv

@@ -123,9 +123,11 @@ With ``u_cdc/_083_`` misspelled in a copy of the change file:
 Patched RTL and bench
 ---------------------
 
-``make respin-bench`` copies the project to ``build/respin/copy``, applies
-the three patches of ``eco/`` and runs ``signoff --only design,bench`` in the
-copy, whose ``design.json`` names the patched files and the added run. The bench patch
+``make respin-bench`` copies the RTL and bench to ``build/respin/copy``,
+applies the three patches of ``eco/`` and runs ``signoff`` on
+``design,bench`` of the respin's own configuration, started in
+``signoff/cclm_sync_respin.toml``. Its design file, ``eco/respin_design.json``,
+names the patched files and the added run. The bench patch
 follows the changed free (a region is checked against its last descriptor
 and its luma instead of its last east beat, the race sweep releases a
 descriptor instead of an east beat, and the slots-full case uses LM regions

@@ -129,8 +129,9 @@ Open:
   011's router database by the target's own steps, run by hand, since its
   `finish` prerequisite would have rerun the ECO stage while that was being
   changed;
-- the metal-only respin: its ECO script, sign-off configuration, equivalence
-  proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
+- the metal-only respin: its ECO script, the rest of its sign-off
+  configuration (started with its design, bench, crossings and frozen
+  layers), equivalence proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
   copy passes 10 of the 12 bench runs (`review` and `ahb` fail as on the
   base since 8ddb834), and the dry run on run 012's globally routed database
   fits change (a) into four moved pins and change (b) into 13 spare gates
@@ -181,6 +182,6 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 | `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
-| `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run there |
+| `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
 
 Build results go to `build/`, which a checkout creates empty.
