@@ -76,8 +76,10 @@ AOI21 on the QN of ``held_unstarted``. The clear decodes a served write of
 (``u_cdc/_089_``) nets in two NOR2s, a NAND2 and a NOR2 with the held bit.
 A set and a clear in one cycle leave the flag set, as for ``EVENTS[0]``.
 
-The gate forms were checked against the patched RTL by truth table, and
-the spares sit 1.8 to 19.8 um from the logic they join. The longest new
+We compared each new next-state function with the patched RTL by truth
+table, by hand and outside the project; the equivalence check on the ECO's
+netlist is still to come. The spares sit 1.8 to 19.8 um from the logic they
+join. The longest new
 wire runs 25.5 um (``flag_unless_status`` to ``events_bit1``).
 
 The respin's own constraints and sign-off configuration must then name the
@@ -174,9 +176,14 @@ Not run or not checked
 ----------------------
 
 * Timing and routing of the new wires, and the ECO that makes them; the
-  dry run measures Manhattan distance only.
+  dry run measures Manhattan distance only. Hold on the new ``clk`` paths
+  (two gates between flops on different leaves) matters most, since a
+  metal-only change can add no delay cell.
 * Coverage, mutants and gate-level simulation of the patched copy.
 * The equivalence of a respin netlist with the patched RTL, and the base-layer
   XOR, which need the ECO's database.
 * A routed base database; run 012 stopped in detailed routing, and the
   dry run must be repeated on the base of record.
+* The Murphi models' respin variants (``make model``), which run four
+  threads; they passed when the models were written.
+* The respin configuration's other checks, which need the ECO's database.
