@@ -269,6 +269,37 @@ handoff: finish own-spare-cells
 	cp $(OWN)/spare_cells.csv $(HANDOFF)/spare_cells.csv
 	ls -l $(HANDOFF)
 
+# RESPIN
+# The dry run of the two respin changes on a base database (RESPIN_DB): the
+# gates each change needs, the spares it would take and the nets it joins. It
+# reads the database and writes nothing beside it.
+RESPIN_DB ?= $(RESULTS)/5_route.odb
+
+.PHONY: respin-dry-run
+respin-dry-run:
+	@test -f $(RESPIN_DB) || { echo "respin-dry-run: no database $(RESPIN_DB)"; exit 1; }
+	@mkdir -p build/respin
+	RESPIN_DB=$(abspath $(RESPIN_DB)) RESPIN_CHANGES=$(abspath eco/respin_changes.tcl) \
+	  openroad -no_init -exit -threads 1 flow/respin_dry_run.tcl > build/respin/dry_run.log 2>&1; \
+	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
+
+# The respin's RTL and bench: the frozen files with the patches of eco/
+# applied in name order to a copy, which eco/respin_design.json names for
+# the respin's own sign-off configuration.
+RESPIN_COPY = build/respin/copy
+
+.PHONY: respin-copy respin-bench
+respin-copy:
+	rm -rf $(RESPIN_COPY)
+	mkdir -p $(RESPIN_COPY)
+	cp -r rtl tb $(RESPIN_COPY)/
+	for patch in eco/*.patch; do \
+	  patch -d $(RESPIN_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+respin-bench: respin-copy
+	signoff run signoff/cclm_sync_respin.toml --only design,bench --out build/respin/signoff-bench -j 2
+
 # MODELS AND BENCH
 model:
 	model/protocol/run.sh
