@@ -1,0 +1,118 @@
+013: third sign-off run, with the routing layers and placement density changed
+==============================================================================
+
+``make signoff`` from a clean checkout of commit ``ad3f5b9`` on 12 threads,
+with an empty build folder, on the same kind of machine as run 012 (15 cores
+at 2.0 GHz). The RTL is that of run 012 (``fae472b``): the descriptor ready
+change (``8ddb834``) came later and is not in this run. Changes since run 012:
+
+* clock tree: each memory's clock buffer hangs from the tree level whose
+  arrival at SS is nearest the earliest launching flop's, less 20 ps, and
+  stands 85% of the way from that level's driver to the memory
+  (``flow/memory_clock.tcl``, ``27d9e0e``);
+* global routing: the layer capacity is cut to 50% on M2, 60% on M3 and 70%
+  on M4, and to 85% on M5 to M7 (``flow/route_layers.tcl``, before global
+  routing only, so that the placer's routability model keeps the
+  floorplan's uniform 25%);
+* placement density 0.54 instead of 0.62.
+
+Cause
+-----
+
+Run 012's detailed router took 57 minutes for its first iteration and
+4 hours 30 minutes in all, and was stopped with 18 violations. Its first
+iteration left 26,108 violations, 80% of them on M2 and M3 (M2
+end-of-line keep-out 7,092, M2 shorts 2,433, M3 spacing 1,389). Its global
+route had used M2 to 36%, M3 to 25% and M4 to 27% of their capacity, but M5
+to 3.6%, M6 to 15% and M7 to 0.02%. The placement was uneven: in 10.8 um
+bins (cell area over bin area, 5_1_grt.odb), the band between the two
+memory rows stood at 60 to 80% across the whole width, 40 bins at 65% or
+more, while the south strip and the channels between the north memories
+stayed under 40%. The average over the free rows was 41%. The router's
+slowest stretches of the first iteration (50% to 60% took 11 minutes, 0%
+to 10% two) lay in that band.
+
+The end-of-line keep-out on M2 (``LEF58_EOLKEEPOUT``) is met mostly at pin
+access, where the access points of neighbouring pins are close together.
+
+Through global routing
+----------------------
+
+Synthesis to global routing took 38 minutes of flow steps (synthesis 4,
+floorplan 3, placement 11, tree 6, global route 12), against 44 in run 012.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 012
+     - run 013
+   * - densest 10.8 um bin after placement
+     - 80% (40 bins at 65% or more, at global route)
+     - 58% (none at 65% or more, after placement)
+   * - global route usage M2 / M3 / M4
+     - 36.5% / 25.4% / 27.4%
+     - 46.6% / 33.6% / 34.3% (of the reduced capacity)
+   * - global route demand M5 / M6 / M7
+     - 24,367 / 70,818 / 129
+     - 49,217 / 96,583 / 609
+   * - global route time (``global_route`` alone)
+     - 164 s
+     - 106 s
+   * - setup at global route (SS, flow timing)
+     - -14.6 ps (``rec_cdesc_ready``)
+     - -12.0 ps (``rec_cdesc_ready``, 2 end points)
+   * - hold at global route
+     - +8.0 ps
+     - +8.0 ps
+   * - cells (taps excluded) / hold buffers
+     - 62,377 / 2,161
+     - 61,710 / 2,177
+   * - SLVT share / utilization
+     - 13.6% / 53.0%
+     - 13.7% / 52.8%
+
+Cells and hold buffers are counted in the database (``hold*`` instances);
+utilization is cells, taps and memories over the core.
+
+The tree step added 1,023 hold buffers and global routing 200 more; before
+repair after the tree, the worst hold end point was a spare flop's scan
+input (-65.8 ps at ``spare_08_03_flop/SI``), and 2,247 end points missed
+hold, most of them scan inputs.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - run 012 violations
+     - run 012 time
+     - run 013 violations
+     - run 013 time
+   * - pin access
+     -
+     - 5 min 49 s
+     -
+     - 4 min 51 s
+   * - 0
+     - 26,108
+     - 57 min
+     - 21,485
+     - 50 min
+
+First iteration of run 013 by layer (the router's own table)::
+
+   Viol/Layer      M1     M2   V2     M3   V3     M4   V4     M5   V5   M6  V6  M7
+   CutSpcTbl        0      0    0      0  228      0  127      0   19    0  15   0
+   EOL              0    913    0     97    0     81    0      8    0   21   0   0
+   Metal Spacing    4    479    0    941    0    474    0    237    0  138   0   6
+   Recheck         31   4632    0   2869    0    649    0    104    0   19   0   2
+   Short            0   1466   63    382   20    297   21     53    7   78   1   1
+   eolKeepOut       0   5994    0    427    0    472    0     51    0   57   0   1
+
+The two changes took 12% off the first iteration's time and 18% off its
+violations. M2's end-of-line keep-out is still the largest class (5,994,
+from 7,092), so the remaining cost lies in pin access inside and between
+cells, which the density and layer settings reach only in part.
