@@ -4,8 +4,11 @@ Interface of cclm_sync
 Every data input enters on the west edge and every data output leaves on the
 east edge. AHB, ``irq``, test ports, clocks and resets sit on the south edge.
 Each valid/ready port transfers in a cycle where both are high at the rising
-edge of ``clk``. A valid, once high, stays high with its data unchanged until
-the transfer.
+edge of ``clk``. A source never waits for ready before it raises valid, and
+once valid is high it stays high with its data unchanged until the transfer.
+A ready has meaning only in a cycle in which its valid is high, because a
+ready can follow the data on its port (``rec_luma_first``,
+``rec_cdesc_tag``) and says nothing about data not yet offered.
 
 Clocks, resets and test
 -----------------------
@@ -149,13 +152,16 @@ and from slice and tile limits. The block uses them as given and never
 derives them from the block's position or the region header (specification,
 CCLM derivation).
 
-A region has started once its first luma block has been offered
+The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises, and we call the cycle that begins at that edge cycle R. A region
+starts at the end of a cycle in which its first luma block is offered
 (``rec_luma_valid`` and ``rec_luma_first`` high with the region's tag on
-``rec_luma_tag``), accepted or not, until its slot is freed.
-``rec_cdesc_ready`` is high in a cycle exactly when all of these hold:
+``rec_luma_tag``), accepted or not, if that cycle is cycle R or later. An
+offer made while the core is still in reset starts nothing. A region stays
+started until its slot is freed or the core is reset. ``rec_cdesc_ready`` is
+high in a cycle exactly when all of these hold:
 
-* ``rst_n`` is high and the core has left reset (two ``clk`` edges after
-  ``rst_n`` rises);
+* ``rst_n`` is high and the cycle is cycle R or later;
 * the region of the tag on ``rec_cdesc_tag`` started in an earlier cycle;
 * the descriptor port register has room, which it lacks only while two
   descriptors wait in it behind a full queue.
@@ -163,10 +169,33 @@ A region has started once its first luma block has been offered
 ``rec_cdesc_ready`` therefore depends on ``rec_cdesc_tag`` and on registers
 alone, never on ``rec_luma`` in the same cycle. A descriptor offered in the
 cycle of its region's first luma block is accepted one cycle later at the
-earliest. The status bit ``held_unstarted`` is set for each cycle in which a
-descriptor is offered whose region has not started in that cycle or before.
-A descriptor that meets its region's first luma block therefore does not
-set it.
+earliest. The ready follows whatever tag is on the port, also while valid is
+low, so a source that waited for it could wait for ever (for example with
+the tag of a region whose slot has since been freed still on the port).
+
+Luma offers never wait on the descriptor port, and upstream must not tie
+its luma progress to descriptor transfers. An engine that offers each
+region's first luma block together with its first descriptor, and moves on
+only when both have transferred, takes 257 cycles a region against the
+specification's 256. An engine that holds a region's first luma block until
+a descriptor of that region has transferred stops for good.
+
+``held_unstarted`` (``STATUS[4]``) is a register. It is 1 in the cycle after
+each cycle in which a descriptor is offered whose region has not started,
+where a first luma block of that region offered in the same cycle counts as
+a start. A descriptor first offered in cycle c, whose region's first luma
+block is offered in cycle c+k, makes it 1 in cycles c+1 to c+k and is
+accepted in cycle c+k+1 at the earliest. With k = 0 it stays 0.
+
+A core reset ends every region. Slots, queues, started bits, ``EVENTS`` and
+the regions-freed count are cleared, and the reset does not count as a free.
+Afterwards upstream must drop every region that it has in flight and start
+again with the first luma block of a region at the start of a tile, because
+the neighbor state from before the reset is lost. A region that upstream
+continues without a first luma block never starts. Its descriptor then
+waits at ``rec_cdesc`` until a first luma block with its tag is offered,
+``held_unstarted`` is 1 in every cycle from the one after its first offer,
+and in the respin ``EVENTS[1]`` is set and ``irq`` rises.
 
 ``rec_luma_ready`` depends in the same cycle on ``rec_luma_first`` alone: it
 is low for a first block while no slot is free. Its other terms are
@@ -256,15 +285,15 @@ before that edge is ignored.
    * - 0x00C
      - ``EVENTS``
      - RW1C, core
-     - bit 0 ``region_done`` (set when a slot is freed), bit 1 ``order_error`` (0 in the base revision)
+     - bit 0 ``region_done`` (set when a slot is freed), bit 1 ``order_error`` (respin: set at the end of every core cycle in which ``held_unstarted`` is 1; 0 in the base revision)
    * - others
      - reserved
      - RO
      - read 0, writes ignored
 
 ``irq`` is a level in the ``hclk`` domain: the core level
-``(EVENTS[0] & CONFIG[0]) | EVENTS[1]`` through a two-stage synchronizer and
-a register.
+``(EVENTS[0] & CONFIG[0]) | EVENTS[1]``, registered in the core, through a
+two-stage synchronizer and a register.
 
 Requests that meet
 ------------------
@@ -276,8 +305,12 @@ Requests that meet
      - outcome
    * - a write of 1 to ``EVENTS[0]`` in the core cycle in which a slot is freed
      - the set wins and the bit stays 1
-   * - a write of 1 to ``EVENTS[1]`` in a core cycle in which ``held_unstarted`` is set (respin)
-     - the set wins and the bit stays 1
+   * - a write of 1 to ``EVENTS[1]`` served in a core cycle in which ``held_unstarted`` is 1, including the cycle in which the held descriptor's region has its first luma block offered (respin)
+     - the set wins and the bit is 1 from the next cycle
+   * - a write of 1 to ``EVENTS[1]``, with the bit at 1, served in the first core cycle in which a descriptor of a region not started is offered (respin)
+     - the clear wins, because ``held_unstarted`` is still 0; the bit reads 0 for one core cycle and is set again at the end of the next one, so the core level falls for one ``clk`` cycle and ``irq`` can fall for one ``hclk`` cycle unless ``EVENTS[0] & CONFIG[0]`` holds it high
+   * - a ``STATUS`` read served in the first core cycle in which a descriptor of a region not started is offered
+     - returns ``held_unstarted`` at 0; it reads 1 from the next cycle
    * - an access to ``CONFIG``, ``STATUS`` or ``EVENTS`` while ``rst_n`` is asserted
      - completes without waiting; a read of ``STATUS`` or ``EVENTS`` returns 0x20 (the ``core_reset`` bit of ``STATUS``); a ``CONFIG`` write updates the ``hclk`` copy, which reaches the core after its reset
    * - a read and a write of one Cb or Cr above-row word in one cycle
@@ -288,6 +321,8 @@ Requests that meet
      - the grain counts as done one cycle later, so the grant waits one cycle
    * - a descriptor offered in the cycle its region's first luma block is first offered
      - ready is low in that cycle and the descriptor is accepted in the next one, if the port register has room; ``held_unstarted`` is not set
+   * - a region's first luma block and its descriptor offered while the core is still in reset (cycle R-1 or earlier) and held
+     - the luma block is accepted in cycle R and the region starts at its end; ``rec_cdesc_ready`` is low in R and the descriptor is accepted in R+1; ``held_unstarted`` stays 0
    * - a slot freed in the cycle a grant is evaluated
      - the grant uses the slot state before the free; the slot can be allocated in the next cycle, with its done bits clear
    * - a ``STATUS`` read served in the core cycle in which a slot is freed

@@ -113,19 +113,22 @@ freed in cycle t can be allocated in cycle t+1, and its done bits read as clear
 from t+1.
 
 Started bits. A region counts as started from the cycle its first luma block
-is offered (``rec_luma_valid`` with ``rec_luma_first``), accepted or not. A
-started bit per tag is kept at the port and is set at the end of that cycle.
-``rec_cdesc_ready`` is the started bit of the offered tag, with room in the
-port register and the core out of reset, so it takes nothing from
-``rec_luma`` in the same cycle. A descriptor is held at ``rec_cdesc`` (ready
-low) until the cycle after its region's first luma block is offered. When
-a descriptor and its region's first luma block meet in one cycle, the
-descriptor is therefore accepted one cycle later.
-The status bit ``held_unstarted`` is set for a cycle in which a descriptor
-is offered whose region has not started in that cycle or earlier. It keeps
-the same-cycle term, so a descriptor that meets its region's first luma
-block is not counted as early. The started bit of a tag clears when its
-region's slot is freed.
+is offered (``rec_luma_valid`` with ``rec_luma_first``), accepted or not,
+once the core is out of reset. A started bit per tag is kept at the port and
+is set at the end of that cycle. An offer while the core is in reset sets
+nothing, so a first block held through the reset starts its region in the
+first cycle out of reset. ``rec_cdesc_ready`` is the started bit of the
+offered tag, with room in the port register and the core out of reset, so
+it takes nothing from ``rec_luma`` in the same cycle. A descriptor is held
+at ``rec_cdesc`` (ready low) until the cycle after its region's first luma
+block is offered. When a descriptor and its region's first luma block meet
+in one cycle, the descriptor is therefore accepted one cycle later.
+The status bit ``held_unstarted`` is a register, 1 in the cycle after a
+cycle in which a descriptor is offered whose region has not started in that
+cycle or earlier. It keeps the same-cycle term, so a descriptor that meets
+its region's first luma block is not counted as early. The started bit of a
+tag clears when its region's slot is freed, and every started bit clears at
+a core reset, which ends every region.
 
 Grant. Descriptors wait in an eight-entry queue behind a two-entry port
 register, so up to ten can be accepted and not yet granted. The mask of the head
@@ -850,9 +853,10 @@ rewiring of at most 30 spare gates.
 
 * (a) The slot is freed at its ``reads_done`` event instead of after its last
   quad leaves east.
-* (b) A sticky ordering-error flag in the core is set in every cycle in which
-  ``held_unstarted`` is set, is cleared by writing 1 to ``EVENTS[1]``, is ORed
-  into the core interrupt level, and reads through the status handshake.
+* (b) A sticky ordering-error flag in the core is set at the end of every
+  cycle in which ``held_unstarted`` is 1, is cleared by writing 1 to
+  ``EVENTS[1]`` unless it is set in the same cycle, is ORed into the core
+  interrupt level, and reads through the status handshake.
 
 Both changes are patches in ``eco/``, applied to a copy of the RTL and bench
 (``make respin-bench``). At gate level (``eco/respin_changes.tcl``):
