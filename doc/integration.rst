@@ -65,10 +65,32 @@ leave 162 ps at SS inside the block between the 360 ps budgets, so the
 reconstruction engines must drive these inputs from registers at their edge
 and take the readies into registers.
 
-The descriptor ready rises one cycle after the region's first luma block is
-first offered. An engine that offers a descriptor together with the first
-luma block of its region therefore has it accepted one cycle later at the
-earliest, and must hold it until then.
+Descriptor port
+~~~~~~~~~~~~~~~
+
+Up to commit ``ad3f5b9`` a descriptor offered in the cycle of its region's
+first luma block was accepted in that cycle. This is no longer so. The
+descriptor ready rises one cycle after the first luma block is first
+offered, and such a descriptor is accepted one cycle later at the earliest.
+The owners of the reconstruction engines should check their sources against
+the rules of the interface document, which are summed up here:
+
+* Raise valid without waiting for ready, and hold valid and the descriptor
+  unchanged until the transfer. The ready follows the tag on the port and
+  means nothing while valid is low.
+* Never make luma wait on the descriptor port. An engine that moves on only
+  when the first luma block and the first descriptor have both transferred
+  takes 257 cycles a region against 256, and one that holds the first luma
+  block until the descriptor has transferred stops.
+* A region starts only when its first luma block is offered after the core
+  has left reset. A first block offered during the reset starts its region
+  at the end of the first cycle out of reset, and its descriptor is accepted
+  one cycle later.
+* A core reset ends every region. Drop what is in flight and start again at
+  the start of a tile with a first luma block. A region continued without
+  its first block holds its descriptor at the port until a first luma block
+  with the same tag is offered, with ``held_unstarted`` set, and in the
+  respin it sets ``EVENTS[1]`` and raises ``irq``.
 
 Pins and floorplan
 ------------------
