@@ -8,6 +8,9 @@ covers it. R10 and R11 came up while the plan was turned into the
 specification and were handled the same way. R12 to R15 came from a second review of the plan, against the design as
 built, and each row says whether the case still held there. R16 came from the
 place-and-route runs after the RTL freeze and changes the descriptor port.
+R17 to R20 came from a review of that change, made from the requirements,
+the interface document and the change alone, and each case was confirmed
+against the RTL. They changed the interface text and left the RTL as it is.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +240,73 @@ place-and-route runs after the RTL freeze and changes the descriptor port.
        term); bench run ``review`` (descriptor with the first luma block,
        accepted in the next cycle) and the ready check in every run; the
        path in place and route is not yet run
+   * - R17
+     - Region 5 (tag 1) has sent its last descriptor, and the engine idles
+       with valid low and tag 1 left on ``rec_cdesc_tag``. Region 5's slot is
+       freed, so the ready falls. An engine that waits for ready before it
+       raises valid with region 6's first descriptor (tag 2) waits for ever,
+       because the ready still follows tag 1. Region 6 is never freed, region
+       8 never gets a slot, and region 9, the next with tag 1, never starts.
+     - medium
+     - The interface states that a source never waits for ready before it
+       raises valid, and that a ready has meaning only while its valid is
+       high. A ready from port room and reset alone, with a descriptor of a
+       region not started held in the port register and ``held_unstarted``
+       formed at the offer, was proposed and not taken. The path from the tag
+       to the ready is two gates with about 162 ps between the budgets at SS,
+       and taking a descriptor before its region starts changes what the port
+       means. It can be taken up if layout shows the tag path failing.
+     - not covered yet
+   * - R18
+     - ``rst_n`` rises before edge E1, and cycle R starts at the next edge.
+       Region 0's first luma block and its descriptor are offered from cycle
+       R-1, while the core is still in reset. The interface counted the
+       region as started in R-1, so the ready would be high in R. The
+       synchronous reset also clears the started bits at the edge that
+       starts R, so the ready is low in R and the descriptor is accepted in
+       R+1. A core reset in mid-traffic clears the started bits too, although
+       the interface kept a region started until its slot was freed, and an
+       engine that continues its region after the reset without a first block
+       stalls the descriptor port.
+     - medium
+     - The interface states that a region starts only when its first luma
+       block is offered after the core has left reset, gives the outcome in
+       R and R+1, and states that a core reset ends every region. Upstream
+       then starts again at the start of a tile, and a region continued
+       without a first block holds its descriptor with ``held_unstarted`` set
+       (in the respin also ``EVENTS[1]`` and ``irq``).
+     - not covered yet
+   * - R19
+     - A descriptor of a region not started is first offered in cycle c.
+       ``held_unstarted`` is a register and is 1 from c+1, while the
+       interface set it in c, so a ``STATUS`` read served in c returns 0, not
+       1. The respin sets ``order_error`` from that register, so a write of 1
+       to ``EVENTS[1]`` served in the cycle after the last offer of a region
+       not started still meets the set and the bit stays 1, where the
+       interface gave 0. A write served in c with the bit at 1 clears it for
+       one cycle before the set returns, so ``irq`` can fall for one ``hclk``
+       cycle, where the interface said the bit stays 1. The ``EVENTS`` row did
+       not say what sets ``order_error``.
+     - low
+     - The interface states that ``held_unstarted`` is a register, the
+       ``EVENTS`` row says that ``order_error`` is set at the end of every
+       core cycle in which ``held_unstarted`` is 1, and the table of requests
+       that meet gives the ``STATUS`` read in c and both outcomes of a clear,
+       with the drop of the bit and of ``irq``. The specification's respin
+       change (b) says the same.
+     - not covered yet (the respin's run ``respin`` serves a clear only in
+       the middle of a long hold, where the set wins)
+   * - R20
+     - An engine offers each region's first luma block and first descriptor
+       together and moves on only when both have transferred. Before R16 both
+       transferred in cycle c and the next luma block came in c+1. Now the
+       descriptor transfers in c+1 and the next luma block comes in c+2, so a
+       region takes 257 cycles against 256. An engine that holds the first
+       luma block until its descriptor has transferred stops for good, under
+       the old interface and the new, and neither stated the rule.
+     - low
+     - The interface states that luma offers never wait on the descriptor
+       port, and the integration notes tell the engine owners that
+       same-cycle acceptance is gone. It would come back only with the ready
+       proposed in R17, which was not taken.
+     - not covered yet

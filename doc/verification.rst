@@ -191,5 +191,25 @@ Not covered
   on one chosen core cycle, so the bench does not see whether a descriptor
   that meets its region's first luma block sets it for that cycle. The
   task ``free_environment`` of ``scripts/prove_ready_change.sh`` covers it.
+* No run or proof checks the cycles of design review R19. No case serves a
+  ``STATUS`` read in the first cycle of a descriptor held unstarted, or a
+  write of 1 to ``EVENTS[1]`` in that cycle or in the cycle of the region's
+  first luma block, so the one-cycle drop of the flag and of ``irq`` is read
+  from the RTL and the respin patch alone. The
+  respin's bench counts ``EVENTS[1]`` as unknown wherever a set meets a
+  clear, and its run ``respin`` serves a clear only in the middle of a long
+  hold.
+* Design review R18 is not covered. Run ``resets`` offers a new tile's first
+  luma block and descriptors from inside a core reset through its release
+  and passes, but its ready check counts the region as started from the
+  first offer in reset, so it would also pass a ready that is high in the
+  first cycle out of reset. No case continues a region after a core reset without its first luma
+  block.
+* Design review R17 and R20 are not covered. The bench drives the three
+  west streams as independent sources, and no case has a source that waits
+  for ready or an engine that ties its luma to descriptor transfers, so the
+  rules against the deadlock and the lost cycle rest on the interface text.
+  The path from ``rec_cdesc_tag`` to ``rec_cdesc_ready`` has not been timed
+  in a layout since commit ``8ddb834``.
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.

@@ -107,7 +107,7 @@ taken this change yet.
 
 Closed at this point:
 
-- the specification, the interface, the design review table (R1 to R16) and
+- the specification, the interface, the design review table (R1 to R20) and
   the integration notes in `doc/`;
 - the two Murphi models of the region protocol (`make model`), whose two
   findings (free only once the region's luma is complete, and only the older
