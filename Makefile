@@ -283,6 +283,53 @@ respin-dry-run:
 	  openroad -no_init -exit -threads 1 flow/respin_dry_run.tcl > build/respin/dry_run.log 2>&1; \
 	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
 
+# The respin itself, on the base's final database in RESPIN_BASE: the spares
+# and pins of the dry run's plan reconnected, the touched nets routed again,
+# then the flow's final report and GDS on the result, which is the fill stage
+# of the flow variant respin. RESPIN_SKIP_ROUTE=1 stops before detailed
+# routing, for a base that is not routed yet (RESPIN_STAGE=5_1_grt).
+RESPIN_BASE       ?= $(RESULTS)
+RESPIN_STAGE      ?= 6_final
+RESPIN_CHANGES    ?= eco/respin_changes.tcl
+RESPIN_SKIP_ROUTE ?= 0
+RESPIN_CORES      ?= 12
+RESPIN_FLOW        = $(WORK)/results/asap7/cclm_sync/respin
+RESPIN_ORFS        = $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES)
+RESPIN_OUT         = $(RESPIN_FLOW)/$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),respin_connected,6_1_fill).odb
+
+.PHONY: respin respin-check respin-spare-cells
+respin:
+	@test -f $(RESPIN_BASE)/$(RESPIN_STAGE).odb || { echo "respin: no database $(RESPIN_BASE)/$(RESPIN_STAGE).odb"; exit 1; }
+	rm -rf $(RESPIN_FLOW) build/respin/results
+	mkdir -p build/respin/results
+	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.tcl) RUN_LOG_NAME_STEM=6_0_respin \
+	  RESPIN_DB=$(abspath $(RESPIN_BASE)/$(RESPIN_STAGE).odb) RESPIN_SDC=$(abspath $(RESPIN_BASE)/$(RESPIN_STAGE).sdc) \
+	  RESPIN_CHANGES=$(abspath $(RESPIN_CHANGES)) RESPIN_SKIP_ROUTE=$(RESPIN_SKIP_ROUTE)
+	$(MAKE) --no-print-directory respin-check RESPIN_RESULT=$(RESPIN_OUT) RESPIN_ROUTED=$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),0,1)
+ifneq ($(RESPIN_SKIP_ROUTE),1)
+	$(RESPIN_ORFS) do-6_report do-gds
+	cp $(RESPIN_FLOW)/6_final.odb $(RESPIN_FLOW)/6_final.gds $(RESPIN_FLOW)/6_final.v build/respin/results/
+endif
+	$(MAKE) --no-print-directory respin-spare-cells \
+	  RESPIN_RESULT=$(RESPIN_FLOW)/$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),respin_connected,6_final).odb
+
+# Every cell of the base keeps its master, place and orientation in
+# RESPIN_RESULT, and with RESPIN_ROUTED=1 no net is left without wires.
+RESPIN_ROUTED ?= 1
+
+respin-check:
+	@mkdir -p build/respin
+	RESPIN_DB=$(abspath $(RESPIN_BASE)/$(RESPIN_STAGE).odb) RESPIN_RESULT=$(abspath $(RESPIN_RESULT)) RESPIN_ROUTED=$(RESPIN_ROUTED) \
+	  openroad -no_init -exit -threads 1 flow/respin_check.tcl > build/respin/check.log 2>&1; \
+	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/check.log; exit $$status
+
+# The spare-cell map of the respin, with the spares that it takes
+respin-spare-cells:
+	CHECK_DB=$(abspath $(RESPIN_RESULT)) SPARE_MAP=$(abspath build/respin)/spare_cells.csv \
+	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > build/respin/spare_cells.log 2>&1 \
+	  || { tail -10 build/respin/spare_cells.log; exit 1; }
+	@grep -E "^spare cells|^spares taken|CHECK" build/respin/spare_cells.log
+
 # The respin's RTL and bench: the frozen files with the patches of eco/
 # applied in name order to a copy, which eco/respin_design.json names for
 # the respin's own sign-off configuration.

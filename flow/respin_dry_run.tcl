@@ -1,10 +1,19 @@
-read_db $::env(RESPIN_DB)
+# The respin script sources this file on the database that it has read.
+if {[[ord::get_db] getChip] eq "NULL"} {
+  read_db $::env(RESPIN_DB)
+}
 source $::env(RESPIN_CHANGES)
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set gate_limit 30
 set errors {}
+
+# Each connection is {change instance pin target}, the target being
+# {net NAME} or {output INSTANCE GATE}, the Y of a spare gate or the QN of a
+# spare flop that serves GATE.
+set respin_connections {}
+set respin_spares [dict create]
 
 # SPARE CELLS FOR EACH FUNCTION
 # Each entry maps the function's inputs, by position, to the pins of one spare
@@ -267,6 +276,7 @@ foreach change [lsort [dict keys $respin_changes]] {
       }
       lappend lines [format "  reconnect %s (%s): %s -> %s, %.1f um" $pin [[$inst getMaster] getName] \
         [[$iterm getNet] getName] [$net getName] $reach]
+      lappend respin_connections [list $change [$inst getName] [[$iterm getMTerm] getName] [list net [$net getName]]]
       incr reconnected
     }
   }
@@ -416,6 +426,7 @@ foreach change [lsort [dict keys $respin_changes]] {
           lappend lines [format "    %-3s <- %s (tie, unchanged)" $pin $text]
         } else {
           lappend lines [format "    %-3s <- %s (tie)" $pin $text]
+          lappend respin_connections [list $change [$inst getName] $pin [list net $text]]
           incr reconnected
         }
         continue
@@ -430,6 +441,7 @@ foreach change [lsort [dict keys $respin_changes]] {
           lappend lines [format "    %-3s <- %s (tie, unchanged)" $pin $text]
         } else {
           lappend lines [format "    %-3s <- %s (tie)" $pin $text]
+          lappend respin_connections [list $change [$inst getName] $pin [list net $text]]
           incr reconnected
         }
       } elseif {[string match gate:* $connection]} {
@@ -441,6 +453,7 @@ foreach change [lsort [dict keys $respin_changes]] {
         set other_inst [lindex [dict get $chosen $other] 0 0]
         lappend lines [format "    %-3s <- %s/%s (%s), %.1f um" $pin [$other_inst getName] \
           [expr {[string match *flop [$other_inst getName]] ? "QN" : "Y"}] $other [distance $location [center $other_inst]]]
+        lappend respin_connections [list $change [$inst getName] $pin [list output [$other_inst getName] $other]]
         incr reconnected
       } else {
         set resolved [base_signal $connection]
@@ -454,6 +467,7 @@ foreach change [lsort [dict keys $respin_changes]] {
           continue
         }
         lappend lines [format "    %-3s <- %s (%s), %.1f um" $pin [$carrier getName] $connection $carrier_reach]
+        lappend respin_connections [list $change [$inst getName] $pin [list net [$carrier getName]]]
         incr reconnected
       }
     }
@@ -486,10 +500,12 @@ foreach change [lsort [dict keys $respin_changes]] {
     set other_inst [lindex [dict get $chosen $other] 0 0]
     lappend lines [format "  reconnect %s/%s (%s): %s -> %s/Y (%s), %.1f um" [$inst getName] $pin_name \
       [[$inst getMaster] getName] $held [$other_inst getName] $other [distance [center $inst] [center $other_inst]]]
+    lappend respin_connections [list $change [$inst getName] $pin_name [list output [$other_inst getName] $other]]
     incr reconnected
   }
 
   set cells [dict size $chosen]
+  dict set respin_spares $change [dict map {name choice} $chosen {[lindex $choice 0 0] getName}]
   set logic [expr {$cells - $flops}]
   if {[llength $gates] > $gate_limit} {
     lappend change_errors "[llength $gates] gates, more than $gate_limit"
