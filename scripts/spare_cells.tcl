@@ -10,6 +10,7 @@ set failures {}
 # decap. Tie cells belong to their groups but are no spares.
 set instances 0
 set spares 0
+set taken {}
 set groups {}
 set rows {}
 foreach inst [$block getInsts] {
@@ -33,7 +34,30 @@ foreach inst [$block getInsts] {
       lappend inputs "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
     }
   }
-  lappend rows [list $group $kind [$inst getName] [$master getName] $x $y [join $inputs " "]]
+
+  # A spare gate is taken once its output drives a pin or a port, a spare
+  # flop once its D pin leaves the group's tie net.
+  set state ""
+  set use ""
+  if {$kind eq "flop"} {
+    set d [[$inst findITerm D] getNet]
+    set state free
+    if {$d ne "NULL" && ![string match spare_*_low [$d getName]]} {
+      set state taken
+      set use [$d getName]
+    }
+  } elseif {$kind ni {tiehi tielo}} {
+    set output [[$inst findITerm Y] getNet]
+    set state free
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+      set state taken
+      set use [$output getName]
+    }
+  }
+  if {$state eq "taken"} {
+    lappend taken [$inst getName]
+  }
+  lappend rows [list $group $kind [$inst getName] [$master getName] $x $y $state $use [join $inputs " "]]
   if {$kind ni {tiehi tielo}} {
     incr spares
     dict lappend groups $group [list $x $y]
@@ -90,15 +114,16 @@ if {$worst > 20.0} {
 
 # SPARE-CELL MAP
 set file [open $map_file w]
-puts $file "group,kind,instance,cell,x_um,y_um,inputs"
+puts $file "group,kind,instance,cell,x_um,y_um,state,net,inputs"
 foreach row [lsort -index 2 $rows] {
-  lassign $row group kind name master x y inputs
-  puts $file [format "%s,%s,%s,%s,%.3f,%.3f,%s" $group $kind $name $master $x $y $inputs]
+  lassign $row group kind name master x y state use inputs
+  puts $file [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s" $group $kind $name $master $x $y $state $use $inputs]
 }
 close $file
 
 puts [format "spare cells: %d in %d groups, %.2f%% of %d placed instances, farthest point %.1f um from a group" \
   $spares [dict size $groups] $share $instances $worst]
+puts "spares taken: [llength $taken][expr {[llength $taken] > 0 ? " ([join [lsort $taken] {, }])" : ""}]"
 puts "spare-cell map: $map_file"
 if {[llength $failures] > 0} {
   puts "SPARE CELL CHECK FAILED"
