@@ -122,9 +122,14 @@ Hand-off views
      - constraints of each mode; ``func.sdc`` takes its port budgets from
        the built tree's mean arrival through the sign-off tool's helper
    * - ``spare_cells.csv``
-     - the spare-cell map: group, cell, place and tied inputs of every spare
+     - the spare-cell map: group, cell, place, state (free or taken), the
+       net that a taken spare drives (for a flop, its D net) and the inputs
+       of every spare
 
-The respin's views and script follow when the respin is built.
+The respin is made by ``make respin`` on the base's final database
+(``flow/respin.tcl``), which changes only V1 and the layers above it. Its
+views follow when it is built on the base of record. Its spare-cell map
+shows the spares that it takes.
 
 Resets
 ------

@@ -871,6 +871,16 @@ spare for every gate, the farthest 19.8 um from the logic it joins (record of
 run 015, Can the base carry change (b)?). It is repeated with
 ``make respin-dry-run RESPIN_DB=...`` on the base database of record.
 
+The respin itself is ``make respin`` on the base's final database. It makes
+the dry run's plan in one incremental global route, takes the wires off
+every touched net, routes them again in detail and hands the result to the
+flow's final report and GDS. No cell is added, removed, moved or resized,
+and fill stays in place. The script fails on a plan error before any
+change, and ``make respin-check`` fails on any cell whose master, place or
+orientation differs from the base and on an unrouted net. On run 012's
+database, stopped before detailed routing, change (b) took 15 spare cells
+and both changes 38 pins on 43 nets (record of run 016).
+
 RTL freeze
 ----------
 

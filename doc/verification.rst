@@ -187,6 +187,15 @@ Not covered
   It failed as it should on a copy of run 008's placed database with the 16
   groups of columns 4 to 7 and rows 3 to 6 removed (farthest point 29.0 um
   at (71.2, 68.2)).
+* ``flow/respin_check.tcl`` (``make respin-check``) compares the respin's
+  database with the base: every instance's master, location and
+  orientation, and the count, and for a routed result every net of two or
+  more pins has wires. It passed on run 012's database reconnected up to
+  detailed routing and on the routed ``gcd`` example, and failed as it
+  should on copies of that result with one cell moved, one mirrored, one
+  resized, one added, one filler removed and one wire destroyed (record of
+  run 016). The gate limit of each change is the dry run's, which failed on
+  a copy of the change file with 31 gates in change (b).
 * ``held_unstarted`` is a live status bit, and a ``STATUS`` read cannot land
   on one chosen core cycle, so the bench does not see whether a descriptor
   that meets its region's first luma block sets it for that cycle. The

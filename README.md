@@ -138,13 +138,17 @@ Open:
   011's router database by the target's own steps, run by hand, since its
   `finish` prerequisite would have rerun the ECO stage while that was being
   changed;
-- the metal-only respin: its ECO script, the rest of its sign-off
-  configuration (started with its design, bench, crossings and frozen
-  layers), equivalence proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
+- the metal-only respin: its routed database and GDS, the rest of its
+  sign-off configuration (started with its design, bench, crossings and
+  frozen layers), equivalence proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
   copy passes 10 of the 12 bench runs (`review` and `ahb` fail as on the
   base since 8ddb834), and the dry run on run 012's globally routed database
   fits change (a) into four moved pins and change (b) into 13 spare gates
-  and two spare flops (`runs/015-respin-dry-run.rst`);
+  and two spare flops (`runs/015-respin-dry-run.rst`). The respin script
+  (`make respin`) reconnected them on that database up to detailed routing,
+  with no cell added, moved or resized, and routed a one-pin change of the
+  flow's `gcd` example end to end (`runs/016-respin-script.rst`); it waits
+  for a routed base;
 - the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
   7,500 planned) are larger than the plan's estimate; no ``LANES`` setting
@@ -164,7 +168,7 @@ Open:
 | `tests/cases/` | stimulus and expected output written by `model/gen_cases.py` |
 | `constraints/` | one SDC per mode (`func`, `shift`), and the flow's SDC, which leaves the scan enable free |
 | `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan, spare-cell, clock-tree, ECO and report hooks |
-| `eco/` | the respin: both changes at gate level for the dry run, and the RTL and bench patches |
+| `eco/` | the respin: both changes at gate level for the dry run and the respin script, and the RTL and bench patches |
 | `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion) and the clock insertion delay and skew measurement |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -191,6 +195,8 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 | `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
+| `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again, the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
+| `make respin-check RESPIN_RESULT=...` | fails if a cell of the base is missing, added, moved, flipped or of another master in the result, or if a net is unrouted (`RESPIN_ROUTED=0` for a database that is not routed yet) |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
 
 Build results go to `build/`, which a checkout creates empty.
