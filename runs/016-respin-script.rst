@@ -32,8 +32,9 @@ stops after the global route and writes ``respin_connected.odb``. The
 netlist ``respin_connected.v`` is written in both cases.
 
 No routed base of the current flow exists yet (run 013 is in detailed
-routing), so we ran the script to the router on run 012's globally routed
-database and end to end on the flow's routed ``gcd`` example. All figures
+routing), so we ran the script to the router on the globally routed
+databases of runs 012 and 013, and end to end on the flow's routed ``gcd``
+example. All figures
 are from commit ``10c03ae``.
 
 Run 012, stopped before detailed routing
@@ -69,6 +70,38 @@ their driver, as record 015 expected for the old ``east_done`` buffers and
 the old next state of ``irq_core``. In the netlist, ``spare_02_01_flop``
 reads ``D(flag_next)``, and the new nets ``start_host_n`` and
 ``events_bit1`` reach the pins that the plan names.
+
+Run 013, stopped before detailed routing
+----------------------------------------
+
+Run 013 of the current flow is in detailed routing, so its globally routed
+database exists, and we ran the same target on a copy of it
+(``RESPIN_BASE=build/run013``, same commit). The plan passed, the check
+passed with 66,884 instances on both sides, and the spare-cell check passed
+(farthest point 16.0 um). The whole target took 1 minute 26 seconds. The
+placement differs from run 012's, so the dry run chose other spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - run 012
+     - run 013
+   * - ``held_clear_n`` (``hclk`` flop)
+     - ``spare_02_00_flop``
+     - ``spare_04_00_flop``
+   * - ``order_error_n`` (``clk`` flop)
+     - ``spare_02_01_flop``
+     - ``spare_05_00_flop``
+   * - farthest gate from its logic
+     - 19.8 um (``flag_unless_status``)
+     - 19.4 um (``write_served``)
+
+The respin's sign-off configuration names ``spare_02_00_flop`` in its
+crossing entry, after run 012's choice, and the respin's constraints will
+have to name the flag flop. Both must follow the spares that the respin
+takes on the base of record, which the run's log and the spare-cell map
+list.
 
 The gcd example, routed end to end
 ----------------------------------

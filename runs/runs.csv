@@ -14,4 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 012-second-signoff,2026-12-20,fae472b,global route (detailed routing stopped at 18 violations),-14.6,-14.6,8.0,0,,61501,
 014-clock-spares,2026-12-21,ad3f5b9,clock tree on run 012's placement (tree step only),-8.2,-15.5,2.6,,,,
 015-respin-dry-run,2026-12-21,53eaf2d,respin dry run on run 012's global route database (13 spare gates and 2 spare flops for change b; 4 moved pins for change a),,,,,,,
-016-respin-script,2026-12-21,10c03ae,respin script: run 012 global route database to the router (15 spares and 38 pins on 43 nets; nothing added or moved); gcd example routed end to end,,,,,,,
+016-respin-script,2026-12-21,10c03ae,respin script: run 012 and 013 global route databases to the router (15 spares and 38 pins on 43 nets; nothing added or moved); gcd example routed end to end,,,,,,,
