@@ -190,9 +190,13 @@ Not run or not checked
   ``6_final.odb``), on which the dry run must also be repeated.
 * A real DRT-1231 stop.
 * Whether the router's pin access leaves M1 as it is. The ``gcd`` routing
-  passed through M1 spacing violations before it converged. The
-  respin's sign-off (``[frozen]`` with its base layers) and the base-layer
-  XOR are the checks for this.
+  passed through M1 spacing violations before it converged, and its DEF,
+  like the base's, has V1 vias on M1 and no M1 wire. The respin's sign-off
+  (``[frozen]`` with its base layers) and the base-layer XOR are the checks
+  for this.
+* Run 013's router used 22 to 25 GB. A full-size respin route reads the
+  whole design as well, so it should not run beside a base route on this
+  machine (47 GB).
 * Timing of the respin. Its final report uses the base's SDC, which times
   the new ``hclk`` to ``clk`` path into ``spare_02_01_flop`` as a
   synchronous one, since the flag flop is not yet in ``into_clk``.
