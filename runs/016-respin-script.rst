@@ -1,5 +1,5 @@
-016: respin script, up to detailed routing on run 012 and routed on gcd
-=======================================================================
+016: respin script, up to detailed routing on runs 012 and 013, routed on gcd
+=============================================================================
 
 The respin is a script on the base's final database. ``make respin
 RESPIN_BASE=<base results folder>`` runs ``flow/respin.tcl`` in the flow
@@ -34,8 +34,7 @@ netlist ``respin_connected.v`` is written in both cases.
 No routed base of the current flow exists yet (run 013 is in detailed
 routing), so we ran the script to the router on the globally routed
 databases of runs 012 and 013, and end to end on the flow's routed ``gcd``
-example. All figures
-are from commit ``10c03ae``.
+example. All figures are from commit ``10c03ae``.
 
 Run 012, stopped before detailed routing
 ----------------------------------------
@@ -44,7 +43,7 @@ Run 012, stopped before detailed routing
 
    make respin RESPIN_BASE=build/run012 RESPIN_STAGE=5_1_grt RESPIN_SKIP_ROUTE=1 RESPIN_CORES=2
 
-The plan is the dry run's of record 015, unchanged. From the log:
+The plan is the one in the record of run 015, unchanged. From the log:
 
 ::
 
@@ -66,7 +65,7 @@ The whole target took 1 minute 21 seconds on 2 threads. The database has
 no wires yet, so no wire was destroyed. Of the 43 touched nets, 40 carry
 global routing guides after ``-end_incremental``. The other three
 (``east_done_slot``, ``u_cdc/_039_``, ``u_scoreboard/_3310_``) keep only
-their driver, as record 015 expected for the old ``east_done`` buffers and
+their driver, as the record of run 015 expected for the old ``east_done`` buffers and
 the old next state of ``irq_core``. In the netlist, ``spare_02_01_flop``
 reads ``D(flag_next)``, and the new nets ``start_host_n`` and
 ``events_bit1`` reach the pins that the plan names.

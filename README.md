@@ -147,7 +147,7 @@ Open:
   and two spare flops (`runs/015-respin-dry-run.rst`). The respin script
   (`make respin`) reconnected them on that database up to detailed routing,
   with no cell added, moved or resized, and routed a one-pin change of the
-  flow's `gcd` example end to end (`runs/016-respin-script.rst`); it waits
+  flow's `gcd` example end to end (record of run 016); it waits
   for a routed base;
 - the cell count is about 27% over the estimate of 48,000, because the
   neighbor context, the model unit and the flip-flops (12,800 against about
