@@ -342,24 +342,29 @@ proc routing_eco {block delay_cells resized} {
 
   # A neighbour's pin can lose its access points to a new cell (DRT-1231),
   # on a net that the ECO did not touch. Such a net loses its wires too, and
-  # the router runs again, at most twice.
+  # the router runs again, at most twice. The error carries only its number,
+  # so the pins are read from the router's own lines.
   set started [clock seconds]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
     set blocked {}
-    foreach name [regexp -all -inline {[^ ()]+/[^ ()]+} $message] {
-      set net [net_of_pin $block [string trimright $name .]]
+    foreach {line name} [regexp -all -inline {No access point for (\S+/[^/\s]+) } $log] {
+      set net [net_of_pin $block $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         lappend blocked $net
       }
     }
     set blocked [lsort -unique $blocked]
-    if {$attempt >= 2 || [llength $blocked] == 0} {
+    if {$message ne "DRT-1231" || $attempt >= 2 || [llength $blocked] == 0} {
       error "ECO: detailed routing failed: $message"
     }
-    puts "ECO: routing stopped ($message); wires taken off [llength $blocked] more nets"
+    puts "ECO: routing stopped with $message; wires taken off [llength $blocked] more nets:\
+      [join [lmap net $blocked {$net getName}] {, }]"
     global_route -start_incremental
     foreach net $blocked {
       odb::dbWire_destroy [$net getWire]
