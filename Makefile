@@ -286,19 +286,62 @@ respin-dry-run:
 # The respin's RTL and bench: the frozen files with the patches of eco/
 # applied in name order to a copy, which eco/respin_design.json names for
 # the respin's own sign-off configuration.
-RESPIN_COPY = build/respin/copy
+RESPIN_COPY    = build/respin/copy
+RESPIN_PATCHES = $(sort $(wildcard eco/*.patch))
 
-.PHONY: respin-copy respin-bench
+.PHONY: respin-copy respin-bench respin-coverage respin-stages respin-patches
 respin-copy:
 	rm -rf $(RESPIN_COPY)
 	mkdir -p $(RESPIN_COPY)
 	cp -r rtl tb $(RESPIN_COPY)/
-	for patch in eco/*.patch; do \
+	for patch in $(RESPIN_PATCHES); do \
 	  patch -d $(RESPIN_COPY) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
 respin-bench: respin-copy
 	signoff run signoff/cclm_sync_respin.toml --only design,bench --out build/respin/signoff-bench -j 2
+
+respin-coverage: respin-copy
+	signoff run signoff/cclm_sync_respin.toml --only lock,design,bench,coverage,mutants --out build/respin/signoff-coverage -j 2
+
+# PATCH GENERATION
+# Each patch is written by diff -ruN between two copies of rtl and tb, the
+# one before its change and the one after. make respin-stages builds these
+# copies in build/respin/stages from the current base, a folder for the base
+# and one for each patch applied on top of the folder before it. A patch is
+# changed by editing its folder and every later one alike. make
+# respin-patches then writes every patch again from neighbouring folders,
+# which also moves its line numbers onto a changed base.
+RESPIN_STAGES = build/respin/stages
+
+respin-stages:
+	rm -rf $(RESPIN_STAGES)
+	mkdir -p $(RESPIN_STAGES)/base
+	cp -r rtl tb $(RESPIN_STAGES)/base/
+	previous=base; \
+	for patch in $(RESPIN_PATCHES); do \
+	  stage=$$(basename $$patch .patch); \
+	  cp -r $(RESPIN_STAGES)/$$previous $(RESPIN_STAGES)/$$stage; \
+	  patch -d $(RESPIN_STAGES)/$$stage -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	  previous=$$stage; \
+	done
+
+# The folders are linked as a and b, so that the paths in the patch carry
+# the usual prefixes, and the file times are cut off.
+respin-patches:
+	@test -d $(RESPIN_STAGES)/base || { echo "respin-patches: no $(RESPIN_STAGES), run make respin-stages"; exit 1; }
+	previous=base; \
+	for patch in $(RESPIN_PATCHES); do \
+	  stage=$$(basename $$patch .patch); \
+	  rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b; \
+	  ln -s $$previous $(RESPIN_STAGES)/a; \
+	  ln -s $$stage $(RESPIN_STAGES)/b; \
+	  (cd $(RESPIN_STAGES) && diff -ruN a b) | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' > $$patch.new; \
+	  test -s $$patch.new || { echo "respin-patches: $$stage changes nothing"; rm $$patch.new; exit 1; }; \
+	  mv $$patch.new $$patch; \
+	  previous=$$stage; \
+	done
+	rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b
 
 # MODELS AND BENCH
 model:

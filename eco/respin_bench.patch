@@ -1,7 +1,7 @@
 diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 --- a/tb/cclm_sync_tb.sv
 +++ b/tb/cclm_sync_tb.sv
-@@ -258,6 +258,19 @@
+@@ -260,6 +260,19 @@
    longint luma_region_first[int];    // acceptance cycle of the first luma block
    int     flush_region = 0;          // first region streamed after the last core reset
    longint chroma_region_end[int];
@@ -21,7 +21,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
    // KNOBS
    int  luma_gap = 0;                 // percent of cycles without a new offer
-@@ -707,17 +720,36 @@
+@@ -710,17 +723,36 @@
        end
      end
  
@@ -60,7 +60,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        luma_time[key] = cycle;
        luma_region_end[luma.region] = cycle;
        luma_expect.push_back(luma.beat);
-@@ -739,6 +771,9 @@
+@@ -756,6 +788,9 @@
                          desc_text(desc_next)));
        end
        desc_time.push_back(cycle);
@@ -70,7 +70,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        desc_next++;
        desc_offer = 1'b0;
        last_progress = cycle;
-@@ -1169,17 +1204,47 @@
+@@ -1187,17 +1222,47 @@
      waits = ahb_waits[0];
    endtask
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if ((data & mask) != (value & mask)) begin
        error($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value,
                        mask));
-@@ -1200,6 +1265,11 @@
+@@ -1218,6 +1283,11 @@
    task automatic expect_irq(input logic level, input string what);
      int count;
      count = 0;
@@ -130,7 +130,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      while (irq !== level) begin
        @(posedge hclk);
        count++;
-@@ -1211,6 +1281,9 @@
+@@ -1229,6 +1299,9 @@
      repeat (IRQ_DELAY_LIMIT) begin
        @(posedge hclk);
        if (irq !== level) begin
@@ -140,7 +140,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("%s: irq left %0d", what, level));
          return;
        end
-@@ -1229,8 +1302,9 @@
+@@ -1247,8 +1320,9 @@
      if (ahb_checks_on && !ahb_request && hreadyout !== 1'b1) begin
        error("hreadyout low with no transfer on the bus");
      end
@@ -152,7 +152,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      if (!hresetn) begin
        hreset_edges++;
-@@ -1248,6 +1322,9 @@
+@@ -1266,6 +1340,9 @@
      #(clk_period * 0.3);
      rst_n = 1'b0;
      regions_at_reset = regions_done;
@@ -162,7 +162,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      #(0.05);
      if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
        error($sformatf("ports still active just after rst_n fell: ready %b%b%b valid %b%b", rec_luma_ready,
-@@ -1470,6 +1547,8 @@
+@@ -1494,6 +1571,8 @@
    endtask
  
    // Two regions hold both slots while east is stopped, and the third region's descriptor arrives.
@@ -171,7 +171,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    task automatic case_desc_slots_full();
      int          region, index, luma_index;
      logic [31:0] status;
-@@ -1479,8 +1558,8 @@
+@@ -1503,8 +1582,8 @@
      chroma_ready_rate = 0;
      luma_hold = region;
      desc_hold = region;
@@ -182,7 +182,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      index = stim.desc_list.size();
      luma_index = stim.luma_list.size();
      stim.add_synthetic_region(2, 1'b0, 1);
-@@ -1492,8 +1571,8 @@
+@@ -1516,8 +1595,8 @@
      if (status[1:0] != 2'b11 || status[4] != 1'b0) begin
        error($sformatf("slots full: STATUS 0x%08h, expected both slots valid and nothing held", status));
      end
@@ -193,7 +193,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      at_negedge();
      desc_hold = NEVER;
-@@ -1809,7 +1888,7 @@
+@@ -1863,7 +1942,7 @@
      ahb_reset_pulse();
      ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
      ahb_run();
@@ -202,7 +202,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
      end
  
-@@ -1876,7 +1955,7 @@
+@@ -1930,7 +2009,7 @@
      end
      expect_irq(1'b0, "nothing pending");
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      at_negedge();
      chroma_ready_rate = 0;
      stim.add_synthetic_region(0, 1'b1, 0);
-@@ -1886,10 +1965,10 @@
+@@ -1940,10 +2019,10 @@
      end
      wait_cycles(40);
      read_status(data);
@@ -225,7 +225,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2024,9 +2103,9 @@
+@@ -2078,9 +2157,9 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -238,7 +238,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
    // the free. Where it did not, the write of one must leave region_done set.
    localparam int RACE_OFFSETS = 16;
-@@ -2039,9 +2118,8 @@
+@@ -2093,9 +2172,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -250,7 +250,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2049,7 +2127,15 @@
+@@ -2103,7 +2181,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -267,7 +267,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2059,7 +2145,6 @@
+@@ -2113,7 +2199,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -275,7 +275,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2101,8 +2186,8 @@
+@@ -2155,8 +2240,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -286,7 +286,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2137,7 +2222,7 @@
+@@ -2191,7 +2276,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -295,7 +295,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2288,6 +2373,204 @@
+@@ -2342,6 +2427,253 @@
      case_idle_free();
    endtask
  
@@ -491,16 +491,65 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +    wait_idle("traffic after the core reset");
 +  endtask
 +
++  // The descriptor of a region is first offered one cycle before the region's first luma block,
++  // then in the same cycle. Both are taken in the cycle after the luma offer, but only the early one
++  // is an ordering error.
++  task automatic case_order_with_luma();
++    int region, index;
++
++    write_reg(ADDR_CONFIG, 32'h0);
++    for (int lead = 1; lead >= 0; lead--) begin
++      write_reg(ADDR_EVENTS, 32'h3);
++      expect_order_flag(1'b0, $sformatf("descriptor %0d cycles ahead of its luma, before the offers", lead));
++      region = stim.regions_loaded;
++      index = stim.desc_list.size();
++      at_negedge();
++      luma_hold = region;
++      desc_hold = region;
++      stim.add_synthetic_region(1, 1'b1, 2);
++      while (luma_next < stim.luma_list.size() && stim.luma_list[luma_next].region < region || desc_next < index ||
++             blocks_done < index) begin
++        @(posedge clk);
++      end
++      wait_cycles(10);
++
++      at_negedge();
++      desc_hold = NEVER;
++      if (lead > 0) begin
++        wait_cycles(lead);
++        at_negedge();
++      end
++      luma_hold = NEVER;
++      wait (desc_next > index);
++      wait_cycles(1);
++      if (!region_started.exists(region) || !desc_offered.exists(index) ||
++          desc_offered[index] != region_started[region] - lead) begin
++        error($sformatf("order flag: descriptor offered in cycle %0d, its region's first luma block in cycle %0d, expected %0d apart",
++                        desc_offered.exists(index) ? desc_offered[index] : -1,
++                        region_started.exists(region) ? region_started[region] : -1, lead));
++      end else if (desc_time[index] != region_started[region] + 1) begin
++        error($sformatf("order flag: descriptor %0d cycles ahead of its luma accepted in cycle %0d, first luma offer in cycle %0d",
++                        lead, desc_time[index], region_started[region]));
++      end
++      wait_cycles(10);
++      expect_order_flag(lead > 0, $sformatf("descriptor first offered %0d cycles ahead of its region's first luma block",
++                                            lead));
++      expect_irq(lead > 0, $sformatf("EVENTS[1] after a descriptor %0d cycles ahead of its luma", lead));
++      wait_idle($sformatf("descriptor %0d cycles ahead of its luma", lead));
++    end
++  endtask
++
 +  task automatic test_respin();
 +    case_early_free();
++    case_order_with_luma();
 +    case_order_flag();
-+    $display("order flag: set by %0d descriptors held unstarted", order_sets);
++    $display("order flag: set in %0d cycles by a descriptor held unstarted", order_sets);
 +  endtask
 +
    // MAIN
    initial begin
      int timeout_us;
-@@ -2322,6 +2605,7 @@
+@@ -2376,6 +2708,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();
