@@ -295,7 +295,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2342,6 +2427,253 @@
+@@ -2342,6 +2427,352 @@
      case_idle_free();
    endtask
  
@@ -539,9 +539,108 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +    end
 +  endtask
 +
++  // A descriptor offered one cycle before its region's first luma block holds held_unstarted for
++  // exactly one cycle. Its release is swept over the cycles after the hclk edge that starts an AHB
++  // transfer, with hclk locked to clk. A STATUS read sweep finds the one offset at which that cycle
++  // is the one in which the transfer reaches the core. From that offset on, a write of 1 to
++  // EVENTS[1] must leave the flag set, and before it the write must clear it.
++  localparam int ORDER_RACE_OFFSETS = 12;
++
++  task automatic order_race_trial(input bit write, input int offset, output bit outcome);
++    int          region, index, waits;
++    logic [31:0] data;
++    longint      base;
++
++    region = stim.regions_loaded;
++    index = stim.desc_list.size();
++    at_negedge();
++    luma_hold = region;
++    desc_hold = region;
++    stim.add_synthetic_region(0, 1'b1, 0);
++    wait_cycles(20);
++
++    @(posedge hclk);
++    base = cycle;
++    fork
++      begin
++        while (cycle < base + offset) begin
++          @(posedge clk);
++        end
++        at_negedge();
++        desc_hold = NEVER;
++        @(posedge clk);
++        at_negedge();
++        luma_hold = NEVER;
++      end
++    join_none
++    if (write) begin
++      ahb_write_word(ADDR_EVENTS, 32'h2, waits);
++    end else begin
++      ahb_read(ADDR_STATUS, data, waits);
++    end
++    while (!streams_idle()) begin
++      @(posedge clk);
++    end
++    wait_cycles(20);
++    if (!region_started.exists(region) || !desc_offered.exists(index) ||
++        desc_offered[index] != region_started[region] - 1) begin
++      error($sformatf("set against clear at offset %0d: descriptor not offered one cycle before its region's first luma block",
++                      offset));
++    end
++
++    if (write) begin
++      ahb_read(ADDR_EVENTS, data, waits);
++      outcome = data[1];
++    end else begin
++      outcome = data[4];
++    end
++    write_reg(ADDR_EVENTS, 32'h2);
++  endtask
++
++  task automatic case_order_race();
++    bit seen[ORDER_RACE_OFFSETS];
++    bit kept[ORDER_RACE_OFFSETS];
++    int seen_count, first_seen;
++
++    write_reg(ADDR_CONFIG, 32'h0);
++    write_reg(ADDR_EVENTS, 32'h3);
++    expect_order_flag(1'b0, "before the set against clear sweep");
++    hclk_locked = 1'b1;
++    repeat (4) @(posedge hclk);
++    seen_count = 0;
++    first_seen = -1;
++    for (int offset = 0; offset < ORDER_RACE_OFFSETS; offset++) begin
++      order_race_trial(1'b0, offset, seen[offset]);
++      seen_count += seen[offset];
++      if (seen[offset] && first_seen < 0) begin
++        first_seen = offset;
++      end
++    end
++    for (int offset = 0; offset < ORDER_RACE_OFFSETS; offset++) begin
++      order_race_trial(1'b1, offset, kept[offset]);
++    end
++    hclk_locked = 1'b0;
++    repeat (4) @(posedge hclk);
++
++    if (seen_count != 1 || first_seen < 1) begin
++      error($sformatf("set against clear: the STATUS read saw held_unstarted at %0d offsets, the first %0d, expected one after offset 0",
++                      seen_count, first_seen));
++    end
++    for (int offset = 0; offset < ORDER_RACE_OFFSETS; offset++) begin
++      $display("order race offset %0d: STATUS read %s held_unstarted, EVENTS[1] %0d after the write of one", offset,
++               seen[offset] ? "saw" : "missed", kept[offset]);
++      if (first_seen >= 0 && kept[offset] != (offset >= first_seen)) begin
++        error($sformatf("EVENTS[1] write of one with the set released %0d cycles after its hclk edge: EVENTS[1] %0d",
++                        offset, kept[offset]));
++      end
++    end
++    wait_idle("set against clear of EVENTS[1]");
++  endtask
++
 +  task automatic test_respin();
 +    case_early_free();
 +    case_order_with_luma();
++    case_order_race();
 +    case_order_flag();
 +    $display("order flag: set in %0d cycles by a descriptor held unstarted", order_sets);
 +  endtask
@@ -549,7 +648,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2376,6 +2708,7 @@
+@@ -2376,6 +2807,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();
