@@ -310,7 +310,7 @@ respin-coverage: respin-copy
 # copies in build/respin/stages from the current base, a folder for the base
 # and one for each patch applied on top of the folder before it. A patch is
 # changed by editing its folder and every later one alike. make
-# respin-patches then writes every patch again from neighbouring folders,
+# respin-patches then writes every patch again from adjacent folders,
 # which also moves its line numbers onto a changed base.
 RESPIN_STAGES = build/respin/stages
 
@@ -333,15 +333,17 @@ respin-patches:
 	previous=base; \
 	for patch in $(RESPIN_PATCHES); do \
 	  stage=$$(basename $$patch .patch); \
+	  test -d $(RESPIN_STAGES)/$$stage || { echo "respin-patches: no $(RESPIN_STAGES)/$$stage"; exit 1; }; \
 	  rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b; \
 	  ln -s $$previous $(RESPIN_STAGES)/a; \
 	  ln -s $$stage $(RESPIN_STAGES)/b; \
-	  (cd $(RESPIN_STAGES) && diff -ruN a b) | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' > $$patch.new; \
+	  (cd $(RESPIN_STAGES) && diff -ruN a b > difference; test $$? -le 1) || exit 1; \
+	  sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' $(RESPIN_STAGES)/difference > $$patch.new; \
 	  test -s $$patch.new || { echo "respin-patches: $$stage changes nothing"; rm $$patch.new; exit 1; }; \
 	  mv $$patch.new $$patch; \
 	  previous=$$stage; \
 	done
-	rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b
+	rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b $(RESPIN_STAGES)/difference
 
 # MODELS AND BENCH
 model:
