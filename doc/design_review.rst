@@ -236,4 +236,6 @@ place-and-route runs after the RTL freeze and changes the descriptor port.
        copies without the same-cycle status term and without the port-room
        term); bench run ``review`` (descriptor with the first luma block,
        accepted in the next cycle) and the ready check in every run; the
-       path in place and route is not yet run
+       patched copy's run ``respin`` (that descriptor leaves ``EVENTS[1]``
+       clear, one offered a cycle earlier sets it); the path in place and
+       route is not yet run

@@ -99,11 +99,15 @@ Mutants
 -------
 
 ``signoff`` catches 26 of 30 mutants over all modules and 16 of 20 in control
-logic at ``LANES`` = 4 (bars 26 and 14). These figures come from
-``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants,goals``
-on commit ``75872a3``, in which design, bench, coverage and mutants passed.
-Its goals check failed on the die area and aspect goals, which have no figure
-without a layout, so CI leaves the goals check to ``make signoff``. The survivors, by place:
+logic at ``LANES`` = 4 (bars 26 and 14), and the runs cover 100% of the
+RTL's 1,198 lines and 525 branches (bar 90%). These figures come from CI's
+bench step,
+``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants``,
+on commit ``bf40ad5``, whose base files are those of ``28a077e``. Design,
+bench (11 runs), coverage and mutants passed, and lock is not applicable in
+a worktree. The goals check is left to ``make signoff``, because the die
+area and aspect goals have no figure without a layout. The survivors, by
+place:
 
 .. list-table::
    :header-rows: 1
@@ -136,23 +140,49 @@ issued an above-row read in such a cycle. In the new case four of the sixteen
 LM_T blocks that read those memories do, and the run ``review`` fails on a
 copy of the design with that mutation made by hand, at the first of them.
 
+Respin
+------
+
+The respin's RTL and bench are patches in ``eco/``, and its runs use the
+patched copy alone (``make respin-bench``, and ``make respin-coverage`` for
+bench, coverage and mutants). The patched bench checks a region's first
+luma block against the last descriptor and the luma of region r-2 instead
+of its last east beat, and models ``EVENTS[1]`` in every ``EVENTS`` read and
+``irq`` check. Its run ``respin`` adds these cases:
+
+* A region is freed at its last CCLM read while the LM block's last quad
+  and two pass-through blocks are still held at east, and the waiting region
+  takes the slot 8 cycles after the last descriptor's release.
+* A descriptor first offered one cycle before its region's first luma block
+  sets the ordering-error flag and raises ``irq`` with ``CONFIG[0]`` low. One
+  offered in the same cycle sets neither, and both are accepted in the cycle
+  after the luma offer.
+* A one-cycle ``held_unstarted`` is swept over the serve cycle of a write of
+  1 to ``EVENTS[1]``, with ``hclk`` locked to ``clk``. A ``STATUS`` read sweep
+  finds the offset at which the two meet, and from there on the flag must
+  stay set.
+* The flag is set by a descriptor held unstarted, kept, read, drives ``irq``
+  with ``CONFIG[0]`` low, is kept by a clear served while the set holds and by
+  a clear of ``EVENTS[0]``, is cleared by a write of 1 to ``EVENTS[1]``, is
+  kept over an ``hresetn`` and cleared by an ``rst_n`` in mid-traffic.
+
+The run fails on the base RTL. ``make respin-coverage`` on commit ``b8986d9``
+passed design, bench (12 runs), coverage and mutants against the same bars
+as the base: 100% of 1,206 lines and 530 branches, 26 of 30 mutants over all
+modules and 16 of 20 in control. The draw is the base's, and the same eight
+mutants survive. Their reasons above were written for the base. Neither
+change touches the logic they name, although change (a) moves the free at
+which the bottom-row copy starts. No drawn mutant falls on the changed
+logic, so twelve hand mutants of it were run on the copy (record of run
+016). All fail the bench but one, which frees the slot one cycle later than
+the RTL does. The interface states no cycle count from the last CCLM read to
+the free, so it is left as a survivor.
+
 Not covered
 -----------
 
-* The respin's own cases run on the patched copy only (``make respin-bench``,
-  record of run 015). Its bench checks a region's first luma block against
-  the last descriptor and the luma of region r-2 instead of its last east
-  beat, models ``EVENTS[1]`` in every ``EVENTS`` read and ``irq`` check, and
-  adds the run ``respin``: a region freed at its last CCLM read with the
-  LM block's last quad and two pass-through blocks still held at east, the
-  waiting region taking the slot 8 cycles after the last descriptor's release,
-  and the ordering-error flag set by a descriptor held unstarted, kept, read,
-  driving ``irq`` with ``CONFIG[0]`` low, kept by a clear served while the
-  set holds and by a clear of ``EVENTS[0]``, cleared by a write of 1 to
-  ``EVENTS[1]``, kept over an ``hresetn`` and cleared by an ``rst_n`` in
-  mid-traffic. The run fails on the base RTL. Coverage, mutants and
-  gate-level simulation have not run on the copy, and the younger-slot free
-  of the protocol models has no directed case there.
+* Gate-level simulation has not run on the respin copy, and the younger-slot
+  free of the protocol models has no directed case there.
   Design review R13 adds one: with the free moved to ``reads_done``, the
   case ``trailing`` must free the slot only after the trailing pass-through
   block's grant and once the held luma is in, and that block's beats must
@@ -188,8 +218,10 @@ Not covered
   groups of columns 4 to 7 and rows 3 to 6 removed (farthest point 29.0 um
   at (71.2, 68.2)).
 * ``held_unstarted`` is a live status bit, and a ``STATUS`` read cannot land
-  on one chosen core cycle, so the bench does not see whether a descriptor
-  that meets its region's first luma block sets it for that cycle. The
-  task ``free_environment`` of ``scripts/prove_ready_change.sh`` covers it.
+  on one chosen core cycle, so the base bench does not see whether a
+  descriptor that meets its region's first luma block sets it for that
+  cycle. The task ``free_environment`` of ``scripts/prove_ready_change.sh``
+  covers it. In the respin the sticky flag holds every such cycle, and the
+  run ``respin`` checks it there.
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.

@@ -172,6 +172,10 @@ take the slot within 40 cycles of the last descriptor``) and every flag
 check (``descriptor held unstarted: EVENTS 0x00000000, expected EVENTS[1] =
 1``).
 
+Run 016 moved the patches onto ``28a077e``, where the base bench passes
+``review`` and ``ahb``, and ran the patched copy's bench, coverage and
+mutants.
+
 Not run or not checked
 ----------------------
 

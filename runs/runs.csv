@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 012-second-signoff,2026-12-20,fae472b,global route (detailed routing stopped at 18 violations),-14.6,-14.6,8.0,0,,61501,
 014-clock-spares,2026-12-21,ad3f5b9,clock tree on run 012's placement (tree step only),-8.2,-15.5,2.6,,,,
 015-respin-dry-run,2026-12-21,53eaf2d,respin dry run on run 012's global route database (13 spare gates and 2 spare flops for change b; 4 moved pins for change a),,,,,,,
+016-respin-bench,2026-12-21,b8986d9,respin RTL and bench on the 28a077e base (12 of 12 runs; 100% lines and branches; 26 of 30 and 16 of 20 mutants),,,,,,,

@@ -45,7 +45,8 @@ time with 5% OCV. The bench figures come from the same `signoff` run.
 | power, workload at TT | | 86.4 mW (memories as Liberty and the specification state) | run 011 |
 | spare cells | 2% of instances, 20 um reach | 2.06% of 61,095, farthest point 15.9 um | run 011 |
 | line and branch coverage | 90% | 100% and 100% | run 011 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | `signoff` bench, coverage and mutants on commit 75872a3 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | CI's bench step on commit bf40ad5 (base files of 28a077e) |
+| respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
 
 ## Status
 
@@ -118,7 +119,8 @@ Closed at this point:
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
   CI, which passed on commit 5eacbf0 from an empty work folder with only
-  PATH set (in 24 minutes, at low priority beside a routing run);
+  PATH set (in 24 minutes, at low priority beside a routing run), and its
+  bench step passed again on bf40ad5;
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing (the
   kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
@@ -140,9 +142,11 @@ Open:
   changed;
 - the metal-only respin: its ECO script, the rest of its sign-off
   configuration (started with its design, bench, crossings and frozen
-  layers), equivalence proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
-  copy passes 10 of the 12 bench runs (`review` and `ahb` fail as on the
-  base since 8ddb834), and the dry run on run 012's globally routed database
+  layers), equivalence proof and base-layer XOR. Its RTL and bench are
+  patches in `eco/`, whose copy passes all 12 bench runs with 100% line and
+  branch coverage and 26 of 30 and 16 of 20 mutants on b8986d9
+  (`runs/016-respin-bench.rst`); one hand mutant of the changed logic, a
+  free one cycle later, survives. The dry run on run 012's globally routed database
   fits change (a) into four moved pins and change (b) into 13 spare gates
   and two spare flops (`runs/015-respin-dry-run.rst`);
 - the cell count is about 27% over the estimate of 48,000, because the
@@ -192,5 +196,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 | `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
+| `make respin-coverage` | the same copy through bench, coverage and mutants of the respin configuration |
+| `make respin-stages`, `make respin-patches` | copies before and after each respin patch in `build/respin/stages`, and the patches written again from them with `diff -ruN` |
 
 Build results go to `build/`, which a checkout creates empty.
