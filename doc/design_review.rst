@@ -239,7 +239,9 @@ against the RTL. They changed the interface text and left the RTL as it is.
        copies without the same-cycle status term and without the port-room
        term); bench run ``review`` (descriptor with the first luma block,
        accepted in the next cycle) and the ready check in every run; the
-       path in place and route is not yet run
+       patched copy's run ``respin`` (that descriptor leaves ``EVENTS[1]``
+       clear, one offered a cycle earlier sets it); the path in place and
+       route is not yet run
    * - R17
      - Region 5 (tag 1) has sent its last descriptor, and the engine idles
        with valid low and tag 1 left on ``rec_cdesc_tag``. Region 5's slot is

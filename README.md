@@ -45,7 +45,8 @@ time with 5% OCV. The bench figures come from the same `signoff` run.
 | power, workload at TT | | 86.4 mW (memories as Liberty and the specification state) | run 011 |
 | spare cells | 2% of instances, 20 um reach | 2.06% of 61,095, farthest point 15.9 um | run 011 |
 | line and branch coverage | 90% | 100% and 100% | run 011 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | `signoff` bench, coverage and mutants on commit 75872a3 |
+| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | CI's bench step on commit bf40ad5 (base files of 28a077e) |
+| respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
 
 ## Status
 
@@ -118,7 +119,8 @@ Closed at this point:
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
   CI, which passed on commit 5eacbf0 from an empty work folder with only
-  PATH set (in 24 minutes, at low priority beside a routing run);
+  PATH set (in 24 minutes, at low priority beside a routing run), and its
+  bench step passed again on bf40ad5;
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing (the
   kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
@@ -138,11 +140,13 @@ Open:
   011's router database by the target's own steps, run by hand, since its
   `finish` prerequisite would have rerun the ECO stage while that was being
   changed;
-- the metal-only respin: its routed database and GDS, the rest of its
-  sign-off configuration (started with its design, bench, crossings and
-  frozen layers), equivalence proof and base-layer XOR. Its RTL and bench are patches in `eco/`, whose
-  copy passes 10 of the 12 bench runs (`review` and `ahb` fail as on the
-  base since 8ddb834), and the dry run on run 012's globally routed database
+- the metal-only respin: its routed database and GDS, the rest of its sign-off
+  configuration (started with its design, bench, crossings and frozen
+  layers), equivalence proof and base-layer XOR. Its RTL and bench are
+  patches in `eco/`, whose copy passes all 12 bench runs with 100% line and
+  branch coverage and 26 of 30 and 16 of 20 mutants on b8986d9
+  (`runs/017-respin-bench.rst`); one hand mutant of the changed logic, a
+  free one cycle later, survives. The dry run on run 012's globally routed database
   fits change (a) into four moved pins and change (b) into 13 spare gates
   and two spare flops (`runs/015-respin-dry-run.rst`). The respin script
   (`make respin`) reconnected them on that database up to detailed routing,
@@ -198,5 +202,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again, the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
 | `make respin-check RESPIN_RESULT=...` | fails if a cell of the base is missing, added, moved, flipped or of another master in the result, or if a net is unrouted (`RESPIN_ROUTED=0` for a database that is not routed yet) |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
+| `make respin-coverage` | the same copy through bench, coverage and mutants of the respin configuration |
+| `make respin-stages`, `make respin-patches` | copies before and after each respin patch in `build/respin/stages`, and the patches written again from them with `diff -ruN` |
 
 Build results go to `build/`, which a checkout creates empty.
