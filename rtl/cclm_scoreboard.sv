@@ -25,7 +25,7 @@ module cclm_scoreboard
 
   // WEST CHROMA DESCRIPTORS
   input  logic                   rec_cdesc_valid,
-  output logic                   rec_cdesc_ready,  // high from the cycle after the offered tag starts
+  output logic                   rec_cdesc_ready,  // room in the port register, core out of reset
   input  logic                   cdesc_port_open,  // reset_sync output, asserted asynchronously
   input  cdesc_t                 rec_cdesc,
 
@@ -188,6 +188,7 @@ module cclm_scoreboard
   // STARTED TAGS
   logic [3:0] started;
   logic [3:0] started_clear;
+  logic [3:0] started_next;
   logic       luma_offer;
 
   assign luma_offer = luma_offer_valid && luma_offer_first;
@@ -201,25 +202,27 @@ module cclm_scoreboard
     end
   end
 
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      started_next[t] = (luma_offer && luma_offer_tag == 2'(t)) || (started[t] && !started_clear[t]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= '0;
     end else begin
-      for (int t = 0; t < 4; t++) begin
-        if (luma_offer && luma_offer_tag == 2'(t)) begin
-          started[t] <= 1'b1;
-        end else if (started_clear[t]) begin
-          started[t] <= 1'b0;
-        end
-      end
+      started <= started_next;
     end
   end
 
   // DESCRIPTOR PORT
-  // Ready is formed for each tag from registers alone, and the offered tag selects among the
-  // four, because the ready's same-cycle paths from rec_luma and from the tag missed setup in
-  // runs 003 to 012. A descriptor offered with its region's first luma block is therefore taken
-  // one cycle later. held_unstarted keeps the same-cycle term, since that descriptor is not early.
+  // Ready is the room register with the reset gate alone, because every same-cycle path into it
+  // (from rec_luma, then from the tag) missed setup at SS. A descriptor whose region has not
+  // started is taken and waits in the port register, which has no room meanwhile, and moves to the
+  // queue on the started bit of its tag. held_unstarted follows the oldest descriptor that has not
+  // found its region started, waiting inside or offered, so it counts the cycles it did when such
+  // a descriptor waited at the port.
   cdesc_t desc_main;
   cdesc_t desc_skid;
   logic   desc_main_valid;
@@ -227,25 +230,46 @@ module cclm_scoreboard
   logic   desc_room;
   logic   desc_started;
   logic [3:0] tag_started;
-  logic [3:0] tag_ready;
+  logic   main_waiting;
+  logic   skid_waiting;
   logic   desc_take;
   logic   queue_room;
   logic   push;
   logic   desc_main_free;
   logic   desc_skid_load;
+  logic   main_valid_next;
+  logic [1:0] main_tag_next;
+  logic   main_waiting_next;
+  logic   held_next;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       tag_started[t] = started[t] || (luma_offer && luma_offer_tag == 2'(t));
-      tag_ready[t]   = desc_room && cdesc_port_open && started[t];
     end
   end
   assign desc_started = tag_started[rec_cdesc.tag];
-  assign rec_cdesc_ready = tag_ready[rec_cdesc.tag];
+  assign main_waiting = desc_main_valid && !started[desc_main.tag];
+  assign skid_waiting = desc_skid_valid && !started[desc_skid.tag];
+  assign rec_cdesc_ready = desc_room && cdesc_port_open;
   assign desc_take = rec_cdesc_valid && rec_cdesc_ready;
-  assign push = desc_main_valid && queue_room;
+  assign push = desc_main_valid && started[desc_main.tag] && queue_room;
   assign desc_main_free = !desc_main_valid || push;
   assign desc_skid_load = desc_take && !desc_main_free;
+
+  // main register in the next cycle
+  assign main_valid_next = !desc_main_free || desc_skid_valid || desc_take;
+  assign main_tag_next = !desc_main_free ? desc_main.tag : desc_skid_valid ? desc_skid.tag : rec_cdesc.tag;
+  assign main_waiting_next = main_valid_next && !started_next[main_tag_next];
+
+  always_comb begin
+    if (main_waiting) begin
+      held_next = !tag_started[desc_main.tag];
+    end else if (skid_waiting) begin
+      held_next = !tag_started[desc_skid.tag];
+    end else begin
+      held_next = rec_cdesc_valid && !desc_started;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,12 +283,12 @@ module cclm_scoreboard
       end
       if (desc_skid_valid) begin
         desc_skid_valid <= !desc_main_free;
-        desc_room <= desc_main_free;
+        desc_room <= desc_main_free && !main_waiting_next;
       end else begin
         desc_skid_valid <= desc_skid_load;
-        desc_room <= !desc_skid_load;
+        desc_room <= !desc_skid_load && !main_waiting_next;
       end
-      held_unstarted <= rec_cdesc_valid && !desc_started;
+      held_unstarted <= held_next;
     end
   end
 

@@ -336,7 +336,7 @@ module cclm_sync
 
   // PORT GATES
   // Ready and valid fall with the reset itself, before any clock edge can count a transfer.
-  // The descriptor ready is gated inside the scoreboard, before the selection by rec_cdesc_tag.
+  // The descriptor ready is gated inside the scoreboard, on its room register.
   assign rec_luma_ready = intake_ready && clk_rst_n;
   assign rec_cdesc_ready = cdesc_ready;
   assign rec_cdata_ready = cdata_ready && clk_rst_n;
