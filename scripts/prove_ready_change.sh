@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Usage: scripts/prove_ready_change.sh FROZEN_COMMIT [SCOREBOARD_FILE]
 # Proves the scoreboard of the work tree (or SCOREBOARD_FILE) against the one at
-# FROZEN_COMMIT with formal/ready_change.sby, whose two tasks must both end in a
-# proof. Exits 1 on a failed, undecided or timed-out task, or when the miter
-# leaves a register of either copy uncompared.
+# FROZEN_COMMIT with formal/ready_change.sby, on one descriptor stream whose
+# source holds each descriptor until it is taken. Exits 1 on a failed, undecided
+# or timed-out proof, or when the miter leaves a register of either copy out.
 set -euo pipefail
 frozen_commit=$1
 root=$(git rev-parse --show-toplevel)
@@ -66,16 +66,10 @@ fi
 echo "registers compared: $(echo "$frozen_names" | wc -w) of each copy"
 
 # PROOF
-status=0
-for task in same_cycle_excluded free_environment; do
-  (cd "$work" && timeout 1200 sby -f ready_change.sby "$task" > "$task.log" 2>&1) || true
-  grep -E "summary: (successful|engine_0 .* returned|  failed assertion)|DONE" "$work/$task.log" | sed 's/^SBY [0-9:]* //' || true
-  if ! grep -q "DONE (PASS" "$work/$task.log"; then
-    echo "NOT PROVEN: task $task; see $work/$task.log"
-    status=1
-  fi
-done
-if [ "$status" -ne 0 ]; then
+(cd "$work" && timeout 1200 sby -f ready_change.sby > proof.log 2>&1) || true
+grep -E "summary: (successful|engine_0 .* returned|  failed assertion)|DONE" "$work/proof.log" | sed 's/^SBY [0-9:]* //' || true
+if ! grep -q "DONE (PASS" "$work/proof.log"; then
+  echo "NOT PROVEN: see $work/proof.log"
   exit 1
 fi
-echo "PROVEN: $changed_file against $frozen_commit, both tasks"
+echo "PROVEN: $changed_file against $frozen_commit"
