@@ -10,7 +10,9 @@ built, and each row says whether the case still held there. R16 came from the
 place-and-route runs after the RTL freeze and changes the descriptor port.
 R17 to R20 came from a review of that change, made from the requirements,
 the interface document and the change alone, and each case was confirmed
-against the RTL. They changed the interface text and left the RTL as it is.
+against the RTL. They changed the interface text and left the RTL as it
+was. The fix proposed in R17 was taken later, once a layout showed the tag
+path failing, and the rows of R16 to R20 say what it changed.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +233,12 @@ against the RTL. They changed the interface text and left the RTL as it is.
        006 to 008 and 010 to 012, last by 14.6 ps in run 012's global route
        through six SLVT gates, after two local fixes.
      - high
-     - Fixed. ``rec_cdesc_ready`` comes from the started bit of the offered
-       tag, so the descriptor is accepted one cycle after the first luma
-       offer. ``held_unstarted`` keeps the same-cycle term, so that
-       descriptor is still not early, which respin change (b) relies on.
+     - Fixed. ``rec_cdesc_ready`` came from the started bit of the offered
+       tag, so the descriptor was accepted one cycle after the first luma
+       offer. ``held_unstarted`` kept the same-cycle term, so that
+       descriptor was still not early, which respin change (b) relies on.
+       Since R17's fix the ready takes neither ``rec_luma`` nor the tag, and
+       the descriptor is accepted in the cycle of its first luma offer.
      - ``scripts/prove_ready_change.sh`` (both tasks proven, and failed on
        copies without the same-cycle status term and without the port-room
        term); bench run ``review`` (descriptor with the first luma block,
@@ -258,7 +262,20 @@ against the RTL. They changed the interface text and left the RTL as it is.
        to the ready is two gates with about 162 ps between the budgets at SS,
        and taking a descriptor before its region starts changes what the port
        means. It can be taken up if layout shows the tag path failing.
-     - not covered yet
+       Taken at commit ``350309b``, after a layout of ``2df3c7d`` missed
+       setup at SS by 12.6 ps from ``rec_cdesc_tag[1]``. The ready is the
+       port register's room register with the reset gate. A descriptor of a
+       region not started waits in the port register, with no room behind
+       it, and ``held_unstarted`` follows the oldest descriptor not yet
+       past the started check.
+     - ``scripts/prove_ready_change.sh ad3f5b9`` (same queue entries,
+       registers behind the port, ``held_unstarted`` and outputs as the
+       frozen scoreboard on one descriptor stream); the bench's ready check
+       in every run, which predicts the ready from the reset, the waiting
+       descriptor and the descriptors in flight; bench run ``review``
+       (descriptor before its luma taken at once and held inside, with the
+       ready low until the first luma offer). No case has a source that
+       waits for ready.
    * - R18
      - ``rst_n`` rises before edge E1, and cycle R starts at the next edge.
        Region 0's first luma block and its descriptor are offered from cycle
@@ -266,7 +283,8 @@ against the RTL. They changed the interface text and left the RTL as it is.
        region as started in R-1, so the ready would be high in R. The
        synchronous reset also clears the started bits at the edge that
        starts R, so the ready is low in R and the descriptor is accepted in
-       R+1. A core reset in mid-traffic clears the started bits too, although
+       R+1. (Since R17's fix the ready is high in R and the descriptor is
+       accepted in R.) A core reset in mid-traffic clears the started bits too, although
        the interface kept a region started until its slot was freed, and an
        engine that continues its region after the reset without a first block
        stalls the descriptor port.
@@ -276,7 +294,10 @@ against the RTL. They changed the interface text and left the RTL as it is.
        R and R+1, and states that a core reset ends every region. Upstream
        then starts again at the start of a tile, and a region continued
        without a first block holds its descriptor with ``held_unstarted`` set
-       (in the respin also ``EVENTS[1]`` and ``irq``).
+       (in the respin also ``EVENTS[1]`` and ``irq``). Since R17's fix both
+       are accepted in R, the descriptor reaches the queue at the end of
+       R+1, and a continued region's first descriptor waits inside the
+       block with the ready low.
      - not covered yet
    * - R19
      - A descriptor of a region not started is first offered in cycle c.
@@ -297,7 +318,8 @@ against the RTL. They changed the interface text and left the RTL as it is.
        with the drop of the bit and of ``irq``. The specification's respin
        change (b) says the same.
      - not covered yet (the respin's run ``respin`` serves a clear only in
-       the middle of a long hold, where the set wins)
+       the middle of a long hold, where the set wins). R17's fix leaves
+       ``held_unstarted`` in the same cycles, so this row stands.
    * - R20
      - An engine offers each region's first luma block and first descriptor
        together and moves on only when both have transferred. Before R16 both
@@ -310,5 +332,10 @@ against the RTL. They changed the interface text and left the RTL as it is.
      - The interface states that luma offers never wait on the descriptor
        port, and the integration notes tell the engine owners that
        same-cycle acceptance is gone. It would come back only with the ready
-       proposed in R17, which was not taken.
-     - not covered yet
+       proposed in R17, which was not taken. Since R17's fix was taken, the
+       descriptor transfers with the first luma block again and the region
+       takes 256 cycles. An engine that holds the first luma block until a
+       later descriptor has transferred still stops, because the first one
+       waits in the port register and the port takes nothing behind it.
+     - bench run ``review`` (case ``desc_with_luma``: both transfer in one
+       cycle); no case ties the luma to descriptor transfers

@@ -54,43 +54,44 @@ Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R``.
 Same-cycle port paths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two readies depend on inputs of the same cycle, each on its own port only:
-
-* ``rec_luma_ready`` on ``rec_luma_first``, since a first block waits for a
-  free slot;
-* ``rec_cdesc_ready`` on ``rec_cdesc_tag``, which selects the ready of its tag.
-
-No output depends on another port's inputs in the same cycle. These two paths
-leave 162 ps at SS inside the block between the 360 ps budgets, so the
-reconstruction engines must drive these inputs from registers at their edge
-and take the readies into registers.
+``rec_luma_ready`` depends on ``rec_luma_first`` of the same cycle, since a
+first block waits for a free slot. No other output depends on an input of
+the same cycle, and ``rec_cdesc_ready`` is a register output with the reset
+gate. The luma path leaves 162 ps at SS inside the block between the 360 ps
+budgets, so the reconstruction engines must drive ``rec_luma_first`` from a
+register at their edge and take ``rec_luma_ready`` into a register.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
 
-Up to commit ``ad3f5b9`` a descriptor offered in the cycle of its region's
-first luma block was accepted in that cycle. This is no longer so. The
-descriptor ready rises one cycle after the first luma block is first
-offered, and such a descriptor is accepted one cycle later at the earliest.
-The owners of the reconstruction engines should check their sources against
-the rules of the interface document, which are summed up here:
+From commit ``350309b`` the descriptor ready depends only on room in the
+port register and on the core being out of reset. A descriptor is accepted
+whenever there is room, also before its region has started, and then waits
+inside the block. This replaces the rule of commit ``8ddb834``, under which
+the ready followed the tag on the port and a descriptor that met its
+region's first luma block was accepted one cycle later. For the engine
+owners this means:
 
-* Raise valid without waiting for ready, and hold valid and the descriptor
-  unchanged until the transfer. The ready follows the tag on the port and
-  means nothing while valid is low.
-* Never make luma wait on the descriptor port. An engine that moves on only
-  when the first luma block and the first descriptor have both transferred
-  takes 257 cycles a region against 256, and one that holds the first luma
-  block until the descriptor has transferred stops.
+* A descriptor offered with its region's first luma block is accepted in
+  that cycle again, so an engine that offers both together and moves on
+  when both have transferred keeps 256 cycles a region.
+* An engine may wait for ready before it raises valid without risk of the
+  deadlock of design review R17. Raising valid without waiting, and holding
+  it with the descriptor until the transfer, is still the rule of the
+  interface.
+* Once a descriptor of a region not yet started has been accepted, the
+  ready stays low until that region's first luma block is offered. Luma
+  must therefore never wait on the descriptor port. An engine that holds a
+  first luma block until a later descriptor has transferred stops.
 * A region starts only when its first luma block is offered after the core
-  has left reset. A first block offered during the reset starts its region
-  at the end of the first cycle out of reset, and its descriptor is accepted
-  one cycle later.
-* A core reset ends every region. Drop what is in flight and start again at
-  the start of a tile with a first luma block. A region continued without
-  its first block holds its descriptor at the port until a first luma block
-  with the same tag is offered, with ``held_unstarted`` set, and in the
-  respin it sets ``EVENTS[1]`` and raises ``irq``.
+  has left reset. A first block and a descriptor offered during the reset
+  are both accepted in the first cycle out of reset.
+* A core reset ends every region and drops the descriptors that the block
+  has accepted. Drop what is in flight and start again at the start of a
+  tile with a first luma block. A region continued without its first block
+  leaves its first descriptor waiting in the block, with the ready low and
+  ``held_unstarted`` set, and in the respin it sets ``EVENTS[1]`` and raises
+  ``irq``.
 
 Pins and floorplan
 ------------------

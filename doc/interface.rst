@@ -7,8 +7,8 @@ Each valid/ready port transfers in a cycle where both are high at the rising
 edge of ``clk``. A source never waits for ready before it raises valid, and
 once valid is high it stays high with its data unchanged until the transfer.
 A ready has meaning only in a cycle in which its valid is high, because a
-ready can follow the data on its port (``rec_luma_first``,
-``rec_cdesc_tag``) and says nothing about data not yet offered.
+ready can follow the data on its port (``rec_luma_first``) and says nothing
+about data not yet offered.
 
 Clocks, resets and test
 -----------------------
@@ -158,44 +158,58 @@ starts at the end of a cycle in which its first luma block is offered
 (``rec_luma_valid`` and ``rec_luma_first`` high with the region's tag on
 ``rec_luma_tag``), accepted or not, if that cycle is cycle R or later. An
 offer made while the core is still in reset starts nothing. A region stays
-started until its slot is freed or the core is reset. ``rec_cdesc_ready`` is
-high in a cycle exactly when all of these hold:
+started until its slot is freed or the core is reset.
+
+The descriptor port register holds up to two accepted descriptors ahead of
+the queue. ``rec_cdesc_ready`` is high in a cycle exactly when both of these
+hold:
 
 * ``rst_n`` is high and the cycle is cycle R or later;
-* the region of the tag on ``rec_cdesc_tag`` started in an earlier cycle;
-* the descriptor port register has room, which it lacks only while two
-  descriptors wait in it behind a full queue.
+* the port register has room.
 
-``rec_cdesc_ready`` therefore depends on ``rec_cdesc_tag`` and on registers
-alone, never on ``rec_luma`` in the same cycle. A descriptor offered in the
-cycle of its region's first luma block is accepted one cycle later at the
-earliest. The ready follows whatever tag is on the port, also while valid is
-low, so a source that waited for it could wait for ever (for example with
-the tag of a region whose slot has since been freed still on the port).
+The port register lacks room while it holds a descriptor whose region had
+not started by the end of the cycle before, and while two descriptors wait
+in it behind a full queue. ``rec_cdesc_ready`` therefore comes from
+registers and the reset alone, and takes no input of the same cycle.
 
-Luma offers never wait on the descriptor port, and upstream must not tie
-its luma progress to descriptor transfers. An engine that offers each
-region's first luma block together with its first descriptor, and moves on
-only when both have transferred, takes 257 cycles a region against the
-specification's 256. An engine that holds a region's first luma block until
-a descriptor of that region has transferred stops for good.
+Any descriptor is accepted when there is room, whether or not its region
+has started. One whose region has not started waits in the port register
+and moves on to the queue in the cycle after its region starts. Until then
+the port takes nothing more. A descriptor of a started region, or one
+offered in the cycle of its region's first luma block, moves on in the cycle
+after its acceptance, as soon as the queue has room. A descriptor first
+offered in cycle c, whose region's first luma block is first offered in
+cycle c+k (k >= 0), is accepted in cycle c if there is room, reaches the
+queue at the end of cycle c+k+1 at the earliest, and holds the ready low in
+cycles c+1 to c+k.
 
-``held_unstarted`` (``STATUS[4]``) is a register. It is 1 in the cycle after
-each cycle in which a descriptor is offered whose region has not started,
-where a first luma block of that region offered in the same cycle counts as
-a start. A descriptor first offered in cycle c, whose region's first luma
-block is offered in cycle c+k, makes it 1 in cycles c+1 to c+k and is
-accepted in cycle c+k+1 at the earliest. With k = 0 it stays 0.
+Luma offers must never wait on the descriptor port. While a descriptor
+waits for its region, the port takes no further descriptor, so an engine
+that holds a region's first luma block until a later descriptor has
+transferred stops for good.
 
-A core reset ends every region. Slots, queues, started bits, ``EVENTS`` and
-the regions-freed count are cleared, and the reset does not count as a free.
+``held_unstarted`` (``STATUS[4]``) is a register. In each cycle it looks at
+the oldest descriptor that has not yet found its region started, which is
+the one waiting in the port register or, if none waits there, the one
+offered at the port. It is 1 in the cycle after each cycle in which that
+descriptor's region has not started, where a first luma block of that
+region offered in the same cycle counts as a start. In the example above it
+is 1 in cycles c+1 to c+k, and with k = 0 it stays 0. A descriptor offered
+behind a waiting one is first looked at in the cycle after the waiting one's
+region starts, which keeps the count of every early descriptor as it was
+when early descriptors waited at the port.
+
+A core reset ends every region. Slots, queues, the port register, started
+bits, ``EVENTS`` and the regions-freed count are cleared, and the reset does
+not count as a free. Descriptors accepted before the reset are dropped.
 Afterwards upstream must drop every region that it has in flight and start
 again with the first luma block of a region at the start of a tile, because
 the neighbor state from before the reset is lost. A region that upstream
-continues without a first luma block never starts. Its descriptor then
-waits at ``rec_cdesc`` until a first luma block with its tag is offered,
-``held_unstarted`` is 1 in every cycle from the one after its first offer,
-and in the respin ``EVENTS[1]`` is set and ``irq`` rises.
+continues without a first luma block never starts. Its first descriptor is
+accepted and waits in the port register until a first luma block with its
+tag is offered, the ready stays low meanwhile, ``held_unstarted`` is 1 in
+every cycle from the one after its first offer, and in the respin
+``EVENTS[1]`` is set and ``irq`` rises.
 
 ``rec_luma_ready`` depends in the same cycle on ``rec_luma_first`` alone: it
 is low for a first block while no slot is free. Its other terms are
@@ -320,9 +334,11 @@ Requests that meet
    * - luma completing a grain in the cycle its chroma block is checked
      - the grain counts as done one cycle later, so the grant waits one cycle
    * - a descriptor offered in the cycle its region's first luma block is first offered
-     - ready is low in that cycle and the descriptor is accepted in the next one, if the port register has room; ``held_unstarted`` is not set
+     - the descriptor is accepted in that cycle if the port register has room, does not wait for its region, and reaches the queue at the end of the next cycle; ``held_unstarted`` is not set
+   * - a descriptor offered while an earlier one waits in the port register for its region
+     - the ready is low until the cycle after the earlier one's region starts; if its own region has not started by then, it counts towards ``held_unstarted`` from that cycle on
    * - a region's first luma block and its descriptor offered while the core is still in reset (cycle R-1 or earlier) and held
-     - the luma block is accepted in cycle R and the region starts at its end; ``rec_cdesc_ready`` is low in R and the descriptor is accepted in R+1; ``held_unstarted`` stays 0
+     - both are accepted in cycle R and the region starts at its end; the descriptor reaches the queue at the end of R+1; ``held_unstarted`` stays 0
    * - a slot freed in the cycle a grant is evaluated
      - the grant uses the slot state before the free; the slot can be allocated in the next cycle, with its done bits clear
    * - a ``STATUS`` read served in the core cycle in which a slot is freed

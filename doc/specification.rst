@@ -117,18 +117,32 @@ is offered (``rec_luma_valid`` with ``rec_luma_first``), accepted or not,
 once the core is out of reset. A started bit per tag is kept at the port and
 is set at the end of that cycle. An offer while the core is in reset sets
 nothing, so a first block held through the reset starts its region in the
-first cycle out of reset. ``rec_cdesc_ready`` is the started bit of the
-offered tag, with room in the port register and the core out of reset, so
-it takes nothing from ``rec_luma`` in the same cycle. A descriptor is held
-at ``rec_cdesc`` (ready low) until the cycle after its region's first luma
-block is offered. When a descriptor and its region's first luma block meet
-in one cycle, the descriptor is therefore accepted one cycle later.
-The status bit ``held_unstarted`` is a register, 1 in the cycle after a
-cycle in which a descriptor is offered whose region has not started in that
-cycle or earlier. It keeps the same-cycle term, so a descriptor that meets
-its region's first luma block is not counted as early. The started bit of a
-tag clears when its region's slot is freed, and every started bit clears at
-a core reset, which ends every region.
+first cycle out of reset. The started bit of a tag clears when its region's
+slot is freed, and every started bit clears at a core reset, which ends
+every region.
+
+Descriptor port. ``rec_cdesc_ready`` is a room register of the two-entry
+port register, ANDed with the core-reset term, so it takes no input of the
+same cycle. The port register takes any descriptor when it has room. A
+descriptor passes from it into the queue only once the started bit of its
+tag is set. One whose region has not started therefore waits in the main
+entry, and the room register is cleared while it waits, so at most one
+descriptor waits and none is taken behind it. A descriptor that meets its
+region's first luma block is taken in that cycle and passes into the queue
+in the next one on the started bit set at its end, which is the cycle in
+which the port took it from the same-cycle bypass up to commit ``ad3f5b9``.
+The room register is also cleared while both entries are full behind a full
+queue.
+
+The status bit ``held_unstarted`` is a register. It follows the oldest
+descriptor that has not yet passed the started check: the waiting one, or
+if none waits, the one offered at the port. It is 1 in the cycle after a
+cycle in which that descriptor's region has not started in that cycle or
+earlier. The same-cycle term means that a descriptor that meets its
+region's first luma block is not counted as early. Because a descriptor
+offered behind a waiting one is counted only from the cycle after the
+waiting one's region starts, the bit is 1 in exactly the cycles in which it
+was 1 when an early descriptor waited at the port.
 
 Grant. Descriptors wait in an eight-entry queue behind a two-entry port
 register, so up to ten can be accepted and not yet granted. The mask of the head
@@ -516,8 +530,8 @@ target (runs/010-first-route.rst, Outline for 53%).
 * The luma pass-through runs along the middle of the core between the two
   bands.
 * Every ``rec_`` pin is on the west edge, with the handshake pins of the luma
-  and descriptor streams side by side, since each ready follows its own
-  stream's first-block flag or tag in the same cycle. Every ``dbf_`` pin is on the
+  and descriptor streams side by side. ``rec_luma_ready`` follows
+  ``rec_luma_first`` in the same cycle. Every ``dbf_`` pin is on the
   east edge. AHB, ``irq``, test ports, clocks and resets are on the south edge,
   the AHB group toward the south-west.
 * Memories keep halos of 4 um, with soft blockages in the channels between
@@ -583,14 +597,14 @@ Margins
      - 371 ps after placement
    * - port budgets
      - 360 ps (west), 410 ps (east)
-     - every port registered at its first or last stage, except the two
-       same-cycle readies below
+     - every port registered at its first or last stage, except
+       ``rec_luma_ready`` below
 
 Same-cycle port paths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two outputs depend on inputs of the same cycle, each on its own port's
-inputs only. No output depends on another port's inputs in the same cycle.
+One output depends on an input of the same cycle, and only on its own
+port's input. No output depends on another port's inputs in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -601,14 +615,14 @@ inputs only. No output depends on another port's inputs in the same cycle.
    * - ``rec_luma_ready``
      - ``rec_luma_first``
      - room in the intake's port register, ``slot_avail``, core out of reset
-   * - ``rec_cdesc_ready``
-     - ``rec_cdesc_tag``, which selects one of four per-tag readies
-     - started bit of the tag, room in the port register, core out of reset
 
-Each path has 909 - 360 - 360 - 27 = 162 ps at SS for its input buffer,
+The path has 909 - 360 - 360 - 27 = 162 ps at SS for its input buffer,
 logic and output buffer. ``rec_luma_ready`` is the intake's port-slice ready
 register ANDed with ``!rec_luma_first || slot_avail`` and the core-reset
 term, so it takes no other port's input and was left as it is.
+``rec_cdesc_ready`` is the scoreboard's room register ANDed with the
+core-reset term, a path from a register and from the reset, with no input
+of the same cycle.
 
 The core-reset term is the output of ``reset_sync``, which ``rst_n`` clears
 asynchronously (design review R7), so ``rst_n`` reaches every ``rec_`` ready
@@ -616,12 +630,15 @@ and ``dbf_`` valid without a clock edge. OpenSTA leaves preset and clear
 arcs out of timing by default (``sta_preset_clear_arcs_enabled`` is 0), so
 that arc is not timed as a data path.
 
-Up to commit ``ad3f5b9``, ``rec_cdesc_ready`` also took ``rec_luma_valid``,
-``rec_luma_first`` and ``rec_luma_tag`` of the same cycle, so that a
-descriptor was accepted in the cycle its region's first luma block was
-offered. The ready then missed setup at SS in runs 003, 004, 006 to 008 and
-010 to 012, from ``rec_cdesc_tag`` up to run 011 and from ``rec_luma_first``
-through six SLVT gates in run 012 (RTL freeze, below).
+Up to commit ``ad3f5b9``, ``rec_cdesc_ready`` took ``rec_cdesc_tag``,
+``rec_luma_valid``, ``rec_luma_first`` and ``rec_luma_tag`` of the same
+cycle, so that a descriptor was accepted in the cycle its region's first
+luma block was offered. The ready then missed setup at SS in runs 003, 004,
+006 to 008 and 010 to 012, from ``rec_cdesc_tag`` up to run 011 and from
+``rec_luma_first`` through six SLVT gates in run 012. From commit
+``8ddb834`` it took only the tag, and a layout of ``2df3c7d`` still missed by
+12.6 ps from ``rec_cdesc_tag[1]``. Both changes are in the RTL freeze
+section below.
 
 Test
 ----
@@ -709,7 +726,8 @@ registers below, applies the stalls and bypasses of the plan and writes the regi
      - Contents
    * - started bits
      - one per tag at ``rec_cdesc``, set at the end of the cycle the first luma block is
-       offered and read by a descriptor from the next cycle, cleared in the free cycle
+       offered, read by a waiting descriptor from the next cycle and through the bypass in
+       that cycle, cleared in the free cycle
    * - slot table
      - valid, tag, grain counters, done bits, last descriptor granted, last quad out east
        (base), CCLM reads outstanding (respin), older slot, allocation pointer
@@ -739,13 +757,13 @@ Rules fixed by the models
 - The mask rectangle [x-1, x+2w) x [y-1, y+2h) is in chroma samples. It covers the corner grain
   that the left tap of the above-row filter needs and the LM_T and LM_L extensions.
 - The head descriptor of any mode waits until its region holds a slot. A descriptor whose tag
-  has never started stays at ``rec_cdesc``.
+  has never started stays in the port register, and the port takes nothing behind it.
 - A grant clears the head mask, so grants come at most every other cycle.
 - A slot freed in cycle t can be allocated in cycle t+1. Its done bits and counters are cleared
   at the end of cycle t.
 
-Four tags suffice for two slots, because the chroma port reaches region R only after region
-R-1 has started, which needs region R-2 in a slot and region R-4 freed. The started bit of a
+Four tags suffice for two slots, because the port register takes a descriptor of region R only
+after region R-1 has started, which needs region R-2 in a slot and region R-4 freed. The started bit of a
 tag is therefore never set and cleared in the same cycle.
 
 Checks
@@ -787,29 +805,29 @@ Results
    * - message
      - base
      - 683,208
-     - 7
+     - 15
      - pass
    * - message
      - respin
      - 3,028,484
-     - 32
+     - 67
      - pass
    * - grant loop
      - base
-     - 121,309
-     - 30
+     - 118,909
+     - 25
      - pass
    * - grant loop
      - respin
-     - 465,345
-     - 122
+     - 459,945
+     - 129
      - pass
 
-The message model's figures are from four threads. The grant-loop model's
-are from two threads (``MODEL_THREADS=2 model/protocol/run.sh``), after the
-descriptor ready change of the RTL freeze section took the started-bit bypass
-out of the model as well. Each model also runs broken variants, and each must
-end in its counterexample. All ten did in that run.
+The figures are from two threads (``MODEL_THREADS=2 make model`` on commit
+``350309b`` with the grant-loop model of the port-room ready change in the
+RTL freeze section, which put the same-cycle start back into the model's
+step from the held offer into the queue). Each model also runs broken
+variants, and each must end in its counterexample. All ten did in that run.
 
 .. list-table::
    :header-rows: 1
@@ -837,6 +855,10 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``rec_cdata`` and its backpressure, and ``dbf_luma`` backpressure.
+- The descriptor port register. The chroma source's held offer stands for the descriptor that
+  waits for its region, and it enters the queue on the started bit or with the same-cycle
+  start. The RTL takes one more cycle for every descriptor, from the port register into the
+  queue.
 - The rectangle decode itself. At 2x2 grains every CCLM rectangle covers the whole region, so
   the models draw masks from none, one grain and the whole region.
 - Neighbors outside the region, the neighbor stores and the copy of the bottom row at free.
@@ -938,7 +960,8 @@ Changes after the freeze:
        ``rec_luma_valid``, ``rec_luma_first`` and ``rec_luma_tag``. A
        descriptor offered with its region's first luma block is accepted
        one cycle later. ``held_unstarted`` keeps the same-cycle term, so
-       that descriptor still counts as not early.
+       that descriptor still counts as not early. Replaced by ``350309b``
+       below.
      - The port-to-port path from ``rec_luma_first`` to ``rec_cdesc_ready``
        (360 ps in and 360 ps out of 909 ps, with 27 ps of uncertainty)
        missed setup at SS by 14.6 ps in run 012's global route, through six
@@ -965,3 +988,40 @@ Changes after the freeze:
        lock,design,bench,coverage,mutants,goals``). The bench fails on the
        frozen scoreboard (run ``review``: 18 cycles of ready before the
        region started, and the three descriptor cases).
+   * - ``350309b``
+     - ``rec_cdesc_ready`` is the room register of the port register ANDed
+       with the core-reset term. Any descriptor is taken when there is
+       room. One whose region has not started waits in the port register,
+       with the room register cleared, and passes into the queue on the
+       started bit of its tag. ``held_unstarted`` follows the oldest
+       descriptor that has not passed that check.
+     - A flow run of ``2df3c7d`` through the clock tree (the settings of run
+       013, two threads, not a numbered run) missed setup at SS at
+       ``rec_cdesc_ready`` from ``rec_cdesc_tag[1]`` by 12.6 ps: 174.6 ps
+       against the 162 ps between the budgets, through the input buffer and
+       port wire (33 ps), two buffers that repair put on the tag's fanout
+       (16 and 18.5 ps), an inverter (6 ps), two OA211 (29 and 41 ps) and
+       the output buffer (25 ps). The tag fans out over the descriptor
+       registers and ``held_unstarted``, so it cannot go unbuffered, and the
+       same path lay under the misses of runs 003 to 012. Design review R17
+       had also shown that a ready that follows the tag can deadlock a
+       source that waits for ready, and proposed this change.
+       ``scripts/prove_ready_change.sh ad3f5b9`` (``formal/ready_change.sby``,
+       k-induction at depth 3 with Yices) runs the frozen and the changed
+       scoreboard on one descriptor stream. The source raises valid when it
+       likes and holds each descriptor until the changed copy takes it, and
+       the frozen copy gets a descriptor from a one-entry lag when the
+       changed copy took it first. Luma, slot and grant inputs are free, in
+       functional mode, and no descriptor with the tag of a slot being
+       freed is offered to the frozen copy or held in a port register,
+       which legal traffic never does because that tag's next region is
+       four regions on. From any start state that the miter's relation
+       allows, descriptors enter the queue in the same cycles and order,
+       every register behind the port register (the head's slot match
+       while the head is valid), ``held_unstarted`` and every output but the
+       ready agree, and the frozen copy never takes a descriptor before the
+       changed one. It was proven in 29 s. It failed on a copy whose
+       ``held_unstarted`` counts every waiting descriptor, on one that moves
+       a descriptor into the queue without the started bit, on one whose
+       room ignores a waiting descriptor, and against ``2df3c7d``, which
+       takes the same-cycle descriptor one cycle later.

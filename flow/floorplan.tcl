@@ -159,9 +159,9 @@ proc spread_pins {names edge from to layer position} {
   }
 }
 
-# Each west ready follows its own stream's first-block flag or tag in the
-# same cycle, so the handshake pins of both streams meet where the luma span
-# ends above the chroma span, which keeps those paths short.
+# rec_luma_ready follows rec_luma_first in the same cycle, so the handshake
+# pins of both streams meet where the luma span ends above the chroma span,
+# which keeps that path short. The descriptor ready is a register output.
 set luma_control [ports_matching $block {rec_luma_valid rec_luma_ready rec_luma_first rec_luma_tag*}]
 set descriptor_control [ports_matching $block {rec_cdesc_tag* rec_cdesc_valid rec_cdesc_ready}]
 set luma_rest [lsearch -all -inline -not -regexp [ports_matching $block rec_luma_*] {_(valid|ready|first|tag)}]

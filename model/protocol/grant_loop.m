@@ -402,12 +402,22 @@ ruleset lgo : boolean; cgo : choice_t; cl : boolean; er : boolean; rd : boolean 
       end;
       c_desc.last := cl;
     end;
+    -- A descriptor whose region has not started waits in the port register, which the offer
+    -- stands for here. It reaches the queue as it did when it waited at the port, with the
+    -- started bit or with its region's first luma block offered in the same cycle.
     c_accept := false;
     if c_valid then
       c_tag := tag_of(c_desc.rid);
-      c_accept := queue_count < QDEPTH & started[c_tag];
-      if c_accept & started_rid[c_tag] != c_desc.rid then
-        error "descriptor accepted on the started bit of another region";
+      c_accept := queue_count < QDEPTH
+        & (started[c_tag] | (l_valid & l_first & l_tag = c_tag));
+      if c_accept then
+        if started[c_tag] then
+          if started_rid[c_tag] != c_desc.rid then
+            error "descriptor accepted on the started bit of another region";
+          end;
+        elsif lsrc_rid != c_desc.rid then
+          error "descriptor accepted on the start of another region";
+        end;
       end;
     end;
 
