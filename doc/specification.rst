@@ -823,10 +823,10 @@ Results
      - 129
      - pass
 
-The figures are from two threads (``MODEL_THREADS=2 make model`` on commit
-``350309b`` with the grant-loop model of the port-room ready change in the
-RTL freeze section, which put the same-cycle start back into the model's
-step from the held offer into the queue). Each model also runs broken
+The figures are from two threads (``MODEL_THREADS=2 make model`` on the
+tree of commit ``b19bfc1``). With the port-room ready change of the RTL
+freeze section the grant-loop model takes a held offer into the queue with
+the same-cycle start again. Each model also runs broken
 variants, and each must end in its counterexample. All ten did in that run.
 
 .. list-table::
