@@ -969,7 +969,7 @@ Changes after the freeze:
        006 to 008, 010 and 011. The two changes before it (the reset gate
        moved into the scoreboard, the ready formed for each tag) shortened
        the path without closing it, so the same-cycle term was taken out. ``scripts/prove_ready_change.sh
-       ad3f5b9`` runs two SymbiYosys tasks (``formal/ready_change.sby``,
+       ad3f5b9``, as of commit ``d5e92a8``, ran two SymbiYosys tasks (``formal/ready_change.sby``,
        k-induction with Yices) on the frozen and the changed scoreboard side
        by side, from one arbitrary state. With no descriptor offered in the
        cycle of its unstarted region's first luma block, all 30 registers of

@@ -15,9 +15,12 @@ Checks in every run
 * An east valid never falls or changes before its transfer.
 * Every ``rec_`` ready and ``dbf_`` valid is low while ``rst_n`` is low and for two
   edges after.
-* ``rec_cdesc_ready`` is never high for the descriptor on the port before
-  the cycle after its region's first luma block is first offered, whether or
-  not the descriptor is offered.
+* ``rec_cdesc_ready`` is predicted in every cycle out of core reset, whatever
+  is offered. It must be low from the cycle after a descriptor is accepted
+  before its region has started up to the cycle in which that region's first
+  luma block is first offered. Otherwise it must be high while fewer than
+  nine descriptors are accepted and not yet out east, since room is lost
+  only behind a full queue.
 * A region's first luma block is not accepted while region r-2 still has
   chroma to send.
 * No CCLM quad leaves east until every luma block of its mask has been
@@ -56,9 +59,10 @@ Runs
        counter past 255
    * - ``review``
      - design review cases: CCLM blocks after a pass-through and after a CCLM
-       neighbor, with and without backpressure; descriptor before its luma, in
-       the same cycle and with both slots full, each accepted exactly one
-       cycle after the first luma offer;
+       neighbor, with and without backpressure; descriptor before its luma
+       and with both slots full, each accepted at its first offer and held
+       inside, the next one accepted exactly one cycle after the first luma
+       offer; descriptor with its first luma block, accepted in that cycle;
        (R12, case ``availability``) two 8x4 LM_T blocks that differ only in
        ``avail_tr``, and top blocks of a slice that starts off the tile top;
        (R13, case ``trailing``) a pass-through block ending its region after
@@ -92,8 +96,11 @@ its left neighbor, which is not a bench run because it must fail, and passes
 only if the intake's assertion fires.
 
 ``scripts/prove_ready_change.sh ad3f5b9`` proves the scoreboard against the
-one before the descriptor ready change (specification, RTL freeze). It runs
-outside CI and takes about a minute.
+one before the descriptor ready changes (specification, RTL freeze): on one
+descriptor stream that a source holds until it is taken, descriptors enter
+the queue in the same cycles, and everything behind the port register,
+``held_unstarted`` and every output but the ready agree. It runs outside CI
+and takes about a minute.
 
 Mutants
 -------
@@ -229,8 +236,8 @@ Not covered
 * ``held_unstarted`` is a live status bit, and a ``STATUS`` read cannot land
   on one chosen core cycle, so the base bench does not see whether a
   descriptor that meets its region's first luma block sets it for that
-  cycle. The task ``free_environment`` of ``scripts/prove_ready_change.sh``
-  covers it. In the respin the sticky flag holds every such cycle, and the
+  cycle, or whether a descriptor offered behind a waiting one is counted
+  from the right cycle. ``scripts/prove_ready_change.sh`` covers both. In the respin the sticky flag holds every such cycle, and the
   run ``respin`` checks it there.
 * Design review R19 is covered in part. The respin's run ``respin`` sweeps a
   one-cycle set against a write of 1 to ``EVENTS[1]`` and checks that the
@@ -245,11 +252,12 @@ Not covered
   first offer in reset, so it would also pass a ready that is high in the
   first cycle out of reset. No case continues a region after a core reset without its first luma
   block.
-* Design review R17 and R20 are not covered. The bench drives the three
-  west streams as independent sources, and no case has a source that waits
-  for ready or an engine that ties its luma to descriptor transfers, so the
-  rules against the deadlock and the lost cycle rest on the interface text.
-  The path from ``rec_cdesc_tag`` to ``rec_cdesc_ready`` has not been timed
-  in a layout since commit ``8ddb834``.
+* Design review R17 and R20 are covered in part. Since commit ``350309b``
+  the ready depends on room and reset alone, which the bench checks in every
+  cycle, and case ``desc_with_luma`` shows a descriptor and its first luma
+  block transferring together. The bench drives the three west streams as
+  independent sources, and no case has a source that waits for ready or an
+  engine that ties its luma to descriptor transfers. The new ready has not
+  been through a layout.
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.

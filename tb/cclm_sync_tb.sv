@@ -243,6 +243,7 @@ module cclm_sync_tb;
   int luma_next = 0;
   int desc_next = 0;
   int desc_driven = -1;              // descriptor whose fields are on rec_cdesc, -1 for none
+  int desc_waiting = -1;             // last descriptor accepted before its region started, -1 for none
   int cdata_next = 0;
   int chroma_next = 0;
   int block_next = 0;                // next block to start east
@@ -636,6 +637,7 @@ module cclm_sync_tb;
 
   // PORT ENGINE
   int           reset_edges = 0;
+  bit           port_quiet = 1'b0;   // the cycle lies in a core reset or the two edges after it
   bit           luma_out_waiting = 1'b0;
   luma_beat_t   luma_out_held;
   bit           chroma_out_waiting = 1'b0;
@@ -687,7 +689,8 @@ module cclm_sync_tb;
     if (!rst_n) begin
       reset_edges = 2;
     end
-    if (!rst_n || reset_edges > 0) begin
+    port_quiet = !rst_n || reset_edges > 0;
+    if (port_quiet) begin
       if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
         error($sformatf("port active in core reset or within two edges after it: ready %b%b%b valid %b%b",
                         rec_luma_ready, rec_cdesc_ready, rec_cdata_ready, dbf_luma_valid, dbf_chroma_valid));
@@ -702,6 +705,7 @@ module cclm_sync_tb;
     luma_entry_t luma;
     int          key;
     int          region;
+    bit          waiting;
 
     // first offer starts a region, accepted or not
     if (rec_luma_valid && rec_luma_first) begin
@@ -736,13 +740,22 @@ module cclm_sync_tb;
       last_progress = cycle;
     end
 
-    // Descriptor ready comes only from the cycle after the first offer of its region's first luma
-    // block, whether or not the descriptor is offered.
-    if (rec_cdesc_ready && desc_driven >= 0) begin
-      region = stim.desc_list[desc_driven].region;
-      if (!region_started.exists(region) || region_started[region] >= cycle) begin
-        error($sformatf("rec_cdesc_ready high in cycle %0d for %s, its region's first luma block first offered in cycle %0d",
-                        cycle, desc_text(desc_driven), region_started.exists(region) ? region_started[region] : -1));
+    // The descriptor ready is room in the port register, out of core reset, whatever is offered. A
+    // descriptor taken before its region started leaves no room until the cycle after the first
+    // offer of that region's first luma block. Otherwise room is lost only behind a full queue,
+    // which needs nine descriptors accepted and not yet out east.
+    if (!port_quiet) begin
+      waiting = 1'b0;
+      if (desc_waiting >= 0) begin
+        region = stim.desc_list[desc_waiting].region;
+        waiting = !region_started.exists(region) || region_started[region] >= cycle;
+      end
+      if (waiting && rec_cdesc_ready) begin
+        error($sformatf("rec_cdesc_ready high in cycle %0d while %s waits for its region", cycle,
+                        desc_text(desc_waiting)));
+      end else if (!waiting && !rec_cdesc_ready && desc_next - blocks_done < 9) begin
+        error($sformatf("rec_cdesc_ready low in cycle %0d with no descriptor waiting and %0d in flight", cycle,
+                        desc_next - blocks_done));
       end
     end
 
@@ -751,9 +764,9 @@ module cclm_sync_tb;
     end
 
     if (rec_cdesc_valid && rec_cdesc_ready) begin
-      if (!region_started.exists(stim.desc_list[desc_next].region)) begin
-        error($sformatf("descriptor of a region whose first luma block was never offered was accepted: %s",
-                        desc_text(desc_next)));
+      region = stim.desc_list[desc_next].region;
+      if (!region_started.exists(region) || region_started[region] > cycle) begin
+        desc_waiting = desc_next;
       end
       desc_time.push_back(cycle);
       desc_next++;
@@ -1037,6 +1050,7 @@ module cclm_sync_tb;
     luma_offer = 1'b0;
     desc_offer = 1'b0;
     cdata_offer = 1'b0;
+    desc_waiting = -1;
     luma_next = stim.luma_list.size();
     desc_next = stim.desc_list.size();
     cdata_next = stim.cdata_list.size();
@@ -1421,7 +1435,8 @@ module cclm_sync_tb;
     wait_idle("slow chroma data");
   endtask
 
-  // A descriptor is held until its region starts, then taken in the cycle after the first luma offer.
+  // A descriptor whose region has not started is taken at its first offer and waits inside, and the
+  // next one is taken in the cycle after the region's first luma offer.
   task automatic case_desc_before_luma();
     int          region, index;
     logic [31:0] status;
@@ -1439,8 +1454,9 @@ module cclm_sync_tb;
     at_negedge();
     desc_hold = NEVER;
     wait_cycles(30);
-    if (desc_next != index) begin
-      error("descriptor before its luma: accepted before the region started");
+    if (desc_next != index + 1 || desc_time[index] != desc_offered[index]) begin
+      error($sformatf("descriptor before its luma: %0d accepted, the first in cycle %0d, first offered in cycle %0d",
+                      desc_next - index, desc_next > index ? desc_time[index] : -1, desc_offered[index]));
     end
     read_status(status);
     if (status[4] != 1'b1) begin
@@ -1448,11 +1464,11 @@ module cclm_sync_tb;
     end
     at_negedge();
     luma_hold = NEVER;
-    wait (desc_next > index);
+    wait (desc_next > index + 1);
     wait_cycles(1);
-    if (!region_started.exists(region) || desc_time[index] != region_started[region] + 1) begin
-      error($sformatf("descriptor before its luma: accepted in cycle %0d, first luma offer in cycle %0d",
-                      desc_time[index], region_started.exists(region) ? region_started[region] : -1));
+    if (!region_started.exists(region) || desc_time[index + 1] != region_started[region] + 1) begin
+      error($sformatf("descriptor before its luma: second accepted in cycle %0d, first luma offer in cycle %0d",
+                      desc_time[index + 1], region_started.exists(region) ? region_started[region] : -1));
     end
     read_status(status);
     if (status[4] != 1'b0) begin
@@ -1461,8 +1477,7 @@ module cclm_sync_tb;
     wait_idle("descriptor before its luma");
   endtask
 
-  // The descriptor and its region's first luma block are offered in one cycle. Ready stays low in
-  // that cycle and the descriptor is taken in the next one.
+  // The descriptor and its region's first luma block are offered in one cycle, and both are taken.
   task automatic case_desc_with_luma();
     int region, index;
 
@@ -1486,7 +1501,7 @@ module cclm_sync_tb;
       error($sformatf("descriptor with the first luma block: offered in cycle %0d, first luma offer in cycle %0d",
                       desc_offered.exists(index) ? desc_offered[index] : -1,
                       region_started.exists(region) ? region_started[region] : -1));
-    end else if (desc_time[index] != region_started[region] + 1) begin
+    end else if (desc_time[index] != region_started[region]) begin
       error($sformatf("descriptor with the first luma block: both offered in cycle %0d, descriptor accepted in cycle %0d",
                       region_started[region], desc_time[index]));
     end
@@ -1523,14 +1538,16 @@ module cclm_sync_tb;
     desc_hold = NEVER;
     wait_cycles(30);
     read_status(status);
-    if (status[4] != 1'b1 || desc_next != index) begin
-      error($sformatf("slots full: STATUS 0x%08h, descriptor of the unstarted region not held", status));
+    if (status[4] != 1'b1 || desc_next != index + 1 || desc_time[index] != desc_offered[index]) begin
+      error($sformatf("slots full: STATUS 0x%08h, descriptor of the unstarted region not taken at once and held inside",
+                      status));
     end
     at_negedge();
     luma_hold = NEVER;
     wait_cycles(60);
-    if (desc_next == index || !region_started.exists(region) || desc_time[index] != region_started[region] + 1) begin
-      error("slots full: descriptor not accepted in the cycle after its region's first luma block was offered");
+    if (desc_next <= index + 1 || !region_started.exists(region) ||
+        desc_time[index + 1] != region_started[region] + 1) begin
+      error("slots full: second descriptor not accepted in the cycle after its region's first luma block was offered");
     end
     if (luma_next != luma_index) begin
       error("slots full: first luma block of a third region accepted with both slots held");
