@@ -162,8 +162,8 @@ of its last east beat, and models ``EVENTS[1]`` in every ``EVENTS`` read and
   takes the slot 8 cycles after the last descriptor's release.
 * A descriptor first offered one cycle before its region's first luma block
   sets the ordering-error flag and raises ``irq`` with ``CONFIG[0]`` low. One
-  offered in the same cycle sets neither, and both are accepted in the cycle
-  after the luma offer.
+  offered in the same cycle sets neither, and each is accepted at its first
+  offer.
 * A one-cycle ``held_unstarted`` is swept over the serve cycle of a write of
   1 to ``EVENTS[1]``, with ``hclk`` locked to ``clk``. A ``STATUS`` read sweep
   finds the offset at which the two meet, and from there on the flag must
