@@ -283,11 +283,11 @@ path failing, and the rows of R16 to R20 say what it changed.
        region as started in R-1, so the ready would be high in R. The
        synchronous reset also clears the started bits at the edge that
        starts R, so the ready is low in R and the descriptor is accepted in
-       R+1. (Since R17's fix the ready is high in R and the descriptor is
-       accepted in R.) A core reset in mid-traffic clears the started bits too, although
+       R+1. A core reset in mid-traffic clears the started bits too, although
        the interface kept a region started until its slot was freed, and an
        engine that continues its region after the reset without a first block
-       stalls the descriptor port.
+       stalls the descriptor port. (Since R17's fix the ready is high in R
+       and the descriptor is accepted in R.)
      - medium
      - The interface states that a region starts only when its first luma
        block is offered after the core has left reset, gives the outcome in

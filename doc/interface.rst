@@ -196,8 +196,8 @@ descriptor's region has not started, where a first luma block of that
 region offered in the same cycle counts as a start. In the example above it
 is 1 in cycles c+1 to c+k, and with k = 0 it stays 0. A descriptor offered
 behind a waiting one is first looked at in the cycle after the waiting one's
-region starts, which keeps the count of every early descriptor as it was
-when early descriptors waited at the port.
+region starts. Every early descriptor is therefore counted for exactly the
+cycles in which it waited at the port before the port register took it.
 
 A core reset ends every region. Slots, queues, the port register, started
 bits, ``EVENTS`` and the regions-freed count are cleared, and the reset does
@@ -336,7 +336,7 @@ Requests that meet
    * - a descriptor offered in the cycle its region's first luma block is first offered
      - the descriptor is accepted in that cycle if the port register has room, does not wait for its region, and reaches the queue at the end of the next cycle; ``held_unstarted`` is not set
    * - a descriptor offered while an earlier one waits in the port register for its region
-     - the ready is low until the cycle after the earlier one's region starts; if its own region has not started by then, it counts towards ``held_unstarted`` from that cycle on
+     - the ready is low until the cycle after the earlier one's region starts; it is looked at for ``held_unstarted`` only from that cycle on
    * - a region's first luma block and its descriptor offered while the core is still in reset (cycle R-1 or earlier) and held
      - both are accepted in cycle R and the region starts at its end; the descriptor reaches the queue at the end of R+1; ``held_unstarted`` stays 0
    * - a slot freed in the cycle a grant is evaluated
