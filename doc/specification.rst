@@ -129,8 +129,8 @@ tag is set. One whose region has not started therefore waits in the main
 entry, and the room register is cleared while it waits, so at most one
 descriptor waits and none is taken behind it. A descriptor that meets its
 region's first luma block is taken in that cycle and passes into the queue
-in the next one on the started bit set at its end, which is the cycle in
-which the port took it from the same-cycle bypass up to commit ``ad3f5b9``.
+in the next one on the started bit set at its end, as it did up to commit
+``ad3f5b9``, when the port took it through the same-cycle bypass.
 The room register is also cleared while both entries are full behind a full
 queue.
 
@@ -139,10 +139,10 @@ descriptor that has not yet passed the started check: the waiting one, or
 if none waits, the one offered at the port. It is 1 in the cycle after a
 cycle in which that descriptor's region has not started in that cycle or
 earlier. The same-cycle term means that a descriptor that meets its
-region's first luma block is not counted as early. Because a descriptor
-offered behind a waiting one is counted only from the cycle after the
-waiting one's region starts, the bit is 1 in exactly the cycles in which it
-was 1 when an early descriptor waited at the port.
+region's first luma block is not counted as early. A descriptor offered
+behind a waiting one is looked at only from the cycle after the waiting
+one's region starts, so the bit is 1 in exactly the cycles in which it was 1
+when an early descriptor waited at the port.
 
 Grant. Descriptors wait in an eight-entry queue behind a two-entry port
 register, so up to ten can be accepted and not yet granted. The mask of the head
