@@ -254,7 +254,8 @@ module cclm_sync_tb;
   // Region bookkeeping is by region index over the whole run, not by tag.
   int regions_done = 0;
   int regions_at_reset = 0;          // regions_done at the last core reset
-  longint region_started[int];       // cycle of the first offer of its first luma block
+  longint region_started[int];       // first offer of its first luma block since the core left reset
+  longint core_start = 0;            // cycle R, the first after the last core reset
   longint luma_time[int];            // acceptance cycle by region*256 + y*16 + x
   longint luma_region_end[int];
   longint luma_region_first[int];    // acceptance cycle of the first luma block
@@ -683,9 +684,12 @@ module cclm_sync_tb;
                      stim.desc_list[index].region, d.tag, d.x, d.y, d.w, d.h, d.mode, d.last);
   endfunction
 
+  // A core reset ends every region, and an offer before cycle R starts none.
   task automatic check_reset_quiet();
     if (!rst_n) begin
       reset_edges = 2;
+      core_start = NEVER;
+      region_started.delete();
     end
     if (!rst_n || reset_edges > 0) begin
       if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
@@ -694,6 +698,9 @@ module cclm_sync_tb;
       end
       if (rst_n) begin
         reset_edges--;
+        if (reset_edges == 0) begin
+          core_start = cycle + 1;
+        end
       end
     end
   endtask
@@ -703,8 +710,8 @@ module cclm_sync_tb;
     int          key;
     int          region;
 
-    // first offer starts a region, accepted or not
-    if (rec_luma_valid && rec_luma_first) begin
+    // first offer out of core reset starts a region, accepted or not
+    if (rec_luma_valid && rec_luma_first && cycle >= core_start) begin
       if (!region_started.exists(stim.luma_list[luma_next].region)) begin
         region_started[stim.luma_list[luma_next].region] = cycle;
       end
@@ -737,7 +744,7 @@ module cclm_sync_tb;
     end
 
     // Descriptor ready comes only from the cycle after the first offer of its region's first luma
-    // block, whether or not the descriptor is offered.
+    // block in cycle R or later, whether or not the descriptor is offered.
     if (rec_cdesc_ready && desc_driven >= 0) begin
       region = stim.desc_list[desc_driven].region;
       if (!region_started.exists(region) || region_started[region] >= cycle) begin
@@ -1675,10 +1682,95 @@ module cclm_sync_tb;
     wait_idle("LM_T reads of one above-row memory while the other is written");
   endtask
 
+  // A region offered through the core reset's release starts in cycle R: its first luma block is
+  // taken in R, and its first descriptor, offered from R-1 or earlier, in R+1.
+  task automatic check_start_at_release(input string what, input int region, input int index);
+    if (!desc_offered.exists(index) || desc_offered[index] >= core_start) begin
+      error($sformatf("%s: first descriptor not offered before cycle R (%0d)", what, core_start));
+    end else if (!luma_region_first.exists(region) || luma_region_first[region] != core_start ||
+                 !region_started.exists(region) || region_started[region] != core_start) begin
+      error($sformatf("%s: first luma block taken in cycle %0d, cycle R is %0d", what,
+                      luma_region_first.exists(region) ? luma_region_first[region] : -1, core_start));
+    end else if (desc_time[index] != core_start + 1) begin
+      error($sformatf("%s: first descriptor, offered from cycle %0d, accepted in cycle %0d, cycle R is %0d", what,
+                      desc_offered[index], desc_time[index], core_start));
+    end
+  endtask
+
+  // The first luma block and the first descriptor of a new tile are driven from the clock edge after
+  // rst_n rises, so both are first offered in cycle R-1. A STATUS read repeated from the release
+  // returns core_reset until the fabric side sees the core out of reset, and the first one served
+  // by the core must show held_unstarted at 0.
+  task automatic case_start_at_release();
+    int          region, index, reads;
+    logic [31:0] data;
+
+    core_reset_pulse_start();
+    wait_cycles(4);
+    at_negedge();
+    flush_streams();
+    region = stim.regions_loaded;
+    index = stim.desc_list.size();
+    core_reset_release();
+    stim.add_synthetic_region(0, 1'b1, 1);
+    reads = 0;
+    do begin
+      read_status(data);
+      reads++;
+    end while (data == STATUS_IN_RESET && reads < 20);
+    $display("first STATUS read served out of core reset ended in cycle %0d, cycle R %0d: 0x%08h", cycle,
+             core_start, data);
+    if (data[5:4] != 2'b00) begin
+      error($sformatf("region started at the core reset's release: STATUS 0x%08h", data));
+    end
+    wait_idle("region offered from cycle R-1");
+    if (desc_offered.exists(index) && desc_offered[index] != core_start - 1) begin
+      error($sformatf("region offered from cycle R-1: first descriptor offered in cycle %0d, cycle R is %0d",
+                      desc_offered[index], core_start));
+    end
+    check_start_at_release("region offered from cycle R-1", region, index);
+    expect_read(ADDR_EVENTS, 32'h2, 32'h0, "EVENTS[1] after a region started at the core reset's release");
+  endtask
+
+  // After a core reset in mid-traffic the upstream carries on with the region that the reset cut,
+  // without its first luma block. That region never starts, so its descriptors wait at rec_cdesc
+  // with held_unstarted at 1. The interface gives no outcome for luma blocks of a region that never
+  // started, so only the descriptor port carries on. A second core reset then ends the case.
+  task automatic case_region_continued(input int cut);
+    int          region, index;
+    logic [31:0] data;
+
+    at_negedge();
+    flush_streams();
+    index = stim.desc_list.size();
+    region = stim.desc_list[cut].region;
+    for (int i = cut; i < index && stim.desc_list[i].region == region; i++) begin
+      stim.desc_list.push_back(stim.desc_list[i]);
+    end
+    core_reset_release();
+
+    for (int check = 0; check < 2; check++) begin
+      wait_cycles(100);
+      read_status(data);
+      if (data[5:4] != 2'b01 || data[1:0] != 2'b00) begin
+        error($sformatf("region continued after core reset without its first luma block: STATUS 0x%08h", data));
+      end
+    end
+    if (desc_next != index) begin
+      error($sformatf("region continued after core reset: %s accepted", desc_text(index)));
+    end
+    $display("region continued after core reset: %0d descriptors held for %0d cycles, STATUS 0x%08h",
+             stim.desc_list.size() - index, cycle - core_start, data);
+    expect_read(ADDR_EVENTS, 32'h2, 32'h0, "EVENTS[1] with a region continued after core reset");
+    expect_irq(1'b0, "region continued after core reset");
+    core_reset_pulse_start();
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int          waits;
     int          count, transfers, luma_index;
+    int          cut, first, index;
 
     // core reset in mid-traffic
     write_reg(ADDR_CONFIG, 32'h0);
@@ -1695,6 +1787,11 @@ module cclm_sync_tb;
       begin
         repeat (2) @(posedge hclk);
         core_reset_pulse_start();
+        cut = desc_next;
+        if (cut >= stim.desc_list.size() || !region_started.exists(stim.desc_list[cut].region)) begin
+          error("core reset in mid-traffic: no descriptor of a started region left to continue after it");
+          cut = -1;
+        end
       end
     join
     repeat (4) @(posedge hclk);
@@ -1711,14 +1808,19 @@ module cclm_sync_tb;
       error($sformatf("CONFIG write in core reset took %0d wait states", waits));
     end
     expect_read(ADDR_CONFIG, 32'hFFFF_FFFF, 32'h1, "CONFIG written in core reset");
+    if (cut >= 0) begin
+      case_region_continued(cut);
+    end
 
     // fresh tile offered through the reset and its release
     at_negedge();
     flush_streams();
     luma_index = luma_next;
+    index = stim.desc_list.size();
     set_backpressure(0, 100, 100);
     stim.load_case("ctu64");
     count = stim.load_regions;
+    first = stim.load_first_region;
     wait_cycles(3);
     core_reset_release();
     fork
@@ -1736,12 +1838,14 @@ module cclm_sync_tb;
       end
     join
     wait_idle("fresh tile after core reset");
+    check_start_at_release("fresh tile offered in core reset", first, index);
     read_status(data);
     if (data[15:8] != 8'(count) || data[1:0] != 2'b00 || data[5]) begin
       error($sformatf("STATUS 0x%08h after the fresh tile of %0d regions", data, count));
     end
     expect_read(ADDR_EVENTS, 32'h3, 32'h1, "EVENTS after the fresh tile");
     expect_irq(1'b1, "configuration written in core reset");
+    case_start_at_release();
 
     // AHB reset in mid-traffic with irq high
     set_backpressure(10, 80, 80);
@@ -2014,6 +2118,7 @@ module cclm_sync_tb;
     repeat (4) @(posedge hclk);
     case_config_cut();
     case_events_race();
+    case_held_first_cycle();
     hclk_locked = 1'b0;
     repeat (4) @(posedge hclk);
     case_reads_done_meets();
@@ -2149,6 +2254,103 @@ module cclm_sync_tb;
     end
     if (seen_count == 0 || seen_count == RACE_OFFSETS) begin
       error("the race sweep did not cross the cycle in which the transfer reaches the core");
+    end
+  endtask
+
+  // A STATUS read and the first offer of a new region start a swept number of cycles apart, from
+  // one hclk edge. With hclk locked the read is served a fixed number of cycles after that edge,
+  // so the offer moves across the serve cycle. A first luma block taken at a free slot gives the
+  // ruler, since a read shows the slot from the cycle after the block is taken. A descriptor of a
+  // region not started must show held_unstarted from the cycle after its offer as well, so at every
+  // offset both reads agree, and the one served in the offer cycle returns held_unstarted at 0. A
+  // descriptor offered in the cycle of its region's first luma block must leave it at 0 throughout.
+  localparam int OFFER_FIRST = 4;
+  localparam int OFFER_OFFSETS = 12;
+  localparam int OFFER_LUMA = 0;
+  localparam int OFFER_DESC = 1;
+  localparam int OFFER_BOTH = 2;
+
+  task automatic offer_trial(input int offer, input int offset, output bit seen);
+    int          region, index;
+    longint      base, offered;
+    logic [31:0] data;
+    int          waits;
+
+    at_negedge();
+    region = stim.regions_loaded;
+    index = stim.desc_list.size();
+    luma_hold = region;
+    desc_hold = region;
+    stim.add_synthetic_region(0, 1'b1, 0);
+    wait_cycles(20);
+
+    @(posedge hclk);
+    base = cycle;
+    fork
+      ahb_read(ADDR_STATUS, data, waits);
+      begin
+        repeat (offset) @(posedge clk);
+        at_negedge();
+        if (offer != OFFER_LUMA) begin
+          desc_hold = NEVER;
+        end
+        if (offer != OFFER_DESC) begin
+          luma_hold = NEVER;
+        end
+      end
+    join
+    seen = offer == OFFER_LUMA ? data[1:0] != 2'b00 : data[4];
+    at_negedge();
+    luma_hold = NEVER;
+    desc_hold = NEVER;
+    while (!streams_idle()) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+
+    offered = offer == OFFER_DESC ? desc_offered[index] : luma_region_first[region];
+    if (offered != base + offset + 2 || offer != OFFER_DESC && region_started[region] != offered ||
+        offer == OFFER_BOTH && desc_offered[index] != offered) begin
+      error($sformatf("offer sweep %0d: first offer taken or made in cycle %0d, %0d cycles after the hclk edge, expected %0d",
+                      offer, offered, offered - base, offset + 2));
+    end
+  endtask
+
+  task automatic case_held_first_cycle();
+    bit slot_seen[OFFER_OFFSETS];
+    bit held_seen[OFFER_OFFSETS];
+    bit met_seen[OFFER_OFFSETS];
+    int serve_offset;
+
+    for (int i = 0; i < OFFER_OFFSETS; i++) begin
+      offer_trial(OFFER_LUMA, OFFER_FIRST + i, slot_seen[i]);
+      offer_trial(OFFER_DESC, OFFER_FIRST + i, held_seen[i]);
+      offer_trial(OFFER_BOTH, OFFER_FIRST + i, met_seen[i]);
+    end
+    serve_offset = -1;
+    for (int i = 0; i < OFFER_OFFSETS; i++) begin
+      $display("offer offset %0d: STATUS shows the slot %0d, held_unstarted %0d, and %0d with the luma in the same cycle",
+               OFFER_FIRST + i, slot_seen[i], held_seen[i], met_seen[i]);
+      if (serve_offset < 0 && !slot_seen[i]) begin
+        serve_offset = i;
+      end else if (serve_offset >= 0 && slot_seen[i]) begin
+        error($sformatf("STATUS read shows a slot taken %0d cycles after the hclk edge, but none taken earlier",
+                        OFFER_FIRST + i));
+      end
+      if (held_seen[i] != slot_seen[i]) begin
+        error($sformatf("STATUS read with a descriptor first offered %0d cycles after the hclk edge: held_unstarted %0d, slot %0d",
+                        OFFER_FIRST + i, held_seen[i], slot_seen[i]));
+      end
+      if (met_seen[i]) begin
+        error($sformatf("STATUS read with a descriptor and its first luma block offered %0d cycles after the hclk edge: held_unstarted 1",
+                        OFFER_FIRST + i));
+      end
+    end
+    if (serve_offset <= 0) begin
+      error("the offer sweep did not cross the cycle in which the STATUS read reaches the core");
+    end else begin
+      $display("STATUS read served in the offer cycle at offset %0d: held_unstarted %0d", OFFER_FIRST + serve_offset,
+               held_seen[serve_offset]);
     end
   endtask
 
