@@ -1,7 +1,7 @@
 diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 --- a/tb/cclm_sync_tb.sv
 +++ b/tb/cclm_sync_tb.sv
-@@ -260,6 +260,19 @@
+@@ -261,6 +261,19 @@
    longint luma_region_first[int];    // acceptance cycle of the first luma block
    int     flush_region = 0;          // first region streamed after the last core reset
    longint chroma_region_end[int];
@@ -21,11 +21,11 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
    // KNOBS
    int  luma_gap = 0;                 // percent of cycles without a new offer
-@@ -710,17 +723,36 @@
+@@ -717,17 +730,36 @@
        end
      end
  
-+    if (rec_cdesc_valid && rst_n && reset_edges == 0 && desc_next < stim.desc_list.size() &&
++    if (rec_cdesc_valid && cycle >= core_start && desc_next < stim.desc_list.size() &&
 +        !region_started.exists(stim.desc_list[desc_next].region)) begin
 +      order_set_cycle = cycle;
 +      order_sets++;
@@ -60,7 +60,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        luma_time[key] = cycle;
        luma_region_end[luma.region] = cycle;
        luma_expect.push_back(luma.beat);
-@@ -756,6 +788,9 @@
+@@ -763,6 +795,9 @@
                          desc_text(desc_next)));
        end
        desc_time.push_back(cycle);
@@ -70,7 +70,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        desc_next++;
        desc_offer = 1'b0;
        last_progress = cycle;
-@@ -1187,17 +1222,47 @@
+@@ -1194,17 +1229,47 @@
      waits = ahb_waits[0];
    endtask
  
@@ -118,7 +118,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if ((data & mask) != (value & mask)) begin
        error($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value,
                        mask));
-@@ -1218,6 +1283,11 @@
+@@ -1225,6 +1290,11 @@
    task automatic expect_irq(input logic level, input string what);
      int count;
      count = 0;
@@ -130,7 +130,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      while (irq !== level) begin
        @(posedge hclk);
        count++;
-@@ -1229,6 +1299,9 @@
+@@ -1236,6 +1306,9 @@
      repeat (IRQ_DELAY_LIMIT) begin
        @(posedge hclk);
        if (irq !== level) begin
@@ -140,7 +140,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("%s: irq left %0d", what, level));
          return;
        end
-@@ -1247,8 +1320,9 @@
+@@ -1254,8 +1327,9 @@
      if (ahb_checks_on && !ahb_request && hreadyout !== 1'b1) begin
        error("hreadyout low with no transfer on the bus");
      end
@@ -152,7 +152,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      if (!hresetn) begin
        hreset_edges++;
-@@ -1266,6 +1340,9 @@
+@@ -1273,6 +1347,9 @@
      #(clk_period * 0.3);
      rst_n = 1'b0;
      regions_at_reset = regions_done;
@@ -162,7 +162,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      #(0.05);
      if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
        error($sformatf("ports still active just after rst_n fell: ready %b%b%b valid %b%b", rec_luma_ready,
-@@ -1494,6 +1571,8 @@
+@@ -1501,6 +1578,8 @@
    endtask
  
    // Two regions hold both slots while east is stopped, and the third region's descriptor arrives.
@@ -171,7 +171,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    task automatic case_desc_slots_full();
      int          region, index, luma_index;
      logic [31:0] status;
-@@ -1503,8 +1582,8 @@
+@@ -1510,8 +1589,8 @@
      chroma_ready_rate = 0;
      luma_hold = region;
      desc_hold = region;
@@ -182,7 +182,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      index = stim.desc_list.size();
      luma_index = stim.luma_list.size();
      stim.add_synthetic_region(2, 1'b0, 1);
-@@ -1516,8 +1595,8 @@
+@@ -1523,8 +1602,8 @@
      if (status[1:0] != 2'b11 || status[4] != 1'b0) begin
        error($sformatf("slots full: STATUS 0x%08h, expected both slots valid and nothing held", status));
      end
@@ -193,7 +193,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      at_negedge();
      desc_hold = NEVER;
-@@ -1863,7 +1942,7 @@
+@@ -1967,7 +2046,7 @@
      ahb_reset_pulse();
      ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
      ahb_run();
@@ -202,7 +202,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
      end
  
-@@ -1930,7 +2009,7 @@
+@@ -2034,7 +2113,7 @@
      end
      expect_irq(1'b0, "nothing pending");
  
@@ -211,7 +211,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      at_negedge();
      chroma_ready_rate = 0;
      stim.add_synthetic_region(0, 1'b1, 0);
-@@ -1940,10 +2019,10 @@
+@@ -2044,10 +2123,10 @@
      end
      wait_cycles(40);
      read_status(data);
@@ -225,7 +225,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2078,9 +2157,9 @@
+@@ -2183,9 +2262,9 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -238,7 +238,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
    // the free. Where it did not, the write of one must leave region_done set.
    localparam int RACE_OFFSETS = 16;
-@@ -2093,9 +2172,8 @@
+@@ -2198,9 +2277,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -250,7 +250,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2103,7 +2181,15 @@
+@@ -2208,7 +2286,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -267,7 +267,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2113,7 +2199,6 @@
+@@ -2218,7 +2304,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -275,7 +275,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2155,8 +2240,8 @@
+@@ -2357,8 +2442,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -286,7 +286,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2191,7 +2276,7 @@
+@@ -2393,7 +2478,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -295,7 +295,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2342,6 +2427,352 @@
+@@ -2544,6 +2629,352 @@
      case_idle_free();
    endtask
  
@@ -648,7 +648,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2376,6 +2807,7 @@
+@@ -2578,6 +3009,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();
