@@ -277,7 +277,19 @@ against the RTL. They changed the interface text and left the RTL as it is.
        then starts again at the start of a tile, and a region continued
        without a first block holds its descriptor with ``held_unstarted`` set
        (in the respin also ``EVENTS[1]`` and ``irq``).
-     - not covered yet
+     - bench run ``resets`` since commit ``d4a04d1``. A region's first luma
+       block and descriptor offered from cycle R-1, and a tile offered
+       earlier in the reset, must have the block taken in R and the
+       descriptor in R+1, and the ready check counts a region as started
+       only from an offer in R or later. A copy whose offers in reset set
+       the started bits passed the old check and fails the new one. After a
+       reset in mid-traffic, the cut region's descriptors offered without its
+       first luma block must stay held with ``held_unstarted`` at 1, which a
+       copy whose started bits survive the reset fails. ``held_unstarted``
+       in R+1 is checked only in the patched copy's run ``resets``, through
+       ``EVENTS[1]`` (failed on a copy without the same-cycle term), because
+       a ``STATUS`` read cannot reach the core that early (the first one
+       served after the reset completes 37 cycles after R)
    * - R19
      - A descriptor of a region not started is first offered in cycle c.
        ``held_unstarted`` is a register and is 1 from c+1, while the
@@ -296,8 +308,15 @@ against the RTL. They changed the interface text and left the RTL as it is.
        that meet gives the ``STATUS`` read in c and both outcomes of a clear,
        with the drop of the bit and of ``irq``. The specification's respin
        change (b) says the same.
-     - not covered yet (the respin's run ``respin`` serves a clear only in
-       the middle of a long hold, where the set wins)
+     - bench run ``ahb`` since commit ``d4a04d1``: a first offer swept over
+       the serve cycle of a ``STATUS`` read with ``hclk`` locked, a first
+       luma block marking that cycle. The read served in the offer cycle
+       returns ``held_unstarted`` at 0 and the next one 1, which a copy with a
+       combinational ``held_unstarted`` fails, and a descriptor offered with
+       its region's first luma block leaves it at 0, which a copy without the
+       same-cycle term fails. The clear served in the offer cycle with the
+       bit at 1 is not covered (the respin's run ``respin`` serves a clear
+       only where the set wins)
    * - R20
      - An engine offers each region's first luma block and first descriptor
        together and moves on only when both have transferred. Before R16 both

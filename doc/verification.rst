@@ -16,8 +16,9 @@ Checks in every run
 * Every ``rec_`` ready and ``dbf_`` valid is low while ``rst_n`` is low and for two
   edges after.
 * ``rec_cdesc_ready`` is never high for the descriptor on the port before
-  the cycle after its region's first luma block is first offered, whether or
-  not the descriptor is offered.
+  the cycle after its region's first luma block is first offered in cycle R
+  or later, whether or not the descriptor is offered. An offer while the core
+  is in reset starts nothing, and a core reset ends every region.
 * A region's first luma block is not accepted while region r-2 still has
   chroma to send.
 * No CCLM quad leaves east until every luma block of its mask has been
@@ -78,11 +79,21 @@ Runs
        ``hresetn`` released just after an ``hclk`` edge, a ``CONFIG`` write, an
        ``ID`` read and an ``EVENTS`` read, each as the first access, must take
        effect, shown by reads behind them and by ``irq``, and a first write to
-       a reserved word that aliases ``CONFIG`` in ``haddr[3:2]`` must not)
+       a reserved word that aliases ``CONFIG`` in ``haddr[3:2]`` must not);
+       (design review R18) the descriptors of the region that a core reset cut
+       offered again after it without the region's first luma block, held
+       with ``held_unstarted`` at 1, and a region offered from cycle R-1 and
+       a tile offered earlier in the reset, each with its first luma block
+       taken in cycle R and its first descriptor in R+1
    * - ``ahb``
      - every register, ``irq``, access in core reset, the ``EVENTS`` set against a
        write-of-one clear in the same core cycle, ``hresetn`` cutting a ``CONFIG``
-       write, a ``reads_done`` race between two regions
+       write, a ``reads_done`` race between two regions; (design review R19)
+       a region's first offer swept over the serve cycle of a ``STATUS`` read
+       with ``hclk`` locked to ``clk``, where a first luma block taken at a
+       free slot marks the serve cycle, a descriptor of a region not started
+       must read ``held_unstarted`` at 0 in its offer cycle and 1 from the
+       next, and one offered with its region's first luma block must read 0
    * - ``protocol``
      - the Murphi counterexamples, luma in bursts, and LM_T and LM_L blocks
        whose above-right or below-left luma arrives last
@@ -103,9 +114,9 @@ logic at ``LANES`` = 4 (bars 26 and 14), and the runs cover 100% of the
 RTL's 1,198 lines and 525 branches (bar 90%). These figures come from CI's
 bench step,
 ``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants``,
-on commit ``bf40ad5``, whose base files are those of ``28a077e``. Design,
-bench (11 runs), coverage and mutants passed, and lock is not applicable in
-a worktree. The goals check is left to ``make signoff``, because the die
+on commit ``a7ee943``, the bench of design review R18 and R19, and are
+the same as on ``bf40ad5`` before it. Design, bench (11 runs), coverage and
+mutants passed, and lock is not applicable in a worktree. The goals check is left to ``make signoff``, because the die
 area and aspect goals have no figure without a layout. The survivors, by
 place:
 
@@ -148,7 +159,8 @@ patched copy alone (``make respin-bench``, and ``make respin-coverage`` for
 bench, coverage and mutants). The patched bench checks a region's first
 luma block against the last descriptor and the luma of region r-2 instead
 of its last east beat, and models ``EVENTS[1]`` in every ``EVENTS`` read and
-``irq`` check. Its run ``respin`` adds these cases:
+``irq`` check, counting a set from cycle R on, as the bench counts a region's
+start. Its run ``respin`` adds these cases:
 
 * A region is freed at its last CCLM read while the LM block's last quad
   and two pass-through blocks are still held at east, and the waiting region
@@ -177,6 +189,10 @@ logic, so twelve hand mutants of it were run on the copy (record of run
 017). All fail the bench but one, which frees the slot one cycle later than
 the RTL does. The interface states no cycle count from the last CCLM read to
 the free, so it is left as a survivor.
+
+On commit ``a7ee943``, with the patches written again on the bench of design
+review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. Coverage and
+mutants were not run again on the respin copy.
 
 Not covered
 -----------
@@ -226,25 +242,34 @@ Not covered
   resized, one added, one filler removed and one wire destroyed (record of
   run 016). The gate limit of each change is the dry run's, which failed on
   a copy of the change file with 31 gates in change (b).
-* ``held_unstarted`` is a live status bit, and a ``STATUS`` read cannot land
-  on one chosen core cycle, so the base bench does not see whether a
-  descriptor that meets its region's first luma block sets it for that
-  cycle. The task ``free_environment`` of ``scripts/prove_ready_change.sh``
-  covers it. In the respin the sticky flag holds every such cycle, and the
-  run ``respin`` checks it there.
-* Design review R19 is covered in part. The respin's run ``respin`` sweeps a
-  one-cycle set against a write of 1 to ``EVENTS[1]`` and checks that the
-  set wins where they meet (since commit ``b8986d9``). No case serves a
-  ``STATUS`` read in the first cycle of a descriptor held unstarted, or a
-  write of 1 to ``EVENTS[1]`` in that cycle with the bit at 1, so the
-  one-cycle drop of the flag and of ``irq`` is read from the RTL and the
-  respin patch alone.
-* Design review R18 is not covered. Run ``resets`` offers a new tile's first
-  luma block and descriptors from inside a core reset through its release
-  and passes, but its ready check counts the region as started from the
-  first offer in reset, so it would also pass a ready that is high in the
-  first cycle out of reset. No case continues a region after a core reset without its first luma
-  block.
+* The offer sweep of run ``ahb`` finds the serve cycle of its ``STATUS``
+  read from the slot-valid bits, so it rests on a slot showing in
+  ``STATUS`` from the cycle after its first luma block is taken. The
+  interface gives that order for a free (a read in the cycle of the free
+  returns the state before it) but not for an allocation. A design that
+  showed both the slot and ``held_unstarted`` a cycle late would pass the
+  sweep.
+* Design review R19 is covered in part. Run ``ahb`` serves a ``STATUS``
+  read in the first cycle of a descriptor held unstarted and in the cycle
+  after it (since commit ``d4a04d1``), and the respin's run ``respin``
+  sweeps a one-cycle set against a write of 1 to ``EVENTS[1]`` and checks
+  that the set wins where they meet (since commit ``b8986d9``). No case
+  serves a write of 1 to ``EVENTS[1]`` in the first cycle of a held
+  descriptor with the bit at 1, so the one-cycle drop of the flag and of
+  ``irq`` is read from the RTL and the respin patch alone.
+* Design review R18 is covered by run ``resets`` since commit ``d4a04d1``,
+  with three gaps. The fabric side sees the core leave reset through a
+  two-stage synchronizer and first sends the held ``CONFIG`` again, so the
+  first ``STATUS`` read that the core serves after its reset completes 37
+  cycles after cycle R in that run. The base bench therefore cannot see
+  ``held_unstarted`` in R+1, and only the patched copy's run ``resets``
+  checks it, through ``EVENTS[1]``, which the region offered from R-1 must
+  leave clear. The region cut by the reset is continued on the descriptor
+  port alone, because
+  the interface gives no outcome for luma blocks of a region that never
+  started. In the patched copy the ``EVENTS`` read of that case falls while
+  the set is still active, so the bench masks bit 1 there and checks the set
+  through ``irq`` alone.
 * Design review R17 and R20 are not covered. The bench drives the three
   west streams as independent sources, and no case has a source that waits
   for ready or an engine that ties its luma to descriptor transfers, so the
