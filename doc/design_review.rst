@@ -298,7 +298,21 @@ path failing, and the rows of R16 to R20 say what it changed.
        are accepted in R, the descriptor reaches the queue at the end of
        R+1, and a continued region's first descriptor waits inside the
        block with the ready low.
-     - not covered yet
+     - bench run ``resets`` since commit ``d4a04d1``, under R17's rule since
+       the merge that brought it in. A region's first luma block and
+       descriptor offered from cycle R-1, and a tile offered earlier in the
+       reset, must have both taken in R, and the ready check counts a
+       region as started only from an offer in R or later. A copy whose
+       offers in reset set the started bits failed the check of
+       ``d4a04d1``. After a reset in mid-traffic, the cut region's first
+       descriptor offered without its first luma block must be taken and
+       held inside, with the rest left at the port and ``held_unstarted``
+       at 1, which a copy whose started bits survive the reset fails.
+       ``held_unstarted`` in R+1 is checked only in the patched copy's run
+       ``resets``, through ``EVENTS[1]`` (failed on a copy without the
+       same-cycle term), because a ``STATUS`` read cannot reach the core
+       that early (the first one served after the reset completes 37 cycles
+       after R)
    * - R19
      - A descriptor of a region not started is first offered in cycle c.
        ``held_unstarted`` is a register and is 1 from c+1, while the
@@ -317,9 +331,16 @@ path failing, and the rows of R16 to R20 say what it changed.
        that meet gives the ``STATUS`` read in c and both outcomes of a clear,
        with the drop of the bit and of ``irq``. The specification's respin
        change (b) says the same.
-     - not covered yet (the respin's run ``respin`` serves a clear only in
-       the middle of a long hold, where the set wins). R17's fix leaves
-       ``held_unstarted`` in the same cycles, so this row stands.
+     - bench run ``ahb`` since commit ``d4a04d1``: a first offer swept over
+       the serve cycle of a ``STATUS`` read with ``hclk`` locked, a first
+       luma block marking that cycle. The read served in the offer cycle
+       returns ``held_unstarted`` at 0 and the next one 1, which a copy with a
+       combinational ``held_unstarted`` fails, and a descriptor offered with
+       its region's first luma block leaves it at 0, which a copy without the
+       same-cycle term fails. The clear served in the offer cycle with the
+       bit at 1 is not covered (the respin's run ``respin`` serves a clear
+       only where the set wins). R17's fix leaves ``held_unstarted`` in the
+       same cycles, and the sweep passes under it unchanged
    * - R20
      - An engine offers each region's first luma block and first descriptor
        together and moves on only when both have transferred. Before R16 both
