@@ -1,7 +1,7 @@
 diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 --- a/tb/cclm_sync_tb.sv
 +++ b/tb/cclm_sync_tb.sv
-@@ -261,6 +261,19 @@
+@@ -262,6 +262,19 @@
    longint luma_region_first[int];    // acceptance cycle of the first luma block
    int     flush_region = 0;          // first region streamed after the last core reset
    longint chroma_region_end[int];
@@ -21,12 +21,28 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
    // KNOBS
    int  luma_gap = 0;                 // percent of cycles without a new offer
-@@ -717,17 +730,36 @@
+@@ -714,6 +727,7 @@
+     int          key;
+     int          region;
+     bit          waiting;
++    int          order_region;
+ 
+     // first offer out of core reset starts a region, accepted or not
+     if (rec_luma_valid && rec_luma_first && cycle >= core_start) begin
+@@ -722,17 +736,44 @@
        end
      end
  
-+    if (rec_cdesc_valid && cycle >= core_start && desc_next < stim.desc_list.size() &&
-+        !region_started.exists(stim.desc_list[desc_next].region)) begin
++    // held_unstarted looks at the descriptor that waits inside for its region, or with none
++    // waiting at the one offered
++    order_region = -1;
++    if (desc_waiting >= 0 && (!region_started.exists(stim.desc_list[desc_waiting].region) ||
++                              region_started[stim.desc_list[desc_waiting].region] >= cycle)) begin
++      order_region = stim.desc_list[desc_waiting].region;
++    end else if (rec_cdesc_valid && desc_next < stim.desc_list.size()) begin
++      order_region = stim.desc_list[desc_next].region;
++    end
++    if (order_region >= 0 && cycle >= core_start && !region_started.exists(order_region)) begin
 +      order_set_cycle = cycle;
 +      order_sets++;
 +      if (order_clear_pending) begin
@@ -60,8 +76,8 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        luma_time[key] = cycle;
        luma_region_end[luma.region] = cycle;
        luma_expect.push_back(luma.beat);
-@@ -763,6 +795,9 @@
-                         desc_text(desc_next)));
+@@ -777,6 +818,9 @@
+         desc_waiting = desc_next;
        end
        desc_time.push_back(cycle);
 +      if (stim.desc_list[desc_next].desc.last) begin
@@ -70,7 +86,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        desc_next++;
        desc_offer = 1'b0;
        last_progress = cycle;
-@@ -1194,17 +1229,47 @@
+@@ -1209,17 +1253,47 @@
      waits = ahb_waits[0];
    endtask
  
@@ -118,7 +134,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if ((data & mask) != (value & mask)) begin
        error($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value,
                        mask));
-@@ -1225,6 +1290,11 @@
+@@ -1240,6 +1314,11 @@
    task automatic expect_irq(input logic level, input string what);
      int count;
      count = 0;
@@ -130,7 +146,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      while (irq !== level) begin
        @(posedge hclk);
        count++;
-@@ -1236,6 +1306,9 @@
+@@ -1251,6 +1330,9 @@
      repeat (IRQ_DELAY_LIMIT) begin
        @(posedge hclk);
        if (irq !== level) begin
@@ -140,7 +156,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("%s: irq left %0d", what, level));
          return;
        end
-@@ -1254,8 +1327,9 @@
+@@ -1269,8 +1351,9 @@
      if (ahb_checks_on && !ahb_request && hreadyout !== 1'b1) begin
        error("hreadyout low with no transfer on the bus");
      end
@@ -152,7 +168,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      if (!hresetn) begin
        hreset_edges++;
-@@ -1273,6 +1347,9 @@
+@@ -1288,6 +1371,9 @@
      #(clk_period * 0.3);
      rst_n = 1'b0;
      regions_at_reset = regions_done;
@@ -162,7 +178,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      #(0.05);
      if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
        error($sformatf("ports still active just after rst_n fell: ready %b%b%b valid %b%b", rec_luma_ready,
-@@ -1501,6 +1578,8 @@
+@@ -1517,6 +1603,8 @@
    endtask
  
    // Two regions hold both slots while east is stopped, and the third region's descriptor arrives.
@@ -171,7 +187,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    task automatic case_desc_slots_full();
      int          region, index, luma_index;
      logic [31:0] status;
-@@ -1510,8 +1589,8 @@
+@@ -1526,8 +1614,8 @@
      chroma_ready_rate = 0;
      luma_hold = region;
      desc_hold = region;
@@ -182,7 +198,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      index = stim.desc_list.size();
      luma_index = stim.luma_list.size();
      stim.add_synthetic_region(2, 1'b0, 1);
-@@ -1523,8 +1602,8 @@
+@@ -1539,8 +1627,8 @@
      if (status[1:0] != 2'b11 || status[4] != 1'b0) begin
        error($sformatf("slots full: STATUS 0x%08h, expected both slots valid and nothing held", status));
      end
@@ -193,7 +209,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      at_negedge();
      desc_hold = NEVER;
-@@ -1967,7 +2046,7 @@
+@@ -1987,7 +2075,7 @@
      ahb_reset_pulse();
      ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
      ahb_run();
@@ -202,7 +218,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
      end
  
-@@ -2034,7 +2113,7 @@
+@@ -2054,7 +2142,7 @@
      end
      expect_irq(1'b0, "nothing pending");
  
@@ -211,7 +227,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      at_negedge();
      chroma_ready_rate = 0;
      stim.add_synthetic_region(0, 1'b1, 0);
-@@ -2044,10 +2123,10 @@
+@@ -2064,10 +2152,10 @@
      end
      wait_cycles(40);
      read_status(data);
@@ -225,7 +241,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2183,9 +2262,9 @@
+@@ -2203,9 +2291,9 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -238,7 +254,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
    // the free. Where it did not, the write of one must leave region_done set.
    localparam int RACE_OFFSETS = 16;
-@@ -2198,9 +2277,8 @@
+@@ -2218,9 +2306,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -250,7 +266,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2208,7 +2286,15 @@
+@@ -2228,7 +2315,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -267,7 +283,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2218,7 +2304,6 @@
+@@ -2238,7 +2333,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -275,7 +291,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2357,8 +2442,8 @@
+@@ -2377,8 +2471,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -286,7 +302,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2393,7 +2478,7 @@
+@@ -2413,7 +2507,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -295,7 +311,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2544,6 +2629,352 @@
+@@ -2564,6 +2658,353 @@
      case_idle_free();
    endtask
  
@@ -411,8 +427,8 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +    // set by a descriptor of a region not started
 +    hold_unstarted(region, index);
 +    read_status(status);
-+    if (status[4] != 1'b1 || desc_next != index) begin
-+      error($sformatf("order flag: STATUS 0x%08h, descriptor of the unstarted region not held", status));
++    if (status[4] != 1'b1 || desc_next != index + 1) begin
++      error($sformatf("order flag: STATUS 0x%08h, descriptor of the unstarted region not held inside", status));
 +    end
 +    expect_order_flag(1'b1, "descriptor held unstarted");
 +    expect_irq(1'b1, "EVENTS[1] with CONFIG[0] low");
@@ -421,10 +437,10 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +    write_reg(ADDR_EVENTS, 32'h2);
 +    expect_order_flag(1'b1, "clear in the cycles of a set");
 +
-+    // sticky once the descriptor is taken
++    // sticky once the region starts and the next descriptor is taken
 +    at_negedge();
 +    luma_hold = NEVER;
-+    wait (desc_next > index);
++    wait (desc_next > index + 1);
 +    wait_cycles(20);
 +    read_status(status);
 +    if (status[4] != 1'b0) begin
@@ -492,8 +508,8 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +  endtask
 +
 +  // The descriptor of a region is first offered one cycle before the region's first luma block,
-+  // then in the same cycle. Both are taken in the cycle after the luma offer, but only the early one
-+  // is an ordering error.
++  // then in the same cycle. Both are taken at their first offer, but only the early one is an
++  // ordering error.
 +  task automatic case_order_with_luma();
 +    int region, index;
 +
@@ -520,14 +536,15 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +        at_negedge();
 +      end
 +      luma_hold = NEVER;
-+      wait (desc_next > index);
++      while (desc_next <= index || !region_started.exists(region)) begin
++        @(posedge clk);
++      end
 +      wait_cycles(1);
-+      if (!region_started.exists(region) || !desc_offered.exists(index) ||
-+          desc_offered[index] != region_started[region] - lead) begin
++      if (!desc_offered.exists(index) || desc_offered[index] != region_started[region] - lead) begin
 +        error($sformatf("order flag: descriptor offered in cycle %0d, its region's first luma block in cycle %0d, expected %0d apart",
 +                        desc_offered.exists(index) ? desc_offered[index] : -1,
 +                        region_started.exists(region) ? region_started[region] : -1, lead));
-+      end else if (desc_time[index] != region_started[region] + 1) begin
++      end else if (desc_time[index] != desc_offered[index]) begin
 +        error($sformatf("order flag: descriptor %0d cycles ahead of its luma accepted in cycle %0d, first luma offer in cycle %0d",
 +                        lead, desc_time[index], region_started[region]));
 +      end
@@ -648,7 +665,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2578,6 +3009,7 @@
+@@ -2598,6 +3039,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();

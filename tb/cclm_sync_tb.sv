@@ -692,6 +692,7 @@ module cclm_sync_tb;
       reset_edges = 2;
       core_start = NEVER;
       region_started.delete();
+      desc_waiting = -1;
     end
     port_quiet = !rst_n || reset_edges > 0;
     if (port_quiet) begin
@@ -1699,8 +1700,8 @@ module cclm_sync_tb;
     wait_idle("LM_T reads of one above-row memory while the other is written");
   endtask
 
-  // A region offered through the core reset's release starts in cycle R: its first luma block is
-  // taken in R, and its first descriptor, offered from R-1 or earlier, in R+1.
+  // A region offered through the core reset's release starts in cycle R: its first luma block and
+  // its first descriptor, both offered from R-1 or earlier, are taken in R.
   task automatic check_start_at_release(input string what, input int region, input int index);
     if (!desc_offered.exists(index) || desc_offered[index] >= core_start) begin
       error($sformatf("%s: first descriptor not offered before cycle R (%0d)", what, core_start));
@@ -1708,7 +1709,7 @@ module cclm_sync_tb;
                  !region_started.exists(region) || region_started[region] != core_start) begin
       error($sformatf("%s: first luma block taken in cycle %0d, cycle R is %0d", what,
                       luma_region_first.exists(region) ? luma_region_first[region] : -1, core_start));
-    end else if (desc_time[index] != core_start + 1) begin
+    end else if (desc_time[index] != core_start) begin
       error($sformatf("%s: first descriptor, offered from cycle %0d, accepted in cycle %0d, cycle R is %0d", what,
                       desc_offered[index], desc_time[index], core_start));
     end
@@ -1750,9 +1751,10 @@ module cclm_sync_tb;
   endtask
 
   // After a core reset in mid-traffic the upstream carries on with the region that the reset cut,
-  // without its first luma block. That region never starts, so its descriptors wait at rec_cdesc
-  // with held_unstarted at 1. The interface gives no outcome for luma blocks of a region that never
-  // started, so only the descriptor port carries on. A second core reset then ends the case.
+  // without its first luma block. That region never starts, so its first descriptor is taken and
+  // waits inside, the rest wait at rec_cdesc, and held_unstarted is 1. The interface gives no
+  // outcome for luma blocks of a region that never started, so only the descriptor port carries on.
+  // A second core reset then ends the case.
   task automatic case_region_continued(input int cut);
     int          region, index;
     logic [31:0] data;
@@ -1773,8 +1775,9 @@ module cclm_sync_tb;
         error($sformatf("region continued after core reset without its first luma block: STATUS 0x%08h", data));
       end
     end
-    if (desc_next != index) begin
-      error($sformatf("region continued after core reset: %s accepted", desc_text(index)));
+    if (desc_next != index + 1 || desc_time[index] != (desc_offered[index] < core_start ? core_start : desc_offered[index])) begin
+      error($sformatf("region continued after core reset: %0d descriptors accepted, the first in cycle %0d, cycle R %0d",
+                      desc_next - index, desc_next > index ? desc_time[index] : -1, core_start));
     end
     $display("region continued after core reset: %0d descriptors held for %0d cycles, STATUS 0x%08h",
              stim.desc_list.size() - index, cycle - core_start, data);
