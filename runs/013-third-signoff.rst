@@ -101,6 +101,16 @@ Detailed routing
      - 57 min
      - 21,485
      - 50 min
+   * - 1
+     - 3,530
+     - 71 min
+     - 2,464
+     - 73 min
+   * - 2
+     - 2,433
+     - 60 min
+     - 1,700
+     - 56 min
 
 First iteration of run 013 by layer (the router's own table)::
 
