@@ -262,8 +262,8 @@ path failing, and the rows of R16 to R20 say what it changed.
        to the ready is two gates with about 162 ps between the budgets at SS,
        and taking a descriptor before its region starts changes what the port
        means. It can be taken up if layout shows the tag path failing.
-       Taken at commit ``350309b``, after a layout of ``2df3c7d`` missed
-       setup at SS by 12.6 ps from ``rec_cdesc_tag[1]``. The ready is the
+       Taken at commit ``350309b``, after run 018 missed setup at SS by
+       12.6 ps from ``rec_cdesc_tag[1]`` after the clock tree. The ready is the
        port register's room register with the reset gate. A descriptor of a
        region not started waits in the port register, with no room behind
        it, and ``held_unstarted`` follows the oldest descriptor not yet

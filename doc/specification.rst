@@ -636,8 +636,8 @@ cycle, so that a descriptor was accepted in the cycle its region's first
 luma block was offered. The ready then missed setup at SS in runs 003, 004,
 006 to 008 and 010 to 012, from ``rec_cdesc_tag`` up to run 011 and from
 ``rec_luma_first`` through six SLVT gates in run 012. From commit
-``8ddb834`` it took only the tag, and a layout of ``2df3c7d`` still missed by
-12.6 ps from ``rec_cdesc_tag[1]``. Both changes are in the RTL freeze
+``8ddb834`` it took only the tag, and run 018 still missed by 12.6 ps from
+``rec_cdesc_tag[1]`` after the clock tree. Both changes are in the RTL freeze
 section below.
 
 Test
@@ -995,13 +995,14 @@ Changes after the freeze:
        with the room register cleared, and passes into the queue on the
        started bit of its tag. ``held_unstarted`` follows the oldest
        descriptor that has not passed that check.
-     - A flow run of ``2df3c7d`` through the clock tree (the settings of run
-       013, two threads, not a numbered run) missed setup at SS at
-       ``rec_cdesc_ready`` from ``rec_cdesc_tag[1]`` by 12.6 ps: 174.6 ps
-       against the 162 ps between the budgets, through the input buffer and
-       port wire (33 ps), two buffers that repair put on the tag's fanout
-       (16 and 18.5 ps), an inverter (6 ps), two OA211 (29 and 41 ps) and
-       the output buffer (25 ps). The tag fans out over the descriptor
+     - Run 018 (``2df3c7d`` through global routing with the settings of run
+       013) missed setup at SS at ``rec_cdesc_ready`` from
+       ``rec_cdesc_tag[1]``, by 12.6 ps after the clock tree and 16.4 ps
+       after global routing. After the tree the path took 174.6 ps against
+       the 162 ps between the budgets, through the input buffer and port
+       wire (33 ps), two buffers that repair put on the tag's fanout (16 and
+       18.5 ps), an inverter (6 ps), two OA211 (29 and 41 ps) and the output
+       buffer (25 ps). The tag fans out over the descriptor
        registers and ``held_unstarted``, so it cannot go unbuffered, and the
        same path lay under the misses of runs 003 to 012. Design review R17
        had also shown that a ready that follows the tag can deadlock a

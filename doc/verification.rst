@@ -85,10 +85,11 @@ Runs
        effect, shown by reads behind them and by ``irq``, and a first write to
        a reserved word that aliases ``CONFIG`` in ``haddr[3:2]`` must not);
        (design review R18) the descriptors of the region that a core reset cut
-       offered again after it without the region's first luma block, held
-       with ``held_unstarted`` at 1, and a region offered from cycle R-1 and
-       a tile offered earlier in the reset, each with its first luma block
-       taken in cycle R and its first descriptor in R+1
+       offered again after it without the region's first luma block, the
+       first taken and held inside and the rest at the port, with
+       ``held_unstarted`` at 1, and a region offered from cycle R-1 and a tile
+       offered earlier in the reset, each with its first luma block and its
+       first descriptor taken in cycle R
    * - ``ahb``
      - every register, ``irq``, access in core reset, the ``EVENTS`` set against a
        write-of-one clear in the same core cycle, ``hresetn`` cutting a ``CONFIG``

@@ -100,9 +100,9 @@ has run end to end only on the flow's small `gcd` example (swaps, sizing
 and delay cells routed back to 0 violations), not yet on `cclm_sync`.
 
 After run 012, `rec_cdesc_ready` took nothing from `rec_luma` in the same
-cycle (8ddb834, a third RTL change after the freeze). A flow run of 2df3c7d
-through the clock tree still missed setup at SS by 12.6 ps on that port,
-now from `rec_cdesc_tag`, so a fourth change (350309b, design review R17)
+cycle (8ddb834, a third RTL change after the freeze). Run 018 took 2df3c7d
+through global routing and still missed setup at SS on that port, now from
+`rec_cdesc_tag` (-16.4 ps), so a fourth change (350309b, design review R17)
 makes the ready a register output: room in the port register and the core
 out of reset. A descriptor whose region has not started waits inside the
 block, and `scripts/prove_ready_change.sh ad3f5b9` proves that descriptors
