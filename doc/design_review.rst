@@ -274,8 +274,9 @@ path failing, and the rows of R16 to R20 say what it changed.
        in every run, which predicts the ready from the reset, the waiting
        descriptor and the descriptors in flight; bench run ``review``
        (descriptor before its luma taken at once and held inside, with the
-       ready low until the first luma offer). No case has a source that
-       waits for ready.
+       ready low until the first luma offer); bench run ``ahb`` (the one
+       cycle in which ``held_unstarted`` drops between a waiting descriptor
+       and the one behind it). No case has a source that waits for ready.
    * - R18
      - ``rst_n`` rises before edge E1, and cycle R starts at the next edge.
        Region 0's first luma block and its descriptor are offered from cycle

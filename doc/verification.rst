@@ -98,7 +98,12 @@ Runs
        with ``hclk`` locked to ``clk``, where a first luma block taken at a
        free slot marks the serve cycle, a descriptor of a region not started
        must read ``held_unstarted`` at 0 in its offer cycle and 1 from the
-       next, and one offered with its region's first luma block must read 0
+       next, and one offered with its region's first luma block must read 0;
+       a descriptor waiting inside with the next region's descriptor behind
+       it, its region started at the swept offset, must read 0 only when the
+       read is served in the cycle after that start, since the one behind is
+       looked at only from then (fails on a copy whose ``held_unstarted``
+       counts every waiting descriptor)
    * - ``protocol``
      - the Murphi counterexamples, luma in bursts, and LM_T and LM_L blocks
        whose above-right or below-left luma arrives last
@@ -257,10 +262,6 @@ Not covered
   returns the state before it) but not for an allocation. A design that
   showed both the slot and ``held_unstarted`` a cycle late would pass the
   sweep.
-* No bench case sees whether a descriptor offered behind a waiting one is
-  looked at for ``held_unstarted`` from the right cycle. A copy whose
-  ``held_unstarted`` counts every waiting descriptor passes the bench and
-  the patched bench, and ``scripts/prove_ready_change.sh`` fails it.
 * Design review R19 is covered in part. Run ``ahb`` serves a ``STATUS``
   read in the first cycle of a descriptor held unstarted and in the cycle
   after it (since commit ``d4a04d1``), and the respin's run ``respin``

@@ -2284,11 +2284,15 @@ module cclm_sync_tb;
   // region not started must show held_unstarted from the cycle after its offer as well, so at every
   // offset both reads agree, and the one served in the offer cycle returns held_unstarted at 0. A
   // descriptor offered in the cycle of its region's first luma block must leave it at 0 throughout.
+  // In the fourth sweep a descriptor waits inside for its region with the next region's descriptor
+  // offered behind it, and the waiting one's region starts at the swept offset. held_unstarted looks
+  // at the one behind only from the cycle after that start, so it reads 0 in that one cycle.
   localparam int OFFER_FIRST = 4;
   localparam int OFFER_OFFSETS = 12;
   localparam int OFFER_LUMA = 0;
   localparam int OFFER_DESC = 1;
   localparam int OFFER_BOTH = 2;
+  localparam int OFFER_BEHIND = 3;
 
   task automatic offer_trial(input int offer, input int offset, output bit seen);
     int          region, index;
@@ -2300,8 +2304,11 @@ module cclm_sync_tb;
     region = stim.regions_loaded;
     index = stim.desc_list.size();
     luma_hold = region;
-    desc_hold = region;
+    desc_hold = offer == OFFER_BEHIND ? NEVER : region;
     stim.add_synthetic_region(0, 1'b1, 0);
+    if (offer == OFFER_BEHIND) begin
+      stim.add_synthetic_region(1, 1'b1, 0);
+    end
     wait_cycles(20);
 
     @(posedge hclk);
@@ -2311,11 +2318,15 @@ module cclm_sync_tb;
       begin
         repeat (offset) @(posedge clk);
         at_negedge();
-        if (offer != OFFER_LUMA) begin
-          desc_hold = NEVER;
-        end
-        if (offer != OFFER_DESC) begin
-          luma_hold = NEVER;
+        if (offer == OFFER_BEHIND) begin
+          luma_hold = region + 1;
+        end else begin
+          if (offer != OFFER_LUMA) begin
+            desc_hold = NEVER;
+          end
+          if (offer != OFFER_DESC) begin
+            luma_hold = NEVER;
+          end
         end
       end
     join
@@ -2334,18 +2345,24 @@ module cclm_sync_tb;
       error($sformatf("offer sweep %0d: first offer taken or made in cycle %0d, %0d cycles after the hclk edge, expected %0d",
                       offer, offered, offered - base, offset + 2));
     end
+    if (offer == OFFER_BEHIND && (desc_time[index] >= base || desc_time[index + 1] != offered + 1)) begin
+      error($sformatf("offer sweep %0d: descriptors taken in cycles %0d and %0d, first luma offer in cycle %0d", offer,
+                      desc_time[index], desc_time[index + 1], offered));
+    end
   endtask
 
   task automatic case_held_first_cycle();
     bit slot_seen[OFFER_OFFSETS];
     bit held_seen[OFFER_OFFSETS];
     bit met_seen[OFFER_OFFSETS];
+    bit behind_seen[OFFER_OFFSETS];
     int serve_offset;
 
     for (int i = 0; i < OFFER_OFFSETS; i++) begin
       offer_trial(OFFER_LUMA, OFFER_FIRST + i, slot_seen[i]);
       offer_trial(OFFER_DESC, OFFER_FIRST + i, held_seen[i]);
       offer_trial(OFFER_BOTH, OFFER_FIRST + i, met_seen[i]);
+      offer_trial(OFFER_BEHIND, OFFER_FIRST + i, behind_seen[i]);
     end
     serve_offset = -1;
     for (int i = 0; i < OFFER_OFFSETS; i++) begin
@@ -2364,6 +2381,14 @@ module cclm_sync_tb;
       if (met_seen[i]) begin
         error($sformatf("STATUS read with a descriptor and its first luma block offered %0d cycles after the hclk edge: held_unstarted 1",
                         OFFER_FIRST + i));
+      end
+    end
+    for (int i = 0; i < OFFER_OFFSETS; i++) begin
+      $display("offer offset %0d: held_unstarted %0d with a descriptor behind one whose region starts there",
+               OFFER_FIRST + i, behind_seen[i]);
+      if (serve_offset > 0 && behind_seen[i] != (i != serve_offset - 1)) begin
+        error($sformatf("STATUS read with the waiting descriptor's region started %0d cycles after the hclk edge and one behind it: held_unstarted %0d",
+                        OFFER_FIRST + i, behind_seen[i]));
       end
     end
     if (serve_offset <= 0) begin
