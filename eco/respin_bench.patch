@@ -291,7 +291,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2377,8 +2471,8 @@
+@@ -2402,8 +2496,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -302,7 +302,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2413,7 +2507,7 @@
+@@ -2438,7 +2532,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -311,7 +311,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2564,6 +2658,353 @@
+@@ -2589,6 +2683,353 @@
      case_idle_free();
    endtask
  
@@ -665,7 +665,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2598,6 +3039,7 @@
+@@ -2623,6 +3064,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();
