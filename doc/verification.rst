@@ -122,14 +122,15 @@ and takes about a minute.
 Mutants
 -------
 
-``signoff`` catches 26 of 30 mutants over all modules and 16 of 20 in control
-logic at ``LANES`` = 4 (bars 26 and 14), and the runs cover 100% of the
-RTL's 1,198 lines and 525 branches (bar 90%). These figures come from CI's
-bench step,
+``signoff`` catches 26 of 30 mutants over all modules (one more proved
+equivalent) and 17 of 20 in control logic at ``LANES`` = 4 (bars 26 and
+14), and the runs cover 100% of the RTL's 1,204 lines and 529 branches (bar
+90%). These figures come from CI's bench step,
 ``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants``,
-on commit ``a7ee943``, the bench of design review R18 and R19, and are
-the same as on ``bf40ad5`` before it. Design, bench (11 runs), coverage and
-mutants passed, and lock is not applicable in a worktree. The goals check is left to ``make signoff``, because the die
+on commit ``258d5ca``, the port-room descriptor ready with its bench, in 14
+minutes with two jobs. Design, bench (11 runs), coverage and mutants
+passed, and lock is not applicable in a worktree. On ``a7ee943`` before it
+the figures were 16 of 20 in control, 1,198 lines and 525 branches. The goals check is left to ``make signoff``, because the die
 area and aspect goals have no figure without a layout. The survivors, by
 place:
 
@@ -146,14 +147,20 @@ place:
      - in legal order the bottom quad is the last one written in its column
    * - ``u_model``: the snoop enable ``c_entry == entry`` stuck at 0
      - a stale snoop is overwritten by the entry's own read
-   * - ``u_model``: the above-row writer bit inverted, and the CTU-bottom flag
-       stuck at 1, in the chroma wait
+   * - ``u_model``: the above-row writer bit inverted in the chroma wait
      - the block waits longer but computes the same result, and no
        cycle-exact wait is specified
    * - ``u_model``: the source condition of position 2 in the chroma wait
      - position 3's writer is always at least as recent, so the wait only grows
    * - ``u_context``: the copy condition ``!ctu128`` stuck at 0
      - the extra bottom-row copies are overwritten before any read
+
+The CTU-bottom flag of the chroma wait stuck at 1 survived up to
+``a7ee943``. On ``258d5ca`` it fails run ``resets`` ("traffic stopped during
+the second AHB reset"), because its longer wait now falls in the few cycles
+in which that check looks for a transfer. The reason given for it before,
+a longer wait with the same result, still holds, so this is a catch by
+timing and not by a check of the wait.
 
 The Cb above-row write enable with ``!chroma_above_macro`` stuck at 1 was the
 last survivor without a reason, and case ``above_macros`` now catches it. With

@@ -117,13 +117,14 @@ Closed at this point:
   findings (free only once the region's luma is complete, and only the older
   slot) are in the RTL;
 - the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
-  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed three
-  times since (d0678aa, fae472b, 8ddb834);
+  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed four
+  times since (d0678aa, fae472b, 8ddb834, 350309b);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
   mutant bars and the rate and latency goals met; coverage and mutants run in
   CI, which passed on commit 5eacbf0 from an empty work folder with only
   PATH set (in 24 minutes, at low priority beside a routing run), and its
-  bench step passed again on bf40ad5;
+  bench step passed again on bf40ad5 and on 258d5ca (100% of lines and
+  branches, 26 of 30 and 17 of 20 mutants);
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing (the
   kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
