@@ -1025,4 +1025,13 @@ Changes after the freeze:
        ``held_unstarted`` counts every waiting descriptor, on one that moves
        a descriptor into the queue without the started bit, on one whose
        room ignores a waiting descriptor, and against ``2df3c7d``, which
-       takes the same-cycle descriptor one cycle later.
+       takes the same-cycle descriptor one cycle later. At commit
+       ``258d5ca`` the bench passed its 11 runs with the figures of the
+       throughput table unchanged, coverage stayed at 100% of lines and
+       branches, and mutants were 26 of 30 and 17 of 20 in control (CI's
+       bench step). The bench fails on the scoreboard of ``2df3c7d`` (11
+       runs), on a copy whose room ignores a waiting descriptor (9 runs), on
+       one whose started bits survive a core reset (run ``resets``) and on
+       one whose ``held_unstarted`` counts every waiting descriptor (run
+       ``ahb``). The grant-loop model passes with the same-cycle start. The
+       ready has not been through place and route.
