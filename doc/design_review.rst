@@ -239,9 +239,9 @@ path failing, and the rows of R16 to R20 say what it changed.
        descriptor was still not early, which respin change (b) relies on.
        Since R17's fix the ready takes neither ``rec_luma`` nor the tag, and
        the descriptor is accepted in the cycle of its first luma offer.
-     - ``scripts/prove_ready_change.sh`` (both tasks proven, and failed on
-       copies without the same-cycle status term and without the port-room
-       term); bench run ``review`` (descriptor with the first luma block,
+     - ``scripts/prove_ready_change.sh`` as of commit ``d5e92a8`` (both
+       tasks proven, and failed on copies without the same-cycle status term
+       and without the port-room term); bench run ``review`` (descriptor with the first luma block,
        accepted in the next cycle) and the ready check in every run; the
        patched copy's run ``respin`` (that descriptor leaves ``EVENTS[1]``
        clear, one offered a cycle earlier sets it); the path in place and
