@@ -111,6 +111,26 @@ Detailed routing
      - 60 min
      - 1,700
      - 56 min
+   * - 3
+     - 91
+     - 36 min
+     - 41
+     - 28 min
+   * - 4
+     - 26
+     - 15 min
+     - 9
+     - 6 min
+   * - 5
+     - 18
+     - 5 min
+     - 7
+     - 5 min
+   * - 6
+     - 18
+     - 3 min
+     - 7
+     - 2 min
 
 First iteration of run 013 by layer (the router's own table)::
 
@@ -123,6 +143,48 @@ First iteration of run 013 by layer (the router's own table)::
    eolKeepOut       0   5994    0    427    0    472    0     51    0   57   0   1
 
 The two changes took 12% off the first iteration's time and 18% off its
-violations. M2's end-of-line keep-out is still the largest class (5,994,
+violations, and 27 minutes off iterations 0 to 6 together
+(3 hours 40 minutes against 4 hours 7). Run 011 routed the same design in
+1 hour 55 minutes on a faster machine (its first iteration took 22 minutes
+against 50 here), so most of the time is the machine's.
+
+M2's end-of-line keep-out is still the largest class (5,994,
 from 7,092), so the remaining cost lies in pin access inside and between
 cells, which the density and layer settings reach only in part.
+
+The violations left after the fifth iteration are spacing and one short on
+M3 between signal wires and the grid (``5_route_drc.rpt-5.rpt``)::
+
+   Metal Spacing  net9505 / VSS           (72.705, 51.823) on M3
+   Metal Spacing  VSS / net9378           (202.248, 111.749) on M3
+   Metal Spacing  net8737 / VDD           (175.497, 69.913) on M3
+   Metal Spacing  u_chroma/u_context/_06577_ / VSS   (175.305, 67.483) on M3
+   Short          net9529 / VDD           (35.007, 59.653) on M3
+
+They sit at the M3 pads of the grid's M2-to-M5 via stacks (13,383 stacks,
+each with a 0.1 x 0.028 um M3 pad and a 0.092 x 0.034 um M4 pad), which the
+router cannot move. Run 012's 18 stuck violations were of the same kind. The
+router goes on with its tile flows up to its 64th iteration at about two
+minutes each while the count stays.
+
+Not run
+-------
+
+The session that ran it ended before detailed routing did, so run 013 has
+no routed database, and its ECO, finish and sign-off steps did not run. The
+ECO step was to use ``flow/eco_timing.tcl`` of commit ``2df3c7d`` (fill
+taken out and put back only in windows around the new and sized cells, and
+the retry on DRT-1231), checked out into the run's folder before the stage
+began, since the stamps had been taken at the start of the run.
+
+Next
+----
+
+* Detailed routing: the grid's via stacks on M3 near signal wires are the
+  stuck violations, and pin access on M2 is the bulk of the first
+  iterations. Candidates, to be judged on one placed database through the
+  router's first iteration: cell padding of one site in detailed placement,
+  and fewer M2-to-M5 stacks (every second M5 strap), whose IR cost must be
+  read first.
+* The RTL of ``350309b`` (the descriptor ready from port room and reset)
+  goes into the next full run.
