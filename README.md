@@ -45,7 +45,7 @@ time with 5% OCV. The bench figures come from the same `signoff` run.
 | power, workload at TT | | 86.4 mW (memories as Liberty and the specification state) | run 011 |
 | spare cells | 2% of instances, 20 um reach | 2.06% of 61,095, farthest point 15.9 um | run 011 |
 | line and branch coverage | 90% | 100% and 100% | run 011 |
-| mutants caught | 26 of 30, 14 of 20 control | 26 and 16 | CI's bench step on commit bf40ad5 (base files of 28a077e) |
+| mutants caught | 26 of 30, 14 of 20 control | 26 and 17 | CI's bench step on commit 258d5ca |
 | respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
 
 ## Status
@@ -55,13 +55,10 @@ checkout through routing to GDS and through the whole `signoff` run for the
 first time. Its last `make signoff` ended in `SIGNOFF OPEN`: 21 checks
 passed, and every failure stands in `signoff/pending` with its figure:
 
-- slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps. The ECO
-  stage only judges for now: its routing repair (120 hold buffers) made the
-  router report 777,764 violations in its first iteration, and its
-  setup-only threshold-voltage swaps, which met setup (+3.7 ps), left 18
-  nets open; neither cause is found yet, and a database written after
-  extraction also lost 15 M2 shapes from the GDS, so the stage now passes
-  the router's files on as they are;
+- slack: setup -10.9 ps in `func` at SS and hold up to -1.3 ps. Run 011's
+  ECO stage only judged, since its routing repair blew up in detailed
+  routing; the stage has been rewritten since (below) and has not yet met a
+  routed `cclm_sync` database;
 - clock slew of 94.7 ps at TT (60 allowed) on 63 spare flops' clock pins,
   most likely from the memory clock pins that run 011 hung on their leaves
   after the tree (`runs/014-clock-spares.rst`); the spare flops themselves
@@ -75,39 +72,40 @@ passed, and every failure stands in `signoff/pending` with its figure:
   pass on a synthesized netlist, not yet on a routed one;
 - the signed-off figures record, which needs a passing run.
 
-Since run 011's synthesis (commit cc4e7b3 and later): the synthesis hook maps flip-flops
-before Yosys's bit-level passes (cc4e7b3), the chroma path stores its block
-end words as bits 3 to 1 (d0678aa) and the scoreboard forms
-`rec_cdesc_ready` for each tag (fae472b), two RTL changes after the freeze
-with their reasons and proofs in the specification; the flow's SDC times
-`scan_en` at the shift period; the grid has M8 and M9 straps every 10.8 um
-and shorter M5-to-M8 via stacks; the 16 scan ports have buffers; each
-memory's clock pins get a strong buffer of their own; and the ECO stage
-swaps, sizes and adds delay cells with a routing ECO. Run 012, a
-`make signoff` from a clean checkout of fae472b, took all of these through
-global routing: no overflow, 61,501 cells, 53.0% utilization, 15.0% SLVT,
-flow timing setup -14.6 ps at `rec_cdesc_ready` (now from `rec_luma_first`)
-and hold +8.0 ps. Its detailed routing ran far slower on this machine than
-run 011's (the first two iterations 57 and 71 minutes against 22 and 12)
-and was stopped after 4 hours 30 minutes with 18 violations left, so none
-of these changes has
-been through GDS and sign-off yet (`runs/012-second-signoff.rst`). After
-run 012's global routing, the memory clock buffers moved up the tree and
-near their memories (`flow/memory_clock.tcl`), judged on run 012's placed
-database through global routing (hold closed after the tree, 2,046 hold
-buffers against 2,161), not yet routed. The ECO stage's routing repair
-has run end to end only on the flow's small `gcd` example (swaps, sizing
-and delay cells routed back to 0 violations), not yet on `cclm_sync`.
-
-After run 012, `rec_cdesc_ready` took nothing from `rec_luma` in the same
-cycle (8ddb834, a third RTL change after the freeze). Run 018 took 2df3c7d
-through global routing and still missed setup at SS on that port, now from
-`rec_cdesc_tag` (-16.4 ps), so a fourth change (350309b, design review R17)
-makes the ready a register output: room in the port register and the core
-out of reset. A descriptor whose region has not started waits inside the
-block, and `scripts/prove_ready_change.sh ad3f5b9` proves that descriptors
+Since run 011, four RTL changes after the freeze, each with its reason and
+proof in the specification: the block end words stored as bits 3 to 1
+(d0678aa), and three on the descriptor port's ready, whose port-to-port path
+missed setup at SS in every layout run from 003 on (fae472b, 8ddb834, and
+350309b, which makes the ready a register output: room in the port register
+and the core out of reset; a descriptor whose region has not started waits
+inside, and `scripts/prove_ready_change.sh ad3f5b9` proves that descriptors
 reach the queue in the same cycles, and `held_unstarted` reads the same, as
-in the frozen scoreboard. No place-and-route run has taken this change yet.
+in the frozen scoreboard). In the flow: flip-flops mapped before Yosys's
+bit-level passes, `scan_en` timed at the shift period, M8 and M9 straps
+every 10.8 um with shorter M5-to-M8 via stacks, buffered scan ports, a
+buffer for each memory's clock pins hung from the tree level that matches
+its launching flops (`flow/memory_clock.tcl`), global-routing capacity moved
+from M2-M4 to M5-M7 (`flow/route_layers.tcl`), placement density 0.54, and
+an ECO stage that swaps, sizes and adds delay cells, takes fill out and puts
+it back only around them, and routes them again (seen end to end only on the
+flow's `gcd` example).
+
+None of these has been through GDS and sign-off yet:
+
+- run 012 (fae472b) was stopped in detailed routing after 4 hours 30
+  minutes with 18 violations (`runs/012-second-signoff.rst`);
+- run 013, a `make signoff` from a clean checkout of ad3f5b9 (RTL of
+  fae472b), reached global routing in 38 minutes with no overflow, setup
+  -12.0 ps at `rec_cdesc_ready` (flow timing) and hold +8.0 ps, 61,710
+  cells, 2,177 hold buffers, 13.7% SLVT and 52.8% utilization. Its detailed
+  routing took 3 hours 40 minutes for iterations 0 to 6 (21,485, 2,464,
+  1,700, 41, 9, 7, 7 violations), 27 minutes less than run 012, and was still
+  running on the last seven, spacing to the grid's M3 via-stack pads, when
+  the session that ran it ended, so its ECO, finish and sign-off did not run
+  (`runs/013-third-signoff.rst`);
+- run 018 took 2df3c7d (RTL of 8ddb834) through global routing on 2 threads:
+  setup -16.4 ps at `rec_cdesc_ready`, now from `rec_cdesc_tag`
+  (`runs/018-ready-tag-path.rst`), which led to 350309b.
 
 Closed at this point:
 
@@ -163,6 +161,12 @@ Open:
   comes nearer;
 - eight mutants survive (listed in `doc/verification.rst`), each traced to
   logic that legal traffic cannot reach or that only changes timing;
+- a `make signoff` from a clean checkout takes more than six hours on this
+  machine, mostly in detailed routing (`signoff_duration` in
+  `signoff/pending`);
+- design review R17 and R20 (sources that wait for ready, engines that tie
+  luma to descriptors) are rules on the upstream engines that no bench case
+  exercises;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
