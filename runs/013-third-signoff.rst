@@ -131,6 +131,11 @@ Detailed routing
      - 3 min
      - 7
      - 2 min
+   * - 7 (stubborn tiles)
+     - stopped
+     -
+     - 0
+     - 18 min
 
 First iteration of run 013 by layer (the router's own table)::
 
@@ -163,16 +168,27 @@ M3 between signal wires and the grid (``5_route_drc.rpt-5.rpt``)::
 
 They sit at the M3 pads of the grid's M2-to-M5 via stacks (13,383 stacks,
 each with a 0.1 x 0.028 um M3 pad and a 0.092 x 0.034 um M4 pad), which the
-router cannot move. Run 012's 18 stuck violations were of the same kind. The
-router goes on with its tile flows up to its 64th iteration at about two
-minutes each while the count stays.
+router cannot move. Run 012's 18 stuck violations were of the same kind, and
+run 012 was stopped there. In run 013 the router's seventh iteration, its
+first on stubborn tiles (wider boxes around each violation, each tried with
+several costs), cleared all seven in 18 minutes, so detailed routing ended
+with 0 violations after 4 hours 4 minutes.
+
+Routed and extracted (``5_4_eco_before``, flow timing with SS and FF loaded,
+no derate), the only setup miss is the old descriptor ready::
+
+   rec_cdesc_ready (output)              875.88  881.56   -5.68 (VIOLATED)
+   rec_luma_ready (output)               875.88  859.55   16.33 (MET)
+   u_chroma/u_model/e_caddress[0][0]$_DFFE_PP_/D     1205.01 1172.01   33.00 (MET)
+   u_chroma/u_model/gathered[3][8]$_DFFE_PP_/D       1208.94 1174.99   33.95 (MET)
+
+and hold is met by 1.8 ps (``u_ds_ram0`` write data). The context-to-model
+path that missed by 10.9 ps in run 011 now has 34 ps.
 
 Not run
 -------
 
-The session that ran it ended before detailed routing did, so run 013 has
-no routed database, and its ECO, finish and sign-off steps did not run. The
-ECO step was to use ``flow/eco_timing.tcl`` of commit ``2df3c7d`` (fill
+The ECO step uses ``flow/eco_timing.tcl`` of commit ``2df3c7d`` (fill
 taken out and put back only in windows around the new and sized cells, and
 the retry on DRT-1231), checked out into the run's folder before the stage
 began, since the stamps had been taken at the start of the run.
@@ -180,8 +196,8 @@ began, since the stamps had been taken at the start of the run.
 Next
 ----
 
-* Detailed routing: the grid's via stacks on M3 near signal wires are the
-  stuck violations, and pin access on M2 is the bulk of the first
+* Detailed routing: pin access on M2 is the bulk of the first iterations,
+  and the grid's via stacks on M3 hold the last violations for three
   iterations. Candidates, to be judged on one placed database through the
   router's first iteration: cell padding of one site in detailed placement,
   and fewer M2-to-M5 stacks (every second M5 strap), whose IR cost must be
