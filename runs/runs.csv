@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 016-respin-script,2026-12-21,10c03ae,respin script: run 012 and 013 global route databases to the router (15 spares and 38 pins on 43 nets; nothing added or moved); gcd example routed end to end,,,,,,,
 017-respin-bench,2026-12-21,b8986d9,respin RTL and bench on the 28a077e base (12 of 12 runs; 100% lines and branches; 26 of 30 and 16 of 20 mutants),,,,,,,
 018-ready-tag-path,2026-12-21,2df3c7d,global route (scratch; 2 threads),-16.4,-16.4,1.5,0,,61839,
+019-port-room-ready,2026-12-21,350309b,global route (scratch; 2 threads),6.9,0.0,8.0,0,,61954,
