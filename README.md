@@ -11,7 +11,7 @@ fabric clock.
 
 ![layout of the final database](doc/img/placed.png)
 
-Run 011's final database (`make image IMAGE_STAGE=6_final`): above-row
+Run 013's routed database (`make image IMAGE_STAGE=5_3_fillcell`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -95,17 +95,24 @@ None of these has been through GDS and sign-off yet:
 - run 012 (fae472b) was stopped in detailed routing after 4 hours 30
   minutes with 18 violations (`runs/012-second-signoff.rst`);
 - run 013, a `make signoff` from a clean checkout of ad3f5b9 (RTL of
-  fae472b), reached global routing in 38 minutes with no overflow, setup
-  -12.0 ps at `rec_cdesc_ready` (flow timing) and hold +8.0 ps, 61,710
-  cells, 2,177 hold buffers, 13.7% SLVT and 52.8% utilization. Its detailed
-  routing took 3 hours 40 minutes for iterations 0 to 6 (21,485, 2,464,
-  1,700, 41, 9, 7, 7 violations), 27 minutes less than run 012, and was still
-  running on the last seven, spacing to the grid's M3 via-stack pads, when
-  the session that ran it ended, so its ECO, finish and sign-off did not run
-  (`runs/013-third-signoff.rst`);
+  fae472b), reached global routing in 38 minutes with no overflow, 61,710
+  cells, 2,177 hold buffers, 13.7% SLVT and 52.8% utilization. Detailed
+  routing ended with 0 violations after 4 hours 4 minutes (run 012: stopped
+  at 18 after 4 hours 30). Routed and extracted, with SS and FF loaded and
+  no derate, setup misses only at the old `rec_cdesc_ready` (-5.7 ps),
+  the context-to-model path of run 011 has 34 ps, and hold is met by 1.8
+  ps. Its ECO stage, the first on a routed `cclm_sync` database, added 11
+  hold delay cells, took 3,831 fill cells out of 11 windows and took the
+  wires off 11 nets; its detailed routing was in its first iteration with
+  0 violations at 20% when the session that ran it ended, so the ECO,
+  finish and sign-off have no result (`runs/013-third-signoff.rst`);
 - run 018 took 2df3c7d (RTL of 8ddb834) through global routing on 2 threads:
   setup -16.4 ps at `rec_cdesc_ready`, now from `rec_cdesc_tag`
-  (`runs/018-ready-tag-path.rst`), which led to 350309b.
+  (`runs/018-ready-tag-path.rst`), which led to 350309b;
+- run 019 took 350309b through global routing on 2 threads: the descriptor
+  ready has +207.7 ps after the tree, and setup is met at global routing
+  (+6.9 ps, the reset synchronizer's recovery check) with hold +8.0 ps
+  (`runs/019-port-room-ready.rst`).
 
 Closed at this point:
 
