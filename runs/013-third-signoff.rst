@@ -185,13 +185,40 @@ no derate), the only setup miss is the old descriptor ready::
 and hold is met by 1.8 ps (``u_ds_ram0`` write data). The context-to-model
 path that missed by 10.9 ps in run 011 now has 34 ps.
 
+ECO
+---
+
+The ECO stage met a routed ``cclm_sync`` database for the first time. It
+used ``flow/eco_timing.tcl`` of commit ``2df3c7d`` (fill taken out and put
+back only in windows around the new and sized cells, legalisation held
+inside them, and the retry on DRT-1231), checked out into the run's folder
+before the stage began, since the stamps had been taken at the start of the
+run. From the log (``5_4_eco.log``)::
+
+   routed: setup -5.7 ps, hold 1.8 ps
+   setup round 0, 0 swaps: setup -5.7 ps, hold 1.8 ps
+   sizing round 0, 0 cells: setup -5.7 ps, hold 1.8 ps
+   Hold delay cells: 11
+   Fill cells taken out: 3831, in 11 windows
+   max displacement            4.5 u
+   Wires taken off for the ECO: 11 of 22 nets
+
+The setup miss at ``rec_cdesc_ready`` has no cell left to swap or size (its
+cells are SLVT and the path is two budgets of 360 ps), so the ECO only adds
+delay cells at the 11 hold end points under its 5 ps margin. Legalisation
+moved the 11 cells by at most 4.5 um and ``check_placement`` passed. The
+router's first iteration then sweeps the whole block: 0 violations at 10%
+and 20%, and 403 at 30% after 15 minutes, with 25 GB in use (run 011's ECO
+had 777,764 at 30% and 28 GB). The new cells stand under wires of nets the
+ECO did not touch, which the router must move in its later iterations.
+
 Not run
 -------
 
-The ECO step uses ``flow/eco_timing.tcl`` of commit ``2df3c7d`` (fill
-taken out and put back only in windows around the new and sized cells, and
-the retry on DRT-1231), checked out into the run's folder before the stage
-began, since the stamps had been taken at the start of the run.
+The session that ran it ended in the ECO's first routing iteration, so the
+ECO's result, the final report, the GDS and the sign-off run have no
+figures. The routed database before the ECO (``5_3_fillcell.odb``) gives the
+layout picture in the README.
 
 Next
 ----
@@ -203,4 +230,8 @@ Next
   and fewer M2-to-M5 stacks (every second M5 strap), whose IR cost must be
   read first.
 * The RTL of ``350309b`` (the descriptor ready from port room and reset)
-  goes into the next full run.
+  goes into the next full run (run 019 met setup with it at global routing).
+* The ECO's routing costs a sweep of the whole block: a delay cell needs
+  room where no wire of another net passes over its pins, or the nets over
+  it must lose their wires too. The record of the next ECO gives its
+  iterations and time.

@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 017-respin-bench,2026-12-21,b8986d9,respin RTL and bench on the 28a077e base (12 of 12 runs; 100% lines and branches; 26 of 30 and 16 of 20 mutants),,,,,,,
 018-ready-tag-path,2026-12-21,2df3c7d,global route (scratch; 2 threads),-16.4,-16.4,1.5,0,,61839,
 019-port-room-ready,2026-12-21,350309b,global route (scratch; 2 threads),6.9,0.0,8.0,0,,61954,
+013-third-signoff,2026-12-21,ad3f5b9,ECO (routed: 0 violations; ECO routing unfinished),-5.7,-5.7,1.8,0,0,61710,

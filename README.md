@@ -103,9 +103,9 @@ None of these has been through GDS and sign-off yet:
   the context-to-model path of run 011 has 34 ps, and hold is met by 1.8
   ps. Its ECO stage, the first on a routed `cclm_sync` database, added 11
   hold delay cells, took 3,831 fill cells out of 11 windows and took the
-  wires off 11 nets; its detailed routing was in its first iteration with
-  0 violations at 20% when the session that ran it ended, so the ECO,
-  finish and sign-off have no result (`runs/013-third-signoff.rst`);
+  wires off 11 nets; its detailed routing was in its first iteration (403
+  violations at 30%, against 777,764 in run 011's ECO) when the session that
+  ran it ended, so the ECO, finish and sign-off have no result (`runs/013-third-signoff.rst`);
 - run 018 took 2df3c7d (RTL of 8ddb834) through global routing on 2 threads:
   setup -16.4 ps at `rec_cdesc_ready`, now from `rec_cdesc_tag`
   (`runs/018-ready-tag-path.rst`), which led to 350309b;
