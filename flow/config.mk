@@ -71,8 +71,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT          = 100
 # Run 011 ended 10.9 ps short of setup at SS and 0.35 ps short of hold at FF
 # after routing, and 28 pins over the slew limit that the estimates had met:
-# repair now aims past each by a margin (ps and percent).
-export HOLD_SLACK_MARGIN        = 8
+# repair now aims past each by a margin (ps and percent). Detailed routing
+# took 6.2 ps of hold in run 013 (+8.0 ps at global routing, +1.8 ps routed),
+# under the ECO's 5 ps, so its ECO added 11 delay cells, and the ECO's
+# routing sweeps the whole block again (about as long as the first routing
+# iteration). The hold margin covers both: 5 + 6.2 ps and 2.8 ps of spread.
+export HOLD_SLACK_MARGIN        = 14
 export SETUP_SLACK_MARGIN       = 20
 export SLEW_MARGIN              = 20
 export CAP_MARGIN               = 20
