@@ -1,7 +1,7 @@
 diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 --- a/tb/cclm_sync_tb.sv
 +++ b/tb/cclm_sync_tb.sv
-@@ -262,6 +262,19 @@
+@@ -263,6 +263,19 @@
    longint luma_region_first[int];    // acceptance cycle of the first luma block
    int     flush_region = 0;          // first region streamed after the last core reset
    longint chroma_region_end[int];
@@ -21,7 +21,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
    // KNOBS
    int  luma_gap = 0;                 // percent of cycles without a new offer
-@@ -714,6 +727,7 @@
+@@ -721,6 +734,7 @@
      int          key;
      int          region;
      bit          waiting;
@@ -29,7 +29,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      // first offer out of core reset starts a region, accepted or not
      if (rec_luma_valid && rec_luma_first && cycle >= core_start) begin
-@@ -722,17 +736,44 @@
+@@ -729,17 +743,44 @@
        end
      end
  
@@ -76,7 +76,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        luma_time[key] = cycle;
        luma_region_end[luma.region] = cycle;
        luma_expect.push_back(luma.beat);
-@@ -777,6 +818,9 @@
+@@ -785,6 +826,9 @@
          desc_waiting = desc_next;
        end
        desc_time.push_back(cycle);
@@ -86,7 +86,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        desc_next++;
        desc_offer = 1'b0;
        last_progress = cycle;
-@@ -1209,17 +1253,47 @@
+@@ -1265,17 +1309,47 @@
      waits = ahb_waits[0];
    endtask
  
@@ -134,7 +134,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if ((data & mask) != (value & mask)) begin
        error($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, value,
                        mask));
-@@ -1240,6 +1314,11 @@
+@@ -1296,6 +1370,11 @@
    task automatic expect_irq(input logic level, input string what);
      int count;
      count = 0;
@@ -146,7 +146,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      while (irq !== level) begin
        @(posedge hclk);
        count++;
-@@ -1251,6 +1330,9 @@
+@@ -1307,6 +1386,9 @@
      repeat (IRQ_DELAY_LIMIT) begin
        @(posedge hclk);
        if (irq !== level) begin
@@ -156,7 +156,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("%s: irq left %0d", what, level));
          return;
        end
-@@ -1269,8 +1351,9 @@
+@@ -1325,8 +1407,9 @@
      if (ahb_checks_on && !ahb_request && hreadyout !== 1'b1) begin
        error("hreadyout low with no transfer on the bus");
      end
@@ -168,7 +168,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      if (!hresetn) begin
        hreset_edges++;
-@@ -1288,6 +1371,9 @@
+@@ -1344,6 +1427,9 @@
      #(clk_period * 0.3);
      rst_n = 1'b0;
      regions_at_reset = regions_done;
@@ -178,7 +178,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      #(0.05);
      if (rec_luma_ready || rec_cdesc_ready || rec_cdata_ready || dbf_luma_valid || dbf_chroma_valid) begin
        error($sformatf("ports still active just after rst_n fell: ready %b%b%b valid %b%b", rec_luma_ready,
-@@ -1517,6 +1603,8 @@
+@@ -1573,6 +1659,8 @@
    endtask
  
    // Two regions hold both slots while east is stopped, and the third region's descriptor arrives.
@@ -187,7 +187,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    task automatic case_desc_slots_full();
      int          region, index, luma_index;
      logic [31:0] status;
-@@ -1526,8 +1614,8 @@
+@@ -1582,8 +1670,8 @@
      chroma_ready_rate = 0;
      luma_hold = region;
      desc_hold = region;
@@ -198,7 +198,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      index = stim.desc_list.size();
      luma_index = stim.luma_list.size();
      stim.add_synthetic_region(2, 1'b0, 1);
-@@ -1539,8 +1627,8 @@
+@@ -1595,8 +1683,8 @@
      if (status[1:0] != 2'b11 || status[4] != 1'b0) begin
        error($sformatf("slots full: STATUS 0x%08h, expected both slots valid and nothing held", status));
      end
@@ -209,7 +209,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      at_negedge();
      desc_hold = NEVER;
-@@ -1987,7 +2075,7 @@
+@@ -2242,7 +2330,7 @@
      ahb_reset_pulse();
      ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
      ahb_run();
@@ -218,7 +218,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
      end
  
-@@ -2054,7 +2142,7 @@
+@@ -2309,7 +2397,7 @@
      end
      expect_irq(1'b0, "nothing pending");
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      at_negedge();
      chroma_ready_rate = 0;
      stim.add_synthetic_region(0, 1'b1, 0);
-@@ -2064,10 +2152,10 @@
+@@ -2319,10 +2407,10 @@
      end
      wait_cycles(40);
      read_status(data);
@@ -241,7 +241,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2203,9 +2291,9 @@
+@@ -2458,9 +2546,9 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -254,7 +254,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
    // the free. Where it did not, the write of one must leave region_done set.
    localparam int RACE_OFFSETS = 16;
-@@ -2218,9 +2306,8 @@
+@@ -2473,9 +2561,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -266,7 +266,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2228,7 +2315,15 @@
+@@ -2483,7 +2570,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -283,7 +283,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2238,7 +2333,6 @@
+@@ -2493,7 +2588,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -291,7 +291,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2402,8 +2496,8 @@
+@@ -2657,8 +2751,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -302,7 +302,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2438,7 +2532,7 @@
+@@ -2693,7 +2787,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -311,7 +311,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2589,6 +2683,353 @@
+@@ -2844,6 +2938,353 @@
      case_idle_free();
    endtask
  
@@ -665,7 +665,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2623,6 +3064,7 @@
+@@ -2878,6 +3319,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();

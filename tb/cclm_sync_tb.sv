@@ -239,6 +239,7 @@ module cclm_sync_tb;
   luma_beat_t   luma_expect[$];
   longint       desc_time[$];        // acceptance cycle by descriptor index
   longint       desc_offered[int];   // cycle of the first offer by descriptor index
+  bit           desc_room_at_offer[int];
 
   int luma_next = 0;
   int desc_next = 0;
@@ -284,6 +285,12 @@ module cclm_sync_tb;
   longint east_release = 0;
   bit  serial_desc = 1'b0;           // a descriptor only with no block in flight
   int  watchdog_cycles = 5000;
+
+  // UPSTREAM ENGINES
+  bit  desc_after_ready = 1'b0;      // valid raised only after ready is seen with valid low, fields kept while idle
+  bit  luma_after_desc = 1'b0;       // a region's later luma blocks wait for its first descriptor
+  bit  start_together = 1'b0;        // a region's first luma block and first descriptor offered in one cycle
+  int  first_after_second = NEVER;   // this region's first luma block waits for its second descriptor
 
   // FIGURES
   longint cycle = 0;
@@ -769,6 +776,7 @@ module cclm_sync_tb;
 
     if (rec_cdesc_valid && !desc_offered.exists(desc_next)) begin
       desc_offered[desc_next] = cycle;
+      desc_room_at_offer[desc_next] = !waiting && desc_next - blocks_done < 9;
     end
 
     if (rec_cdesc_valid && rec_cdesc_ready) begin
@@ -948,6 +956,49 @@ module cclm_sync_tb;
     end
   endtask
 
+  // ENGINE RULES
+  // Descriptors are taken in order, so a region has had its first few taken once the descriptor
+  // that many places before the next one belongs to it or to a later region.
+  function automatic bit descriptors_taken(input int region, input int count);
+    return desc_next >= count && stim.desc_list[desc_next - count].region >= region;
+  endfunction
+
+  function automatic bit first_descriptor(input int index);
+    return index == 0 || stim.desc_list[index - 1].region != stim.desc_list[index].region;
+  endfunction
+
+  function automatic bit luma_engine_ready();
+    int region;
+    region = stim.luma_list[luma_next].region;
+    if (!stim.luma_list[luma_next].beat.first) begin
+      return !luma_after_desc || descriptors_taken(region, 1);
+    end
+    if (region == first_after_second) begin
+      return descriptors_taken(region, 2);
+    end
+    if (start_together) begin
+      return !desc_offer && desc_next < stim.desc_list.size() && stim.desc_list[desc_next].region == region &&
+             stim.desc_list[desc_next].region < desc_hold && desc_next < desc_limit;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit desc_engine_ready();
+    int region;
+    region = stim.desc_list[desc_next].region;
+    if (desc_after_ready && !(rec_cdesc_ready && !rec_cdesc_valid)) begin
+      return 1'b0;
+    end
+    if (start_together && first_descriptor(desc_next)) begin
+      return region_started.exists(region) ||
+             luma_offer && luma_next < stim.luma_list.size() && stim.luma_list[luma_next].region == region;
+    end
+    if (start_together) begin
+      return luma_region_first.exists(region);
+    end
+    return 1'b1;
+  endfunction
+
   task automatic drive_inputs();
     luma_beat_t beat;
     cdesc_t     d;
@@ -960,7 +1011,7 @@ module cclm_sync_tb;
     if (luma_pause > 0) begin
       luma_pause--;
     end else if (!luma_offer && luma_next < stim.luma_list.size() && luma_next < luma_limit &&
-                 stim.luma_list[luma_next].region < luma_hold && !stim.chance(luma_gap)) begin
+                 stim.luma_list[luma_next].region < luma_hold && luma_engine_ready() && !stim.chance(luma_gap)) begin
       luma_offer = 1'b1;
     end
     beat = stim.luma_list.size() > luma_next ? stim.luma_list[luma_next].beat : '0;
@@ -977,23 +1028,28 @@ module cclm_sync_tb;
 
     if (!desc_offer && desc_next < stim.desc_list.size() && stim.desc_list[desc_next].region < desc_hold &&
         desc_next < desc_limit &&
-        (!serial_desc || blocks_done == desc_next && mask_luma_done(desc_next)) && !stim.chance(desc_gap)) begin
+        (!serial_desc || blocks_done == desc_next && mask_luma_done(desc_next)) && desc_engine_ready() &&
+        !stim.chance(desc_gap)) begin
       desc_offer = 1'b1;
     end
     d = stim.desc_list.size() > desc_next ? stim.desc_list[desc_next].desc : '0;
     desc_driven = stim.desc_list.size() > desc_next ? desc_next : -1;
     rec_cdesc_valid <= desc_offer;
-    rec_cdesc_tag <= d.tag;
-    rec_cdesc_x <= d.x;
-    rec_cdesc_y <= d.y;
-    rec_cdesc_w <= d.w;
-    rec_cdesc_h <= d.h;
-    rec_cdesc_mode <= d.mode;
-    rec_cdesc_avail_t <= d.avail_t;
-    rec_cdesc_avail_l <= d.avail_l;
-    rec_cdesc_avail_tr <= d.avail_tr;
-    rec_cdesc_avail_bl <= d.avail_bl;
-    rec_cdesc_last <= d.last;
+
+    // An idle engine that waits for ready leaves the last descriptor's fields on the port.
+    if (desc_offer || !desc_after_ready) begin
+      rec_cdesc_tag <= d.tag;
+      rec_cdesc_x <= d.x;
+      rec_cdesc_y <= d.y;
+      rec_cdesc_w <= d.w;
+      rec_cdesc_h <= d.h;
+      rec_cdesc_mode <= d.mode;
+      rec_cdesc_avail_t <= d.avail_t;
+      rec_cdesc_avail_l <= d.avail_l;
+      rec_cdesc_avail_tr <= d.avail_tr;
+      rec_cdesc_avail_bl <= d.avail_bl;
+      rec_cdesc_last <= d.last;
+    end
 
     if (!cdata_offer && cdata_next < stim.cdata_list.size() && !stim.chance(cdata_gap)) begin
       cdata_offer = 1'b1;
@@ -1582,6 +1638,9 @@ module cclm_sync_tb;
     case_trailing_block();
     case_copy_window();
     case_above_macros();
+    case_desc_after_ready();
+    case_start_together();
+    case_luma_behind_descriptor();
   endtask
 
   // Two 8x4 LM_T blocks with the same position and size but for their above-right count, and a
@@ -1698,6 +1757,202 @@ module cclm_sync_tb;
     end
     luma_limit = NEVER;
     wait_idle("LM_T reads of one above-row memory while the other is written");
+  endtask
+
+  // The descriptor engine raises valid only in the cycle after it has seen ready with valid low, and
+  // leaves the last descriptor's fields on the port while it idles. Each region's first descriptor
+  // is held back until STATUS shows the region before it freed, so the engine looks at ready with
+  // the tag of a freed region on rec_cdesc_tag. The port has room then, so the ready must be high and
+  // the descriptor taken two cycles after its release. A second pass adds random gaps and east
+  // backpressure, so the engine also waits behind a full queue and behind a waiting descriptor.
+  localparam int REGION_LIMIT = 4000;    // cycles from one region's end to the next one's
+
+  task automatic expect_regions_end(input int first, input int count, input string what);
+    longint start, longest;
+
+    start = cycle;
+    longest = 0;
+    for (int region = first; region < first + count; region++) begin
+      while (!chroma_region_end.exists(region) && cycle - start < REGION_LIMIT) begin
+        @(posedge clk);
+      end
+      if (!chroma_region_end.exists(region)) begin
+        fatal($sformatf("%s: region %0d did not end within %0d cycles of the region before it", what, region - first,
+                        REGION_LIMIT));
+        return;
+      end
+      if (cycle - start > longest) begin
+        longest = cycle - start;
+      end
+      start = cycle;
+    end
+    $display("%s: %0d regions ended, at most %0d cycles apart", what, count, longest);
+  endtask
+
+  task automatic case_desc_after_ready();
+    int          first, count, freed, index;
+    longint      start, released;
+    logic [31:0] status;
+
+    read_status(status);
+    freed = status[15:8];
+    at_negedge();
+    desc_after_ready = 1'b1;
+    first = stim.regions_loaded;
+    stim.load_case("ctu64");
+    count = stim.load_regions;
+    desc_limit = desc_list_first_of(first + 1);
+    for (int region = 0; region < count; region++) begin
+      start = cycle;
+      do begin
+        read_status(status);
+      end while (status[15:8] != 8'(freed + region + 1) && cycle - start < REGION_LIMIT);
+      if (status[15:8] != 8'(freed + region + 1)) begin
+        fatal($sformatf("engine waiting for ready: region %0d not freed within %0d cycles, STATUS 0x%08h", region,
+                        REGION_LIMIT, status));
+        return;
+      end
+      if (region + 1 == count) begin
+        break;
+      end
+
+      index = desc_limit;
+      if (rec_cdesc_valid || rec_cdesc_tag != stim.desc_list[index - 1].desc.tag ||
+          rec_cdesc_tag == stim.desc_list[index].desc.tag) begin
+        error($sformatf("engine waiting for ready: port shows valid %0d tag %0d when %s is let go", rec_cdesc_valid,
+                        rec_cdesc_tag, desc_text(index)));
+      end
+      at_negedge();
+      released = cycle;
+      desc_limit = desc_list_first_of(first + region + 2);
+      wait_cycles(4);
+      if (desc_next <= index || desc_time[index] != released + 2) begin
+        error($sformatf("engine waiting for ready: %s released in cycle %0d with tag %0d of a freed region on the port, taken in cycle %0d",
+                        desc_text(index), released, stim.desc_list[index - 1].desc.tag,
+                        desc_next > index ? desc_time[index] : -1));
+      end
+    end
+    at_negedge();
+    desc_limit = NEVER;
+    $display("engine waiting for ready: %0d first descriptors taken two cycles after their release, a freed region's tag on the port",
+             count - 1);
+    wait_idle("engine waiting for ready, each region's descriptors after the free of the region before");
+
+    set_backpressure(30, 70, 50);
+    first = stim.regions_loaded;
+    stim.load_case("random");
+    expect_regions_end(first, stim.load_regions, "engine waiting for ready, with gaps and backpressure");
+    set_backpressure(0, 100, 100);
+    wait_idle("engine waiting for ready, with gaps and backpressure");
+    at_negedge();
+    desc_after_ready = 1'b0;
+  endtask
+
+  // The engine offers each region's first luma block together with its first descriptor, and moves
+  // on to the next luma block and the next descriptor only when both have transferred. The
+  // descriptor must be taken in the cycle of that offer whenever the port has room, and the region's
+  // luma then takes 256 cycles from its first block, plus any cycles by which the descriptor was
+  // taken after that block.
+  task automatic case_start_together();
+    int     first, count, index, together, behind, expected, held;
+    longint offer;
+
+    at_negedge();
+    start_together = 1'b1;
+    luma_after_desc = 1'b1;
+    first = stim.regions_loaded;
+    stim.load_case("workload");
+    count = stim.load_regions;
+    expect_regions_end(first, count, "first luma block and first descriptor together");
+    wait_idle("first luma block and first descriptor together");
+    at_negedge();
+    start_together = 1'b0;
+    luma_after_desc = 1'b0;
+
+    together = 0;
+    behind = 0;
+    held = 0;
+    for (int region = first; region < first + count; region++) begin
+      index = desc_list_first_of(region);
+      offer = region_started.exists(region) ? region_started[region] : -1;
+      if (!desc_offered.exists(index) || desc_offered[index] != offer || !luma_region_first.exists(region)) begin
+        error($sformatf("first luma block of region %0d offered in cycle %0d, its first descriptor in cycle %0d",
+                        region - first, offer, desc_offered.exists(index) ? desc_offered[index] : -1));
+        continue;
+      end
+      if (desc_room_at_offer[index]) begin
+        together++;
+        if (desc_time[index] != offer) begin
+          error($sformatf("%s offered with its region's first luma block in cycle %0d with room at the port, taken in cycle %0d",
+                          desc_text(index), offer, desc_time[index]));
+        end
+      end else begin
+        behind++;
+      end
+      expected = 255;
+      if (desc_time[index] > luma_region_first[region]) begin
+        expected += int'(desc_time[index] - luma_region_first[region]);
+        held += int'(desc_time[index] - luma_region_first[region]);
+      end
+      if (luma_region_end[region] - luma_region_first[region] != expected) begin
+        error($sformatf("region %0d: luma from cycle %0d to %0d, first descriptor taken in cycle %0d, expected %0d cycles",
+                        region - first, luma_region_first[region], luma_region_end[region], desc_time[index],
+                        expected + 1));
+      end
+    end
+    $display("first luma block and first descriptor together: %0d regions with room at the offer, %0d behind a full queue, luma held %0d cycles in all",
+             together, behind, held);
+    if (together == 0) begin
+      error("first luma block and first descriptor together: no offer found room at the port");
+    end
+  endtask
+
+  // An engine that holds a region's first luma block until the region's second descriptor has
+  // transferred stops, because the first descriptor waits inside for its region and the port takes
+  // nothing behind it. The tie is held for a bound, over which only the descriptor port may stop: the
+  // region before runs to its end and is freed. Once the engine lets the luma block go, the second
+  // descriptor must be taken in the cycle after the first luma offer.
+  localparam int TIE_CYCLES = 1000;
+
+  task automatic case_luma_behind_descriptor();
+    int          region, index, luma_index, freed;
+    logic [31:0] status;
+
+    read_status(status);
+    freed = status[15:8];
+    at_negedge();
+    region = stim.regions_loaded + 1;
+    stim.load_case("single");
+    index = stim.desc_list.size();
+    luma_index = stim.luma_list.size();
+    stim.add_synthetic_region(0, 1'b1, 1);
+    first_after_second = region;
+    while (!desc_offered.exists(index)) begin
+      @(posedge clk);
+    end
+    wait_cycles(TIE_CYCLES);
+    read_status(status);
+    $display("luma held for the second descriptor: %0d cycles after the first was offered, STATUS 0x%08h",
+             cycle - desc_offered[index], status);
+    if (desc_next != index + 1 || desc_time[index] != desc_offered[index]) begin
+      error($sformatf("luma held for the second descriptor: %0d descriptors of the region taken, the first in cycle %0d, offered in cycle %0d",
+                      desc_next - index, desc_next > index ? desc_time[index] : -1, desc_offered[index]));
+    end
+    if (!chroma_region_end.exists(region - 1) || luma_next != luma_index || status[1:0] != 2'b00 ||
+        status[4] != 1'b1 || status[15:8] != 8'(freed + 1)) begin
+      error($sformatf("luma held for the second descriptor: STATUS 0x%08h, region before ended %0d, expected it freed and held_unstarted",
+                      status, chroma_region_end.exists(region - 1)));
+    end
+
+    at_negedge();
+    first_after_second = NEVER;
+    wait_cycles(20);
+    if (!region_started.exists(region) || desc_next <= index + 1 || desc_time[index + 1] != region_started[region] + 1) begin
+      error($sformatf("luma held for the second descriptor: second taken in cycle %0d, first luma offer in cycle %0d",
+                      desc_next > index + 1 ? desc_time[index + 1] : -1,
+                      region_started.exists(region) ? region_started[region] : -1));
+    end
+    wait_idle("luma held for the second descriptor, then let go");
   endtask
 
   // A region offered through the core reset's release starts in cycle R: its first luma block and
