@@ -209,7 +209,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      end
      at_negedge();
      desc_hold = NEVER;
-@@ -2242,7 +2330,7 @@
+@@ -2250,7 +2338,7 @@
      ahb_reset_pulse();
      ahb_queue(1'b0, ADDR_EVENTS, 32'h0);
      ahb_run();
@@ -218,7 +218,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        error($sformatf("EVENTS read in the first hclk cycle after AHB reset gave 0x%08h", ahb_rdata[0]));
      end
  
-@@ -2309,7 +2397,7 @@
+@@ -2317,7 +2405,7 @@
      end
      expect_irq(1'b0, "nothing pending");
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      at_negedge();
      chroma_ready_rate = 0;
      stim.add_synthetic_region(0, 1'b1, 0);
-@@ -2319,10 +2407,10 @@
+@@ -2327,10 +2415,10 @@
      end
      wait_cycles(40);
      read_status(data);
@@ -241,7 +241,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2458,9 +2546,9 @@
+@@ -2466,9 +2554,9 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -254,7 +254,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
    // the free. Where it did not, the write of one must leave region_done set.
    localparam int RACE_OFFSETS = 16;
-@@ -2473,9 +2561,8 @@
+@@ -2481,9 +2569,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -266,7 +266,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2483,7 +2570,15 @@
+@@ -2491,7 +2578,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -283,7 +283,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2493,7 +2588,6 @@
+@@ -2501,7 +2596,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -291,7 +291,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2657,8 +2751,8 @@
+@@ -2665,8 +2759,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -302,7 +302,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2693,7 +2787,7 @@
+@@ -2701,7 +2795,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -311,7 +311,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2844,6 +2938,353 @@
+@@ -2852,6 +2946,353 @@
      case_idle_free();
    endtask
  
@@ -665,7 +665,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2878,6 +3319,7 @@
+@@ -2886,6 +3327,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();

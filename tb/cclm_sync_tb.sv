@@ -1854,7 +1854,7 @@ module cclm_sync_tb;
   // luma then takes 256 cycles from its first block, plus any cycles by which the descriptor was
   // taken after that block.
   task automatic case_start_together();
-    int     first, count, index, together, behind, expected, held;
+    int     first, count, index, together, behind, expected, held, waited;
     longint offer;
 
     at_negedge();
@@ -1872,6 +1872,7 @@ module cclm_sync_tb;
     together = 0;
     behind = 0;
     held = 0;
+    waited = 0;
     for (int region = first; region < first + count; region++) begin
       index = desc_list_first_of(region);
       offer = region_started.exists(region) ? region_started[region] : -1;
@@ -1879,6 +1880,9 @@ module cclm_sync_tb;
         error($sformatf("first luma block of region %0d offered in cycle %0d, its first descriptor in cycle %0d",
                         region - first, offer, desc_offered.exists(index) ? desc_offered[index] : -1));
         continue;
+      end
+      if (region > first) begin
+        waited += int'(offer - luma_region_end[region - 1] - 1);
       end
       if (desc_room_at_offer[index]) begin
         together++;
@@ -1902,6 +1906,10 @@ module cclm_sync_tb;
     end
     $display("first luma block and first descriptor together: %0d regions with room at the offer, %0d behind a full queue, luma held %0d cycles in all",
              together, behind, held);
+    $display("first luma block and first descriptor together: first luma blocks waited %0d cycles in all for the descriptors before",
+             waited);
+    $display("first luma block and first descriptor together: luma %0.2f and chroma %0.2f cycles a region",
+             region_rate(luma_region_end, first, count, 1), region_rate(chroma_region_end, first, count, 1));
     if (together == 0) begin
       error("first luma block and first descriptor together: no offer found room at the port");
     end
