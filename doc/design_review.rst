@@ -276,7 +276,15 @@ path failing, and the rows of R16 to R20 say what it changed.
        (descriptor before its luma taken at once and held inside, with the
        ready low until the first luma offer); bench run ``ahb`` (the one
        cycle in which ``held_unstarted`` drops between a waiting descriptor
-       and the one behind it). No case has a source that waits for ready.
+       and the one behind it). Since commit ``304df2d``, case
+       ``desc_after_ready`` of run ``review``: an engine that waits for ready
+       and leaves a freed region's tag on the port at each region boundary
+       must have every first descriptor taken two cycles after its release
+       and every region freed, then again with gaps and backpressure, with
+       the chroma checked against the reference model. On a copy with the
+       scoreboard of ``2df3c7d`` the case stops at the first boundary. Run
+       by CI's bench step (``signoff run signoff/cclm_sync.toml --only
+       lock,design,bench,coverage,mutants``) on commit ``ea03e15``
    * - R18
      - ``rst_n`` rises before edge E1, and cycle R starts at the next edge.
        Region 0's first luma block and its descriptor are offered from cycle
@@ -359,5 +367,18 @@ path failing, and the rows of R16 to R20 say what it changed.
        takes 256 cycles. An engine that holds the first luma block until a
        later descriptor has transferred still stops, because the first one
        waits in the port register and the port takes nothing behind it.
-     - bench run ``review`` (case ``desc_with_luma``: both transfer in one
-       cycle); no case ties the luma to descriptor transfers
+     - bench run ``review``: case ``desc_with_luma`` (both transfer in one
+       cycle), and since commit ``304df2d`` two cases of engines that tie
+       the ports. In case ``start_together`` the engine offers both together
+       and moves on only when both have transferred. Each descriptor must be
+       taken in the offer cycle where the port has room, and the region's
+       luma must take 256 cycles plus the cycles by which the descriptor
+       came later. In case ``luma_behind_descriptor`` a first luma block
+       waits for the region's second descriptor. The port must take nothing
+       behind the waiting descriptor for 1,000 cycles while the region
+       before ends and is freed, and must take the next one in the cycle
+       after the block is let go. A copy with the scoreboard of ``2df3c7d``
+       takes the descriptors offered with room a cycle late. Run by CI's
+       bench step on commit ``ea03e15``. At 4 lanes the queue was full at
+       11 of 16 region starts of case ``workload``, so the 256 cycles hold
+       only where the port has room (Verification, Not covered)

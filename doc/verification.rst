@@ -75,7 +75,9 @@ Runs
        above samples alternate between the two Cb and Cr above-row memories,
        granted at sixteen offsets a cycle apart before the CTU-bottom strip
        of the region to their left, so that their reads of one memory meet
-       its writes of the other
+       its writes of the other; (R17 and R20, cases ``desc_after_ready``,
+       ``start_together`` and ``luma_behind_descriptor``) upstream engines
+       that tie the west ports, described below
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
@@ -119,6 +121,93 @@ the queue in the same cycles, and everything behind the port register,
 ``held_unstarted`` and every output but the ready agree. It runs outside CI
 and takes about a minute.
 
+Upstream engines
+----------------
+
+The bench drives the three west streams as independent sources in every
+run but three cases at the end of run ``review``. These tie the ports the
+way the upstream engines of design review R17 and R20 do.
+
+* ``desc_after_ready`` (R17). The descriptor engine raises
+  ``rec_cdesc_valid`` only in the cycle after it has seen
+  ``rec_cdesc_ready`` high with valid low, and keeps the fields of its last
+  descriptor on the port while it idles. Over case ``ctu64`` each region's
+  first descriptor is let go only once ``STATUS`` shows the region before it
+  freed, so the engine looks at the ready with a freed region's tag on
+  ``rec_cdesc_tag``. The port has room then, so the descriptor must be taken
+  two cycles after its release, and each region must be freed within 4,000
+  cycles. Case ``random`` follows with gaps and east backpressure, so that
+  the engine also waits behind a full queue and behind a waiting
+  descriptor, and each region must end within 4,000 cycles of the one
+  before. The chroma is checked against the reference model's case files
+  as in every run.
+* ``start_together`` (R20). Over case ``workload`` the engine offers each
+  region's first luma block and first descriptor in one cycle, and moves on
+  to the next luma block and the next descriptor only once both have
+  transferred. Where the port has room at that offer, the descriptor must
+  be taken in that cycle. Every region's luma must take 256 cycles from its
+  first block, plus the cycles by which its descriptor was taken after that
+  block.
+* ``luma_behind_descriptor`` (R20). The engine holds a region's first luma
+  block until the region's second descriptor has transferred, which the
+  interface forbids. The first descriptor must be taken at its first offer,
+  and the port must take nothing more for 1,000 cycles, while the region
+  before it (case ``single``) ends and is freed and ``STATUS`` shows
+  ``held_unstarted``. Once the block is let go, the second descriptor must be
+  taken in the cycle after the first luma offer. The stall is therefore
+  confined to the forbidden tie, since the rest of the block keeps working
+  through it and it ends with the tie.
+
+The run ``review`` of CI's bench step on commit ``ea03e15`` gave these
+results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - result
+   * - ``desc_after_ready``
+     - 5 of 5 first descriptors taken two cycles after their release, all 6
+       regions of ``ctu64`` freed; the 16 regions of ``random`` ended at most
+       2,008 cycles apart
+   * - ``start_together``
+     - the port had room at 5 of 16 offers, each descriptor taken in the
+       offer cycle; 11 met a full queue, and the tie held the luma for 122
+       cycles in all; the first luma blocks waited 2,152 cycles in all for
+       the descriptors before them; luma 532.71 and chroma 522.43 cycles a
+       region, against 501.43 and 513.71 in run ``workload``
+   * - ``luma_behind_descriptor``
+     - first descriptor taken at its offer and nothing behind it for 1,022
+       cycles, ``STATUS`` 0x00006910 (no slot held, ``held_unstarted`` set,
+       the region before freed); the second descriptor taken in the cycle
+       after the first luma offer
+
+Each of these checks was seen to fail on a copy of the design under
+``build/``, with the bench of commit ``304df2d`` and its run ``review`` cut
+down to the three cases. The ready
+check of every run stops the bench on the first two copies before the cases
+are reached, so it was taken out of the bench's copy for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - failure
+   * - scoreboard of ``2df3c7d`` (ready from the started bit of the offered
+       tag)
+     - ``desc_after_ready`` stops at the first region boundary (region 1's
+       first descriptor never taken, "region 1 not freed within 4000
+       cycles"); ``start_together`` takes the 5 descriptors that had room one
+       cycle after the offer; ``luma_behind_descriptor`` does not take the
+       first descriptor at its offer. With the ready check left in, the run
+       fails in cycle 22.
+   * - room that ignores a waiting descriptor
+     - ``luma_behind_descriptor`` takes 4 descriptors of the held region
+   * - luma intake stopped while ``held_unstarted`` is set (ready check
+       kept)
+     - ``luma_behind_descriptor``: the region before does not end during the
+       hold (``STATUS`` 0x00000011)
+
 Mutants
 -------
 
@@ -127,10 +216,13 @@ equivalent) and 17 of 20 in control logic at ``LANES`` = 4 (bars 26 and
 14), and the runs cover 100% of the RTL's 1,204 lines and 529 branches (bar
 90%). These figures come from CI's bench step,
 ``signoff run signoff/cclm_sync.toml --only lock,design,bench,coverage,mutants``,
-on commit ``258d5ca``, the port-room descriptor ready with its bench, in 14
-minutes with two jobs. Design, bench (11 runs), coverage and mutants
-passed, and lock is not applicable in a worktree. On ``a7ee943`` before it
-the figures were 16 of 20 in control, 1,198 lines and 525 branches. The goals check is left to ``make signoff``, because the die
+on commit ``ea03e15``, the bench with the cases of design review R17 and
+R20, run with two jobs at low priority beside a place-and-route run (bench 198 s,
+coverage 211 s, mutants 797 s). Design, bench (11 runs), coverage and
+mutants passed, and lock is not applicable in a worktree. The figures are
+those of ``258d5ca``, the port-room descriptor ready with its bench, and
+the seven survivors are the ones in the table below. On ``a7ee943`` before
+it the figures were 16 of 20 in control, 1,198 lines and 525 branches. The goals check is left to ``make signoff``, because the die
 area and aspect goals have no figure without a layout. The survivors, by
 place:
 
@@ -211,7 +303,10 @@ the RTL does. The interface states no cycle count from the last CCLM read to
 the free, so it is left as a survivor.
 
 On commit ``a7ee943``, with the patches written again on the bench of design
-review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. Coverage and
+review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. On commit
+``ea03e15``, with the bench patch written again on the cases of R17 and R20
+(line numbers only), it passed design and bench (16 of 16 items), and the
+three cases gave the base's results in run ``review``. Coverage and
 mutants were not run again on the respin copy.
 
 Not covered
@@ -289,12 +384,17 @@ Not covered
   region that never started. In the patched copy the ``EVENTS`` read of
   that case falls while the set is still active, so the bench masks bit 1
   there and checks the set through ``irq`` alone.
-* Design review R17 and R20 are covered in part. Since commit ``350309b``
-  the ready depends on room and reset alone, which the bench checks in every
-  cycle, and case ``desc_with_luma`` shows a descriptor and its first luma
-  block transferring together. The bench drives the three west streams as
-  independent sources, and no case has a source that waits for ready or an
-  engine that ties its luma to descriptor transfers. The new ready has not
-  been through a layout.
+* Case ``start_together`` shows that the 256 cycles a region that the
+  integration notes promise an engine offering both together hold only where
+  the port has room at the offer. At 4 lanes the queue was full at 11 of 16
+  region starts of case ``workload``. Such an engine also holds its first
+  luma block until the descriptors before it have transferred, which is luma
+  waiting on the descriptor port, and the chroma rate fell from 513.71 to
+  522.43 cycles a region. No document states that cost yet. The case was not
+  run at 8 lanes, where the chroma and so the queue move twice as fast.
+* Case ``luma_behind_descriptor`` holds the forbidden tie for 1,000 cycles,
+  so "stops for good" is shown for that bound only.
+* The port-room descriptor ready has been through global routing only
+  (run 019).
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.

@@ -128,8 +128,9 @@ Closed at this point:
   mutant bars and the rate and latency goals met; coverage and mutants run in
   CI, which passed on commit 5eacbf0 from an empty work folder with only
   PATH set (in 24 minutes, at low priority beside a routing run), and its
-  bench step passed again on bf40ad5 and on 258d5ca (100% of lines and
-  branches, 26 of 30 and 17 of 20 mutants);
+  bench step passed again on bf40ad5, on 258d5ca and on ea03e15, which adds
+  the cases of design review R17 and R20 (100% of lines and branches, 26 of
+  30 and 17 of 20 mutants);
 - in run 011's `signoff` run: gatesim on the synthesized and final netlists,
   equivalence, structure, crossings, placement, macros, grid, routing (the
   kit has no antenna rules), LVS (metal traced to pins; the kit has no LVS
@@ -171,9 +172,12 @@ Open:
 - a `make signoff` from a clean checkout takes more than six hours on this
   machine, mostly in detailed routing (`signoff_duration` in
   `signoff/pending`);
-- design review R17 and R20 (sources that wait for ready, engines that tie
-  luma to descriptors) are rules on the upstream engines that no bench case
-  exercises;
+- design review R20: an engine that offers a region's first luma block only
+  with its first descriptor keeps 256 cycles a region only where the
+  descriptor port has room. At 4 lanes the queue was full at 11 of 16 region
+  starts of case `workload`, and the chroma rate fell from 513.71 to 522.43
+  cycles a region (case `start_together` of run `review`, CI's bench step on
+  ea03e15), which the integration notes do not say yet;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
