@@ -94,6 +94,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 25 -repa
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 # Cells that repair adds at global routing have no supply connections yet.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+# Every V1 lands inside its pin's M1, so that the metal-only respin can add,
+# remove or move a V1 without changing the M1 mask. A V1 placed at a pin's
+# end puts 0.018 x 0.011 um of its M1 pad outside the pin, which the XOR
+# below V1 reads as an M1 change (seven such pads on a one-pin respin of the
+# flow's gcd example).
+export VIA_IN_PIN_MIN_LAYER  = M1
+export VIA_IN_PIN_MAX_LAYER  = M1
 
 # ECO
 # Timing that routing leaves negative is repaired on the routed database with
