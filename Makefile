@@ -392,6 +392,29 @@ respin-patches:
 	done
 	rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b $(RESPIN_STAGES)/difference
 
+# XOR BELOW V1
+# Every GDS layer under V1 of the base and the respin, flat from the top
+# cell, must be equal. The layer split comes from the platform's layer map.
+BASE_GDS     ?= $(RESULTS)/6_final.gds
+RESPIN_GDS   ?= build/respin/results/6_final.gds
+XOR_THREADS  ?= 2
+XOR_PLATFORM  = --technology $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+                --libraries '$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*.gds' --threads $(XOR_THREADS)
+
+.PHONY: xor-below-v1 xor-below-v1-selftest
+xor-below-v1:
+	$${PYTHON_EXE:-python3} scripts/xor_below_v1.py $(BASE_GDS) $(RESPIN_GDS) $(XOR_PLATFORM) \
+	  --report build/respin/xor_below_v1.rpt
+
+# Bad copies of XOR_SELFTEST_GDS (a logic cell moved by one site, an M1
+# rectangle added, the top cell renamed, a layer gone from both, no file)
+# must fail the XOR, and a byte copy and a copy written again must pass.
+XOR_SELFTEST_GDS ?= $(BASE_GDS)
+
+xor-below-v1-selftest:
+	$${PYTHON_EXE:-python3} scripts/xor_below_v1_selftest.py $(XOR_SELFTEST_GDS) --out build/xor_selftest \
+	  $(XOR_PLATFORM) --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
+
 # MODELS AND BENCH
 model:
 	model/protocol/run.sh
