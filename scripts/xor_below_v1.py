@@ -10,11 +10,19 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 FIRST_CHANGED = "V1"
+report_path = None
+
+
+def write_report(text):
+    if report_path:
+        os.makedirs(os.path.dirname(os.path.abspath(report_path)), exist_ok=True)
+        with open(report_path, "w") as handle:
+            handle.write(text)
+    sys.stdout.write(text)
 
 
 def fail(message):
-    print(f"xor: {message}")
-    print("XOR BELOW V1 FAIL")
+    write_report(f"xor: {message}\nXOR BELOW V1 FAIL\n")
     sys.exit(1)
 
 
@@ -108,10 +116,10 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     arguments = parser.parse_args()
     started = time.time()
+    global report_path
+    report_path = arguments.report
 
     # PLATFORM
-    if arguments.report and os.path.exists(arguments.report):
-        os.remove(arguments.report)
     technology = arguments.technology
     libraries = sorted(glob.glob(arguments.libraries))
     if not os.path.isfile(technology):
@@ -196,12 +204,7 @@ def main():
     ]
     lines += [f"xor: {failure}" for failure in failures]
     lines.append("XOR BELOW V1 FAIL" if failures else "XOR BELOW V1 PASS")
-    report = "\n".join(lines) + "\n"
-    if arguments.report:
-        os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
-        with open(arguments.report, "w") as handle:
-            handle.write(report)
-    sys.stdout.write(report)
+    write_report("\n".join(lines) + "\n")
     sys.exit(1 if failures else 0)
 
 
