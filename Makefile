@@ -187,12 +187,22 @@ FINAL_DB = $(RESULTS)/6_final.odb
 OWN      = build/signoff/own
 OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
 
-.PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
+# The respin follows the base's checks, and -k lets every step run whatever
+# failed before it, so the verdicts at the end cover both revisions.
+.PHONY: signoff signoff-command signoff-verdicts own-checks $(OWN_CHECKS)
 signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew
+	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew signoff-respin; \
+	  status=$$?; $(MAKE) --no-print-directory signoff-verdicts; exit $$status
 
 signoff-command:
 	signoff run signoff/cclm_sync.toml --out build/signoff/cclm_sync -j 8
+
+signoff-verdicts:
+	@for name in cclm_sync cclm_sync_respin; do \
+	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$name/report.json $$name 2>/dev/null || echo "$$name: no sign-off report"; \
+	done
+	@echo "xor below V1: $$(tail -1 build/respin/xor_below_v1.rpt 2>/dev/null || echo no report)"
 
 own-checks: $(OWN_CHECKS)
 	@echo "own checks: $(OWN_CHECKS) passed"
@@ -351,6 +361,18 @@ respin-bench: respin-copy
 respin-coverage: respin-copy
 	signoff run signoff/cclm_sync_respin.toml --only lock,design,bench,coverage,mutants --out build/respin/signoff-coverage -j 2
 
+# The respin's netlist for equivalence: the patched copy synthesized with the
+# base's settings in the flow variant respin_rtl.
+RESPIN_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/respin_design.json"))["files"]))')
+RESPIN_SYNTH  = build/respin/synth
+
+.PHONY: respin-synth
+respin-synth: respin-copy
+	rm -rf $(WORK)/results/asap7/cclm_sync/respin_rtl $(RESPIN_SYNTH)
+	$(ORFS) FLOW_VARIANT=respin_rtl VERILOG_FILES="$(abspath $(RESPIN_RTL))" do-yosys-canonicalize do-yosys
+	mkdir -p $(RESPIN_SYNTH)
+	cp $(WORK)/results/asap7/cclm_sync/respin_rtl/1_2_yosys.v $(RESPIN_SYNTH)/
+
 # PATCH GENERATION
 # Each patch is written by diff -ruN between two copies of rtl and tb, the
 # one before its change and the one after. make respin-stages builds these
@@ -391,6 +413,20 @@ respin-patches:
 	  previous=$$stage; \
 	done
 	rm -f $(RESPIN_STAGES)/a $(RESPIN_STAGES)/b $(RESPIN_STAGES)/difference
+
+# RESPIN SIGN-OFF
+# The respin of the base's final database, then its sign-off run, the XOR
+# self-test on the base's GDS and the XOR itself, the last three each run
+# whatever the one before gave.
+.PHONY: signoff-respin respin-signoff-command
+signoff-respin: finish
+	rm -rf build/signoff/cclm_sync_respin build/respin/xor_below_v1.rpt
+	$(MAKE) --no-print-directory respin-synth
+	$(MAKE) --no-print-directory respin RESPIN_BASE=$(RESULTS) RESPIN_STAGE=6_final
+	$(MAKE) --no-print-directory -k respin-signoff-command xor-below-v1-selftest xor-below-v1
+
+respin-signoff-command:
+	signoff run signoff/cclm_sync_respin.toml --out build/signoff/cclm_sync_respin -j 8
 
 # XOR BELOW V1
 # Every GDS layer under V1 of the base and the respin, flat from the top
