@@ -5,9 +5,9 @@ name = "cclm_sync_respin"
 patience = 3
 
 # The respin's database comes from the ECO on the base's final database, and
-# its netlist for equivalence from the patched RTL.
+# its netlist for equivalence from the patched RTL (make respin-synth).
 [files]
-synth = "build/respin/results/1_2_yosys.v"
+synth = "build/respin/synth/1_2_yosys.v"
 odb = "build/respin/results/6_final.odb"
 gds = "build/respin/results/6_final.gds"
 
@@ -19,9 +19,11 @@ keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "cl
 layers = ["M1"]
 reason = "metal-only respin: both changes are made of spare cells and of pins moved at V1 and above"
 
+# The flag flop of change (b) is a new crossing from hclk, bounded as the
+# base bounds its held request words.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "eco/respin_crossings.sdc"]
 
 [[mode]]
 name = "shift"
@@ -86,8 +88,10 @@ from = ["u_cdc/request*", "u_cdc/acknowledge*", "u_cdc/irq_core*", "u_clk_reset/
 reason = "request and acknowledge levels of the four-phase register handshake, the core interrupt level and the core reset state, each through a two-stage cdc_sync"
 
 # spare_02_00_flop holds hwdata[1] of a host write (held_order_clear of the
-# patched RTL), as the dry run on run 012's database placed it; the ECO's
-# choice of spare names it here.
+# patched RTL) as the dry run placed it on run 012's database. Run 013's took
+# spare_04_00_flop, so the name must follow the held_clear_n line of the
+# respin's log on the base of record. A stale name still matches a free
+# spare, and the held bit's crossing then fails as unlisted.
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc/held_write*", "u_cdc/held_addr*", "u_cdc/held_data*", "u_cdc/rsp_data*", "spare_02_00_flop"]
