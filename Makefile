@@ -425,8 +425,14 @@ signoff-respin: finish
 	$(MAKE) --no-print-directory respin RESPIN_BASE=$(RESULTS) RESPIN_STAGE=6_final
 	$(MAKE) --no-print-directory -k respin-signoff-command xor-below-v1-selftest xor-below-v1
 
+# The hclk spare that the respin takes for EVENTS[1] of a host write is a
+# crossing of its own, and its name comes from the respin's log.
+RESPIN_LOG = $(WORK)/logs/asap7/cclm_sync/respin/6_0_respin.log
+
 respin-signoff-command:
-	signoff run signoff/cclm_sync_respin.toml --out build/signoff/cclm_sync_respin -j 8
+	held_flop=$$(awk '$$1 == "held_clear_n" && NF == 2 {print $$2}' $(RESPIN_LOG) | tail -1); \
+	  test -n "$$held_flop" || { echo "respin: no spare for held_clear_n in $(RESPIN_LOG)"; exit 1; }; \
+	  signoff run signoff/cclm_sync_respin.toml --out build/signoff/cclm_sync_respin -j 8 -D held_flop=$$held_flop
 
 # XOR BELOW V1
 # Every GDS layer under V1 of the base and the respin, flat from the top

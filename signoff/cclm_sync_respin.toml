@@ -69,6 +69,14 @@ what = "constant_output"
 names = ["hresp"]
 reason = "every access completes with OKAY, as the interface specifies"
 
+# The hclk spare flop that holds EVENTS[1] of a host write (held_order_clear
+# of the patched RTL) follows the base's placement, so make signoff-respin
+# passes the name from the respin's log. The default is the dry run's choice
+# on run 012's database, and run 013's was spare_04_00_flop. A name that
+# takes no crossing fails, and so does the held bit's crossing left unlisted.
+[vars]
+held_flop = "spare_02_00_flop"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -87,12 +95,7 @@ scheme = "synchroniser"
 from = ["u_cdc/request*", "u_cdc/acknowledge*", "u_cdc/irq_core*", "u_clk_reset/rst_n_sync*"]
 reason = "request and acknowledge levels of the four-phase register handshake, the core interrupt level and the core reset state, each through a two-stage cdc_sync"
 
-# spare_02_00_flop holds hwdata[1] of a host write (held_order_clear of the
-# patched RTL) as the dry run placed it on run 012's database. Run 013's took
-# spare_04_00_flop, so the name must follow the held_clear_n line of the
-# respin's log on the base of record. A stale name still matches a free
-# spare, and the held bit's crossing then fails as unlisted.
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc/held_write*", "u_cdc/held_addr*", "u_cdc/held_data*", "u_cdc/rsp_data*", "spare_02_00_flop"]
+from = ["u_cdc/held_write*", "u_cdc/held_addr*", "u_cdc/held_data*", "u_cdc/rsp_data*", "$held_flop"]
 reason = "held request and response words, taken only once the synchronized request or acknowledge has arrived"
