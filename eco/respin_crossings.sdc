@@ -1,13 +1,14 @@
 # CROSSINGS OF THE RESPIN
-# The ordering-error flag of change (b) is a clk spare flop that takes the
-# held address, write bit and EVENTS[1] bit once the synchronized request has
-# arrived, like the core registers in into_clk, so it gets the same bound of
-# one clk period from hclk and no hold check. The respin chooses the spare
+# The respin chooses the spare flop of the ordering-error flag of change (b)
 # on the base's placement, so the flop is found by the net on its D pin.
 set flag_pins [get_pins -quiet -of_objects [get_nets -quiet flag_next] -filter "direction == input"]
 if {[llength $flag_pins] != 1} {
   error "net flag_next reaches [llength $flag_pins] input pins, where the respin's flag flop alone was expected"
 }
+
+# The flag flop takes the held address, write bit and EVENTS[1] bit once the
+# synchronized request has arrived, like the core registers in into_clk, so
+# it gets the same bound of one clk period from hclk and no hold check.
 set flag_flop [get_cells -of_objects $flag_pins]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to $flag_flop
 set_false_path -hold -from [get_clocks hclk] -to $flag_flop
