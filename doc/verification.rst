@@ -214,6 +214,157 @@ On commit ``a7ee943``, with the patches written again on the bench of design
 review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. Coverage and
 mutants were not run again on the respin copy.
 
+Respin sign-off
+---------------
+
+``make signoff`` goes on after the base's own checks with
+``make signoff-respin``:
+
+* ``make respin-synth`` synthesizes the patched copy with the base's
+  settings in the flow variant ``respin_rtl``. Its netlist is the respin's
+  ``files.synth``, against which the equivalence check compares.
+* ``make respin`` runs on the base's ``6_final.odb``.
+* ``signoff run signoff/cclm_sync_respin.toml`` runs with ``held_flop`` set
+  to the ``hclk`` spare that the respin's log names for ``held_clear_n``.
+  That flop holds ``EVENTS[1]`` of a host write, and the spare is chosen on
+  the base's placement (``spare_02_00_flop`` on run 012's database,
+  ``spare_04_00_flop`` on run 013's).
+* The XOR self-test runs on the base's GDS, then the XOR below V1.
+
+Each of the last three runs whatever the one before gave, and the base's
+checks run whatever the respin gives. The verdicts of both revisions and the
+XOR's last line are printed at the end.
+
+The respin's configuration has the base's limits and checks, with the
+patched copy as its design, a ``[frozen]`` table against the base's
+``6_final.odb`` and a second SDC in ``func``. That SDC
+(``eco/respin_crossings.sdc``) finds the flag flop of change (b) by the net
+``flag_next`` on its D pin. Its paths from ``hclk`` are bounded by one
+``clk`` period without a hold check, as the base bounds the core registers
+that take the held request.
+
+Before a routed respin exists we checked what the respin's synthesized
+netlist allows. ``make respin-synth`` took 4 minutes 20 s on two cores at
+commit ``dd94074``, and ``held_order_clear`` and ``order_error`` are among
+its registers. We wrote that netlist to a database with OpenROAD and ran
+``signoff`` on copies of the respin's configuration of commits ``8ad5a56``
+to ``f2d2ce3`` that point at it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``--only crossings``, ``held_flop`` set to
+       ``u_cdc/held_order_clear*``
+     - pass, 8 of 8 items, 72 crossings. ``held_order_clear`` to
+       ``order_error`` is taken as qualified
+   * - the same with that name left out
+     - fail: the crossing is unlisted in both modes, and the name in its
+       place matches no crossing
+   * - ``--only structure``
+     - every ``[[allow]]`` name matches a finding. Only the scan ports,
+       which the layout stitches, are unlisted
+   * - ``--early``, the flag flop's D net renamed ``flag_next``
+     - exceptions pass (22, each with its reason and a path), constrained
+       19 of 19, sdc 21 of 21
+   * - ``make respin-bench`` at commit ``191841f``
+     - design 14 of 14, bench 16 of 16
+
+These wait for a routed base and its respin:
+
+* the respin at full size, and the spares that it takes;
+* ``[frozen]`` with placement, base layers, pins, outline and clock tree,
+  and M1, where it is not yet known whether V1 vias count as M1's;
+* equivalence and ``rtl``, in which two spare flops stand for
+  ``held_order_clear`` and ``order_error`` under spare names, with their
+  next state built from spare gates;
+* crossings with the spare's own name, and ``eco/respin_crossings.sdc`` on
+  the respin's netlist;
+* gate-level simulation, timing in both modes, power, IR drop, routing, DRC
+  and LVS;
+* lock, because this machine has no ``../shared/lock`` and the check printed
+  N/A.
+
+``signoff/pending`` has no rows for ``cclm_sync_respin``, so every miss of
+the respin's first run will read as a failure.
+
+XOR below V1
+------------
+
+The respin may change only V1 and the layers above it. ``make xor-below-v1``
+runs ``scripts/xor_below_v1.py`` on the base's ``6_final.gds`` and the
+respin's (``BASE_GDS`` and ``RESPIN_GDS``). Both files must have the same
+single top cell, and every GDS layer below V1 is compared flat from it. The
+layers left out are those that the platform's KLayout technology connects
+from V1 upwards (V1, M2, V2 and so on to V9), with every purpose of their
+GDS layer numbers. Everything else is compared, pin shapes and texts
+included. Every layer that all cells of the four standard-cell libraries
+draw below V1 (well, fin, gate, GCut, both selects, LIG, M1 and its pins,
+the cell boundary) must be in one of the files at least, so a stream without
+its cells or a wrong layer map cannot pass. The script fails on any shape in
+the XOR, on such a missing layer, on a missing or unreadable file and on
+different top cells. Its report (``build/respin/xor_below_v1.rpt``) lists
+the shapes of each layer in both files and the XOR count.
+
+The comparison runs in KLayout's deep mode, which keeps the cell hierarchy.
+On a copy of the ``gcd`` example's GDS placed 100 times in one top cell
+(388,000 instances, 69,400 of them library cells with fill and taps, about
+the size of the design) the script of commit ``91a2b6a`` took 47 s and
+290 MB on two threads, against 120 s and 496 MB when flattened.
+
+``make xor-below-v1-selftest`` writes copies of a given GDS
+(``XOR_SELFTEST_GDS``, the base's by default) and runs the script on each
+against the original. It fails unless every copy gives the expected result
+and, for a failure, names the expected cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - expected
+   * - byte copy
+     - pass
+   * - read and written again by KLayout
+     - pass
+   * - the logic cell nearest the centre moved by one site (0.054 um)
+     - fail, a layer differs
+   * - an M1 rectangle of 0.018 x 0.144 um added where no M1 lies within
+       0.018 um
+     - fail, M1 differs in one shape
+   * - top cell renamed
+     - fail, top cells differ
+   * - fin layer cleared, compared with itself
+     - fail, layer absent from both files
+   * - no respin file
+     - fail, no file
+
+On commit ``91a2b6a`` the self-test gave all seven results on the
+``gcd`` example's GDS (the flow's own design, built with ``NUM_CORES=2``)
+and on its 100-fold copy (247 s in all). A copy of the script with the
+polygon XOR taken out made the self-test fail at the added rectangle, while
+the moved cell still failed through its pin texts.
+
+We also ran ``make respin`` on that ``gcd`` build, with a change file of our
+own kept out of the repository that moves input ``B`` of ``_293_`` from
+``_124_`` to ``_128_``, a one-pin change like the one in the record of run
+016. Detailed routing took 63 s on two threads and cleared 5 violations in
+four iterations. The respin check passed (694 instances, none added, moved
+or resized, no unrouted net), and the XOR of the two final GDS failed:
+M1 differs in 7 shapes, 6,270 in the base against 6,269 in the respin. Each
+is about 200 nm2 (18 nm wide, 11 nm long), the part of a V1 landing pad
+(``VIA_VIA12``) that lies outside the cell's own M1. The router moved V1
+vias on the two changed nets and on two clock nets that the change does not
+touch (``clknet_0_clk`` and ``clknet_2_1__leaf_clk``), and each moved pad
+took its M1 with it. The respin of ``cclm_sync`` routes the touched nets
+with the same router and the same vias, so we expect the same failure at
+full size until its routing keeps the V1 of untouched nets in place and
+lands every new V1 pad inside the pin's M1.
+
+``make signoff`` runs the self-test on the base's GDS and then the XOR
+after the respin's sign-off run. Neither has run on the design's own GDS,
+because no routed base and no routed respin exist yet.
+
 Not covered
 -----------
 

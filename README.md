@@ -149,9 +149,13 @@ Open:
   011's router database by the target's own steps, run by hand, since its
   `finish` prerequisite would have rerun the ECO stage while that was being
   changed;
-- the metal-only respin: its routed database and GDS, the rest of its sign-off
-  configuration (started with its design, bench, crossings and frozen
-  layers), equivalence proof and base-layer XOR. Its RTL and bench are
+- the metal-only respin: its routed database and GDS, its sign-off run, the
+  equivalence proof and the XOR below V1. `make signoff` now runs all four
+  after the base. The XOR script passes its self-test, but on a respin of
+  the flow's `gcd` example it found M1 changed in 7 places, V1 landing pads
+  that the router moved, on two clock nets that the change does not touch
+  too (Verification, XOR below V1), so the full-size respin is expected to fail
+  it as its routing stands. Its RTL and bench are
   patches in `eco/`, whose copy passes all 12 bench runs with 100% line and
   branch coverage and 26 of 30 and 16 of 20 mutants on b8986d9
   (`runs/017-respin-bench.rst`); one hand mutant of the changed logic, a
@@ -207,7 +211,8 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) and the clock measurement |
+| `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement and `make signoff-respin`, each run whatever the one before gave, and the verdicts of both revisions at the end |
+| `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run signoff/cclm_sync_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
@@ -218,6 +223,9 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make respin-check RESPIN_RESULT=...` | fails if a cell of the base is missing, added, moved, flipped or of another master in the result, or if a net is unrouted (`RESPIN_ROUTED=0` for a database that is not routed yet) |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
 | `make respin-coverage` | the same copy through bench, coverage and mutants of the respin configuration |
+| `make respin-synth` | the patched copy synthesized with the base's settings (flow variant `respin_rtl`), for the respin's equivalence check, in `build/respin/synth` |
+| `make xor-below-v1` | every GDS layer below V1 of `BASE_GDS` and `RESPIN_GDS` (the base's and the respin's `6_final.gds`) compared flat; fails on any difference, report in `build/respin/xor_below_v1.rpt` |
+| `make xor-below-v1-selftest` | bad copies of `XOR_SELFTEST_GDS` (a cell moved one site, an M1 rectangle added, and others) must fail the XOR, unchanged copies must pass |
 | `make respin-stages`, `make respin-patches` | copies before and after each respin patch in `build/respin/stages`, and the patches written again from them with `diff -ruN` |
 
 Build results go to `build/`, which a checkout creates empty.
