@@ -906,6 +906,9 @@ change, and ``make respin-check`` fails on any cell whose master, place or
 orientation differs from the base and on an unrouted net. On run 012's
 database, stopped before detailed routing, change (b) took 15 spare cells
 and both changes 38 pins on 43 nets (record of run 016).
+The XOR of every GDS layer below V1 between the base and the respin
+(``make xor-below-v1``) shows that only V1 and the layers above it changed.
+``make signoff`` runs the respin, its sign-off and the XOR after the base.
 
 RTL freeze
 ----------

@@ -353,13 +353,19 @@ four iterations. The respin check passed (694 instances, none added, moved
 or resized, no unrouted net), and the XOR of the two final GDS failed:
 M1 differs in 7 shapes, 6,270 in the base against 6,269 in the respin. Each
 is about 200 nm2 (18 nm wide, 11 nm long), the part of a V1 landing pad
-(``VIA_VIA12``) that lies outside the cell's own M1. The router moved V1
-vias on the two changed nets and on two clock nets that the change does not
-touch (``clknet_0_clk`` and ``clknet_2_1__leaf_clk``), and each moved pad
-took its M1 with it. The respin of ``cclm_sync`` routes the touched nets
-with the same router and the same vias, so we expect the same failure at
-full size until its routing keeps the V1 of untouched nets in place and
-lands every new V1 pad inside the pin's M1.
+(``VIA_VIA12``) that lies outside the cell's own M1. The two DEF files
+differ in six V1 vias:
+
+* ``_124_`` lost two. One sat where ``_128_`` now has its own, which leaves
+  M1 as it was, and the pad of the other gives one XOR shape.
+* The router moved three V1 on the clock nets ``clknet_0_clk`` and
+  ``clknet_2_1__leaf_clk``, which the change does not touch, and their old
+  and new pads give the other six.
+
+The respin of ``cclm_sync`` routes its touched nets with the same router
+and vias, so we expect the XOR to fail at full size too. It can pass only if
+the routing leaves the wires of untouched nets as they are and a V1 is taken
+off or added only where its pad lies inside the pin's M1.
 
 ``make signoff`` runs the self-test on the base's GDS and then the XOR
 after the respin's sign-off run. Neither has run on the design's own GDS,

@@ -152,10 +152,10 @@ Open:
 - the metal-only respin: its routed database and GDS, its sign-off run, the
   equivalence proof and the XOR below V1. `make signoff` now runs all four
   after the base. The XOR script passes its self-test, but on a respin of
-  the flow's `gcd` example it found M1 changed in 7 places, V1 landing pads
-  that the router moved, on two clock nets that the change does not touch
-  too (Verification, XOR below V1), so the full-size respin is expected to fail
-  it as its routing stands. Its RTL and bench are
+  the flow's `gcd` example it found M1 changed in 7 places, the landing pads
+  of V1 vias that the router took off or moved, six of them on two clock
+  nets that the change does not touch (Verification, XOR below V1), so the
+  full-size respin is expected to fail it as its routing stands. Its RTL and bench are
   patches in `eco/`, whose copy passes all 12 bench runs with 100% line and
   branch coverage and 26 of 30 and 16 of 20 mutants on b8986d9
   (`runs/017-respin-bench.rst`); one hand mutant of the changed logic, a
