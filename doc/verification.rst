@@ -354,7 +354,7 @@ or resized, no unrouted net), and the XOR of the two final GDS failed:
 M1 differs in 7 shapes, 6,270 in the base against 6,269 in the respin. Each
 is about 200 nm2 (18 nm wide, 11 nm long), the part of a V1 landing pad
 (``VIA_VIA12``) that lies outside the cell's own M1. The two DEF files
-differ in six V1 vias:
+differ in these V1 vias:
 
 * ``_124_`` lost two. One sat where ``_128_`` now has its own, which leaves
   M1 as it was, and the pad of the other gives one XOR shape.
