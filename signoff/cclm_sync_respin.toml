@@ -11,12 +11,13 @@ synth = "build/respin/synth/1_2_yosys.v"
 odb = "build/respin/results/6_final.odb"
 gds = "build/respin/results/6_final.gds"
 
-# Only V1 and the layers above it may change, and no cell is added, moved
-# or resized.
+# No cell is added, moved or resized. The check counts a V1 via as a shape
+# of M1 as well as of M2, so layers = ["M1"] would forbid the new V1 on
+# every spare output that change (b) connects. M1 itself is held by the XOR
+# below V1 of the two GDS files (make xor-below-v1).
 [frozen]
 start = "build/orfs/results/asap7/cclm_sync/base/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1"]
 reason = "metal-only respin: both changes are made of spare cells and of pins moved at V1 and above"
 
 # The flag flop of change (b) is a new crossing from hclk, bounded as the
