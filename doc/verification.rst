@@ -270,12 +270,19 @@ to ``f2d2ce3`` that point at it:
        19 of 19, sdc 21 of 21
    * - ``make respin-bench`` at commit ``191841f``
      - design 14 of 14, bench 16 of 16
+   * - ``--only frozen`` with the respin's ``keep`` list and
+       ``layers = ["M1"]``, on the ``gcd`` respin below (a configuration
+       of ours for ``gcd``, kept out of the repository)
+     - fail at ``layer/M1``: 5 changes, each a ``VIA12`` new or gone, on
+       the changed net ``_124_`` and on four nets that the change does not
+       touch. ``layers = ["M2"]`` lists the same vias
+   * - the same without ``layers``
+     - pass, 7 of 7 items, ``nets_rerouted=7``
 
 These wait for a routed base and its respin:
 
 * the respin at full size, and the spares that it takes;
-* ``[frozen]`` with placement, base layers, pins, outline and clock tree,
-  and M1, where it is not yet known whether V1 vias count as M1's;
+* ``[frozen]`` on the design itself;
 * equivalence and ``rtl``, in which two spare flops stand for
   ``held_order_clear`` and ``order_error`` under spare names, with their
   next state built from spare gates;
@@ -285,6 +292,12 @@ These wait for a routed base and its respin:
   and LVS;
 * lock, because this machine has no ``../shared/lock`` and the check printed
   N/A.
+
+The frozen check counts a V1 via as a shape of M1 and of M2, so with
+``layers = ["M1"]`` it would fail on the new V1 that every spare output of
+change (b) needs. The respin's configuration therefore freezes no layer,
+and M1 is held by the XOR below V1 alone, which judges the M1 of each
+landing pad rather than the via.
 
 ``signoff/pending`` has no rows for ``cclm_sync_respin``, so every miss of
 the respin's first run will read as a failure.
@@ -358,9 +371,10 @@ differ in these V1 vias:
 
 * ``_124_`` lost two. One sat where ``_128_`` now has its own, which leaves
   M1 as it was, and the pad of the other gives one XOR shape.
-* The router moved three V1 on the clock nets ``clknet_0_clk`` and
-  ``clknet_2_1__leaf_clk``, which the change does not touch, and their old
-  and new pads give the other six.
+* The router moved five V1 on four nets that the change does not touch. The
+  pads of those on ``_005_`` and ``_009_`` lie inside the pins' M1 before
+  and after. The old and new pads of the three on the clock nets
+  ``clknet_0_clk`` and ``clknet_2_1__leaf_clk`` give the other six shapes.
 
 The respin of ``cclm_sync`` routes its touched nets with the same router
 and vias, so we expect the XOR to fail at full size too. It can pass only if
