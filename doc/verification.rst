@@ -248,7 +248,9 @@ netlist allows. ``make respin-synth`` took 4 minutes 20 s on two cores at
 commit ``dd94074``, and ``held_order_clear`` and ``order_error`` are among
 its registers. We wrote that netlist to a database with OpenROAD and ran
 ``signoff`` on copies of the respin's configuration of commits ``8ad5a56``
-to ``f2d2ce3`` that point at it:
+to ``f2d2ce3`` that point at it. The frozen check ran on the ``gcd`` respin
+of the next section instead, through a configuration of ours for ``gcd``
+that is kept out of the repository:
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +272,12 @@ to ``f2d2ce3`` that point at it:
        19 of 19, sdc 21 of 21
    * - ``make respin-bench`` at commit ``191841f``
      - design 14 of 14, bench 16 of 16
-   * - ``--only frozen`` with the respin's ``keep`` list and
-       ``layers = ["M1"]``, on the ``gcd`` respin below (a configuration
-       of ours for ``gcd``, kept out of the repository)
+   * - ``--only frozen`` on ``gcd`` with the respin's ``keep`` list and
+       ``layers = ["M1"]``
      - fail at ``layer/M1``: 5 changes, each a ``VIA12`` new or gone, on
        the changed net ``_124_`` and on four nets that the change does not
-       touch. ``layers = ["M2"]`` lists the same vias
+       touch. ``layers = ["M2"]`` lists the same vias and a ``VIA23`` of
+       ``_128_``
    * - the same without ``layers``
      - pass, 7 of 7 items, ``nets_rerouted=7``
 
