@@ -5,23 +5,26 @@ name = "cclm_sync_respin"
 patience = 3
 
 # The respin's database comes from the ECO on the base's final database, and
-# its netlist for equivalence from the patched RTL.
+# its netlist for equivalence from the patched RTL (make respin-synth).
 [files]
-synth = "build/respin/results/1_2_yosys.v"
+synth = "build/respin/synth/1_2_yosys.v"
 odb = "build/respin/results/6_final.odb"
 gds = "build/respin/results/6_final.gds"
 
-# Only V1 and the layers above it may change, and no cell is added, moved
-# or resized.
+# No cell is added, moved or resized. The check counts a V1 via as a shape
+# of M1 as well as of M2, so layers = ["M1"] would forbid the new V1 on
+# every spare output that change (b) connects. M1 itself is held by the XOR
+# below V1 of the two GDS files (make xor-below-v1).
 [frozen]
 start = "build/orfs/results/asap7/cclm_sync/base/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1"]
 reason = "metal-only respin: both changes are made of spare cells and of pins moved at V1 and above"
 
+# The flag flop of change (b) is a new crossing from hclk, bounded as the
+# base bounds its held request words.
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "eco/respin_crossings.sdc"]
 
 [[mode]]
 name = "shift"
@@ -67,6 +70,14 @@ what = "constant_output"
 names = ["hresp"]
 reason = "every access completes with OKAY, as the interface specifies"
 
+# The hclk spare flop that holds EVENTS[1] of a host write (held_order_clear
+# of the patched RTL) follows the base's placement, so make signoff-respin
+# passes the name from the respin's log. The default is the dry run's choice
+# on run 012's database, and run 013's was spare_04_00_flop. A name that
+# takes no crossing fails, and so does the held bit's crossing left unlisted.
+[vars]
+held_flop = "spare_02_00_flop"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -85,10 +96,7 @@ scheme = "synchroniser"
 from = ["u_cdc/request*", "u_cdc/acknowledge*", "u_cdc/irq_core*", "u_clk_reset/rst_n_sync*"]
 reason = "request and acknowledge levels of the four-phase register handshake, the core interrupt level and the core reset state, each through a two-stage cdc_sync"
 
-# spare_02_00_flop holds hwdata[1] of a host write (held_order_clear of the
-# patched RTL), as the dry run on run 012's database placed it; the ECO's
-# choice of spare names it here.
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc/held_write*", "u_cdc/held_addr*", "u_cdc/held_data*", "u_cdc/rsp_data*", "spare_02_00_flop"]
+from = ["u_cdc/held_write*", "u_cdc/held_addr*", "u_cdc/held_data*", "u_cdc/rsp_data*", "$held_flop"]
 reason = "held request and response words, taken only once the synchronized request or acknowledge has arrived"
