@@ -248,27 +248,6 @@ clock-skew-%:
 	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
 	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
 
-# HAND-OFF VIEWS
-# Each timing view is written in a session with its corner alone, from the
-# func constraints (flow/handoff_views.tcl).
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff: finish own-spare-cells
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cclm_sync.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/cclm_sync.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cclm_sync.spef
-	cp $(RESULTS)/cclm_sync.lef $(HANDOFF)/cclm_sync.lef
-	cp $(RESULTS)/cclm_sync_slow.lib $(HANDOFF)/cclm_sync_ss.lib
-	cp $(RESULTS)/cclm_sync_fast.lib $(HANDOFF)/cclm_sync_ff.lib
-	cp constraints/func.sdc constraints/shift.sdc constraints/matching.tcl $(HANDOFF)/
-	cp $(OWN)/spare_cells.csv $(HANDOFF)/spare_cells.csv
-	ls -l $(HANDOFF)
-
 # RESPIN
 # The dry run of the two respin changes on a base database (RESPIN_DB): the
 # gates each change needs, the spares it would take and the nets it joins. It
@@ -329,6 +308,103 @@ respin-spare-cells:
 	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > build/respin/spare_cells.log 2>&1 \
 	  || { tail -10 build/respin/spare_cells.log; exit 1; }
 	@grep -E "^spare cells|^spares taken|CHECK" build/respin/spare_cells.log
+
+# HAND-OFF VIEWS
+# Each revision is handed off from its final database into a folder of its
+# own under build/handoff: GDS, abstract LEF, netlist, a timing view and a
+# SPEF for SS and FF, the constraints of each mode, the spare-cell map and
+# a manifest. Every view comes from a session of its own, one corner or one
+# mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). ASAP7 has
+# one extraction rule set, so both corners take the same SPEF, under a name
+# for each. The respin's folder also holds the respin script, what it reads
+# and what it wrote.
+HANDOFF       = build/handoff
+HANDOFF_CORES ?= 2
+HANDOFF_ORFS   = $(ORFS) NUM_CORES=$(HANDOFF_CORES)
+HANDOFF_LOGS   = $(WORK)/logs/asap7/cclm_sync/base
+
+.PHONY: handoff handoff-cclm_sync handoff-cclm_sync_respin handoff-views handoff-respin-script handoff-manifest
+
+handoff: handoff-cclm_sync handoff-cclm_sync_respin
+
+handoff-cclm_sync: finish
+	$(MAKE) --no-print-directory handoff-views REVISION=cclm_sync REVISION_RESULTS=$(RESULTS)
+	$(MAKE) --no-print-directory handoff-manifest REVISION=cclm_sync
+
+# The respin is made again whenever the base's final database or the respin's
+# own inputs are newer than its result.
+RESPIN_INPUTS = $(RESPIN_CHANGES) flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl
+
+$(RESPIN_FLOW)/6_final.odb: $(STAMPS)/finish.done $(RESPIN_INPUTS)
+	$(MAKE) --no-print-directory respin
+
+handoff-cclm_sync_respin: $(RESPIN_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory handoff-views REVISION=cclm_sync_respin REVISION_RESULTS=$(RESPIN_FLOW)
+	$(MAKE) --no-print-directory handoff-respin-script REVISION=cclm_sync_respin
+	$(MAKE) --no-print-directory handoff-manifest REVISION=cclm_sync_respin
+
+# The views of one revision, from the final files in REVISION_RESULTS. A
+# missing file stops the target before anything is written.
+REVISION_DIR   = $(HANDOFF)/$(REVISION)
+REVISION_FINAL = $(addprefix $(REVISION_RESULTS)/6_final.,odb gds v spef)
+REVISION_ENV   = HANDOFF_DB=$(abspath $(REVISION_RESULTS))/6_final.odb HANDOFF_SPEF=$(abspath $(REVISION_RESULTS))/6_final.spef \
+                 HANDOFF_DIR=$(abspath $(REVISION_DIR)) HANDOFF_NAME=$(REVISION)
+
+handoff-views:
+	@test -n "$(REVISION)" -a -n "$(REVISION_RESULTS)" || { echo "handoff-views: REVISION and REVISION_RESULTS are needed"; exit 1; }
+	@for file in $(REVISION_FINAL); do \
+	  test -s $$file || { echo "handoff: revision $(REVISION) has no final database file $$file"; exit 1; }; \
+	done
+	rm -rf $(REVISION_DIR)
+	mkdir -p $(REVISION_DIR)
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_slow \
+	  CORNERS=slow $(REVISION_ENV)
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_fast \
+	  CORNERS=fast $(REVISION_ENV)
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_func \
+	  CORNERS=slow HANDOFF_MODE=func $(REVISION_ENV)
+	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_shift \
+	  CORNERS=slow HANDOFF_MODE=shift $(REVISION_ENV)
+	CHECK_DB=$(abspath $(REVISION_RESULTS))/6_final.odb SPARE_MAP=$(abspath $(REVISION_DIR))/$(REVISION)_spare_cells.csv \
+	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > $(HANDOFF_LOGS)/handoff_$(REVISION)_spares.log 2>&1 \
+	  || { tail -10 $(HANDOFF_LOGS)/handoff_$(REVISION)_spares.log; exit 1; }
+	@grep -E "^spare cells|^spares taken" $(HANDOFF_LOGS)/handoff_$(REVISION)_spares.log
+	cp $(REVISION_RESULTS)/6_final.gds $(REVISION_DIR)/$(REVISION).gds
+	cp $(REVISION_RESULTS)/6_final.v $(REVISION_DIR)/$(REVISION).v
+	cp $(REVISION_RESULTS)/6_final.spef $(REVISION_DIR)/$(REVISION)_ss.spef
+	cp $(REVISION_RESULTS)/6_final.spef $(REVISION_DIR)/$(REVISION)_ff.spef
+
+# The respin script and what it needs: the change list, the dry run that
+# resolves it, the check of its result, the RTL patches that it implements,
+# and the base's final database and constraints that it starts from. Its log
+# and the list of nets it touched come from the run that made the respin.
+RESPIN_LOGS    = $(WORK)/logs/asap7/cclm_sync/respin
+RESPIN_REPORTS = $(WORK)/reports/asap7/cclm_sync/respin
+RESPIN_SCRIPT  = flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl $(RESPIN_CHANGES) \
+                 $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
+RESPIN_RECORD  = $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_LOGS)/6_0_respin.log \
+                 $(RESPIN_REPORTS)/respin_nets.txt
+
+handoff-respin-script:
+	@for file in $(RESPIN_RECORD); do \
+	  test -s $$file || { echo "handoff: the respin has no $$file"; exit 1; }; \
+	done
+	rm -rf $(REVISION_DIR)/respin
+	mkdir -p $(REVISION_DIR)/respin
+	cp $(RESPIN_SCRIPT) $(REVISION_DIR)/respin/
+	cp $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(REVISION_DIR)/respin/cclm_sync_base.odb
+	cp $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(REVISION_DIR)/respin/cclm_sync_base.sdc
+	cp $(RESPIN_LOGS)/6_0_respin.log $(RESPIN_REPORTS)/respin_nets.txt $(REVISION_DIR)/respin/
+
+# Size and SHA-256 of every file in the revision's folder
+handoff-manifest:
+	@test -d $(REVISION_DIR) || { echo "handoff: no folder $(REVISION_DIR)"; exit 1; }
+	cd $(REVISION_DIR) && rm -f manifest.txt manifest.tmp && \
+	  { echo "sha256 bytes file"; \
+	    find . -type f ! -name manifest.tmp -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
+	      printf '%s %s %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; \
+	    done; } > manifest.tmp && mv manifest.tmp manifest.txt
+	@echo "handoff: $(REVISION_DIR), $$(($$(wc -l < $(REVISION_DIR)/manifest.txt) - 1)) files"
 
 # The respin's RTL and bench: the frozen files with the patches of eco/
 # applied in name order to a copy, which eco/respin_design.json names for

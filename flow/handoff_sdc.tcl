@@ -1,0 +1,18 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HANDOFF_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(HANDOFF_SPEF)
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival of the built tree, so
+# the mode's constraints are read with the tree marked as built. The file
+# written from them names the register that each budget counts from, and
+# needs neither the name lookup nor the sign-off helper that the source reads.
+set ::clock_tree_built 1
+set mode $::env(HANDOFF_MODE)
+read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+
+set written $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)_$mode.sdc
+write_sdc -no_timestamp $written
+puts "handoff: $written"
