@@ -144,11 +144,12 @@ Closed at this point:
 Open:
 
 - the items above, in `signoff/pending`;
-- `make handoff` as a whole: its views (GDS, LEF, Liberty at SS and FF from
-  one session each, netlist, SPEF, SDCs, spare-cell map) were built from run
-  011's router database by the target's own steps, run by hand, since its
-  `finish` prerequisite would have rerun the ECO stage while that was being
-  changed;
+- `make handoff` as a whole, for either revision, since neither final
+  database exists yet. The base's views (GDS, LEF, Liberty at SS and FF
+  from one session each, netlist, SPEF, SDC per mode, spare-cell map,
+  manifest) were written by the target's own view step from run 013's
+  routed database as a stand-in, in 7.6 minutes on 2 threads
+  (`runs/021-handoff-views.rst`). The respin's folder has not been written;
 - the metal-only respin: its routed database and GDS, the rest of its sign-off
   configuration (started with its design, bench, crossings and frozen
   layers), equivalence proof and base-layer XOR. Its RTL and bench are
@@ -209,7 +210,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
 | `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells) and the clock measurement |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
-| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
+| `make handoff` | the hand-off of both revisions in `build/handoff/cclm_sync` and `build/handoff/cclm_sync_respin` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode, spare-cell map, manifest; the respin script and its inputs); `make handoff-cclm_sync` or `make handoff-cclm_sync_respin` for one. Each builds its final database first when it is missing or out of date |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
