@@ -1,65 +1,102 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places two ``cclm_sync`` instances, one
-in each decoder core. Ports and registers are in the interface document,
-behavior in the specification.
+``cclm_sync`` is a hard block of the SoC's decoder core, one instance in each
+of the two cores, between the intra reconstruction engines (west) and the
+deblocking filter (east). It comes in two revisions with the same cell name,
+pins and outline:
 
-Clocks and resets
------------------
+* ``cclm_sync``, the base revision that the first wafers carry;
+* ``cclm_sync_respin``, the next stepping, made from the base's final
+  database by a metal-only change on spare cells. Only V1 and the layers
+  above it differ from the base.
 
-* ``clk`` runs at 1.1 GHz (909 ps) and ``hclk`` at 400 MHz (2.5 ns). The two are
-  asynchronous; every crossing is inside the block, so the SoC needs no
-  constraint between them beyond declaring them asynchronous.
-* ``rst_n`` and ``hresetn`` are asserted asynchronously and released inside the
-  block through two-stage synchronizers. Hold each for at least three cycles of
-  its running clock. Either can be asserted alone; the specification states
-  what each does.
-* In scan shift both clocks run at 100 MHz from their own pins, with
-  ``scan_en`` = 1 and ``test_mode`` = 1.
+The respin frees a region's downsampled-luma context after the last CCLM
+read of it, and adds the sticky ordering-error flag ``EVENTS[1]``, which is
+read and cleared over AHB and ORed into ``irq``. A SoC netlist instantiates
+``cclm_sync`` for either revision and loads the views of the one it builds.
+Ports and registers are specified in the interface document, behavior in
+the specification.
 
-Port timing
------------
+Pins and budgets
+----------------
 
-The block's budgets count from the mean clock arrival at its registers, so the
-SoC's clock tree should reach the block's clock pins balanced with the
-neighbors' registers.
+Every ``rec_`` pin is on the west edge and every ``dbf_`` pin on the east
+edge, both on M4. Clocks, resets, AHB, ``irq`` and the test ports are on the
+south edge on M5, with the AHB group toward the south-west. The die is
+218.916 x 136.89 um, 1.6:1 with its long side west to east. Signals route on
+M2 to M7 inside the block, and M8 and M9 carry the supply straps that are
+its supply pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - pins
+     - edge
+     - count
      - input delay
      - output delay
      - load
-   * - ``rec_*`` (west)
+   * - ``rec_luma_*``, ``rec_cdesc_*``, ``rec_cdata_*``
+     - west
+     - 183, 27, 46
      - 360 ps
      - 360 ps
      - 5 fF
-   * - ``dbf_*`` (east)
+   * - ``dbf_luma_*``, ``dbf_chroma_*``
+     - east
+     - 183, 54
      - 410 ps
      - 410 ps
      - 15 fF
    * - AHB and ``irq``
+     - south
+     - 95
      - 1.25 ns
      - 1.25 ns
      - 5 fF
-   * - ``scan_*``, ``test_mode``
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - south
+     - 4
+     - resets: one period into their synchronizers
+     -
+     - 5 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 18
      - 25% of the period
      - 25% of the period
      - 5 fF
 
-Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R``.
+The counts are those of the abstract written in run 021 (610 signal pins).
+Budgets count from the mean clock arrival at the block's registers, and
+inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``. In ``shift`` every
+functional port has 2.5 ns each way.
 
 Same-cycle port paths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rec_luma_ready`` depends on ``rec_luma_first`` of the same cycle, since a
-first block waits for a free slot. No other output depends on an input of
-the same cycle, and ``rec_cdesc_ready`` is a register output with the reset
-gate. The luma path leaves 162 ps at SS inside the block between the 360 ps
-budgets, so the reconstruction engines must drive ``rec_luma_first`` from a
-register at their edge and take ``rec_luma_ready`` into a register.
+One output depends on an input of the same cycle: ``rec_luma_ready`` follows
+``rec_luma_first``, because a region's first block waits for a free slot.
+Between the two 360 ps budgets the path has 909 - 360 - 360 - 27 = 162 ps at
+SS for the block's input buffer, logic and output buffer. The reconstruction
+engines must therefore drive ``rec_luma_first`` from a register at their edge
+and take ``rec_luma_ready`` into a register.
+
+Every other output comes from registers. The handshake outputs
+(``rec_cdesc_ready``, a register output since commit ``350309b``,
+``rec_cdata_ready``, both ``dbf_`` valids, ``hreadyout`` and ``irq``) are also
+gated by the reset synchronizer of their clock. The resets clear those
+synchronizers asynchronously, so ``rst_n`` and ``hresetn`` reach the gated
+outputs without a clock edge. OpenSTA does not time that clear arc.
+
+A timing view shows each same-cycle path as a combinational arc. The views
+of run 021 were written from run 013's routed database, whose RTL (commit
+``fae472b``) predates the register ready, so they still hold six arcs into
+``rec_cdesc_ready`` (from ``rec_cdesc_tag``, ``rec_luma_valid``,
+``rec_luma_first`` and ``rec_luma_tag``) beside the one into
+``rec_luma_ready`` (121 ps at SS and 73 ps at FF into 5 fF). A view of the
+current RTL has the last arc alone.
 
 Descriptor port
 ~~~~~~~~~~~~~~~
@@ -93,22 +130,67 @@ owners this means:
   ``held_unstarted`` set, and in the respin it sets ``EVENTS[1]`` and raises
   ``irq``.
 
-Pins and floorplan
-------------------
+Clocks, resets and scan
+-----------------------
 
-Every ``rec_`` pin is on the west edge and every ``dbf_`` pin on the east edge.
-AHB, ``irq``, test ports, clocks and resets are on the south edge, with the AHB
-group toward the south-west. The outline is 1.6:1 with its long side west to
-east. Signals route on M2 to M7; M8 and M9 carry the power straps that are the
-block's supply pins, on which the SoC grid lands. The final outline is fixed at
-RTL freeze.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - clock
+     - period
+     - reset
+     - scan chains
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - ``rst_n``
+     - 1 to 7
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - ``hresetn``
+     - 0
 
-The block's static IR-drop limit is 2% of the supply on each rail, with each
-above-row memory at 3 mW and each region memory at 2 mW. Drops of the SoC grid
-and of the block add, so the SoC's share must leave the block its 2%.
+* The two clocks are asynchronous. Every crossing is inside the block and
+  bounded there, so the SoC declares them asynchronous and needs no other
+  constraint between them.
+* ``rst_n`` and ``hresetn`` are asserted asynchronously and released inside
+  the block through two-stage synchronizers. Hold each for at least three
+  cycles of its running clock. Either can be asserted alone, and the
+  specification states what each does.
+* ``hresetn`` must be released in step with ``hclk``, as AHB-Lite requires.
+  An address phase at the second ``hclk`` edge after the release is held and
+  completed with one extra wait state. One at the first edge, which only a
+  manager released before the block can issue, is ignored.
+* In ``shift`` both clocks run at 100 MHz from their own pins, with
+  ``scan_en`` = 1 and ``test_mode`` = 1. The logic does not read
+  ``test_mode``, which is kept for the SoC's test controller. Chain 0 holds
+  the ``hclk`` flops and chains 1 to 7 the ``clk`` flops, spare flops
+  included (49 and 1,819 to 1,825 flops in run 010). The reset
+  synchronizers' flops are the only unscanned registers.
+* ASAP7's scan flop has only an inverted output, so every flop of a chain
+  inverts what it passes on, and repair may have added inverters between
+  them. The pattern source takes each chain's inversion from the netlist.
+
+Power and IR drop
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Their pins are the grid's
+top straps: on M9 upright, 1.6 um wide at a 10.8 um pitch, 20 of each net,
+and on M8 across, 12 of ``VDD`` and 13 of ``VSS``. The SoC grid lands on the
+M9 straps.
+
+Sign-off holds the static drop to 2% of the supply on each rail. It feeds
+each net over its M9 pins along their whole length and takes the power of
+the bench's workload at the typical corner, with each above-row memory at
+3 mW and each region memory at 2 mW. Drops add across the hierarchy, so the
+SoC must keep the drop of its own grid down to the M9 straps within a budget
+of its own, outside the block's 2%, and must feed every M9 strap. Fewer
+straps, or feeds at points only, raise the drop inside the block above what
+sign-off measures.
+
+Run 011 measured 2.15% on ``VDD`` and 2.16% on ``VSS`` at a region memory
+(``u_ds_ram2``), over the limit, with the workload at 86.4 mW. The grid has
+changed since (M5 straps fed every 10.8 um instead of 21.6 um, with the M8
+and M9 straps at that pitch) and no run has measured it yet.
 
 Memories
 --------
@@ -118,46 +200,180 @@ The ten memories are ASAP7 platform macros (``fakeram_256x64`` and
 and every figure that rests on them is an estimate. The block ships its own
 simulation models of both macros (``tb/models``), because the platform's model
 of ``fakeregfile_128x64`` does not have the pins of its LEF and Liberty, and
-its model of ``fakeram_256x64`` ORs a write into the old word.
+its model of ``fakeram_256x64`` ORs a write into the old word. The GDS holds
+the memories as empty cells, since the platform has no layout for them.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base revision to ``build/handoff``:
+``make handoff`` writes both revisions, each into a folder of its own
+(``build/handoff/cclm_sync`` and ``build/handoff/cclm_sync_respin``), and
+``make handoff-cclm_sync`` or ``make handoff-cclm_sync_respin`` writes one.
+The base target first brings the final database up to date (``make
+finish``). The respin target runs ``make respin`` on the base's final
+database whenever the respin's result is missing or older than that database
+or the respin's own scripts. A revision whose final database, GDS, netlist
+or SPEF is missing stops the target with a message that names the revision
+and the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file (``REV`` is the revision)
+     - contents
+   * - ``REV.gds``
+     - layout of the final database, top cell ``cclm_sync``
+   * - ``REV.lef``
+     - abstract: signal pins on the edges, ``VDD`` and ``VSS`` on their M8
+       and M9 straps, obstructions over the whole block on M1 to M9, so no
+       SoC wire crosses the block
+   * - ``REV_ss.lib``, ``REV_ff.lib``
+     - timing views of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V)
+   * - ``REV.v``
+     - final netlist, without fill, tap and decap cells
+   * - ``REV_ss.spef``, ``REV_ff.spef``
+     - parasitics extracted from the final layout
+   * - ``REV_func.sdc``, ``REV_shift.sdc``
+     - constraints of each mode, written on the final database
+   * - ``REV_spare_cells.csv``
+     - spare-cell map: group, kind, instance, cell, place, state (free or
+       taken), the net that a taken spare drives (for a flop, its D net) and
+       the inputs of every spare
+   * - ``manifest.txt``
+     - SHA-256, size in bytes and path of every other file in the folder
+   * - ``respin/`` (respin only)
+     - the respin script and what it reads and wrote, below
+
+ASAP7 in this flow has one extraction rule set, so the SS and FF parasitics
+are the same file under two names, as their equal SHA-256 in the manifest
+shows.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty file holds one corner and was written in a session with that
+corner alone, because with both loaded the fast view takes the slow corner's
+clock-to-output. Load each into its own corner of the SoC's timer
+(``read_liberty -corner``), never both into one.
+
+* The views model ``func``. They come from the ``func`` constraints without
+  their driving cells, since the view would otherwise carry the input
+  driver's delay in every arc and the SoC's timer adds its own driver on
+  top. Port delays, loads and derates are not in the views, so the SoC's
+  derates apply to the block's arcs as to any cell.
+* The arcs count from the clock pins and carry the block's clock tree, with
+  source latency 0. Clock-to-output and setup and hold arcs include the
+  insertion delay to the registers, and each clock pin gives its range as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``. The SoC's tree should
+  therefore reach the block's clock pin earlier than its neighbours'
+  registers by about the block's mean insertion delay, which is where the
+  port budgets count from.
+* ``VDD`` and ``VSS`` are supply pins (``pg_pin``) at the library's voltage.
+  ``write_timing_model`` lists them as signal inputs, and the script
+  rewrites them.
+* The shift mode has no view. Its constraints are in ``REV_shift.sdc`` for
+  timing the block flat.
+
+From run 021, on a stand-in for the base's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mean insertion delay of ``clk`` at the registers
+     - 284.5 ps
+     - 174.3 ps
+   * - ``clk`` clock tree path, min to max
+     - 164.5 to 340.3 ps
+     - 104.5 to 214.7 ps
+   * - mean insertion delay of ``hclk``
+     - 44.8 ps
+     - 29.1 ps
+   * - clock-to-output from ``clk`` into 5 fF
+     - 408.7 to 645.2 ps
+     - 238.9 to 372.6 ps
+   * - clock-to-output from ``hclk`` into 5 fF
+     - 247.6 to 368.4 ps
+     - 132.1 to 198.4 ps
+
+Constraints and netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of each mode are read from the block's own source on the
+final database with the built tree, and written out by the timer. The source
+takes its port budgets from the tree's mean arrival through the sign-off
+tool's helper and finds its objects through a name lookup. The written file
+names the register that each budget counts from (``-reference_pin``) and
+needs neither. With the netlist and the SPEF it times the block flat inside
+the SoC, one corner a session.
+
+Respin script
+~~~~~~~~~~~~~
+
+The respin's folder holds the script that made it and its inputs:
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``cclm_sync.gds``
-     - layout, streamed from the final database (the memories are empty
-       cells, since the platform ships no layout for them)
-   * - ``cclm_sync.lef``
-     - abstract, with the M8 and M9 supply straps as pins
-   * - ``cclm_sync_ss.lib``, ``cclm_sync_ff.lib``
-     - timing views, each written in a session with its corner alone
-   * - ``cclm_sync.v``
-     - final netlist, physical cells left out
-   * - ``cclm_sync.spef``
-     - parasitics extracted from the final layout
-   * - ``func.sdc``, ``shift.sdc``, ``matching.tcl``
-     - constraints of each mode; ``func.sdc`` takes its port budgets from
-       the built tree's mean arrival through the sign-off tool's helper
-   * - ``spare_cells.csv``
-     - the spare-cell map: group, cell, place, state (free or taken), the
-       net that a taken spare drives (for a flop, its D net) and the inputs
-       of every spare
+   * - ``respin.tcl``
+     - the respin: plan, reconnection of spares and pins, incremental
+       routing
+   * - ``respin_dry_run.tcl``
+     - resolves the changes on the database and chooses the spares
+   * - ``respin_changes.tcl``
+     - the two changes at gate level
+   * - ``respin_a_free_at_reads_done.patch``, ``respin_b_order_error.patch``
+     - the RTL changes that the gates implement
+   * - ``respin_check.tcl``
+     - compares every cell of the result with the base
+   * - ``cclm_sync_base.odb``, ``cclm_sync_base.sdc``
+     - the base's final database and its constraints, which the script reads
+   * - ``6_0_respin.log``, ``respin_nets.txt``
+     - the run's log, with the spares that each change takes, and the nets it
+       touched
 
-The respin is made by ``make respin`` on the base's final database
-(``flow/respin.tcl``), which changes only V1 and the layers above it. Its
-views follow when it is built on the base of record. Its spare-cell map
-shows the spares that it takes.
+The scripts run inside the flow (``make respin RESPIN_BASE=FOLDER`` in this
+repository). The spare-cell map of the respin marks the spares taken.
 
-Resets
-------
+What is tested
+~~~~~~~~~~~~~~
 
-``hresetn`` must be released in step with ``hclk``, as AHB-Lite requires. An
-address phase at the second ``hclk`` edge after the release is held and
-completed with one extra wait state; one at the first edge, which only a
-manager released before the block can issue, is ignored.
+No final database of the current RTL exists yet, so run 021 ran the view
+scripts on run 013's routed database (``5_3_fillcell``, commit ``ad3f5b9``,
+RTL of ``fae472b``) with its extracted SPEF, as a stand-in for the base's.
+Each session took 1.3 to 2.2 minutes and at most 1.5 GB on two threads,
+and the whole target 7.6 minutes. The
+FF view has the smaller clock-to-output on each of its 540 arcs. The
+abstract is 218.916 x 136.89 um, with every ``rec_`` pin on the west edge,
+every ``dbf_`` pin on the east edge and the rest on the south edge. The
+respin's folder has not been written, because no routed respin exists. Its
+target was seen to stop with its message on the missing database.
+
+What is not signed off
+----------------------
+
+The block is not signed off, and the views come from databases that are not.
+The open items, each with its figure in the project's pending list, are:
+
+* setup and hold slack (run 011: setup -10.9 ps in ``func`` at SS, hold
+  -1.3 ps; run 013, routed, flow timing: setup -5.7 ps at the old
+  ``rec_cdesc_ready``, hold +1.8 ps, its ECO unfinished; run 019 with the
+  register ready meets setup at global routing, +6.9 ps);
+* clock slew of 94.7 ps at TT on 63 spare flops' clock pins (60 allowed),
+  run 011;
+* 28 pins over the 0.32 ns slew limit and 6 scan ports without a buffer,
+  run 011;
+* static IR drop of 2.15% and 2.16%, run 011, above;
+* DRC: 86 markers of M6.W.2 at the grid's via stacks, run 011;
+* equivalence of the final netlist with the RTL, shown on a synthesized
+  netlist only;
+* the respin: no routed respin database or GDS yet, and so no sign-off, no
+  equivalence proof and no XOR of the layers below V1 against the base;
+* 61,710 placed cells in run 013 against the estimate of 48,000.
+
+The memories' figures are estimates throughout, since they rest on typical
+Liberty.
