@@ -314,7 +314,9 @@ respin-spare-cells:
 # own under build/handoff: GDS, abstract LEF, netlist, a timing view and a
 # SPEF for SS and FF, the constraints of each mode, the spare-cell map and
 # a manifest. Every view comes from a session of its own, one corner or one
-# mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). ASAP7 has
+# mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). The mode
+# sessions load both corners, so that each port budget counts from the
+# register nearest the mean clock arrival at SS and FF alike. ASAP7 has
 # one extraction rule set, so both corners take the same SPEF, under a name
 # for each. The respin's folder also holds the respin script, what it reads
 # and what it wrote.
@@ -362,9 +364,9 @@ handoff-views:
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_fast \
 	  CORNERS=fast $(REVISION_ENV)
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_func \
-	  CORNERS=slow HANDOFF_MODE=func $(REVISION_ENV)
+	  CORNERS='slow fast' HANDOFF_MODE=func $(REVISION_ENV)
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_shift \
-	  CORNERS=slow HANDOFF_MODE=shift $(REVISION_ENV)
+	  CORNERS='slow fast' HANDOFF_MODE=shift $(REVISION_ENV)
 	CHECK_DB=$(abspath $(REVISION_RESULTS))/6_final.odb SPARE_MAP=$(abspath $(REVISION_DIR))/$(REVISION)_spare_cells.csv \
 	  openroad -no_init -exit -threads 1 scripts/spare_cells.tcl > $(HANDOFF_LOGS)/handoff_$(REVISION)_spares.log 2>&1 \
 	  || { tail -10 $(HANDOFF_LOGS)/handoff_$(REVISION)_spares.log; exit 1; }

@@ -9,6 +9,8 @@ read_spef $::env(HANDOFF_SPEF)
 # the mode's constraints are read with the tree marked as built. The file
 # written from them names the register that each budget counts from, and
 # needs neither the name lookup nor the sign-off helper that the source reads.
+# With both corners loaded, that register is the one nearest the mean at
+# either corner.
 set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
