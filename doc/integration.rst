@@ -6,7 +6,7 @@ of the two cores, between the intra reconstruction engines (west) and the
 deblocking filter (east). It comes in two revisions with the same cell name,
 pins and outline:
 
-* ``cclm_sync``, the base revision that the first wafers carry;
+* ``cclm_sync``, the base revision, which the first wafers carry.
 * ``cclm_sync_respin``, the next stepping, made from the base's final
   database by a metal-only change on spare cells. Only V1 and the layers
   above it differ from the base.
@@ -228,7 +228,7 @@ and the file.
        and M9 straps, obstructions over the whole block on M1 to M9, so no
        SoC wire crosses the block
    * - ``REV_ss.lib``, ``REV_ff.lib``
-     - timing views of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V)
+     - timing views of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``REV.v``
      - final netlist, without fill, tap and decap cells
    * - ``REV_ss.spef``, ``REV_ff.spef``
@@ -302,12 +302,15 @@ Constraints and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The constraints of each mode are read from the block's own source on the
-final database with the built tree, and written out by the timer. The source
-takes its port budgets from the tree's mean arrival through the sign-off
-tool's helper and finds its objects through a name lookup. The written file
-names the register that each budget counts from (``-reference_pin``) and
-needs neither. With the netlist and the SPEF it times the block flat inside
-the SoC, one corner a session.
+final database with the built tree and both corners, and written out by the
+timer. The source takes its port budgets from the tree's mean arrival
+through the sign-off tool's helper and finds its objects through a name
+lookup. The written file names the register that each budget counts from
+(``-reference_pin``), the one nearest the mean at SS and FF alike, and needs
+neither. With the netlist and the SPEF it times the block flat inside the
+SoC, one corner a session. In run 021 the written ``func`` constraints gave
+the source's worst setup and hold slack at each corner alone, and the reset
+recovery slack within 2.4 ps.
 
 Respin script
 ~~~~~~~~~~~~~
@@ -345,13 +348,16 @@ What is tested
 No final database of the current RTL exists yet, so run 021 ran the view
 scripts on run 013's routed database (``5_3_fillcell``, commit ``ad3f5b9``,
 RTL of ``fae472b``) with its extracted SPEF, as a stand-in for the base's.
-Each session took 1.3 to 2.2 minutes and at most 1.5 GB on two threads,
-and the whole target 7.6 minutes. The
-FF view has the smaller clock-to-output on each of its 540 arcs. The
+Each session took 1.5 to 2.3 minutes and at most 1.8 GB on two threads,
+and the whole target 8 minutes. The FF view has the smaller clock-to-output
+on each of its 540 arcs. The
 abstract is 218.916 x 136.89 um, with every ``rec_`` pin on the west edge,
-every ``dbf_`` pin on the east edge and the rest on the south edge. The
-respin's folder has not been written, because no routed respin exists. Its
-target was seen to stop with its message on the missing database.
+every ``dbf_`` pin on the east edge and the rest on the south edge. No
+routed respin exists, so its views have not been written. Its script folder
+was written from the respin script run on the same stand-in without
+detailed routing (15 spares taken, 43 nets touched, every cell of the base
+unchanged), and the target was seen to stop with its message on the missing
+respin database.
 
 What is not signed off
 ----------------------
@@ -359,20 +365,21 @@ What is not signed off
 The block is not signed off, and the views come from databases that are not.
 The open items, each with its figure in the project's pending list, are:
 
-* setup and hold slack (run 011: setup -10.9 ps in ``func`` at SS, hold
-  -1.3 ps; run 013, routed, flow timing: setup -5.7 ps at the old
-  ``rec_cdesc_ready``, hold +1.8 ps, its ECO unfinished; run 019 with the
-  register ready meets setup at global routing, +6.9 ps);
-* clock slew of 94.7 ps at TT on 63 spare flops' clock pins (60 allowed),
-  run 011;
-* 28 pins over the 0.32 ns slew limit and 6 scan ports without a buffer,
-  run 011;
-* static IR drop of 2.15% and 2.16%, run 011, above;
-* DRC: 86 markers of M6.W.2 at the grid's via stacks, run 011;
-* equivalence of the final netlist with the RTL, shown on a synthesized
-  netlist only;
-* the respin: no routed respin database or GDS yet, and so no sign-off, no
-  equivalence proof and no XOR of the layers below V1 against the base;
+* Setup and hold slack. Run 011 missed setup by 10.9 ps in ``func`` at SS
+  and hold by 1.3 ps. Run 013, routed, missed setup by 5.7 ps at the old
+  ``rec_cdesc_ready`` in flow timing, with hold at +1.8 ps and its ECO
+  unfinished. Run 019, with the register ready, met setup at global routing
+  (+6.9 ps).
+* Clock slew of 94.7 ps at TT on 63 spare flops' clock pins in run 011,
+  against 60 ps.
+* 28 pins over the 0.32 ns slew limit and 6 scan ports without a buffer in
+  run 011.
+* The static IR drop of run 011, above.
+* 86 DRC markers of M6.W.2 at the grid's via stacks in run 011.
+* Equivalence of the final netlist with the RTL, so far shown on a
+  synthesized netlist only.
+* The respin has no routed database or GDS yet, and so no sign-off, no
+  equivalence proof and no XOR of the layers below V1 against the base.
 * 61,710 placed cells in run 013 against the estimate of 48,000.
 
 The memories' figures are estimates throughout, since they rest on typical

@@ -148,7 +148,7 @@ Open:
   database exists yet. The base's views (GDS, LEF, Liberty at SS and FF
   from one session each, netlist, SPEF, SDC per mode, spare-cell map,
   manifest) were written by the target's own view step from run 013's
-  routed database as a stand-in, in 7.6 minutes on 2 threads
+  routed database as a stand-in, in 8 minutes on 2 threads
   (`runs/021-handoff-views.rst`). The respin's folder has not been written;
 - the metal-only respin: its routed database and GDS, the rest of its sign-off
   configuration (started with its design, bench, crossings and frozen
