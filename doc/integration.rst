@@ -268,9 +268,10 @@ clock-to-output. Load each into its own corner of the SoC's timer
   therefore reach the block's clock pin earlier than its neighbours'
   registers by about the block's mean insertion delay, which is where the
   port budgets count from.
-* ``VDD`` and ``VSS`` are supply pins (``pg_pin``) at the library's voltage.
-  ``write_timing_model`` lists them as signal inputs, and the script
-  rewrites them.
+* ``VDD`` and ``VSS`` are supply pins (``pg_pin``) at the library's voltage,
+  and the cell's area is the outline, 29,967.4 um2. ``write_timing_model``
+  lists the supplies as signal inputs and gives the sum of the cells' area
+  (14,755.9 um2 in run 021), so the script rewrites both.
 * The shift mode has no view. Its constraints are in ``REV_shift.sdc`` for
   timing the block flat.
 

@@ -53,6 +53,16 @@ foreach {pin type level} [list VSS primary_ground 0.0 VDD primary_power $voltage
   }
   regsub {\n  nom_voltage\s*: [0-9.]+;\n} $text "&  voltage_map ($pin, $level);\n" text
 }
+
+# AREA
+# The model's area is the sum of its cells', about half the outline. A SoC's
+# synthesis counts the block at its outline, so the outline is written.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format "%.3f" [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {[regsub {\n    area : [0-9.]+ *;?\n} $text "\n    area : $outline;\n" text] != 1} {
+  error "handoff: $liberty has no cell area"
+}
 set file [open $liberty w]
 puts -nonewline $file $text
 close $file

@@ -181,4 +181,8 @@ Not run
   report, and the stand-in has neither the final stage's ``global_connect``
   nor its own extraction.
 
-The Liberty area is the cell area (14,755.9 um2), not the die's 29,967 um2.
+The Liberty files of ``9a298a6`` give the cell's area as the sum of its
+cells (14,755.9 um2), half the outline's 29,967.4 um2, which a SoC's
+synthesis would count. From the next commit the script writes the outline.
+An SS session with it (1 minute 30 seconds) wrote ``area : 29967.411``,
+which OpenSTA and Yosys read, and the rest of the file unchanged.
