@@ -349,8 +349,8 @@ What is tested
 No final database of the current RTL exists yet, so run 021 ran the view
 scripts on run 013's routed database (``5_3_fillcell``, commit ``ad3f5b9``,
 RTL of ``fae472b``) with its extracted SPEF, as a stand-in for the base's.
-Each session took 1.5 to 2.3 minutes and at most 1.8 GB on two threads,
-and the whole target 8 minutes. The FF view has the smaller clock-to-output
+Each session took about 2 minutes and at most 1.8 GB on two threads, and
+the whole target 8 minutes. The FF view has the smaller clock-to-output
 on each of its 540 arcs. The
 abstract is 218.916 x 136.89 um, with every ``rec_`` pin on the west edge,
 every ``dbf_`` pin on the east edge and the rest on the south edge. No

@@ -14,16 +14,18 @@ and GDS written from it by the flow's own commands (``write_def`` and
 
 The machine was running a full flow run on 12 of its 15 cores at the same
 time, and the hand-off ran on 2 threads (``HANDOFF_CORES``). We ran the
-target at commit ``94ae0b4``, whose mode sessions loaded SS alone, and again
-at ``9a298a6``, whose mode sessions load SS and FF.
+target at commit ``94ae0b4``, whose mode sessions loaded SS alone, at
+``9a298a6``, whose mode sessions load SS and FF, and at ``8066d33``, which
+writes the outline as the Liberty area.
 
 Result
 ------
 
-At ``9a298a6`` the target wrote the ten files of the base revision in 7
-minutes 55 seconds, at most 1.76 GB resident (7 minutes 38 seconds and
-1.52 GB at ``94ae0b4``). Each time below runs from the end of the step
-before, the flow's make included:
+At ``8066d33`` the target wrote the ten files of the base revision in 8
+minutes 8 seconds, at most 1.77 GB resident (7 minutes 38 seconds and 1.52
+GB at ``94ae0b4``, 7 minutes 55 seconds and 1.76 GB at ``9a298a6``). Each
+time below runs from the end of the step before, the flow's make
+included:
 
 .. list-table::
    :header-rows: 1
@@ -32,25 +34,27 @@ before, the flow's make included:
      - time
      - log lines
    * - SS view and abstract
-     - 1 min 31 s
+     - 2 min 7 s
      - mean latency of ``clk`` 284.5 ps, of ``hclk`` 44.8 ps
    * - FF view
      - 1 min 54 s
      - mean latency of ``clk`` 174.3 ps, of ``hclk`` 29.1 ps
    * - ``func`` constraints, SS and FF
-     - 2 min 20 s
+     - 1 min 55 s
      -
    * - ``shift`` constraints, SS and FF
-     - 1 min 54 s
+     - 1 min 55 s
      -
    * - spare-cell map
-     - 15 s
+     - 17 s
      - 1,260 spares in 180 groups, 2.07% of 60,834 instances, 16.0 um, none taken
 
-The Liberty files, abstract, netlist, GDS and SPEF of both runs have the
-same SHA-256. The two SPEF files carry the same one (``7bd9af5f...``), as
-expected with one extraction rule set. The written constraints differ only
-in the order of their memory derates.
+The abstract, netlist, GDS and SPEF of the three runs have the same
+SHA-256, and so do the Liberty files but for the area line of ``8066d33``.
+The two SPEF files carry the same one (``7bd9af5f...``), as expected with
+one extraction rule set. The written constraints of ``9a298a6`` and
+``8066d33`` are the same, and differ from a single session's only in the
+order of their memory derates.
 
 Checks of the views
 -------------------
@@ -183,6 +187,5 @@ Not run
 
 The Liberty files of ``9a298a6`` give the cell's area as the sum of its
 cells (14,755.9 um2), half the outline's 29,967.4 um2, which a SoC's
-synthesis would count. From the next commit the script writes the outline.
-An SS session with it (1 minute 30 seconds) wrote ``area : 29967.411``,
-which OpenSTA and Yosys read, and the rest of the file unchanged.
+synthesis would count. From ``8066d33`` the script writes the outline,
+``area : 29967.411`` in both views, which OpenSTA and Yosys read.
