@@ -145,18 +145,21 @@ Closed at this point:
 Open:
 
 - the items above, in `signoff/pending`;
-- `make handoff` as a whole: its views (GDS, LEF, Liberty at SS and FF from
-  one session each, netlist, SPEF, SDCs, spare-cell map) were built from run
-  011's router database by the target's own steps, run by hand, since its
-  `finish` prerequisite would have rerun the ECO stage while that was being
-  changed;
+- `make handoff` as a whole, for either revision, since neither final
+  database exists yet. The base's views (GDS, LEF, Liberty at SS and FF
+  from one session each, netlist, SPEF, SDC per mode, spare-cell map,
+  manifest) were written by the target's own view step from run 013's
+  routed database as a stand-in, in 8 minutes on 2 threads
+  (`runs/021-handoff-views.rst`). The respin's folder has not been written;
 - the metal-only respin: its routed database and GDS, its sign-off run, the
   equivalence proof and the XOR below V1. `make signoff` now runs all four
-  after the base. The XOR script passes its self-test, but on a respin of
-  the flow's `gcd` example it found M1 changed in 7 places, the landing pads
-  of V1 vias that the router took off or moved, six of them on two clock
-  nets that the change does not touch (Verification, XOR below V1), so the
-  full-size respin is expected to fail it as its routing stands. Its RTL and bench are
+  after the base. The XOR script passes its self-test. On a respin of the
+  flow's `gcd` example (commit 91a2b6a) it found M1 changed in 7 places, the
+  landing pads of V1 vias that the router took off or moved, six of them on
+  two clock nets that the change does not touch (Verification, XOR below V1).
+  With V1 held inside the pins' M1 and the clock nets at the default rule
+  (497b2bd), the same respin of `gcd` left every layer below V1 as it was;
+  the full-size respin has not run. Its RTL and bench are
   patches in `eco/`, whose copy passes all 12 bench runs with 100% line and
   branch coverage and 26 of 30 and 16 of 20 mutants on b8986d9
   (`runs/017-respin-bench.rst`); one hand mutant of the changed logic, a
@@ -218,7 +221,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement and `make signoff-respin`, each run whatever the one before gave, and the verdicts of both revisions at the end |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run signoff/cclm_sync_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
-| `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
+| `make handoff` | the hand-off of both revisions in `build/handoff/cclm_sync` and `build/handoff/cclm_sync_respin` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode, spare-cell map, manifest; the respin script and its inputs); `make handoff-cclm_sync` or `make handoff-cclm_sync_respin` for one. Each builds its final database first when it is missing or out of date |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
