@@ -110,8 +110,14 @@ region's first luma block was accepted one cycle later. For the engine
 owners this means:
 
 * A descriptor offered with its region's first luma block is accepted in
-  that cycle again, so an engine that offers both together and moves on
-  when both have transferred keeps 256 cycles a region.
+  that cycle again when the port register has room. When the descriptor
+  queue is full the descriptor waits, and an engine that holds its next
+  luma block until the descriptor has transferred loses those cycles. The
+  bench's case ``start_together`` met a full queue at 11 of 16 region
+  starts at four lanes, and chroma took 522.43 cycles a region against
+  513.71 with free luma offers (commit ``ea03e15``). Such an engine also
+  makes luma wait on the descriptor port, which the interface forbids, so
+  the luma engine must go on offering whatever the descriptor engine does.
 * An engine may wait for ready before it raises valid without risk of the
   deadlock of design review R17. Raising valid without waiting, and holding
   it with the descriptor until the transfer, is still the rule of the
