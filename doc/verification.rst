@@ -563,8 +563,9 @@ Not covered
   region starts of case ``workload``. Such an engine also holds its first
   luma block until the descriptors before it have transferred, which is luma
   waiting on the descriptor port, and the chroma rate fell from 513.71 to
-  522.43 cycles a region. No document states that cost yet. The case was not
-  run at 8 lanes, where the chroma and so the queue move twice as fast.
+  522.43 cycles a region. The integration notes state that cost since
+  commit ``4c8d101``. The case was not run at 8 lanes, where the chroma and
+  so the queue move twice as fast.
 * Case ``luma_behind_descriptor`` holds the forbidden tie for 1,000 cycles,
   so "stops for good" is shown for that bound only.
 * The port-room descriptor ready has been through global routing only

@@ -184,7 +184,8 @@ Open:
   descriptor port has room. At 4 lanes the queue was full at 11 of 16 region
   starts of case `workload`, and the chroma rate fell from 513.71 to 522.43
   cycles a region (case `start_together` of run `review`, CI's bench step on
-  ea03e15), which the integration notes do not say yet;
+  ea03e15). The integration notes now state it and tell the luma engine
+  never to wait on the descriptor port; the case has not run at 8 lanes;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
