@@ -473,10 +473,18 @@ differ in these V1 vias:
   and after. The old and new pads of the three on the clock nets
   ``clknet_0_clk`` and ``clknet_2_1__leaf_clk`` give the other six shapes.
 
-The respin of ``cclm_sync`` routes its touched nets with the same router
-and vias, so we expect the XOR to fail at full size too. It can pass only if
-the routing leaves the wires of untouched nets as they are and a V1 is taken
-off or added only where its pad lies inside the pin's M1.
+The router keeps a V1 pad inside the pin's M1 when it is told to
+(``VIA_IN_PIN_MIN_LAYER`` and ``VIA_IN_PIN_MAX_LAYER`` at M1), but only on
+nets of the default rule. With that setting alone the same respin still
+changed M1 in 4 places, the pads of clock V1 (``clknet_0_clk``) at the
+stubs of two ``BUFx2`` inputs, 0.011 um past the pin, in the base and moved
+in the respin. With the clock nets also routed at the default rule, the
+base and respin of ``gcd`` gave an empty XOR (``XOR BELOW V1 PASS``, 17
+layers) on commit ``497b2bd``'s flow settings, although the router again
+cleared a violation near the change. The flow of ``cclm_sync`` takes both
+settings from that commit on (run 020 is the first to route with them). A
+V1 that the respin moves can then change M1 only where a pin's M1 is
+shorter than the pad, which the XOR would show.
 
 ``make signoff`` runs the self-test on the base's GDS and then the XOR
 after the respin's sign-off run. Neither has run on the design's own GDS,
