@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 019-port-room-ready,2026-12-21,350309b,global route (scratch; 2 threads),6.9,0.0,8.0,0,,61954,
 013-third-signoff,2026-12-21,ad3f5b9,ECO (routed: 0 violations; ECO routing unfinished),-5.7,-5.7,1.8,0,0,61710,
 021-handoff-views,2026-12-21,94ae0b4,hand-off views of the base on run 013's routed database (stand-in; 2 threads),,,,,,,
+022-respin-xor-gcd,2026-12-21,497b2bd,respin of the gcd example (base and respin routed; 2 threads),,,,,0,,
