@@ -21,8 +21,18 @@ set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+# After a batch of swapMaster calls the incremental search kept stale
+# required times: worst_slack read -1,204.1 ps (the arrival itself) where
+# report_checks gave +26.7 ps (run 020). Each judgement starts from a full
+# search.
+proc worst_setup {} {
+  sta::arrivals_invalid
+  return [sta::worst_slack -max]
+}
+
 proc slack_line {label} {
-  puts [format "%s: setup %.1f ps, hold %.1f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+  set setup [worst_setup]
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $label $setup [sta::worst_slack -min]]
 }
 slack_line "routed"
 set setup_before [sta::worst_slack -max]
@@ -56,7 +66,7 @@ proc path_cells {min_max count slack_max} {
 # moves. Registers, clock-tree cells, spares and do-not-touch cells stay, as
 # does a cell whose outputs have less than 10 ps of hold slack.
 set swaps 0
-for {set round 0} {$round < 10 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+for {set round 0} {$round < 10 && [worst_setup] < $setup_margin} {incr round} {
   set changed 0
   foreach cell [path_cells max 200 $setup_margin] {
     lassign $cell inst output
@@ -145,11 +155,11 @@ proc stronger_masters {db master} {
 
 set resized {}
 set hold_floor [expr {min($hold_before, 0.0)}]
-set need_sizing [expr {[sta::worst_slack -max] < $setup_margin}]
+set need_sizing [expr {[worst_setup] < $setup_margin}]
 if {$need_sizing || [llength $delay_cells] > 0} {
   global_route -start_incremental
 }
-for {set round 0} {$round < 4 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+for {set round 0} {$round < 4 && [worst_setup] < $setup_margin} {incr round} {
   set changed 0
   set failing [lmap path_end [find_timing_paths -path_delay max -group_path_count 20 \
                                 -endpoint_path_count 1 -slack_max $setup_margin] {
