@@ -21,3 +21,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 013-third-signoff,2026-12-21,ad3f5b9,ECO (routed: 0 violations; ECO routing unfinished),-5.7,-5.7,1.8,0,0,61710,
 021-handoff-views,2026-12-21,94ae0b4,hand-off views of the base on run 013's routed database (stand-in; 2 threads),,,,,,,
 022-respin-xor-gcd,2026-12-21,497b2bd,respin of the gcd example (base and respin routed; 2 threads),,,,,0,,
+020-fourth-signoff,2026-12-21,03190b7 (routing to finish 50ea570),sign-off (SS; clocks and record open),26.7,0.0,5.8,0,0,65296,9888
