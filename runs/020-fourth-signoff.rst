@@ -176,6 +176,51 @@ estimates of clock wires are pessimistic here), and it cost 9.7 ps of setup.
 It is not in the flow. The fix needs a run from the tree, judged at global
 routing at least.
 
-Not done in this run: the own checks and the respin had not ended when
-this record was written (see the README for what they gave), and
-``signoff run --record``, which needs a passing run.
+Own checks and clock measurement
+--------------------------------
+
+All four own checks passed on the final database: scan shift through the
+eight chains (0 mismatches), the four-state run, floorplan and SLVT (54.0%,
+aspect 1.599, 14.2% SLVT of 64,420 logic cells) and spare cells (1,260 in
+180 groups, 1.96% of 64,420 placed instances, farthest point 16.1 um).
+``make clock-skew`` on the final SPEF, one corner a session, no derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - minimum
+     - mean
+     - maximum
+     - skew
+   * - ``clk`` SS
+     - 12,764
+     - 313.1 ps
+     - 352.6 ps
+     - 399.4 ps
+     - 86.3 ps
+   * - ``clk`` FF
+     - 12,764
+     - 177.9 ps
+     - 204.3 ps
+     - 239.6 ps
+     - 61.7 ps
+   * - ``hclk`` SS
+     - 57
+     - 82.9 ps
+     - 84.3 ps
+     - 85.9 ps
+     - 3.0 ps
+   * - ``hclk`` FF
+     - 57
+     - 45.0 ps
+     - 46.6 ps
+     - 48.1 ps
+     - 3.1 ps
+
+The spread of ``clk`` at SS (86 ps) is about that of run 012's tree (78 ps
+estimated at placement), so the 5,433 hold buffers come from the margin,
+not from a wider tree.
+
+Not done in this run: ``signoff run --record``, which needs a passing run.

@@ -45,6 +45,8 @@ at a time with 5% OCV. The bench figures come from the same `signoff` run.
 | static IR drop | 2% a rail | 1.89% (13.2 mV) | run 020 |
 | power, workload at TT | | 84.3 mW (68.7 mW of it the memories, as Liberty and the specification state) | run 020 |
 | clock skew, port skew | | 85.9 ps, 41.2 ps | run 020 |
+| `clk` insertion delay (min, mean, max) | | 313.1, 352.6, 399.4 ps at SS; 177.9, 204.3, 239.6 ps at FF | run 020, `make clock-skew` |
+| `hclk` insertion delay (min, mean, max) | | 82.9, 84.3, 85.9 ps at SS; 45.0, 46.6, 48.1 ps at FF | run 020, `make clock-skew` |
 | spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 1.96% of 64,420 placed instances, farthest point 16.1 um | run 020, own check |
 | SLVT share | 35% at most | 14.2% of 64,420 logic cells | run 020, own check |
 | line and branch coverage | 90% | 100% and 100% | run 020 |
