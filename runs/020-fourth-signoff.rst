@@ -220,7 +220,7 @@ aspect 1.599, 14.2% SLVT of 64,420 logic cells) and spare cells (1,260 in
      - 3.1 ps
 
 The spread of ``clk`` at SS (86 ps) is about that of run 012's tree (78 ps
-estimated at placement), so the 5,433 hold buffers come from the margin,
-not from a wider tree.
+estimated at placement), which suggests that the 5,433 hold buffers come from the margin
+and not from a wider tree (run 013's routed tree was not measured).
 
 Not done in this run: ``signoff run --record``, which needs a passing run.
