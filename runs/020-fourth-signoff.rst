@@ -123,6 +123,11 @@ drop, DRC, slack, electrical). Open were ``clocks`` and ``record``::
    OPEN  clocks       14 of 16 items passed
          fail slew/func/TT: 78.423 ps (at most 60), u_chroma/u_context/combine[34]$_DFF_P_/CLK; 23 of 12821 pins over
 
+Run once more from a checkout of ``da6e87a``, whose pending list has only
+the clocks and record rows left, on the same database (2,294 s on 6 jobs)::
+
+   SIGNOFF OPEN cclm_sync (not signed off): 27 passed; open: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
