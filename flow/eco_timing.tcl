@@ -363,7 +363,9 @@ proc routing_eco {block delay_cells resized} {
       break
     }
     set blocked {}
-    foreach {line name} [regexp -all -inline {No access point for (\S+/[^/\s]+) } $log] {
+    set lines [concat [regexp -all -inline {No access point for (\S+/[^/\s]+) } $log] \
+                 [regexp -all -inline {Pin (\S+/[^/\s]+) does not have access point} $log]]
+    foreach {line name} $lines {
       set net [net_of_pin $block $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         lappend blocked $net

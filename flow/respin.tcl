@@ -129,7 +129,9 @@ for {set attempt 0} {1} {incr attempt} {
     break
   }
   set blocked {}
-  foreach {line instance pin} [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $log] {
+  set lines [concat [regexp -all -inline {No access point for (\S+)/([^/\s]+) } $log] \
+               [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log]]
+  foreach {line instance pin} $lines {
     set inst [$block findInst $instance]
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
       continue
