@@ -63,9 +63,11 @@ pending list of da6e87a the only failures are:
   All hang on leaves whose flops lie far apart, six of them behind clock
   gates in the neighbor context (`combine_clk`, `chroma_row_clk[...]`), where
   the tree builder stops dividing a branch at 15 sinks and one BUFx12f
-  drives flops up to 85 um apart. A cut of such leaves into groups behind
-  their own buffers is being judged at global routing, and is not in the
-  flow yet;
+  drives flops up to 85 um apart. Since 7dd3f37 the flow cuts such leaves
+  into groups behind their own buffers; from run 020's placement through
+  global routing no flop clock pin is over 60 ps at SS any more (116.8 ps
+  before, `runs/023-wide-clock-leaves.rst`), but no run has routed and
+  signed it off yet;
 - record: the signed-off figures, which need a passing run.
 
 Everything else passes in run 020, the five checks that failed in run 011
@@ -132,7 +134,16 @@ Open:
   written;
 - the metal-only respin: its routed database and GDS, its sign-off run, the
   equivalence proof and the XOR below V1 at full size. `make signoff` runs
-  all four after the base. The XOR script passes its self-test, and on a
+  all four after the base. On run 020's database the respin took 15 of 30
+  spares for change (b) (13 gates and two flops, `spare_03_00_flop` on
+  `hclk`) and 4 pins for change (a), and its detailed routing stopped at
+  70% of the first iteration with DRT-1231 on a net that it does not touch
+  (`u_downsample/g_store[24].entry[8]/SE`). The second attempt in the same
+  session routed the whole block again (20,335 violations after the first
+  iteration, as many as the base's own first routing), so the router had
+  dropped every wire when it stopped. The retry must start a new session
+  from the database before routing; the ECO stage's retry has the same
+  fault. The XOR script passes its self-test, and on a
   respin of the flow's `gcd` example it passes with V1 held inside the pins'
   M1 and the clock nets at the default rule (run 022; it found 7 changed M1
   shapes before). Its RTL and bench are patches in `eco/`, whose copy passes
