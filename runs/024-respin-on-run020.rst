@@ -45,6 +45,30 @@ fault. The retry must instead leave the session, and a new one must start
 from the database written before routing, with the blocked nets' wires
 taken off as well.
 
-Not done: the respin's sign-off run, equivalence, and the XOR below V1 on a
-clean respin, since this respin is not clean; the XOR result on this GDS is
-given below if it ran.
+The respin check passed on the routed database (154,322 instances in
+both, 0 added, removed, resized or moved, no unrouted net), and the flow's
+final report and GDS were written.
+
+XOR below V1
+------------
+
+``scripts/xor_below_v1.py`` on the base's and the respin's final GDS (2
+threads, 2 minutes 22 seconds)::
+
+   19/0     M1 drawing            1486354    1486406     6165
+   xor: layer 19/0 M1 drawing differs in 6165 shapes
+   XOR BELOW V1 FAIL
+
+Every other layer under V1 is the same (20 layers compared). The whole
+block was routed again, so every V1 moved, and on this design some V1 pads
+still lie partly outside their pin's M1 although the router was told to
+keep them inside and no net keeps a non-default rule; on the ``gcd``
+example (run 022) none did. Which pins and vias give the 6,165 shapes was
+not read.
+
+Sign-off of the respin
+----------------------
+
+``signoff run signoff/cclm_sync_respin.toml`` was started on this database
+and stopped after its first checks, when the session ended: lock,
+placement, grid, size and structure passed. The rest did not run.
