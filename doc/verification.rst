@@ -484,7 +484,10 @@ layers) on commit ``497b2bd``'s flow settings, although the router again
 cleared a violation near the change. The flow of ``cclm_sync`` takes both
 settings from that commit on (run 020 is the first to route with them). A
 V1 that the respin moves can then change M1 only where a pin's M1 is
-shorter than the pad, which the XOR would show.
+shorter than the pad, which the XOR would show. On ``cclm_sync`` it did:
+the respin of run 024, whose routing covered the whole block again, changed
+M1 in 6,165 shapes, and the XOR failed. Which pins give them is not yet
+read.
 
 ``make signoff`` runs the self-test on the base's GDS and then the XOR
 after the respin's sign-off run. Neither has run on the design's own GDS,

@@ -144,8 +144,8 @@ Open:
   dropped every wire when it stopped. The retry must start a new session
   from the database before routing; the ECO stage's retry has the same
   fault. The rerouted respin kept 111 violations, and its XOR below V1
-  found 6,165 M1 shapes changed, the pads of moved V1 that reach past their
-  pins (`runs/024-respin-on-run020.rst`). The XOR script passes its self-test, and on a
+  found 6,165 M1 shapes changed, most likely pads of moved V1 that reach
+  past their pins, not yet read (`runs/024-respin-on-run020.rst`). The XOR script passes its self-test, and on a
   respin of the flow's `gcd` example it passes with V1 held inside the pins'
   M1 and the clock nets at the default rule (run 022; it found 7 changed M1
   shapes before). Its RTL and bench are patches in `eco/`, whose copy passes
