@@ -277,6 +277,16 @@ respin-dry-run:
 # then the flow's final report and GDS on the result, which is the fill stage
 # of the flow variant respin. RESPIN_SKIP_ROUTE=1 stops before detailed
 # routing, for a base that is not routed yet (RESPIN_STAGE=5_1_grt).
+# The touched nets are routed in rounds (at most RESPIN_GUARD_ROUNDS), every
+# other net held as special wiring. After each round, scripts/v1_guard.py
+# blocks or keeps the V1 that would change M1; the rounds end when it blocks
+# nothing new. The router does not judge corner spacing against special
+# wiring, so its own checker, with all nets regular again
+# (flow/respin_drc.tcl), lists its markers on the touched nets after the last
+# round. With RESPIN_DRC_BLOCK=1 it also runs after each round and puts a
+# blockage at each marker for the next one, which the trials of run 029
+# did not bring to an end (the blockages closed the access of pins in the
+# spare group of change (b)), so it is off by default.
 RESPIN_BASE       ?= $(RESULTS)
 RESPIN_STAGE      ?= 6_final
 RESPIN_CHANGES    ?= eco/respin_changes.tcl
@@ -285,6 +295,7 @@ RESPIN_CORES      ?= 12
 RESPIN_FLOW        = $(WORK)/results/asap7/cclm_sync/respin
 RESPIN_TECH_LEF    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 RESPIN_GUARD_ROUNDS ?= 6
+RESPIN_DRC_BLOCK   ?= 0
 RESPIN_ORFS        = $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES)
 RESPIN_OUT         = $(RESPIN_FLOW)/$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),respin_connected,6_1_fill).odb
 
@@ -299,14 +310,14 @@ respin:
 ifneq ($(RESPIN_SKIP_ROUTE),1)
 	python3 scripts/def_wiring.py hold $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
 	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF)
-	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt
-	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt
+	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt $(RESPIN_REPORTS)/respin_drc_rects.txt
+	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_drc_rects.txt
 	set -e; for round in $(shell seq 1 $(RESPIN_GUARD_ROUNDS)); do \
 	  held=$(abspath $(RESPIN_FLOW))/respin_held.def; \
-	  if [ -s $(RESPIN_REPORTS)/respin_v1_blocks.txt ]; then \
+	  if [ -s $(RESPIN_REPORTS)/respin_v1_blocks.txt ] || [ -s $(RESPIN_REPORTS)/respin_drc_rects.txt ]; then \
 	    held=$(abspath $(RESPIN_FLOW))/respin_held_blocked.def; \
 	    python3 scripts/def_wiring.py block $(RESPIN_FLOW)/respin_held.def $(RESPIN_REPORTS)/respin_v1_blocks.txt \
-	      $$held $(RESPIN_TECH_LEF); \
+	      $$held $(RESPIN_TECH_LEF) $(RESPIN_REPORTS)/respin_drc_rects.txt; \
 	  fi; \
 	  if ! $(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin_route_held.tcl) RUN_LOG_NAME_STEM=6_0_respin_route_$$round \
 	    HELD_DEF=$$held HELD_ROUTED_DEF=$(abspath $(RESPIN_FLOW))/respin_routed_$$round.def \
@@ -316,19 +327,26 @@ ifneq ($(RESPIN_SKIP_ROUTE),1)
 	  fi; \
 	  cp $(RESPIN_FLOW)/respin_routed_$$round.def $(RESPIN_FLOW)/respin_routed.def; \
 	  echo "round $$round" >> $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
+	  grep "^respin: .* violations left" $(RESPIN_LOGS)/6_0_respin_route_$$round.log >> $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
 	  status=0; python3 scripts/v1_guard.py $(RESPIN_BASE)/$(RESPIN_STAGE).gds $(RESPIN_BASE)/$(RESPIN_STAGE).def \
 	    $(RESPIN_FLOW)/respin_routed.def $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_REPORTS)/respin_v1_blocks.txt \
 	    $(RESPIN_TECH_LEF) >> $(RESPIN_REPORTS)/respin_v1_guard.rpt || status=$$?; \
 	  tail -4 $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
-	  if [ $$status -eq 0 ] || [ $$status -eq 4 ]; then break; fi; \
-	  if [ $$status -ne 3 ]; then echo "respin: v1_guard failed"; exit 1; fi; \
-	  if [ $$round -eq $(RESPIN_GUARD_ROUNDS) ]; then echo "respin: V1 still blocked after $$round rounds; the XOR below V1 judges"; fi; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 3 ] && [ $$status -ne 4 ]; then echo "respin: v1_guard failed"; exit 1; fi; \
+	  markers=0; \
+	  if [ "$(RESPIN_DRC_BLOCK)" = 1 ]; then \
+	    $(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/respin_round.odb \
+	      RESPIN_APPLY_STEM=6_0_respin_apply_$$round; \
+	    before=$$(wc -l < $(RESPIN_REPORTS)/respin_drc_rects.txt); \
+	    $(MAKE) --no-print-directory respin-drc RESPIN_DRC_DB=$(abspath $(RESPIN_FLOW))/respin_round.odb RESPIN_DRC_STEM=$$round; \
+	    markers=$$(( $$(wc -l < $(RESPIN_REPORTS)/respin_drc_rects.txt) - before )); \
+	  fi; \
+	  if { [ $$status -eq 0 ] || [ $$status -eq 4 ]; } && [ $$markers -eq 0 ]; then break; fi; \
+	  if [ $$round -eq $(RESPIN_GUARD_ROUNDS) ]; then \
+	    echo "respin: V1 blocks or checker markers still new after $$round rounds; the XOR below V1 and the sign-off judge"; fi; \
 	done
-	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin_apply_wires.py) RUN_LOG_NAME_STEM=6_0_respin_apply \
-	  APPLY_DB=$(abspath $(RESPIN_FLOW)/respin_connected.odb) APPLY_DEF=$(abspath $(RESPIN_FLOW)/respin_routed.def) \
-	  APPLY_NETS=$(abspath $(RESPIN_REPORTS)/respin_nets.txt) APPLY_OUT=$(abspath $(RESPIN_FLOW)/6_1_fill.odb) \
-	  APPLY_CHECK=$(abspath $(RESPIN_FLOW)/6_1_fill.def) APPLY_KEEP=$(abspath $(RESPIN_REPORTS)/respin_v1_blocks.txt) \
-	  APPLY_TECH_LEF=$(RESPIN_TECH_LEF)
+	$(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_APPLY_STEM=6_0_respin_apply
+	$(MAKE) --no-print-directory respin-drc RESPIN_DRC_DB=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_DRC_STEM=final
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_FLOW)/6_1_fill.sdc
 endif
 	$(MAKE) --no-print-directory respin-check RESPIN_RESULT=$(RESPIN_OUT) RESPIN_ROUTED=$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),0,1)
@@ -338,6 +356,33 @@ ifneq ($(RESPIN_SKIP_ROUTE),1)
 endif
 	$(MAKE) --no-print-directory respin-spare-cells \
 	  RESPIN_RESULT=$(RESPIN_FLOW)/$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),respin_connected,6_final).odb
+
+# The routed DEF's wires of the touched nets, and the base V1 that the guard
+# keeps, written into the connected database as RESPIN_APPLY_OUT
+.PHONY: respin-apply
+respin-apply:
+	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin_apply_wires.py) RUN_LOG_NAME_STEM=$(RESPIN_APPLY_STEM) \
+	  APPLY_DB=$(abspath $(RESPIN_FLOW)/respin_connected.odb) APPLY_DEF=$(abspath $(RESPIN_FLOW)/respin_routed.def) \
+	  APPLY_NETS=$(abspath $(RESPIN_REPORTS)/respin_nets.txt) APPLY_OUT=$(RESPIN_APPLY_OUT) \
+	  APPLY_CHECK=$(basename $(RESPIN_APPLY_OUT)).def APPLY_KEEP=$(abspath $(RESPIN_REPORTS)/respin_v1_blocks.txt) \
+	  APPLY_TECH_LEF=$(RESPIN_TECH_LEF)
+
+# The router's checker around the touched nets of RESPIN_DRC_DB, with the
+# wires of the routed DEF (flow/respin_drc.tcl): its markers on touched nets
+# go into the guard's report, and their blockages into respin_drc_rects.txt,
+# which the rounds after it use only with RESPIN_DRC_BLOCK=1.
+.PHONY: respin-drc
+respin-drc:
+	python3 scripts/def_wiring.py boxes $(RESPIN_FLOW)/respin_routed.def $(RESPIN_REPORTS)/respin_nets.txt \
+	  $(RESPIN_REPORTS)/respin_boxes.txt
+	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin_drc.tcl) RUN_LOG_NAME_STEM=6_0_respin_drc_$(RESPIN_DRC_STEM) \
+	  DRC_DB=$(RESPIN_DRC_DB) DRC_NETS=$(abspath $(RESPIN_REPORTS))/respin_nets.txt \
+	  DRC_BOXES=$(abspath $(RESPIN_REPORTS))/respin_boxes.txt \
+	  DRC_REPORT=$(abspath $(RESPIN_REPORTS))/respin_check_$(RESPIN_DRC_STEM) \
+	  DRC_RECTS=$(abspath $(RESPIN_REPORTS))/respin_drc_rects.txt
+	@echo "check $(RESPIN_DRC_STEM)" >> $(RESPIN_REPORTS)/respin_v1_guard.rpt
+	grep "^respin_drc:" $(RESPIN_LOGS)/6_0_respin_drc_$(RESPIN_DRC_STEM).log >> $(RESPIN_REPORTS)/respin_v1_guard.rpt
+	@tail -1 $(RESPIN_REPORTS)/respin_v1_guard.rpt
 
 # Every cell of the base keeps its master, place and orientation in
 # RESPIN_RESULT, and with RESPIN_ROUTED=1 no net is left without wires.
@@ -383,7 +428,8 @@ handoff-cclm_sync: finish
 # The respin is made again whenever the base's final database or the respin's
 # own inputs are newer than its result.
 RESPIN_INPUTS = $(RESPIN_CHANGES) flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl \
-                flow/respin_route_held.tcl flow/respin_apply_wires.py scripts/def_wiring.py scripts/v1_guard.py
+                flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
+                scripts/v1_guard.py
 
 $(RESPIN_FLOW)/6_final.odb: $(STAMPS)/finish.done $(RESPIN_INPUTS)
 	$(MAKE) --no-print-directory respin
@@ -431,8 +477,8 @@ handoff-views:
 RESPIN_LOGS    = $(WORK)/logs/asap7/cclm_sync/respin
 RESPIN_REPORTS = $(WORK)/reports/asap7/cclm_sync/respin
 RESPIN_SCRIPT  = flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl $(RESPIN_CHANGES) \
-                 flow/respin_route_held.tcl flow/respin_apply_wires.py scripts/def_wiring.py scripts/v1_guard.py \
-                 $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
+                 flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
+                 scripts/v1_guard.py $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
 RESPIN_RECORD  = $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_LOGS)/6_0_respin.log \
                  $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt
 
@@ -446,6 +492,7 @@ handoff-respin-script:
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(REVISION_DIR)/respin/cclm_sync_base.odb
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(REVISION_DIR)/respin/cclm_sync_base.sdc
 	cp $(RESPIN_LOGS)/6_0_respin.log $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_REPORTS)/respin_v1_blocks.txt \
+	  $(RESPIN_REPORTS)/respin_drc_rects.txt \
 	  $(RESPIN_REPORTS)/respin_v1_guard.rpt $(REVISION_DIR)/respin/
 
 # Size and SHA-256 of every file in the revision's folder

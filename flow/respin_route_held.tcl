@@ -7,7 +7,9 @@
 # stand 0.011 um past the cell's M1), so only held nets keep the layers below
 # V1 as they are. The touched nets' own V1 can land at such a pin too;
 # scripts/v1_guard.py finds them after routing, and the next round routes
-# from the same DEF with a V1 blockage at each (make respin).
+# from the same DEF with a V1 blockage at each (make respin). Held neighbours
+# that the router's checker named after a round (flow/respin_drc.tcl) come
+# as regular wiring beside the touched nets, with their base wires.
 #   HELD_DEF         the DEF with the held nets
 #   HELD_ROUTED_DEF  the DEF written after detailed routing
 #   HELD_DRC         the router's violation report
@@ -49,10 +51,20 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend arguments -verbose 1 -drc_report_iter_step 5 -output_drc $::env(HELD_DRC)
+# A violation that the router cannot mend (a V1 blockage of scripts/
+# v1_guard.py on a pin's only access) kept a trial round of the respin going
+# for 43 minutes through the stubborn-tile iterations; the rounds after it
+# judge what is left, so the session stops at 24 iterations.
+lappend arguments -droute_end_iter 24
 
 set started [clock seconds]
 detailed_route {*}$arguments
 puts "respin: detailed routing took [expr {[clock seconds] - $started}] s"
+set left 0
+if {[file exists $::env(HELD_DRC)]} {
+  set left [regexp -all {violation type:} [read [open $::env(HELD_DRC)]]]
+}
+puts "respin: $left violations left by the router"
 
 set unrouted 0
 foreach net [$block getNets] {

@@ -2,7 +2,8 @@
 """Regular wiring of a DEF file, as OpenROAD's write_def gives it.
 
     def_wiring.py hold DEF NETS OUT LEF...
-    def_wiring.py block DEF BLOCKS OUT TECH_LEF
+    def_wiring.py block DEF BLOCKS OUT TECH_LEF [RECTS]
+    def_wiring.py boxes DEF NETS OUT
 
 writes OUT, a copy of DEF in which every routed net of the NETS section that
 is not named in the file NETS (one net a line) has become a special net with
@@ -15,7 +16,12 @@ of each via of BLOCKS (x y via, DEF units, one a line; scripts/v1_guard.py
 writes it) the size of the via's cut, so that the router cannot put a via
 there; a line that ends in 'keep' is a via that will be put back after
 routing with an M2 patch of the layer's minimum area (keep_patch), and gets
-a blockage on that patch as well.
+a blockage on that patch as well. Each line of RECTS (layer x1 y1 x2 y2,
+DEF units; flow/respin_drc.tcl writes it) becomes a blockage on that layer.
+
+The boxes command writes OUT, the bounding box of the wiring of each net of
+NETS in DEF (name x1 y1 x2 y2, DEF units, one a line), for the router's
+checker after a respin round (flow/respin_drc.tcl).
 
 Regular wiring extends a segment by half the layer's width at each end
 unless a point gives its own extension; special wiring extends by nothing
@@ -272,7 +278,7 @@ def keep_patch(lef_path, via_shapes, layer, scale):
     return (-half, y1, half, y2)
 
 
-def block(def_path, blocks_path, out_path, tech_lef, cut="V1", bottom="M1", top="M2"):
+def block(def_path, blocks_path, out_path, tech_lef, rects_path=None, cut="V1", bottom="M1", top="M2"):
     text = open(def_path).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
@@ -295,6 +301,16 @@ def block(def_path, blocks_path, out_path, tech_lef, cut="V1", bottom="M1", top=
         for layer, (x1, y1, x2, y2) in shapes:
             rects.append(f"    - LAYER {layer} RECT ( {int(x) + x1} {int(y) + y1} ) "
                          f"( {int(x) + x2} {int(y) + y2} ) ;\n")
+    for line in open(rects_path) if rects_path else []:
+        if not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 5 or not all(re.fullmatch(r"-?\d+", word) for word in words[1:]):
+            raise DefError(f"{rects_path}: line not 'layer x1 y1 x2 y2': {line.strip()}")
+        layer, x1, y1, x2, y2 = words[0], *(int(word) for word in words[1:])
+        if x1 >= x2 or y1 >= y2:
+            raise DefError(f"{rects_path}: empty box: {line.strip()}")
+        rects.append(f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
     existing = re.search(r"^BLOCKAGES (\d+) ;\n", text, re.M)
     if existing:
         end = re.search(r"^END BLOCKAGES\n", text, re.M)
@@ -327,13 +343,39 @@ def routed_nets(def_path, names):
     return found
 
 
+def boxes(def_path, nets_path, out_path):
+    names = [line.strip() for line in open(nets_path) if line.strip()]
+    found = routed_nets(def_path, names)
+    lines = []
+    for name in names:
+        xs, ys = [], []
+        for layer, items in found[name][1]:
+            last = None
+            for item in items:
+                if item[0] == "point":
+                    last = item[1:3]
+                    xs.append(item[1])
+                    ys.append(item[2])
+                elif item[0] == "rect":
+                    xs += [last[0] + item[1], last[0] + item[3]]
+                    ys += [last[1] + item[2], last[1] + item[4]]
+        if xs:
+            lines.append(f"{name} {min(xs)} {min(ys)} {max(xs)} {max(ys)}\n")
+    open(out_path, "w").write("".join(lines))
+    print(f"def_wiring: boxes of {len(lines)} of {len(names)} nets")
+
+
 if __name__ == "__main__":
-    if len(sys.argv) < 6 or sys.argv[1] not in ("hold", "block") or (sys.argv[1] == "block" and len(sys.argv) != 6):
+    usage = {"hold": None, "block": (6, 7), "boxes": (5,)}
+    if len(sys.argv) < 5 or sys.argv[1] not in usage or (usage[sys.argv[1]] and len(sys.argv) not in usage[sys.argv[1]]) \
+            or (sys.argv[1] == "hold" and len(sys.argv) < 6):
         sys.exit(__doc__)
     try:
         if sys.argv[1] == "hold":
             hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+        elif sys.argv[1] == "boxes":
+            boxes(sys.argv[2], sys.argv[3], sys.argv[4])
         else:
-            block(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
+            block(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], *sys.argv[6:])
     except DefError as error:
         sys.exit(f"def_wiring: {error}")
