@@ -283,7 +283,11 @@ respin-dry-run:
 # nothing new. The router does not judge corner spacing against special
 # wiring, so its own checker, with all nets regular again
 # (flow/respin_drc.tcl), lists its markers on the touched nets after the last
-# round. With RESPIN_DRC_BLOCK=1 it also runs after each round and puts a
+# round; at each corner-spacing marker between a touched line end and a held
+# one, scripts/line_ends.py lengthens the touched end past the held corner,
+# and the checker runs again (at most RESPIN_LINE_END_PASSES times, until it
+# leaves no marker that the script can take).
+# With RESPIN_DRC_BLOCK=1 the checker also runs after each round and puts a
 # blockage at each marker for the next one, which the trials of run 029
 # did not bring to an end (the blockages closed the access of pins in the
 # spare group of change (b)), so it is off by default.
@@ -296,6 +300,7 @@ RESPIN_FLOW        = $(WORK)/results/asap7/cclm_sync/respin
 RESPIN_TECH_LEF    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 RESPIN_GUARD_ROUNDS ?= 6
 RESPIN_DRC_BLOCK   ?= 0
+RESPIN_LINE_END_PASSES ?= 3
 RESPIN_ORFS        = $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_CORES)
 RESPIN_OUT         = $(RESPIN_FLOW)/$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),respin_connected,6_1_fill).odb
 
@@ -310,8 +315,9 @@ respin:
 ifneq ($(RESPIN_SKIP_ROUTE),1)
 	python3 scripts/def_wiring.py hold $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
 	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF)
-	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt $(RESPIN_REPORTS)/respin_drc_rects.txt
-	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_drc_rects.txt
+	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt $(RESPIN_REPORTS)/respin_drc_rects.txt \
+	  $(RESPIN_REPORTS)/respin_line_ends.txt
+	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_drc_rects.txt $(RESPIN_REPORTS)/respin_line_ends.txt
 	set -e; for round in $(shell seq 1 $(RESPIN_GUARD_ROUNDS)); do \
 	  held=$(abspath $(RESPIN_FLOW))/respin_held.def; \
 	  if [ -s $(RESPIN_REPORTS)/respin_v1_blocks.txt ] || [ -s $(RESPIN_REPORTS)/respin_drc_rects.txt ]; then \
@@ -345,8 +351,22 @@ ifneq ($(RESPIN_SKIP_ROUTE),1)
 	  if [ $$round -eq $(RESPIN_GUARD_ROUNDS) ]; then \
 	    echo "respin: V1 blocks or checker markers still new after $$round rounds; the XOR below V1 and the sign-off judge"; fi; \
 	done
-	$(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_APPLY_STEM=6_0_respin_apply
-	$(MAKE) --no-print-directory respin-drc RESPIN_DRC_DB=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_DRC_STEM=final
+	set -e; for pass in $(shell seq 1 $(RESPIN_LINE_END_PASSES)); do \
+	  $(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb \
+	    RESPIN_APPLY_STEM=6_0_respin_apply_end_$$pass; \
+	  $(MAKE) --no-print-directory respin-drc RESPIN_DRC_DB=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_DRC_STEM=end_$$pass; \
+	  before=$$(wc -l < $(RESPIN_REPORTS)/respin_line_ends.txt); \
+	  python3 scripts/line_ends.py $(RESPIN_FLOW)/respin_routed.def $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_TECH_LEF) \
+	    $(RESPIN_REPORTS)/respin_line_ends.txt $(RESPIN_REPORTS)/respin_check_end_$$pass-*.rpt \
+	    > $(RESPIN_REPORTS)/respin_line_ends_$$pass.log; \
+	  cat $(RESPIN_REPORTS)/respin_line_ends_$$pass.log >> $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
+	  tail -1 $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
+	  if [ $$(wc -l < $(RESPIN_REPORTS)/respin_line_ends.txt) -eq $$before ]; then break; fi; \
+	  if [ $$pass -eq $(RESPIN_LINE_END_PASSES) ]; then \
+	    $(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb \
+	      RESPIN_APPLY_STEM=6_0_respin_apply_end_last; \
+	  fi; \
+	done
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_FLOW)/6_1_fill.sdc
 endif
 	$(MAKE) --no-print-directory respin-check RESPIN_RESULT=$(RESPIN_OUT) RESPIN_ROUTED=$(if $(filter 1,$(RESPIN_SKIP_ROUTE)),0,1)
@@ -365,7 +385,7 @@ respin-apply:
 	  APPLY_DB=$(abspath $(RESPIN_FLOW)/respin_connected.odb) APPLY_DEF=$(abspath $(RESPIN_FLOW)/respin_routed.def) \
 	  APPLY_NETS=$(abspath $(RESPIN_REPORTS)/respin_nets.txt) APPLY_OUT=$(RESPIN_APPLY_OUT) \
 	  APPLY_CHECK=$(basename $(RESPIN_APPLY_OUT)).def APPLY_KEEP=$(abspath $(RESPIN_REPORTS)/respin_v1_blocks.txt) \
-	  APPLY_TECH_LEF=$(RESPIN_TECH_LEF)
+	  APPLY_TECH_LEF=$(RESPIN_TECH_LEF) APPLY_PATCHES=$(abspath $(RESPIN_REPORTS)/respin_line_ends.txt)
 
 # The router's checker around the touched nets of RESPIN_DRC_DB, with the
 # wires of the routed DEF (flow/respin_drc.tcl): its markers on touched nets
@@ -429,7 +449,7 @@ handoff-cclm_sync: finish
 # own inputs are newer than its result.
 RESPIN_INPUTS = $(RESPIN_CHANGES) flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl \
                 flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
-                scripts/v1_guard.py
+                scripts/v1_guard.py scripts/line_ends.py
 
 $(RESPIN_FLOW)/6_final.odb: $(STAMPS)/finish.done $(RESPIN_INPUTS)
 	$(MAKE) --no-print-directory respin
@@ -478,7 +498,7 @@ RESPIN_LOGS    = $(WORK)/logs/asap7/cclm_sync/respin
 RESPIN_REPORTS = $(WORK)/reports/asap7/cclm_sync/respin
 RESPIN_SCRIPT  = flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl $(RESPIN_CHANGES) \
                  flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
-                 scripts/v1_guard.py $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
+                 scripts/v1_guard.py scripts/line_ends.py $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
 RESPIN_RECORD  = $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_LOGS)/6_0_respin.log \
                  $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt
 
@@ -492,7 +512,7 @@ handoff-respin-script:
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(REVISION_DIR)/respin/cclm_sync_base.odb
 	cp $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(REVISION_DIR)/respin/cclm_sync_base.sdc
 	cp $(RESPIN_LOGS)/6_0_respin.log $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_REPORTS)/respin_v1_blocks.txt \
-	  $(RESPIN_REPORTS)/respin_drc_rects.txt \
+	  $(RESPIN_REPORTS)/respin_drc_rects.txt $(RESPIN_REPORTS)/respin_line_ends.txt \
 	  $(RESPIN_REPORTS)/respin_v1_guard.rpt $(REVISION_DIR)/respin/
 
 # Size and SHA-256 of every file in the revision's folder

@@ -9,6 +9,9 @@
 #                 base V1 put back on the net of the pin that it lands on,
 #                 with an M2 patch of the layer's minimum area
 #   APPLY_TECH_LEF  the technology LEF, for the via and the patch
+#   APPLY_PATCHES scripts/line_ends.py's list (net layer x1 y1 x2 y2, DEF
+#                 units); each rectangle is written into its net as a path
+#                 of one point and the rectangle about it (optional)
 # Each net's wiring is encoded as the DEF gives it, point by point, and the
 # DEF written from the result must give every routed net the same wiring as
 # the held-net session did, or the script stops.
@@ -82,6 +85,24 @@ if keep_path:
                 ("M2", [("point", x, y, None), ("rect",) + patch])])
             print(f"respin_apply_wires: base V1 at ({x}, {y}) kept on "
                   f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}, net {net.getName()}")
+patch_path = os.environ.get("APPLY_PATCHES", "")
+if patch_path:
+    for line in open(patch_path):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6:
+            fail(f"{patch_path}: line not 'net layer x1 y1 x2 y2': {line.strip()}")
+        name, layer_name = words[:2]
+        x1, y1, x2, y2 = (int(word) for word in words[2:])
+        if name not in routed:
+            fail(f"{patch_path}: {name} is not a net that the respin routed")
+        if tech.findLayer(layer_name) is None or x1 >= x2 or y1 >= y2:
+            fail(f"{patch_path}: bad patch {line.strip()}")
+        x, y = (x1 + x2) // 2, (y1 + y2) // 2
+        kept.setdefault(name, []).append(
+            (layer_name, [("point", x, y, None), ("rect", x1 - x, y1 - y, x2 - x, y2 - y)]))
+        print(f"respin_apply_wires: line end of {name} lengthened on {layer_name} by ({x1}, {y1}) - ({x2}, {y2})")
 for name, paths in kept.items():
     header, routed_paths = routed[name]
     routed[name] = (header, routed_paths + paths)

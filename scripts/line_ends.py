@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Lengthen a touched net's line end past a held neighbour's corner.
+
+    line_ends.py ROUTED_DEF NETS TECH_LEF PATCHES REPORT...
+
+The respin's router sees every untouched net as special wiring and does not
+judge the corner spacing between its own line ends and theirs; the router's
+checker on the result does (flow/respin_drc.tcl, whose reports REPORT are
+read here). A corner-spacing marker lies between two line ends on
+neighbouring tracks whose ends nearly meet: on a vertical layer the marker
+spans the gap between the tracks across and the small offset of the two
+ends along them. Lengthening the touched net's end along its track until it
+runs beside the held wire for half a wire width turns the two corners into a
+side-by-side run at the tracks' spacing, which the corner rule does not
+judge.
+
+For each corner-spacing marker between two nets of which one or both are
+in NETS, a touched net's wiring on that layer (ROUTED_DEF) must have a
+point on the track beside the marker and lie wholly on one side of it along
+the track (the first touched net named that does is lengthened; a marker
+between two touched nets can come from an earlier patch); the patch, a rectangle the width of the layer that overlaps the end
+by 1 nm and reaches half a width past the held corner, is appended to
+PATCHES (net layer x1 y1 x2 y2, DEF units), which flow/respin_apply_wires.py
+writes into the net (APPLY_PATCHES). A marker that does not fit this shape,
+or whose patch is in PATCHES already, is printed and left. The script steers the respin; the router's checker
+after it and the sign-off's routing check judge.
+"""
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_wiring  # noqa: E402
+
+MARKER = re.compile(r"violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - "
+                    r"\(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)")
+
+
+def directions(lef_path):
+    found = {}
+    layer = None
+    for line in open(lef_path):
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "LAYER" and layer is None:
+            layer = words[1]
+        elif layer and words[:1] == ["DIRECTION"]:
+            found.setdefault(layer, words[1].rstrip(";"))
+        elif layer and len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+    return found
+
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit(__doc__)
+    routed_def, nets_path, tech_lef, patches_path = sys.argv[1:5]
+    reports = sys.argv[5:]
+    names = [line.strip() for line in open(nets_path) if line.strip()]
+    touched = set(names)
+    routed = def_wiring.routed_nets(routed_def, names)
+    text = open(routed_def).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise def_wiring.DefError(f"no UNITS in {routed_def}")
+    scale = int(units.group(1))
+    widths = def_wiring.layer_widths(text, [tech_lef])
+    direction = directions(tech_lef)
+
+    patches, left, untouched = [], 0, 0
+    seen = set()
+    known = set(line.strip() for line in open(patches_path)) if os.path.exists(patches_path) else set()
+    for report in reports:
+        body = open(report).read()
+        markers = MARKER.findall(body)
+        if len(markers) != body.count("violation type:"):
+            raise def_wiring.DefError(f"{report}: {body.count('violation type:')} markers, {len(markers)} read")
+        for kind, sources, *box, layer in markers:
+            if kind != "Corner Spacing":
+                continue
+            nets = [source[4:].replace("\\[", "[").replace("\\]", "]")
+                    for source in sources.split() if source.startswith("net:")]
+            ours = [net for net in nets if net in touched]
+            if not ours:
+                untouched += 1      # between nets that the respin did not route
+                continue
+            x1, y1, x2, y2 = (round(float(value) * scale) for value in box)
+            key = (layer, x1, y1, x2, y2)
+            if key in seen:
+                continue
+            seen.add(key)
+            where = f"{kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}) of {' and '.join(nets)}"
+            if len(nets) != 2 or layer not in widths or layer not in direction:
+                print(f"line_ends: left: {where}: not two nets on a routing layer")
+                left += 1
+                continue
+            width = widths[layer]
+            half = width // 2
+            vertical = direction[layer] == "VERTICAL"
+            # across: the axis between the tracks; along: the tracks' own axis
+            a1, a2, b1, b2 = (x1, x2, y1, y2) if vertical else (y1, y2, x1, x2)
+            rect = None
+            reasons = []
+            for net in ours:
+                along = []
+                track = None
+                for path_layer, items in routed[net][1]:
+                    if path_layer != layer:
+                        continue
+                    for item in items:
+                        if item[0] != "point":
+                            continue
+                        across, position = (item[1], item[2]) if vertical else (item[2], item[1])
+                        if across in (a1 - half, a2 + half) and abs(position - (b1 + b2) / 2) < 20 * width:
+                            track = across if track in (None, across) else "both"
+                            along.append(position)
+                if not along or track == "both":
+                    reasons.append(f"no line end of {net} on one track beside it")
+                    continue
+                if max(along) <= b1:
+                    low, high = b1 - 1, b2 + half          # the end lies below (or west of) the marker
+                elif min(along) >= b2:
+                    low, high = b1 - half, b2 + 1          # the end lies above (or east of) it
+                else:
+                    reasons.append(f"{net} lies on both sides of it along the track")
+                    continue
+                c1, c2 = track - half, track + half
+                rect = (c1, low, c2, high) if vertical else (low, c1, high, c2)
+                break
+            if rect is None:
+                print(f"line_ends: left: {where}: {'; '.join(reasons)}")
+                left += 1
+                continue
+            line = f"{net} {layer} {rect[0]} {rect[1]} {rect[2]} {rect[3]}"
+            if line in known:
+                print(f"line_ends: left: {where}: its line end was lengthened before")
+                left += 1
+                continue
+            known.add(line)
+            patches.append(line + "\n")
+            print(f"line_ends: {where}: {net} lengthened by {rect[2] - rect[0]} x {rect[3] - rect[1]}")
+    with open(patches_path, "a") as handle:
+        handle.writelines(patches)
+    print(f"line_ends: {untouched} corner markers of untouched nets alone not taken")
+    print(f"line_ends: {len(patches)} line ends lengthened, {left} corner markers on touched nets left")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except def_wiring.DefError as error:
+        sys.exit(f"line_ends: {error}")
