@@ -339,7 +339,15 @@ The respin's folder holds the script that made it and its inputs:
    * - ``v1_guard.py``, ``respin_v1_blocks.txt``, ``respin_v1_guard.rpt``
      - after each routing round, the V1 of the touched nets whose M1 pad
        would change the base's M1, blocked for the next round, and its
-       report
+       report, which also holds the router's leftovers, the checker's
+       markers and the lengthened line ends
+   * - ``respin_drc.tcl``, ``line_ends.py``, ``respin_line_ends.txt``,
+       ``respin_drc_rects.txt``
+     - the router's checker around the touched nets after the last round
+       (the router does not judge corner spacing against held nets), the
+       touched line ends lengthened past a held corner at its
+       corner-spacing markers, and the blockages at its markers (used by
+       the rounds only with ``RESPIN_DRC_BLOCK=1``)
    * - ``respin_dry_run.tcl``
      - resolves the changes on the database and chooses the spares
    * - ``respin_changes.tcl``

@@ -514,6 +514,20 @@ the base's access point and the guard passed. The scripts of that test are
 not kept. On run 025's base the rounds predicted 19, 6 and 1 changed M1
 shapes (run 027).
 
+The router in the held-net session does not judge corner spacing between
+its own line ends and a held net's, and run 027's sign-off routing check
+found 19 such markers. After the last round, ``flow/respin_drc.tcl`` runs
+the router's own checker with every net as regular wiring around the
+touched nets; on run 027's result it found the same 19 markers.
+``scripts/line_ends.py`` then lengthens each touched line end of a marker
+past the other net's corner, and the checker runs again (up to three
+passes): on run 027's routed DEF the markers fell to 1 and then 0
+(``runs/029-respin-checker-trials.rst``). The checker steers; the sign-off's
+routing check of the respin judges, and it has not yet run on a respin with
+lengthened ends. Blockages at the markers before a new round
+(``RESPIN_DRC_BLOCK=1``) did not converge in trials, since they closed pin
+access in change (b)'s spare group.
+
 ``make signoff`` runs the self-test on the base's GDS and then the XOR
 after the respin's sign-off run. Neither has yet run inside ``make
 signoff`` on a base that passes. By hand, ``make xor-below-v1`` on run 025's

@@ -1,5 +1,5 @@
-029: the router's checker after a respin round, and blockages at its markers
-===========================================================================
+029: the router's checker on the respin, blockages and lengthened line ends
+==========================================================================
 
 Trials on run 027's respin (run 025's base, ``fff0741``; the respin of
 ``467b7bb``), each one routing round of ``flow/respin_route_held.tcl`` at
@@ -87,13 +87,44 @@ routing (24 GB resident) while t2's router (7 GB) and the checker on t1
 (18 GB) ran beside it on this 47 GB machine. Run 028 was restarted at that
 stage from its own checkout and build; see its record.
 
+Lengthened line ends
+--------------------
+
+``scripts/line_ends.py`` reads the checker's report: at each corner-spacing
+marker between a touched net and another net, it finds the touched net's
+line end on the track beside the marker in the routed DEF and lengthens it
+along the track until it runs beside the other net's end for half a wire
+width (an 18 nm wide rectangle that overlaps the end by 1 nm), so that the
+two corners become a side-by-side run at the tracks' spacing, which the
+corner rule does not judge. ``flow/respin_apply_wires.py`` writes each
+rectangle into its net; the checker then runs again. On run 027's routed
+DEF and its kept V1 (no new routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - line ends lengthened
+     - checker markers on touched nets after it
+   * - (none)
+     - 0
+     - 19 (as the sign-off's routing check of run 027)
+   * - 1
+     - 19 (16 on M3, 3 on M2, 10 to 13 nm long)
+     - 1: corner spacing on M2 between ``capture_low`` and the new end of
+       ``held_clear_next``
+   * - 2
+     - 1 (``capture_low``, 19 nm)
+     - 0
+
+Each check took 5 minutes at three threads (17 GB). The rectangles lie on
+M2 and M3, above V1, so the XOR below V1 is not touched by them. Since
+``5765d05`` ``make respin`` runs this after its last routing round, up to
+three passes, and writes each pass into the guard's report. It has not run
+inside ``make respin`` or under the sign-off's routing check yet.
+
 Open
 ----
 
-The respin's corner-spacing markers are not cleared. Ways not yet tried: a
-repair of the touched net's line end after routing (lengthening it past the
-held corner, so that the two ends run side by side at the layer's spacing),
-checked again by the checker; or rerouting only the touched net of a marker
-with the held neighbour's end on the track beside it blocked. Both need the
-checker after them, and the XOR below V1 stays the check of the layers
-below V1.
+The respin's sign-off with the lengthened line ends: ``make signoff-respin``
+on a base that passes.

@@ -164,9 +164,15 @@ Open:
   passed on all 20 layers: the first full-size respin whose layers below V1
   are those of its base. The respin's routing check failed there on 19
   corner-spacing markers between its new wires and held neighbours, which
-  the router did not see while the neighbours were special wiring; the
-  remedy (the router's checker after each round, blockages at its markers)
-  is not yet written. Its sign-off run, the equivalence proof and the
+  the router did not see while the neighbours were special wiring. Since
+  5765d05 the respin runs the router's own checker with all nets regular
+  after its last round (it finds the same 19 markers on run 027's result)
+  and lengthens each touched line end past the held corner
+  (`scripts/line_ends.py`): on run 027's routed DEF the checker's markers
+  fell to 1 and then to 0 in two passes (`runs/029-respin-checker-trials.rst`);
+  blockages at the markers before a new round did not converge in trials.
+  The respin with lengthened ends has not yet run under the sign-off's
+  routing check. Its sign-off run, the equivalence proof and the
   hand-off wait for a base that passes. The ECO stage's in-session retry after
   DRT-1231 has the same fault as run 024's and has not been changed, since
   no ECO since run 020 needed it. The XOR script passes its self-test. Its RTL and bench are patches in `eco/`, whose copy passes
@@ -211,7 +217,7 @@ Open:
 | `constraints/` | one SDC per mode (`func`, `shift`), and the flow's SDC, which leaves the scan enable free |
 | `flow/` | OpenROAD-flow-scripts settings and our floorplan, power grid, scan, spare-cell, clock-tree, ECO and report hooks |
 | `eco/` | the respin: both changes at gate level for the dry run and the respin script, and the RTL and bench patches |
-| `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion, XOR below V1), the clock insertion delay and skew measurement, the V1 pad count (`v1_pads.py`) and the respin's DEF tools (`def_wiring.py`, `v1_guard.py`) |
+| `scripts/` | the project's own checks (floorplan, SLVT and scan targets, spare cells, scan shift, four-state run, luma-order assertion, XOR below V1), the clock insertion delay and skew measurement, the V1 pad count (`v1_pads.py`) and the respin's DEF tools (`def_wiring.py`, `v1_guard.py`, `line_ends.py`) |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -238,7 +244,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 | `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
-| `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again with every other net held as special wiring, in up to six rounds in which `scripts/v1_guard.py` blocks each new V1 whose M1 pad would change the base's M1 and keeps each base V1 whose pad would be lost, the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
+| `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again with every other net held as special wiring, in up to six rounds in which `scripts/v1_guard.py` blocks each new V1 whose M1 pad would change the base's M1 and keeps each base V1 whose pad would be lost, then the router's checker around the touched nets and the touched line ends lengthened at its corner-spacing markers (`flow/respin_drc.tcl`, `scripts/line_ends.py`, up to three passes), the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
 | `make respin-check RESPIN_RESULT=...` | fails if a cell of the base is missing, added, moved, flipped or of another master in the result, or if a net is unrouted (`RESPIN_ROUTED=0` for a database that is not routed yet) |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
 | `make respin-coverage` | the same copy through bench, coverage and mutants of the respin configuration |
