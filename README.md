@@ -11,7 +11,7 @@ fabric clock.
 
 ![layout of the final database](doc/img/placed.png)
 
-Run 025's final database (`make image IMAGE_STAGE=6_final`): above-row
+Run 028's final database (`make image IMAGE_STAGE=6_final`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -21,63 +21,65 @@ groups on their 18 by 10 grid.
 
 ## Targets and measured figures
 
-Figures are from run 026 in `runs/`, a `make signoff` from a clean checkout
-of commit 08d5f43 on 12 threads, without a restart
-(`runs/026-sixth-signoff.rst`), and, where named, from run 025 (fff0741).
+Figures are from run 028 in `runs/`, a `make signoff` from a clean checkout
+of commit 1b67aad on 12 threads, restarted once at detailed routing in the
+same checkout after the kernel stopped its router for memory
+(`runs/028-seventh-signoff.rst`), and, where named, from runs 025 (fff0741)
+and 026 (08d5f43).
 Timing is `signoff`'s, on extracted parasitics, one corner at a time with
 5% OCV. The bench figures come from the same `signoff` runs.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup, `func`, 909 ps | 0 ps | +14.7 ps at SS, +70.9 at TT, +93.1 at FF | run 026 |
-| hold, both modes | 0 ps | +21.2 ps at SS, +14.9 at TT, +7.0 at FF | run 026 |
-| setup, `shift`, 10 ns | 0 ps | +4,840.5 ps at SS | run 026 |
-| clock slew | 60 ps at TT | **66.8 ps** on 9 of 12,821 clock pins (run 025: 43.0 ps, 0 over) | run 026 |
-| port skew, `clk` | 45.5 ps (5% of the period) at every corner | 35.7 ps at SS, 32.2 at TT, 30.8 at FF (run 025: **54.8 ps** at SS) | run 026 |
-| luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload`, run 025 |
-| chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload`, run 025 |
-| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency`, run 025 |
-| cells, spares included | about 48,000 (estimate) | 65,750 placed, tree, spares and 5,662 hold buffers included | run 026 |
-| cell area, memories | | 9,969 um2 of cells, 5,337 um2 of memories | run 026 |
-| utilization | 53% | 54.3% | run 026 |
+| setup, `func`, 909 ps | 0 ps | +7.4 ps at SS, +71.1 at TT, +93.3 at FF | run 028 |
+| hold, both modes | 0 ps | +20.1 ps at SS, +12.9 at TT, +8.1 at FF | run 028 |
+| setup, `shift`, 10 ns | 0 ps | +4,840.9 ps at SS | run 028 |
+| clock slew | 60 ps at TT | 44.4 ps, 0 of 12,821 clock pins over (run 026: 66.8 ps) | run 028 |
+| port skew, `clk` | 45.5 ps (5% of the period) at every corner | 35.8 ps at SS, 32.6 at TT, 30.9 at FF (run 025: 54.8 ps at SS) | run 028 |
+| luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload`, run 028 |
+| chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload`, run 028 |
+| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency`, run 028 |
+| cells, spares included | about 48,000 (estimate) | 65,719 placed, tree (2,276), spares and 5,623 hold buffers included | run 028 |
+| cell area, memories | | 9,965 um2 of cells, 5,337 um2 of memories | run 028 |
+| utilization | 53% | 54.3% | run 028 |
 | outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (aspect 1.599, core 214.596 x 132.57 um) | run 025 |
-| signal routing | M2 to M7 | M2 to M7, 0 violations, 427.5 mm and 646,919 vias | run 026 |
-| static IR drop | 2% a rail | 1.89% (13.2 mV) | run 026 |
-| power, workload at TT | | 84.4 mW (68.7 mW of it the memories, as Liberty and the specification state) | run 026 |
-| clock skew | | 75.2 ps | run 026 |
-| `clk` insertion delay (min, mean, max) | | 313.3, 353.3, 387.9 ps at SS (skew 74.6); 176.3, 205.1, 236.7 ps at FF (skew 60.4) | run 026, `make clock-skew` |
-| `hclk` insertion delay (min, mean, max) | | 83.1, 84.2, 85.5 ps at SS; 45.3, 46.5, 47.7 ps at FF | run 026, `make clock-skew` |
-| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 1.94% of 64,874 placed instances, farthest point 16.1 um | run 026, own check |
-| SLVT share | 35% at most | 14.1% of 64,874 logic cells | run 026, own check |
-| line and branch coverage | 90% | 100% and 100% | run 025 |
-| mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 025 |
+| signal routing | M2 to M7 | M2 to M7, 0 violations, 426.5 mm and 647,311 vias | run 028 |
+| static IR drop | 2% a rail | 1.89% (13.2 mV) | run 028 |
+| power, workload at TT | | 84.4 mW (68.7 mW of it the memories, as Liberty and the specification state) | run 028 |
+| clock skew | | 74.8 ps | run 028 |
+| `clk` insertion delay (min, mean, max) | | 315.2, 353.6, 389.6 ps at SS (skew 74.3); 177.5, 205.3, 240.2 ps at FF (skew 62.7) | run 028, `make clock-skew` |
+| `hclk` insertion delay (min, mean, max) | | 83.2, 84.3, 85.4 ps at SS; 45.3, 46.6, 47.7 ps at FF | run 028, `make clock-skew` |
+| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 1.94% of 64,843 placed instances, farthest point 16.1 um | run 028, own check |
+| SLVT share | 35% at most | 14.1% of 64,843 logic cells | run 028, own check |
+| line and branch coverage | 90% | 100% and 100% | run 028 |
+| mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 028 |
 | respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
 | make signoff, base part | about four hours | 2 hours 43 minutes (2 hours 2 minutes to GDS) | run 025 (run 026 shared its cores) |
 
 ## Status
 
-The design is **not signed off**. Runs 025 (fff0741) and 026 (08d5f43)
-each took the current RTL (350309b) from a clean checkout through routing
-to GDS and through the whole `signoff` run without a restart. Each failed
-one item of the clocks check, besides the record, which needs a passing
-run:
+The base revision `cclm_sync` passes sign-off on run 028's database:
+`signoff run signoff/cclm_sync.toml --record` there ended in **SIGNOFF
+PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), with the lock compared, and wrote `runs/signoff.csv`
+(`runs/028-seventh-signoff.rst`). Run 028 is a `make signoff` from a clean
+checkout of 1b67aad; its router was stopped once by the kernel for memory
+(a respin trial ran beside it) and the target was started again in the
+same checkout, and its own sign-off run failed only on the pending row of
+the clocks check, which had nothing left under it; the record run followed
+at 8813217, whose files for the base's stages equal 1b67aad's. A `make
+signoff` of one commit from a clean checkout without a restart that ends in
+SIGNOFF PASS, with the respin's part, has not run yet; it is the next step
+and the condition of release 1.0. The respin is not signed off (below).
 
-- run 025: the port skew of `clk` at SS, 54.8 ps (45.5 allowed), because
-  the tree step's wide-leaf cut (7dd3f37) put a BUFx4 level behind five
-  `clk_regs` leaves. Its clock slew passed (43.0 ps; run 020's 78.4 ps is
-  closed by the cut);
-- run 026: the clock slew, 66.8 ps at TT on 9 pins (60 allowed). Its cut
-  uses copies of each leaf's own buffer (a85bee7), which closed the port
-  skew (35.7 ps), but a leaf whose sinks form one group far from their
-  driver kept its long wire. Since da16f79 the driver moves to its group's
-  centre like each copy. On run 026's placement that tree stage alone
-  gives 47.9 ps worst flop clock slew at SS and port registers within 38.5
-  ps of the mean (placement parasitics, no derates; a measurement, not the
-  sign-off), the better figure of each earlier run. Not yet routed: the next `make signoff` of the
-  current commit is the fourth attempt at the clock slew, with the three
-  attempts so far in runs 020, 025 and 026.
+The clocks check closed at its fourth attempt: run 020 missed the clock
+slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
+from the wide-leaf cut of 7dd3f37), run 026 the clock slew again (66.8 ps,
+a one-group leaf left on its far driver by the buffer copies of a85bee7);
+with the driver of a cut leaf moved to its group's centre (da16f79), run
+028 has 44.4 ps of clock slew at TT and 35.8 ps of port skew at SS.
 
-Everything else passes in runs 025 and 026, the five checks that failed in run 011
+Every check passes in run 028, the five checks that failed in run 011
 among them: slack (the context-to-model path met by 10 SLVT swaps in the
 ECO stage), electrical, IR drop (1.89%), DRC (0 violations, M6.W.2 gone
 with shorter via stacks) and rtl on the final netlist, and the project's
@@ -122,24 +124,26 @@ Closed at this point:
   cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed four
   times since (d0678aa, fae472b, 8ddb834, 350309b);
 - the bench: all eleven runs pass, with 100% line and branch coverage, both
-  mutant bars and the rate and latency goals met, in run 025's sign-off and
+  mutant bars and the rate and latency goals met, in run 028's sign-off and
   in CI's bench step (on ea03e15 with the cases of design review R17 and
   R20);
-- in run 025's `signoff` run: placement, size, grid, structure,
-  design, crossings, equivalence, parasitics, electrical, slack, corners,
-  LVS (metal traced to pins; the kit has no LVS deck), macros, coverage,
-  bench, power, constrained, exceptions, SDC, routing, gatesim, rtl, IR
-  drop, DRC, mutants and goals;
-- the own checks on run 025's final database: scan shift through all eight
-  chains, the four-state Icarus run, floorplan and SLVT (54.2%, 1.599, 14.1%
+- the base's sign-off on run 028's database (SIGNOFF PASS, `--record`):
+  lock, placement, size, grid, structure, design, crossings, equivalence,
+  parasitics, electrical, slack, corners, LVS (metal traced to pins; the
+  kit has no LVS deck), macros, coverage, bench, power, constrained,
+  exceptions, clocks, SDC, routing, gatesim, rtl, IR drop, DRC, mutants and
+  goals, with `runs/signoff.csv` recorded;
+- the own checks on run 028's final database: scan shift through all eight
+  chains, the four-state Icarus run, floorplan and SLVT (54.3%, 1.599, 14.1%
   SLVT) and spare cells (1,260 in 180 groups);
-- the clock slew (43.0 ps at TT in run 025);
-- the 53% outline, derived from run 010 (54.2% in run 025 with 5,593 hold
+- the 53% outline, derived from run 010 (54.3% in run 028 with 5,623 hold
   buffers).
 
 Open:
 
-- clocks and record, above, in `signoff/pending`;
+- a `make signoff` of one commit, from a clean checkout without a restart,
+  that ends in SIGNOFF PASS for the base and runs the respin's part (run
+  028 was restarted once and ended on a stale pending row; above);
 - `make handoff` as a whole, for either revision. The base's views were
   written by the target's own view step from run 013's routed database as a
   stand-in (`runs/021-handoff-views.rst`); the respin's folder has not been
@@ -172,8 +176,11 @@ Open:
   fell to 1 and then to 0 in two passes (`runs/029-respin-checker-trials.rst`);
   blockages at the markers before a new round did not converge in trials.
   The respin with lengthened ends has not yet run under the sign-off's
-  routing check. Its sign-off run, the equivalence proof and the
-  hand-off wait for a base that passes. The ECO stage's in-session retry after
+  routing check. Run 030, `make signoff-respin` of 8813217 on run 028's
+  passing base (8 threads), was running when this commit was made; its
+  first routing round predicted 22 changed M1 shapes, and nothing of its
+  result is in this commit. The respin's sign-off run, the equivalence
+  proof and the hand-off have not run. The ECO stage's in-session retry after
   DRT-1231 has the same fault as run 024's and has not been changed, since
   no ECO since run 020 needed it. The XOR script passes its self-test. Its RTL and bench are patches in `eco/`, whose copy passes
   all 12 bench runs with 100% line and branch coverage and 26 of 30 and 16
@@ -181,7 +188,7 @@ Open:
   of the changed logic, a free one cycle later, survives. The dry run fits
   change (a) into four moved pins and change (b) into 13 spare gates and
   two spare flops (`runs/015-respin-dry-run.rst`);
-- the cell count is about 37% over the estimate of 48,000 (65,750 in run 026), because the
+- the cell count is about 37% over the estimate of 48,000 (65,719 in run 028), because the
   neighbor context, the model unit and the flip-flops (12,653 against about
   7,500 planned) are larger than the plan's estimate, and the 14 ps hold
   margin added 3,256 hold buffers over run 013; no ``LANES`` setting comes
@@ -194,7 +201,7 @@ Open:
   signal-integrity analysis covers it;
 - the whole `make signoff` (base and respin) has not been timed: runs 025
   and 026 ran the base's part from clean checkouts without a restart (2
-  hours 43 minutes in run 025) and were stopped before the respin's part
+  hours 43 minutes in run 025), run 028 with one restart, and each was stopped before the respin's part
   (`signoff_duration` in `signoff/pending`);
 - design review R20: an engine that offers a region's first luma block only
   with its first descriptor keeps 256 cycles a region only where the
