@@ -15,10 +15,12 @@ side-by-side run at the tracks' spacing, which the corner rule does not
 judge.
 
 For each corner-spacing marker between two nets of which one or both are
-in NETS, a touched net's wiring on that layer (ROUTED_DEF) must have a
-point on the track beside the marker and lie wholly on one side of it along
-the track (the first touched net named that does is lengthened; a marker
-between two touched nets can come from an earlier patch); the patch, a rectangle the width of the layer that overlaps the end
+in NETS, a touched net's shapes on that layer (ROUTED_DEF: segments with
+their extensions and the router's patch rectangles) on one of the two
+tracks beside the marker must end at its edge, or, where a via's enclosure
+makes the end, lie on one track wholly on one side of it (the first touched
+net named that does is lengthened; a marker between two touched nets can come from an
+earlier patch); the patch, a rectangle the width of the layer that overlaps the end
 by 1 nm and reaches half a width past the held corner, is appended to
 PATCHES (net layer x1 y1 x2 y2, DEF units), which flow/respin_apply_wires.py
 writes into the net (APPLY_PATCHES). A marker that does not fit this shape,
@@ -101,28 +103,55 @@ def main():
             rect = None
             reasons = []
             for net in ours:
-                along = []
-                track = None
+                # the extent along the track of the net's shapes on each
+                # track beside the marker: segments with their extensions,
+                # and the router's patch rectangles
+                extent = {}
                 for path_layer, items in routed[net][1]:
                     if path_layer != layer:
                         continue
+                    last = None
                     for item in items:
-                        if item[0] != "point":
+                        if item[0] == "point":
+                            last = item
+                            across, position = (item[1], item[2]) if vertical else (item[2], item[1])
+                            ext = half if item[3] is None else item[3]
+                            spans = [(across, position - ext, position + ext)]
+                        elif item[0] == "rect" and last is not None:
+                            _, dx1, dy1, dx2, dy2 = item
+                            x, y = last[1], last[2]
+                            if vertical:
+                                spans = [(x + (dx1 + dx2) // 2, y + dy1, y + dy2)]
+                            else:
+                                spans = [(y + (dy1 + dy2) // 2, x + dx1, x + dx2)]
+                        else:
                             continue
-                        across, position = (item[1], item[2]) if vertical else (item[2], item[1])
-                        if across in (a1 - half, a2 + half) and abs(position - (b1 + b2) / 2) < 20 * width:
-                            track = across if track in (None, across) else "both"
-                            along.append(position)
-                if not along or track == "both":
-                    reasons.append(f"no line end of {net} on one track beside it")
+                        for across, low_end, high_end in spans:
+                            if across in (a1 - half, a2 + half) and abs((low_end + high_end) / 2 - (b1 + b2) / 2) < 20 * width:
+                                low_now, high_now = extent.get(across, (low_end, high_end))
+                                extent[across] = (min(low_now, low_end), max(high_now, high_end))
+                # the corner's track: the one whose shapes end at the marker
+                below = [track for track, (low_end, high_end) in extent.items() if abs(high_end - b1) <= 1]
+                above = [track for track, (low_end, high_end) in extent.items() if abs(low_end - b2) <= 1]
+                if not below and not above and len(extent) == 1:
+                    # a via's enclosure, which the DEF does not spell out,
+                    # makes the end: the net's shapes on its one track
+                    # beside the marker lie wholly on one side of it
+                    (track, (low_end, high_end)), = extent.items()
+                    if high_end <= b2:
+                        below = [track]
+                    elif low_end >= b1:
+                        above = [track]
+                if len(below) + len(above) != 1:
+                    reasons.append(f"no line end of {net} at the marker on one track beside it "
+                                   f"({len(below) + len(above)} found)")
                     continue
-                if max(along) <= b1:
+                if below:
+                    track = below[0]
                     low, high = b1 - 1, b2 + half          # the end lies below (or west of) the marker
-                elif min(along) >= b2:
-                    low, high = b1 - half, b2 + 1          # the end lies above (or east of) it
                 else:
-                    reasons.append(f"{net} lies on both sides of it along the track")
-                    continue
+                    track = above[0]
+                    low, high = b1 - half, b2 + 1          # the end lies above (or east of) it
                 c1, c2 = track - half, track + half
                 rect = (c1, low, c2, high) if vertical else (low, c1, high, c2)
                 break
