@@ -177,10 +177,15 @@ Open:
   blockages at the markers before a new round did not converge in trials.
   The respin with lengthened ends has not yet run under the sign-off's
   routing check. Run 030, `make signoff-respin` of 8813217 on run 028's
-  passing base (8 threads), was running when this commit was made; its
-  first routing round predicted 22 changed M1 shapes, and nothing of its
-  result is in this commit. The respin's sign-off run, the equivalence
-  proof and the hand-off have not run. The ECO stage's in-session retry after
+  passing base (8 threads; `runs/030-respin-on-run028.rst`), routed the
+  45 touched nets in three rounds (22, 1 and 0 predicted M1 shapes), and
+  its checker's 14 corner-spacing markers fell to 1 after the line ends
+  were lengthened; that last one (a net with wires on both tracks beside
+  it) is taken by c4d311f, after which a checker run by hand found 0, but
+  run 030 itself keeps it. Its respin check passed (0 cells added, removed,
+  resized or moved). Its sign-off run, with the equivalence proof, and the
+  XOR below V1 were running when this commit was made, and their results
+  are not in it. The hand-off has not run. The ECO stage's in-session retry after
   DRT-1231 has the same fault as run 024's and has not been changed, since
   no ECO since run 020 needed it. The XOR script passes its self-test. Its RTL and bench are patches in `eco/`, whose copy passes
   all 12 bench runs with 100% line and branch coverage and 26 of 30 and 16
