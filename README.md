@@ -178,14 +178,20 @@ Open:
   The respin with lengthened ends has not yet run under the sign-off's
   routing check. Run 030, `make signoff-respin` of 8813217 on run 028's
   passing base (8 threads; `runs/030-respin-on-run028.rst`), routed the
-  45 touched nets in three rounds (22, 1 and 0 predicted M1 shapes), and
-  its checker's 14 corner-spacing markers fell to 1 after the line ends
-  were lengthened; that last one (a net with wires on both tracks beside
-  it) is taken by c4d311f, after which a checker run by hand found 0, but
-  run 030 itself keeps it. Its respin check passed (0 cells added, removed,
-  resized or moved). Its sign-off run, with the equivalence proof, and the
-  XOR below V1 were running when this commit was made, and their results
-  are not in it. The hand-off has not run. The ECO stage's in-session retry after
+  45 touched nets in three rounds (22, 1 and 0 predicted M1 shapes), passed
+  the respin check (0 cells added, removed, resized or moved), and its XOR
+  below V1 against run 028's GDS passed on all 20 layers. Its sign-off
+  ended SIGNOFF FAIL with 26 passed, frozen, equivalence to the patched
+  RTL, LVS, DRC and clocks among them, and four misses: routing, 1
+  corner-spacing marker that the checker had also left (taken by c4d311f:
+  0 markers in a checker run by hand); electrical, the input `hwdata[1]`,
+  unused in the base, meets change (b)'s spare gate without a port buffer;
+  slack, hold at FF -2.4 ps from that port and -117.7 ps at SS in `shift`
+  mode on the new `hclk`-to-`clk` crossing into the flag flop, whose
+  constraints (`eco/respin_crossings.sdc`) the respin's configuration gives
+  the `func` mode only; and record, which needs a passing respin. Worst
+  respin slack: setup +7.4 ps at SS (`func`), hold -2.4 ps at FF (`func`)
+  and -117.7 ps at SS (`shift`). The hand-off has not run. The ECO stage's in-session retry after
   DRT-1231 has the same fault as run 024's and has not been changed, since
   no ECO since run 020 needed it. The XOR script passes its self-test. Its RTL and bench are patches in `eco/`, whose copy passes
   all 12 bench runs with 100% line and branch coverage and 26 of 30 and 16
