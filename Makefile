@@ -455,7 +455,8 @@ $(RESPIN_FLOW)/6_final.odb: $(STAMPS)/finish.done $(RESPIN_INPUTS)
 	$(MAKE) --no-print-directory respin
 
 handoff-cclm_sync_respin: $(RESPIN_FLOW)/6_final.odb
-	$(MAKE) --no-print-directory handoff-views REVISION=cclm_sync_respin REVISION_RESULTS=$(RESPIN_FLOW)
+	$(MAKE) --no-print-directory handoff-views REVISION=cclm_sync_respin REVISION_RESULTS=$(RESPIN_FLOW) \
+	  REVISION_SDC=eco/respin_crossings.sdc
 	$(MAKE) --no-print-directory handoff-respin-script REVISION=cclm_sync_respin
 	$(MAKE) --no-print-directory handoff-manifest REVISION=cclm_sync_respin
 
@@ -464,7 +465,7 @@ handoff-cclm_sync_respin: $(RESPIN_FLOW)/6_final.odb
 REVISION_DIR   = $(HANDOFF)/$(REVISION)
 REVISION_FINAL = $(addprefix $(REVISION_RESULTS)/6_final.,odb gds v spef)
 REVISION_ENV   = HANDOFF_DB=$(abspath $(REVISION_RESULTS))/6_final.odb HANDOFF_SPEF=$(abspath $(REVISION_RESULTS))/6_final.spef \
-                 HANDOFF_DIR=$(abspath $(REVISION_DIR)) HANDOFF_NAME=$(REVISION)
+                 HANDOFF_DIR=$(abspath $(REVISION_DIR)) HANDOFF_NAME=$(REVISION) HANDOFF_EXTRA_SDC='$(REVISION_SDC)'
 
 handoff-views:
 	@test -n "$(REVISION)" -a -n "$(REVISION_RESULTS)" || { echo "handoff-views: REVISION and REVISION_RESULTS are needed"; exit 1; }

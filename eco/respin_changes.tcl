@@ -8,7 +8,7 @@
 # inverters that already carry the signal. No inverter is added for it.
 #
 # Gate functions and the spare cells that can serve them are listed in the
-# dry-run script. Pins are existing input pins moved from one net to another,
+# dry-run script; port_inv is an inverter cell proper, for a port's first gate. Pins are existing input pins moved from one net to another,
 # checked against the net they hold in the base. A flop names the register
 # that it is placed beside. Names with brackets are braced, so that the list
 # keeps their backslashes.
@@ -32,12 +32,18 @@ dict set respin_changes a {
 # Sticky order_error in the core, set by held_unstarted and cleared by a
 # served write of EVENTS with hwdata[1] set. hwdata[1] is held in an hclk
 # spare flop beside held_data, loaded only when a host request starts.
+# hwdata[1] is unread in the base, so its port has no buffer: a spare
+# inverter cell (port_inv) and a second inverting gate stand for one, and
+# their delay keeps the port's minimum input delay of 0 clear of the held
+# flop's hold check.
 dict set respin_changes b {
   title "sticky ordering-error flag, EVENTS[1], ORed into the interrupt"
   swaps {}
   gates {
+    {hwdata1_n          port_inv {net:hwdata\[1\]}}
+    {hwdata1_buffered   inv   {gate:hwdata1_n}}
     {start_host_n       inv   {net:u_cdc/_083_}}
-    {capture_low        nor2  {gate:start_host_n net:hwdata\[1\]}}
+    {capture_low        nor2  {gate:start_host_n gate:hwdata1_buffered}}
     {held_clear_next    aoi21 {gate:start_host_n gate:held_clear_n gate:capture_low}}
     {held_clear_n       flop  {gate:held_clear_next} hclk {u_cdc/held_data$}}
 

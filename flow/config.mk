@@ -94,11 +94,15 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 25 -repa
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
 # Cells that repair adds at global routing have no supply connections yet.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
-# Every V1 lands inside its pin's M1, so that the metal-only respin can add,
-# remove or move a V1 without changing the M1 mask. A V1 placed at a pin's
-# end puts 0.018 x 0.011 um of its M1 pad outside the pin, which the XOR
-# below V1 reads as an M1 change (seven such pads on a one-pin respin of the
-# flow's gcd example).
+# The router is asked to land every V1 inside its pin's M1, so that the
+# metal-only respin can add, remove or move a V1 without changing the M1
+# mask. A V1 placed at a pin's end puts 0.018 x 0.011 um of its M1 pad
+# outside the pin, which the XOR below V1 reads as an M1 change (seven such
+# pads on a one-pin respin of the flow's gcd example). The request does not
+# hold everywhere on cclm_sync: the respin's first routing round of run 030
+# left 22 new V1 whose pads reached past the base's M1, so the respin
+# predicts such pads after each round (scripts/v1_guard.py), blocks those V1
+# and routes again, and the XOR below V1 judges the result.
 export VIA_IN_PIN_MIN_LAYER  = M1
 export VIA_IN_PIN_MAX_LAYER  = M1
 

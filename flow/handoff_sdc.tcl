@@ -14,6 +14,11 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+# A revision's own constraints (the respin's crossing into its flag flop)
+# follow the mode's and are written into the same file.
+foreach extra [split [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}]] {
+  if {$extra ne ""} { read_sdc $::env(PROJECT_DIR)/$extra }
+}
 
 set written $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)_$mode.sdc
 write_sdc -no_timestamp $written

@@ -14,6 +14,11 @@ set stem $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+# A revision's own constraints (the respin's crossing into its flag flop)
+# follow the mode's.
+foreach extra [split [expr {[info exists ::env(HANDOFF_EXTRA_SDC)] ? $::env(HANDOFF_EXTRA_SDC) : ""}]] {
+  if {$extra ne ""} { read_sdc $::env(PROJECT_DIR)/$extra }
+}
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 

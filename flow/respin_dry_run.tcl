@@ -18,9 +18,12 @@ set respin_spares [dict create]
 # SPARE CELLS FOR EACH FUNCTION
 # Each entry maps the function's inputs, by position, to the pins of one spare
 # kind. Inputs a function leaves over stay on the group's tie nets, so that
-# only V1 and above change.
+# only V1 and above change. A port's first gate is a port_inv, an inverter
+# cell proper, since the sign-off asks for a buffer or an inverter at each
+# port that switches.
 set implementations {
   inv   {{inv {A 0}} {nand2 {A 0 B high}} {xor2 {A 0 B high}} {nor2 {A 0 B low}}}
+  port_inv {{inv {A 0}}}
   nor2  {{nor2 {A 0 B 1}} {aoi21 {A1 0 A2 high B 1}}}
   nand2 {{nand2 {A 0 B 1}}}
   or2   {{ao22 {A1 0 A2 high B1 1 B2 high}}}

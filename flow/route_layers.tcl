@@ -13,11 +13,13 @@ set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # CLOCK NETS AT DEFAULT RULES
-# The router keeps V1 inside a pin's M1 (VIA_IN_PIN_MIN_LAYER) only on nets
-# of the default rule. On the tree's double-spacing nets it left V1 pads
+# The router applies VIA_IN_PIN_MIN_LAYER (V1 inside a pin's M1) only to
+# nets of the default rule. On the tree's double-spacing nets it left V1 pads
 # 0.011 um past the pin, and a one-pin respin of the flow's gcd example that
 # moved three clock V1 changed M1 in six places. Without the rule, the same
-# respin left every layer below V1 as it was.
+# respin left every layer below V1 as it was. On cclm_sync some V1 of
+# default-rule nets still reach past their pin (see config.mk, ROUTING), and
+# the respin's V1 guard handles those.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

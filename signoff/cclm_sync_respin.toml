@@ -21,14 +21,15 @@ keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "cl
 reason = "metal-only respin: both changes are made of spare cells and of pins moved at V1 and above"
 
 # The flag flop of change (b) is a new crossing from hclk, bounded as the
-# base bounds its held request words.
+# base bounds its held request words, in both modes: in scan shift the flop's
+# D path from hclk is still timed, as the base's into_clk crossings are.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "eco/respin_crossings.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "eco/respin_crossings.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
