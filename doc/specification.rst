@@ -886,11 +886,18 @@ Both changes are patches in ``eco/``, applied to a copy of the RTL and bench
 * (a) takes no spare. The four input pins that read ``east_done`` and
   ``east_done_slot`` in the next-state gates of ``free_pending`` move to
   ``reads_done`` and ``reads_done_slot``.
-* (b) takes 13 spare gates and two spare flops. An ``hclk`` flop beside
+* (b) takes 15 spare gates and two spare flops. An ``hclk`` flop beside
   ``held_data`` holds ``hwdata[1]`` of a host request, which the base leaves
   unread at its pin, and a ``clk`` flop holds the flag. One AOI21 on the
   existing next-state OR of ``irq_core`` adds the flag, and an AO22 on the
-  hold of ``rsp_data[1]`` adds the read.
+  hold of ``rsp_data[1]`` adds the read. ``hwdata[1]`` enters through a
+  spare inverter cell and a second inverting spare gate, which stand for the
+  port buffer that every switching input has and add the delay that the
+  held flop's hold check needs against the port's minimum input delay of 0
+  (without them, run 030 missed both: no port buffer, and hold -2.4 ps at
+  FF). The flag flop is a crossing from ``hclk`` with the bound of one
+  ``clk`` period and no hold check, like the base's ``into_clk`` registers,
+  in both modes (``eco/respin_crossings.sdc``).
 
 The dry run on run 012's globally routed database found every net and a free
 spare for every gate, the farthest 19.8 um from the logic it joins (record of

@@ -58,19 +58,15 @@ Timing is `signoff`'s, on extracted parasitics, one corner at a time with
 
 ## Status
 
-The base revision `cclm_sync` passes sign-off on run 028's database:
-`signoff run signoff/cclm_sync.toml --record` there ended in **SIGNOFF
-PASS** (28 passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), with the lock compared, and wrote `runs/signoff.csv`
-(`runs/028-seventh-signoff.rst`). Run 028 is a `make signoff` from a clean
-checkout of 1b67aad; its router was stopped once by the kernel for memory
-(a respin trial ran beside it) and the target was started again in the
-same checkout, and its own sign-off run failed only on the pending row of
-the clocks check, which had nothing left under it; the record run followed
-at 8813217, whose files for the base's stages equal 1b67aad's. A `make
-signoff` of one commit from a clean checkout without a restart that ends in
-SIGNOFF PASS, with the respin's part, has not run yet; it is the next step
-and the condition of release 1.0. The respin is not signed off (below).
+The base revision `cclm_sync` is signed off: run 031, a `make signoff` on
+12 threads from a clean checkout of a0fc0db without a restart, ended its
+base part in **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels
+and faults not applicable), with the lock compared and `record` passing
+against `runs/signoff.csv`, and the project's own checks and the clock
+measurement passed (`runs/031-eighth-signoff.rst`). Its final database is
+byte for byte run 028's, so every base figure in the table holds for both
+runs. The respin's part of run 031 was still running at the commit of this
+paragraph.
 
 The clocks check closed at its fourth attempt: run 020 missed the clock
 slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
