@@ -258,6 +258,35 @@ clock-skew-%:
 	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
 	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
 
+# GRANT LOOP
+# The worst setup and hold slack of the scoreboard's grant loop, which
+# respin change (a) changes, on the final database of each revision, at SS
+# and at FF in a session each (scripts/grant_loop.tcl). A measurement for
+# the README, not a sign-off check.
+GRANT_OUT = build/grant_loop
+GRANT_cclm_sync        = $(RESULTS)/6_final
+GRANT_cclm_sync_respin = $(WORK)/results/asap7/cclm_sync/respin/6_final
+GRANT_SDC_cclm_sync        = constraints/func.sdc
+GRANT_SDC_cclm_sync_respin = constraints/func.sdc eco/respin_crossings.sdc
+
+.PHONY: grant-loop
+grant-loop: grant-loop-cclm_sync-slow grant-loop-cclm_sync-fast grant-loop-cclm_sync_respin-slow grant-loop-cclm_sync_respin-fast
+	cat $(addprefix $(GRANT_OUT)/,cclm_sync-slow.rpt cclm_sync-fast.rpt cclm_sync_respin-slow.rpt cclm_sync_respin-fast.rpt) \
+	  > $(GRANT_OUT)/grant_loop.rpt
+	@echo "grant loop: $(GRANT_OUT)/grant_loop.rpt"
+
+grant-loop-%:
+	@mkdir -p $(GRANT_OUT)
+	rm -f $(GRANT_OUT)/$*.rpt
+	revision=$$(echo $* | sed 's/-[a-z]*$$//'); corner=$$(echo $* | sed 's/.*-//'); \
+	  case $$revision in cclm_sync) stem=$(GRANT_cclm_sync); sdc="$(GRANT_SDC_cclm_sync)";; \
+	    cclm_sync_respin) stem=$(GRANT_cclm_sync_respin); sdc="$(GRANT_SDC_cclm_sync_respin)";; \
+	    *) echo "grant-loop: no revision $$revision"; exit 1;; esac; \
+	  stem=$$(realpath -m $$stem); \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/grant_loop.tcl) RUN_LOG_NAME_STEM=grant_loop_$* CORNERS=$$corner NUM_CORES=2 \
+	    GRANT_DB=$$stem.odb GRANT_PARASITICS=$$stem.spef \
+	    GRANT_SDC="$$(for f in $$sdc; do printf '%s ' $(CURDIR)/$$f; done)" GRANT_REPORT=$(abspath $(GRANT_OUT))/$*.rpt
+
 # RESPIN
 # The dry run of the two respin changes on a base database (RESPIN_DB): the
 # gates each change needs, the spares it would take and the nets it joins. It

@@ -281,7 +281,11 @@ clock-to-output. Load each into its own corner of the SoC's timer
 * The shift mode has no view. Its constraints are in ``REV_shift.sdc`` for
   timing the block flat.
 
-From run 021, on a stand-in for the base's final database:
+From run 031's final databases (``make handoff`` in its clean checkout of
+``a0fc0db``). The clock tree paths are the rise values of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs in the written
+Liberty; the mean arrival is the view sessions' own figure, with no driving
+cell at the clock port. Both revisions have the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -289,21 +293,22 @@ From run 021, on a stand-in for the base's final database:
    * - figure
      - SS
      - FF
-   * - mean insertion delay of ``clk`` at the registers
-     - 284.5 ps
-     - 174.3 ps
+   * - mean clock arrival of ``clk`` at the registers
+     - 301.3 ps
+     - 184.2 ps
    * - ``clk`` clock tree path, min to max
-     - 164.5 to 340.3 ps
-     - 104.5 to 214.7 ps
-   * - mean insertion delay of ``hclk``
-     - 44.8 ps
-     - 29.1 ps
-   * - clock-to-output from ``clk`` into 5 fF
-     - 408.7 to 645.2 ps
-     - 238.9 to 372.6 ps
-   * - clock-to-output from ``hclk`` into 5 fF
-     - 247.6 to 368.4 ps
-     - 132.1 to 198.4 ps
+     - 245.4 to 346.5 ps
+     - 152.0 to 223.6 ps
+   * - mean clock arrival of ``hclk``
+     - 51.3 ps (respin 51.4)
+     - 33.0 ps (respin 33.1)
+   * - ``hclk`` clock tree path, min to max
+     - 48.0 to 54.5 ps (respin 48.1 to 54.6)
+     - 30.7 to 35.2 ps (respin 30.8 to 35.2)
+
+Run 021's stand-in views (run 013's routed database) gave clock-to-output
+from ``clk`` into 5 fF of 408.7 to 645.2 ps at SS and 238.9 to 372.6 ps at
+FF; the final views' clock-to-output has not been tabulated here.
 
 Constraints and netlist
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,42 +373,40 @@ repository). The spare-cell map of the respin marks the spares taken.
 What is tested
 ~~~~~~~~~~~~~~
 
-No final database of the current RTL exists yet, so run 021 ran the view
-scripts on run 013's routed database (``5_3_fillcell``, commit ``ad3f5b9``,
-RTL of ``fae472b``) with its extracted SPEF, as a stand-in for the base's.
-Each session took about 2 minutes and at most 1.8 GB on two threads, and
-the whole target 8 minutes. The FF view has the smaller clock-to-output
-on each of its 540 arcs. The
-abstract is 218.916 x 136.89 um, with every ``rec_`` pin on the west edge,
-every ``dbf_`` pin on the east edge and the rest on the south edge. No
-routed respin exists, so its views have not been written. Its script folder
-was written from the respin script run on the same stand-in without
-detailed routing (15 spares taken, 43 nets touched, every cell of the base
-unchanged), and the target was seen to stop with its message on the missing
-respin database.
+Run 031 (``make signoff`` of ``a0fc0db`` from a clean checkout) built both
+final databases, and ``make handoff-cclm_sync`` and ``make
+handoff-cclm_sync_respin`` ran in the same checkout: 10 files for the base
+(8 minutes, two threads) and 30 for the respin, its script folder
+included. The respin's constraints and views carry the flag flop's crossing
+(``eco/respin_crossings.sdc``): its bound is one ``clk`` period, 909 ps in
+``func`` and 10 ns in ``shift``. The respin's spare-cell map marks 17
+spares taken. Each view session loads one corner. The views themselves are
+not judged by the sign-off (no ``[[rebuilt]]`` view is listed), and no SoC
+timing run has read them.
+
+Earlier, run 021 ran the view scripts on run 013's routed database as a
+stand-in (each session about 2 minutes and at most 1.8 GB on two threads);
+its FF view had the smaller clock-to-output on each of its 540 arcs, and its
+abstract put every ``rec_`` pin on the west edge, every ``dbf_`` pin on the
+east edge and the rest on the south edge.
 
 What is not signed off
 ----------------------
 
-The block is not signed off, and the views come from databases that are not.
-The open items, each with its figure in the project's pending list, are:
+Both revisions pass the sign-off on run 031's databases
+(``cclm_sync``: SIGNOFF PASS; ``cclm_sync_respin``: every check but the
+record in ``make signoff``, then its ``--record`` run). What the sign-off
+does not cover, or covers with a stated limit:
 
-* Setup and hold slack. Run 011 missed setup by 10.9 ps in ``func`` at SS
-  and hold by 1.3 ps. Run 013, routed, missed setup by 5.7 ps at the old
-  ``rec_cdesc_ready`` in flow timing, with hold at +1.8 ps and its ECO
-  unfinished. Run 019, with the register ready, met setup at global routing
-  (+6.9 ps).
-* Clock slew of 94.7 ps at TT on 63 spare flops' clock pins in run 011,
-  against 60 ps.
-* 28 pins over the 0.32 ns slew limit and 6 scan ports without a buffer in
-  run 011.
-* The static IR drop of run 011, above.
-* 86 DRC markers of M6.W.2 at the grid's via stacks in run 011.
-* Equivalence of the final netlist with the RTL, so far shown on a
-  synthesized netlist only.
-* The respin has no routed database or GDS yet, and so no sign-off, no
-  equivalence proof and no XOR of the layers below V1 against the base.
-* 61,710 placed cells in run 013 against the estimate of 48,000.
+* The memories have typical Liberty only; their timing is derated by 10%
+  and every figure that rests on them is an estimate.
+* ASAP7 has no LVS deck: the sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+* ASAP7 has one extraction rule set, so SS and FF share one SPEF.
+* The clock nets run at default spacing and couple more to their
+  neighbours; no signal-integrity analysis covers it.
+* The hand-off views have not been read by an SoC timing run.
+* The block has 65,719 placed cells against the estimate of 48,000.
 
 The memories' figures are estimates throughout, since they rest on typical
 Liberty.

@@ -332,11 +332,11 @@ XOR's last line are printed at the end.
 
 The respin's configuration has the base's limits and checks, with the
 patched copy as its design, a ``[frozen]`` table against the base's
-``6_final.odb`` and a second SDC in ``func``. That SDC
+``6_final.odb`` and a second SDC in both modes. That SDC
 (``eco/respin_crossings.sdc``) finds the flag flop of change (b) by the net
 ``flag_next`` on its D pin. Its paths from ``hclk`` are bounded by one
-``clk`` period without a hold check, as the base bounds the core registers
-that take the held request.
+``clk`` period without a hold check, in both modes, as the base bounds the
+core registers that take the held request.
 
 Before a routed respin exists we checked what the respin's synthesized
 netlist allows. ``make respin-synth`` took 4 minutes 20 s on two cores at
@@ -376,19 +376,25 @@ that is kept out of the repository:
    * - the same without ``layers``
      - pass, 7 of 7 items, ``nets_rerouted=7``
 
-These wait for a routed base and its respin:
+Run 031 (``make signoff`` of ``a0fc0db``) ran all of these on the full
+design: the respin took 17 spares for change (b) and 4 pins for change (a);
+``[frozen]`` passed with 0 changes; equivalence proved 273 of 273 outputs
+and 12,745 of 12,745 register next states equal to the patched RTL's
+netlist (``rtl`` passed too); crossings passed with ``held_flop`` set to
+``spare_03_00_flop``; gate-level simulation, timing in both modes at SS, TT
+and FF, power, IR drop, routing, DRC, LVS and the lock passed. The only
+failed item was ``record``, since ``runs/signoff.csv`` had no respin row
+before its first ``--record`` run (``runs/031-eighth-signoff.rst``).
 
-* the respin at full size, and the spares that it takes;
-* ``[frozen]`` on the design itself;
-* equivalence and ``rtl``, in which two spare flops stand for
-  ``held_order_clear`` and ``order_error`` under spare names, with their
-  next state built from spare gates;
-* crossings with the spare's own name, and ``eco/respin_crossings.sdc`` on
-  the respin's netlist;
-* gate-level simulation, timing in both modes, power, IR drop, routing, DRC
-  and LVS;
-* lock, because this machine has no ``../shared/lock`` and the check printed
-  N/A.
+Run 030 had missed three of them, each fixed at its cause in ``a0fc0db``:
+``hwdata[1]``, unread in the base, met a spare gate with no buffer or
+inverter (electrical) and with 2.4 ps too little hold at FF, so it now
+enters through a spare inverter cell and a second inverting gate; the flag
+flop's crossing bound was given to ``func`` only, which left a hold check of
+-117.7 ps on it in ``shift``, so the respin's configuration now gives
+``eco/respin_crossings.sdc`` to both modes; and one corner-spacing marker
+that the respin's line-end pass missed, which ``c4d311f``'s line-end finder
+takes.
 
 The frozen check counts a V1 via as a shape of M1 and of M2, so with
 ``layers = ["M1"]`` it would fail on the new V1 that every spare output of
@@ -397,7 +403,7 @@ and M1 is held by the XOR below V1 alone, which judges the M1 of each
 landing pad rather than the via.
 
 ``signoff/pending`` has no rows for ``cclm_sync_respin``, so every miss of
-the respin's first run will read as a failure.
+the respin reads as a failure.
 
 XOR below V1
 ------------

@@ -93,4 +93,110 @@ clock-skew``).
 Respin
 ------
 
-Running at the time of this record.
+The same ``make signoff`` went on into ``make signoff-respin`` on the
+base's ``6_final.odb`` (12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - minutes
+   * - clock measurement (``make clock-skew``)
+     - 04:27 to 04:30
+     - 3
+   * - respin netlist (``make respin-synth``)
+     - 04:30 to 04:35
+     - 5
+   * - respin: plan and reconnection, three held-net routing rounds (6.6,
+       8.6 and 8.0 minutes with the V1 guard), router's checker and line
+       ends (two passes), final report and GDS
+     - 04:35 to 05:13
+     - 37
+   * - ``signoff run signoff/cclm_sync_respin.toml`` (``-j 8``)
+     - 05:13 to 05:42
+     - 29
+   * - XOR self-test on the base's GDS, then the XOR below V1
+     - 05:42 to 05:56
+     - 13
+
+The whole ``make signoff``, base and respin: 3 hours 58 minutes (01:57:54
+to 05:55:53). From 04:21 the base's ``--release`` run (4 threads) and from
+05:25 the respin's hand-off (2 threads) shared the cores.
+
+Spares and nets, from the respin's log: change (a) 0 spare cells of 30, 4
+pins reconnected; change (b) 15 gates and 2 flops, 17 spare cells of 30
+(``spare_03_00_flop`` on ``hclk``, ``spare_03_01_flop`` on ``clk``;
+``hwdata[1]`` enters at ``spare_03_00_inv``, the ``port_inv``, then
+``spare_03_00_xor2``), 36 pins reconnected; 47 nets touched, wires taken
+off 31. Routing rounds: 20, 1 and 0 predicted M1 shapes (21 V1 positions
+blocked), 0 violations left by the router in each. The router's checker
+then found 17 corner-spacing markers on touched nets; ``line_ends.py``
+lengthened 17 line ends and the second pass found 0. ``make respin-check``:
+154,442 instances in each, 0 added, removed, resized or moved (RESPIN
+CHECK PASS). Spare cells: 17 taken, SPARE CELL CHECK PASSED.
+
+Respin sign-off, in ``make signoff``: ``SIGNOFF FAIL cclm_sync_respin (not
+signed off): 29 passed; failed: record; not applicable: antenna, rebuilt,
+levels, faults``. The one failed item is ``runs/signoff.csv has no row for
+cclm_sync_respin: run once with --record``. Every measured check passed,
+run 030's four misses among them:
+
+* routing: 0 violations, 0 opens, 0 shorts (run 030: 1 corner-spacing
+  marker);
+* electrical: every port has a buffer or an inverter (run 030:
+  ``hwdata[1]`` met a spare gate directly); worst slew 0.3198 ns (0.32);
+* slack: setup +7.4 ps at SS, +71.1 at TT, +93.3 at FF (``func``);
+  ``shift`` +4,840.9, +4,882.1, +4,904.3 ps; hold +20.1 ps at SS, +12.8 at
+  TT, +8.0 at FF in both modes (run 030: -2.4 ps at FF in ``func``, -117.7
+  ps at SS in ``shift``);
+* frozen: 0 changes in ports, placement, base layers, pins, pin order,
+  outline and clock tree; equivalence to the patched RTL: 273 of 273
+  outputs, 12,745 of 12,745 register next states, 1,034 of 1,034 macro
+  inputs; bench 16 of 16 runs, coverage 100% and 100%, mutants 26 of 30 and
+  16 of 20; crossings, clocks (44.4 ps slew, 35.8 ps port skew), LVS, DRC
+  (0), IR drop (1.89%) and gate-level simulation passed.
+
+Other figures: 65,719 placed cells (no cell added), 427.0 mm of wire and
+648,021 vias (base: 426.5 mm, 647,311), power 84.4 mW.
+
+XOR below V1, run 031's base GDS against its respin GDS: ``XOR BELOW V1
+PASS``, 20 layers compared (127 s on two threads); self-test ``XOR
+SELF-TEST PASS`` (a cell moved by one site, an added M1 rectangle, a
+renamed top cell, a missing file and a layer absent from both fail; a byte
+copy and a copy written again pass).
+
+Grant loop
+----------
+
+``make grant-loop`` (``scripts/grant_loop.tcl``, added after this run; run
+from the working tree with ``WORK`` on run 031's build), the SDC's derates
+kept, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - base SS
+     - base FF
+     - respin SS
+     - respin FF
+   * - grant loop, setup (``done`` to the head clock gate)
+     - +179.6 ps
+     - +508.5
+     - +179.4
+     - +508.4
+   * - into ``free_pending`` and ``slot_free``, setup
+     - +66.5 (from ``dbf_chroma_ready``)
+     - +266.7
+     - +211.8 (from the reset synchronizer)
+     - +518.8
+   * - into ``free_pending`` and ``slot_free``, hold
+     - +50.1
+     - +17.5
+     - +50.1
+     - +17.5
+
+Change (a) takes the east handshake out of the free: the worst setup path
+into the freed-slot registers no longer starts at ``dbf_chroma_ready``.
+The grant loop keeps more than the specification's 100 ps at SS.

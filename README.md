@@ -21,11 +21,11 @@ groups on their 18 by 10 grid.
 
 ## Targets and measured figures
 
-Figures are from run 028 in `runs/`, a `make signoff` from a clean checkout
-of commit 1b67aad on 12 threads, restarted once at detailed routing in the
-same checkout after the kernel stopped its router for memory
-(`runs/028-seventh-signoff.rst`), and, where named, from runs 025 (fff0741)
-and 026 (08d5f43).
+Figures are from run 031 in `runs/`, a `make signoff` on 12 threads from a
+clean checkout of commit a0fc0db without a restart, base and respin
+(`runs/031-eighth-signoff.rst`). Its base database is byte for byte run
+028's (commit 1b67aad), so the rows that name run 028 hold for run 031;
+where named, figures come from runs 025 (fff0741) and 026 (08d5f43).
 Timing is `signoff`'s, on extracted parasitics, one corner at a time with
 5% OCV. The bench figures come from the same `signoff` runs.
 
@@ -54,19 +54,39 @@ Timing is `signoff`'s, on extracted parasitics, one corner at a time with
 | line and branch coverage | 90% | 100% and 100% | run 028 |
 | mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 028 |
 | respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
-| make signoff, base part | about four hours | 2 hours 43 minutes (2 hours 2 minutes to GDS) | run 025 (run 026 shared its cores) |
+| make signoff, base part | | 2 hours 43 minutes (2 hours 2 minutes to GDS) | run 025 (run 026 shared its cores) |
+| make signoff, base and respin | about four hours | 3 hours 58 minutes (1 hour 51 minutes to the base's GDS) | run 031 |
+| respin: setup, `func` | 0 ps | +7.4 ps at SS, +71.1 at TT, +93.3 at FF | run 031 |
+| respin: setup, `shift` | 0 ps | +4,840.9 ps at SS, +4,904.3 at FF | run 031 |
+| respin: hold, both modes | 0 ps | +20.1 ps at SS, +12.8 at TT, +8.0 at FF | run 031 |
+| respin: grant loop setup at SS | 100 ps, kept for change (a) | +179.4 ps (base +179.6); into `free_pending` and `slot_free` +211.8 ps (base +66.5) | run 031, `make grant-loop` |
+| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins | run 031 |
+| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (154,442 instances each) | run 031, respin check and `frozen` |
+| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | run 031 |
 
 ## Status
 
-The base revision `cclm_sync` is signed off: run 031, a `make signoff` on
-12 threads from a clean checkout of a0fc0db without a restart, ended its
-base part in **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt, levels
-and faults not applicable), with the lock compared and `record` passing
-against `runs/signoff.csv`, and the project's own checks and the clock
-measurement passed (`runs/031-eighth-signoff.rst`). Its final database is
-byte for byte run 028's, so every base figure in the table holds for both
-runs. The respin's part of run 031 was still running at the commit of this
-paragraph.
+Both revisions pass their sign-off on the databases of run 031, a `make
+signoff` on 12 threads from a clean checkout of a0fc0db without a restart
+(`runs/031-eighth-signoff.rst`):
+
+- `cclm_sync`: **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt,
+  levels and faults not applicable), the lock compared and `record`
+  passing against `runs/signoff.csv`; the project's own checks and the
+  clock measurement passed. `signoff run signoff/cclm_sync.toml --release`
+  on the same build: **SIGNOFF PASS** with the release bars. Its final
+  database is byte for byte run 028's.
+- `cclm_sync_respin`: in `make signoff`, 29 checks passed and one failed,
+  `record`, since `runs/signoff.csv` had no row for the respin yet; frozen,
+  equivalence to the patched RTL, routing, electrical, slack, clocks, LVS,
+  DRC and IR drop passed, and the XOR below V1 against the base passed on
+  all 20 layers. `signoff run signoff/cclm_sync_respin.toml --record` on the
+  same build was running at this commit; it writes the respin's row.
+- `make handoff-cclm_sync` and `make handoff-cclm_sync_respin` in the same
+  checkout wrote both hand-off folders (10 and 30 files).
+
+Release 1.0 is not declared yet: it waits for the respin's record run and
+`signoff run signoff/cclm_sync_respin.toml --release`.
 
 The clocks check closed at its fourth attempt: run 020 missed the clock
 slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
@@ -75,7 +95,7 @@ a one-group leaf left on its far driver by the buffer copies of a85bee7);
 with the driver of a cut leaf moved to its group's centre (da16f79), run
 028 has 44.4 ps of clock slew at TT and 35.8 ps of port skew at SS.
 
-Every check passes in run 028, the five checks that failed in run 011
+Every check passes in runs 028 and 031, the five checks that failed in run 011
 among them: slack (the context-to-model path met by 10 SLVT swaps in the
 ECO stage), electrical, IR drop (1.89%), DRC (0 violations, M6.W.2 gone
 with shorter via stacks) and rtl on the final netlist, and the project's
@@ -123,79 +143,35 @@ Closed at this point:
   mutant bars and the rate and latency goals met, in run 028's sign-off and
   in CI's bench step (on ea03e15 with the cases of design review R17 and
   R20);
-- the base's sign-off on run 028's database (SIGNOFF PASS, `--record`):
-  lock, placement, size, grid, structure, design, crossings, equivalence,
-  parasitics, electrical, slack, corners, LVS (metal traced to pins; the
-  kit has no LVS deck), macros, coverage, bench, power, constrained,
-  exceptions, clocks, SDC, routing, gatesim, rtl, IR drop, DRC, mutants and
-  goals, with `runs/signoff.csv` recorded;
-- the own checks on run 028's final database: scan shift through all eight
+- the base's sign-off in run 031's `make signoff` (SIGNOFF PASS, record
+  passing; run 028's `--record` run wrote `runs/signoff.csv` from the same
+  database) and with `--release`: lock, placement, size, grid, structure,
+  design, crossings, equivalence, parasitics, electrical, slack, corners,
+  LVS (metal traced to pins; the kit has no LVS deck), macros, coverage,
+  bench, power, constrained, exceptions, clocks, SDC, routing, gatesim,
+  rtl, IR drop, DRC, mutants, goals and record;
+- the own checks on run 031's final database: scan shift through all eight
   chains, the four-state Icarus run, floorplan and SLVT (54.3%, 1.599, 14.1%
   SLVT) and spare cells (1,260 in 180 groups);
+- the metal-only respin in run 031: change (a) in 4 moved pins, change (b)
+  in 17 spare cells (15 gates, 2 flops), no cell added, removed, resized or
+  moved, 47 nets rerouted in three held-net rounds with the V1 guard and 17
+  lengthened line ends, every check of its sign-off passed but the record,
+  which its `--record` run then wrote (above), and the XOR below V1 empty;
+- the hand-off of both revisions from run 031's clean checkout;
 - the 53% outline, derived from run 010 (54.3% in run 028 with 5,623 hold
   buffers).
 
 Open:
 
-- a `make signoff` of one commit, from a clean checkout without a restart,
-  that ends in SIGNOFF PASS for the base and runs the respin's part (run
-  028 was restarted once and ended on a stale pending row; above);
-- `make handoff` as a whole, for either revision. The base's views were
-  written by the target's own view step from run 013's routed database as a
-  stand-in (`runs/021-handoff-views.rst`); the respin's folder has not been
-  written;
-- the metal-only respin: its routed database and GDS, its sign-off run, the
-  equivalence proof and the XOR below V1 at full size. `make signoff` runs
-  all four after the base. On run 020's database the respin took 15 of 30
-  spares for change (b) (13 gates and two flops, `spare_03_00_flop` on
-  `hclk`) and 4 pins for change (a); its router stopped with DRT-1231 on a
-  net that it does not touch, and the in-session retry routed the whole
-  block again, after which the XOR below V1 found 6,165 M1 shapes changed:
-  the M1 pads of moved V1, which the router centres on M2 tracks at the
-  ends of 18 nm pin stubs, so that 0.011 um of the pad lies outside the
-  cell's M1 (20.5% of run 025's V1 pads, although via-in-pin at M1 is set;
-  `runs/024-respin-on-run020.rst`). Since 52873f4 the respin holds every
-  net that it does not touch as special wiring and routes only its own 45
-  nets, and since 07754c3 `scripts/v1_guard.py` predicts the M1 change after
-  each routing round and blocks or keeps the V1 at fault. On run 025's base
-  the respin of 467b7bb (run 027) routed in four rounds (19, 6, 1 and 0
-  predicted M1 shapes; 14 V1 blocked, 12 base V1 kept as stubs with an M2
-  patch), passed the respin check, and its XOR below V1 against that base
-  passed on all 20 layers: the first full-size respin whose layers below V1
-  are those of its base. The respin's routing check failed there on 19
-  corner-spacing markers between its new wires and held neighbours, which
-  the router did not see while the neighbours were special wiring. Since
-  5765d05 the respin runs the router's own checker with all nets regular
-  after its last round (it finds the same 19 markers on run 027's result)
-  and lengthens each touched line end past the held corner
-  (`scripts/line_ends.py`): on run 027's routed DEF the checker's markers
-  fell to 1 and then to 0 in two passes (`runs/029-respin-checker-trials.rst`);
-  blockages at the markers before a new round did not converge in trials.
-  The respin with lengthened ends has not yet run under the sign-off's
-  routing check. Run 030, `make signoff-respin` of 8813217 on run 028's
-  passing base (8 threads; `runs/030-respin-on-run028.rst`), routed the
-  45 touched nets in three rounds (22, 1 and 0 predicted M1 shapes), passed
-  the respin check (0 cells added, removed, resized or moved), and its XOR
-  below V1 against run 028's GDS passed on all 20 layers. Its sign-off
-  ended SIGNOFF FAIL with 26 passed, frozen, equivalence to the patched
-  RTL, LVS, DRC and clocks among them, and four misses: routing, 1
-  corner-spacing marker that the checker had also left (taken by c4d311f:
-  0 markers in a checker run by hand); electrical, the input `hwdata[1]`,
-  unused in the base, meets change (b)'s spare gate without a port buffer;
-  slack, hold at FF -2.4 ps from that port and -117.7 ps at SS in `shift`
-  mode on the new `hclk`-to-`clk` crossing into the flag flop, whose
-  constraints (`eco/respin_crossings.sdc`) the respin's configuration gives
-  the `func` mode only; and record, which needs a passing respin. Worst
-  respin slack: setup +7.4 ps at SS (`func`), hold -2.4 ps at FF (`func`)
-  and -117.7 ps at SS (`shift`). The hand-off has not run. The ECO stage's in-session retry after
-  DRT-1231 has the same fault as run 024's and has not been changed, since
-  no ECO since run 020 needed it. The XOR script passes its self-test. Its RTL and bench are patches in `eco/`, whose copy passes
-  all 12 bench runs with 100% line and branch coverage and 26 of 30 and 16
-  of 20 mutants on b8986d9 (`runs/017-respin-bench.rst`); one hand mutant
-  of the changed logic, a free one cycle later, survives. The dry run fits
-  change (a) into four moved pins and change (b) into 13 spare gates and
-  two spare flops (`runs/015-respin-dry-run.rst`);
-- the cell count is about 37% over the estimate of 48,000 (65,719 in run 028), because the
+- the respin's `--record` and `--release` runs (running at this commit),
+  and with them release 1.0;
+- the ECO stage's in-session retry after DRT-1231 would route the whole
+  block again (the fault of run 024); no ECO since run 020 needed it, and it
+  has not been changed;
+- one hand mutant of respin change (a), a free one cycle later, survives
+  the respin's bench (`runs/017-respin-bench.rst`);
+- the cell count is about 37% over the estimate of 48,000 (65,719 in runs 028 and 031), because the
   neighbor context, the model unit and the flip-flops (12,653 against about
   7,500 planned) are larger than the plan's estimate, and the 14 ps hold
   margin added 3,256 hold buffers over run 013; no ``LANES`` setting comes
@@ -206,10 +182,6 @@ Open:
   script that leaves them misnamed is unchanged;
 - the clock nets at default spacing couple more to their neighbours, and no
   signal-integrity analysis covers it;
-- the whole `make signoff` (base and respin) has not been timed: runs 025
-  and 026 ran the base's part from clean checkouts without a restart (2
-  hours 43 minutes in run 025), run 028 with one restart, and each was stopped before the respin's part
-  (`signoff_duration` in `signoff/pending`);
 - design review R20: an engine that offers a region's first luma block only
   with its first descriptor keeps 256 cycles a region only where the
   descriptor port has room. At 4 lanes the queue was full at 11 of 16 region
@@ -253,6 +225,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement and `make signoff-respin`, each run whatever the one before gave, and the verdicts of both revisions at the end |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run signoff/cclm_sync_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
+| `make grant-loop` | the worst setup and hold slack of the scoreboard's grant loop, and into the registers that respin change (a) rewires, on the final database of each revision at SS and at FF, one corner a session, in `build/grant_loop/grant_loop.rpt`; a measurement, not a sign-off check |
 | `make handoff` | the hand-off of both revisions in `build/handoff/cclm_sync` and `build/handoff/cclm_sync_respin` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode, spare-cell map, manifest; the respin script and its inputs); `make handoff-cclm_sync` or `make handoff-cclm_sync_respin` for one. Each builds its final database first when it is missing or out of date |
 | `make model` | the Murphi region-protocol models (outside CI, a few minutes) |
 | `make image` | the layout picture (`IMAGE_STAGE` names the database, 3_place by default) |
