@@ -166,6 +166,32 @@ SELF-TEST PASS`` (a cell moved by one site, an added M1 rectangle, a
 renamed top cell, a missing file and a layer absent from both fail; a byte
 copy and a copy written again pass).
 
+Record and release runs
+-----------------------
+
+In run 031's checkout and build, after its ``make signoff``:
+
+* ``signoff run signoff/cclm_sync.toml --release --out
+  build/signoff/release-cclm_sync -j 4`` (04:21 to 05:24, beside the own
+  checks and the respin): ``SIGNOFF PASS cclm_sync: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults``, release bars
+  applied (``"release": true`` in its report), record compared and passed.
+* ``signoff run signoff/cclm_sync_respin.toml --record --out
+  build/signoff/record-cclm_sync_respin -j 12 -D
+  held_flop=spare_03_00_flop`` (05:57 to 06:24): ``SIGNOFF PASS
+  cclm_sync_respin: 29 passed; not applicable: antenna, rebuilt, levels,
+  faults, record``; 21 figures written to ``runs/signoff.csv`` (committed
+  with this record). The tool refuses ``--release`` and ``--record`` in one
+  run (``CI and releases compare figures with the record; write it in a run
+  of your own``), so the release run follows.
+* ``signoff run signoff/cclm_sync_respin.toml --release`` (from 06:24):
+  RESPIN_RELEASE_RESULT
+
+Respin figures that differ from the base's in the record: luma rate 500.07
+cycles a region (base 501.43; change (a) frees the slot earlier), case
+``dep4x4`` 749 cycles (752), 56,184 synthesized cells (56,106), 22
+exceptions (20) and 148 excepted end points (144).
+
 Grant loop
 ----------
 

@@ -30,4 +30,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 029-respin-checker-trials,2026-12-21,working tree before the commit of this record (base fff0741; respin of 467b7bb),respin routing trials on run 027 (3 threads; checker 19 markers = sign-off's 19; blockages not converged),,,,,19,,
 028-seventh-signoff,2026-12-21,1b67aad (record run at 8813217),sign-off (SS; make signoff FAIL on the stale clocks pending row only; signoff run --record: SIGNOFF PASS),7.4,0.0,8.1,0,0,65719,9965
 030-respin-on-run028,2026-12-22,8813217 (base 1b67aad; run 028),respin on run 028's passing base (8 threads; 3 rounds 22/1/0 M1 shapes; respin check PASS; sign-off FAIL: routing 1 corner marker; hwdata[1] port buffer; hold func FF -2.4 ps and shift -117.7 ps; XOR below V1 PASS),7.4,,-117.7,,1,65719,
-031-eighth-signoff,2026-12-22,a0fc0db,sign-off (SS; make signoff from a clean checkout without a restart: base SIGNOFF PASS; respin running),7.4,0.0,8.1,0,0,65719,9965
+031-eighth-signoff,2026-12-22,a0fc0db,sign-off (SS; make signoff from a clean checkout without a restart in 3 h 58 min: base SIGNOFF PASS and --release PASS; respin FAIL on record only then --record SIGNOFF PASS; XOR below V1 PASS),7.4,0.0,8.1,0,0,65719,9965

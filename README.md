@@ -81,12 +81,15 @@ signoff` on 12 threads from a clean checkout of a0fc0db without a restart
   equivalence to the patched RTL, routing, electrical, slack, clocks, LVS,
   DRC and IR drop passed, and the XOR below V1 against the base passed on
   all 20 layers. `signoff run signoff/cclm_sync_respin.toml --record` on the
-  same build was running at this commit; it writes the respin's row.
+  same build then ended in **SIGNOFF PASS** (29 passed; antenna, rebuilt,
+  levels, faults and record not applicable) and wrote the respin's row of
+  `runs/signoff.csv`.
 - `make handoff-cclm_sync` and `make handoff-cclm_sync_respin` in the same
   checkout wrote both hand-off folders (10 and 30 files).
 
-Release 1.0 is not declared yet: it waits for the respin's record run and
-`signoff run signoff/cclm_sync_respin.toml --release`.
+Release 1.0 is not declared yet: it waits for
+`signoff run signoff/cclm_sync_respin.toml --release`, running at this
+commit.
 
 The clocks check closed at its fourth attempt: run 020 missed the clock
 slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
@@ -164,8 +167,8 @@ Closed at this point:
 
 Open:
 
-- the respin's `--record` and `--release` runs (running at this commit),
-  and with them release 1.0;
+- the respin's `--release` run (running at this commit), and with it
+  release 1.0;
 - the ECO stage's in-session retry after DRT-1231 would route the whole
   block again (the fault of run 024); no ECO since run 020 needed it, and it
   has not been changed;
