@@ -185,7 +185,7 @@ In run 031's checkout and build, after its ``make signoff``:
   run (``CI and releases compare figures with the record; write it in a run
   of your own``), so the release run follows.
 * ``signoff run signoff/cclm_sync_respin.toml --release`` (from 06:24):
-  RESPIN_RELEASE_RESULT
+  running at the commit of this line.
 
 Respin figures that differ from the base's in the record: luma rate 500.07
 cycles a region (base 501.43; change (a) frees the slot earlier), case
