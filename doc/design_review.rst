@@ -121,7 +121,9 @@ path failing, and the rows of R16 to R20 say what it changed.
      - No two macros stand back to back, and spare groups sit on a grid of
        about 11 um, so every point of the core is within 20 um and spares
        make about 2% of placed instances.
-     - the spare-cell script on every placed and routed database (not yet run)
+     - the spare-cell script (own check ``own-spare-cells`` in ``make
+       signoff``): run 031's final database, 1,260 spares in 180 groups,
+       1.94% of 64,843 placed instances, farthest point 16.1 um
    * - R10
      - In a tile one or two CTUs wide, the region below a bottom region can
        be granted while that bottom region still holds its slot, before its
@@ -244,8 +246,9 @@ path failing, and the rows of R16 to R20 say what it changed.
        and without the port-room term); bench run ``review`` (descriptor with the first luma block,
        accepted in the next cycle) and the ready check in every run; the
        patched copy's run ``respin`` (that descriptor leaves ``EVENTS[1]``
-       clear, one offered a cycle earlier sets it); the path in place and
-       route is not yet run
+       clear, one offered a cycle earlier sets it); in place and route the
+       base and the respin meet setup in run 031 (+7.4 ps at SS, every
+       path)
    * - R17
      - Region 5 (tag 1) has sent its last descriptor, and the engine idles
        with valid low and tag 1 left on ``rec_cdesc_tag``. Region 5's slot is

@@ -184,8 +184,15 @@ In run 031's checkout and build, after its ``make signoff``:
   with this record). The tool refuses ``--release`` and ``--record`` in one
   run (``CI and releases compare figures with the record; write it in a run
   of your own``), so the release run follows.
-* ``signoff run signoff/cclm_sync_respin.toml --release`` (from 06:24):
-  running at the commit of this line.
+* ``signoff run signoff/cclm_sync_respin.toml --release --out
+  build/signoff/release-cclm_sync_respin -j 12 -D held_flop=spare_03_00_flop``
+  (06:24 to 06:46): ``SIGNOFF PASS cclm_sync_respin: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, release bars applied,
+  record compared against the new row and passed (23 of 23).
+
+Release 1.0 is ``a0fc0db``: its clean ``make signoff`` gave the figures,
+and both release runs passed in its checkout with the respin's row that
+the record run wrote.
 
 Respin figures that differ from the base's in the record: luma rate 500.07
 cycles a region (base 501.43; change (a) frees the slot earlier), case

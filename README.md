@@ -87,9 +87,14 @@ signoff` on 12 threads from a clean checkout of a0fc0db without a restart
 - `make handoff-cclm_sync` and `make handoff-cclm_sync_respin` in the same
   checkout wrote both hand-off folders (10 and 30 files).
 
-Release 1.0 is not declared yet: it waits for
-`signoff run signoff/cclm_sync_respin.toml --release`, running at this
-commit.
+**Release 1.0** is commit a0fc0db: its `make signoff` from a clean
+checkout (run 031) gave the figures of both revisions that name run 031
+(and those that name run 028, whose base database it repeats byte for
+byte), and `signoff run --release` on both configurations in that checkout, with
+the respin's row of `runs/signoff.csv` written by its record run, ended in
+**SIGNOFF PASS** (`cclm_sync`: 29 passed; `cclm_sync_respin`: 30 passed,
+record compared). The commits after a0fc0db add only records, documents
+and the `make grant-loop` measurement, which `make signoff` does not run.
 
 The clocks check closed at its fourth attempt: run 020 missed the clock
 slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
@@ -167,8 +172,6 @@ Closed at this point:
 
 Open:
 
-- the respin's `--release` run (running at this commit), and with it
-  release 1.0;
 - the ECO stage's in-session retry after DRT-1231 would route the whole
   block again (the fault of run 024); no ECO since run 020 needed it, and it
   has not been changed;
