@@ -233,3 +233,8 @@ kept, one corner a session:
 Change (a) takes the east handshake out of the free: the worst setup path
 into the freed-slot registers no longer starts at ``dbf_chroma_ready``.
 The grant loop keeps more than the specification's 100 ps at SS.
+
+On a build folder without the respin's database, ``make
+grant-loop-cclm_sync_respin-slow`` stops with ``input file missing`` and
+exit status 2; a path that it cannot find or a slack that it cannot read
+stops it too.
