@@ -258,6 +258,65 @@ clock-skew-%:
 	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
 	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
 
+# HOLD BUFFERS
+# Where the hold buffers come from (scripts/hold_buffers.tcl): each buffer of
+# the clock-tree and final databases by the pin that it protects, the
+# endpoints short of the margin on the clock-tree database with its hold
+# buffers taken out (a session for each corner and mode), and the buffers
+# that hold repair adds there at 0, 5 and 14 ps of margin, with both corners
+# loaded as in the flow. scripts/hold_table.py sums them up. A measurement,
+# not a sign-off check.
+HOLD_CTS_DB   = $(RESULTS)/4_cts.odb
+HOLD_FINAL_DB = $(RESULTS)/6_final.odb
+HOLD_OUT      = build/hold_buffers
+HOLD_MARGINS  = 0 5 14
+HOLD_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) NUM_CORES=4
+
+.PHONY: hold-buffers
+hold-buffers: $(addprefix hold-endpoints-,slow-func fast-func slow-shift fast-shift) \
+              $(addprefix hold-repair-,$(HOLD_MARGINS)) hold-trace-cts hold-trace-final \
+              $(addprefix hold-loss-,cts-slow cts-fast final-slow final-fast)
+	python3 scripts/hold_table.py $(HOLD_OUT) $(HOLD_MARGINS) > $(HOLD_OUT)/hold_table.rst
+	@cat $(HOLD_OUT)/hold_table.rst
+
+$(HOLD_OUT)/stripped.odb: $(HOLD_CTS_DB)
+	@mkdir -p $(HOLD_OUT)
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_strip HOLD_TASK=strip CORNERS=slow \
+	  HOLD_DB=$(abspath $(HOLD_CTS_DB)) HOLD_OUT=$(abspath $(HOLD_OUT))/stripped.odb
+
+hold-endpoints-%: $(HOLD_OUT)/stripped.odb
+	corner=$$(echo $* | cut -d- -f1); mode=$$(echo $* | cut -d- -f2); \
+	  $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_endpoints_$* HOLD_TASK=endpoints CORNERS=$$corner HOLD_MARGIN=14 \
+	    HOLD_DB=$(abspath $(HOLD_OUT))/stripped.odb HOLD_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    HOLD_OUT=$(abspath $(HOLD_OUT))/endpoints_$*.csv
+
+hold-repair-%: $(HOLD_OUT)/stripped.odb
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_repair_$* HOLD_TASK=repair CORNERS='slow fast' HOLD_MARGIN=$* \
+	  HOLD_DB=$(abspath $(HOLD_OUT))/stripped.odb HOLD_SDC=$(CURDIR)/constraints/flow.sdc \
+	  HOLD_OUT=$(abspath $(HOLD_OUT))/repair_$*.csv
+
+# Hold slack of every endpoint within 40 ps of a miss, on the clock-tree
+# database with placement estimates and on the final one with its extracted
+# parasitics, so that the hold lost to routing shows endpoint by endpoint.
+hold-loss-%:
+	@mkdir -p $(HOLD_OUT)
+	stage=$$(echo $* | cut -d- -f1); corner=$$(echo $* | cut -d- -f2); \
+	  if [ $$stage = cts ]; then db=$(abspath $(HOLD_CTS_DB)); rc=placement; \
+	  else db=$(abspath $(HOLD_FINAL_DB)); rc=$(abspath $(basename $(HOLD_FINAL_DB)).spef); fi; \
+	  $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_loss_$* HOLD_TASK=endpoints CORNERS=$$corner HOLD_MARGIN=40 \
+	    HOLD_DB=$$db HOLD_PARASITICS=$$rc HOLD_SDC=$(CURDIR)/constraints/func.sdc \
+	    HOLD_OUT=$(abspath $(HOLD_OUT))/loss_$*.csv
+
+hold-trace-cts:
+	@mkdir -p $(HOLD_OUT)
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_trace_cts HOLD_TASK=trace CORNERS=slow \
+	  HOLD_DB=$(abspath $(HOLD_CTS_DB)) HOLD_SDC=$(CURDIR)/constraints/flow.sdc HOLD_OUT=$(abspath $(HOLD_OUT))/trace_cts.csv
+
+hold-trace-final:
+	@mkdir -p $(HOLD_OUT)
+	$(HOLD_RUN) RUN_LOG_NAME_STEM=hold_trace_final HOLD_TASK=trace CORNERS=slow \
+	  HOLD_DB=$(abspath $(HOLD_FINAL_DB)) HOLD_SDC=$(CURDIR)/constraints/flow.sdc HOLD_OUT=$(abspath $(HOLD_OUT))/trace_final.csv
+
 # GRANT LOOP
 # The worst setup and hold slack of the scoreboard's grant loop, which
 # respin change (a) changes, on the final database of each revision, at SS
