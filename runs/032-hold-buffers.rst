@@ -34,8 +34,8 @@ Findings
   1,460 on links within one leaf. 89 protect functional D pins, 251 the
   scan inputs, one a crossing, none a memory pin or a reset synchronizer.
 * Every endpoint but 122 takes its worst slack in func mode at FF. SI pins
-  are timed in func mode too, because the SI hold check in the Liberty has
-  no condition on SE.
+  are timed in func mode too, because the SDFH cells' Liberty has an SI
+  hold check without a condition beside those that require SE.
 * A link within one leaf has 0 ps of skew and +9.9 to +13.5 ps of hold slack
   at FF without a buffer (the clock uncertainty of 10 ps included). The
   14 ps margin alone gives each of them a buffer. Between leaves the median
