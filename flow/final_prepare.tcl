@@ -5,26 +5,18 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # PORT NET NAMES
-# The scan port buffers of flow/scan_stitch.tcl move each scan port onto a
-# net of their own and leave the port's old net, which has the port's name,
-# behind the buffer. Written so, the netlist joins that buffer's output to the
-# port itself. Each port's net takes the port's name back before the final
-# files are written.
+# The netlist writer names a port's net after the port, so a port on a net of
+# another name would join two nets in the final netlist. The scan port buffers
+# keep their ports' names (flow/scan_stitch.tcl), and the stage stops on any
+# port that does not.
 set block [ord::get_db_block]
-set renamed 0
+set misnamed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$net getName] eq $name} {
-    continue
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+    lappend misnamed "[$bterm getName] on [$net getName]"
   }
-  set inner [$block findNet $name]
-  if {$inner ne "NULL" && ![$inner rename "[string map {[ _ ] {}} $name]_inner"]} {
-    error "port net names: [$inner getName] could not be renamed"
-  }
-  if {![$net rename $name]} {
-    error "port net names: [$net getName] could not take the name $name"
-  }
-  incr renamed
 }
-puts "Port nets renamed to their ports: $renamed"
+if {[llength $misnamed] > 0} {
+  error "port nets not named after their ports: [join $misnamed {, }]"
+}

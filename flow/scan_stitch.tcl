@@ -135,6 +135,9 @@ proc output_net {block inst} {
 # still unread or tied, so run 011 left six of them without a buffer. Each
 # scan port gets one here, beside its pin, and detailed placement legalises
 # it. Input: port -> buffer -> chain; output: chain -> buffer -> port.
+# The port keeps a net of its own name. The netlist writer names a port's net
+# after the port, so a net of that name behind the buffer would be joined to
+# the port (run 020's fighting drivers on the scan ports).
 set core [$block getCoreArea]
 proc place_at_port {block bterm inst core} {
   set box [$bterm getBBox]
@@ -152,7 +155,11 @@ proc buffer_port {block name core} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set clean [string map {[ _ ] {}} $name]
-  set port_net [odb::dbNet_create $block ${clean}_port]
+  set named [$block findNet $name]
+  if {$named ne "NULL" && ![$named rename ${clean}_chain]} {
+    error "scan port $name: its net [$named getName] could not be renamed"
+  }
+  set port_net [odb::dbNet_create $block $name]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${clean}_buffer]
   $bterm disconnect
   $bterm connect $port_net
