@@ -147,15 +147,18 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--table", required=True, help="chain table for the testbench")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--stitch-log", required=True, help="placement log with the stitch report")
+    parser.add_argument("--stitch-log", required=True, action="append",
+                        help="log with a stitch report, in flow order (placement, then clock tree)")
     args = parser.parse_args()
 
+    # The clock-tree stage stitches the chains again, so the last report counts.
     stitched = {}
-    with open(args.stitch_log) as log:
-        for line in log:
-            match = re.match(r"Scan chain (\d+): (\d+) flops", line)
-            if match:
-                stitched[int(match.group(1))] = int(match.group(2))
+    for path in args.stitch_log:
+        with open(path) as log:
+            for line in log:
+                match = re.match(r"Scan chain (\d+): (\d+) flops", line)
+                if match:
+                    stitched[int(match.group(1))] = int(match.group(2))
 
     inputs, drivers, instances = read_netlist(args.netlist)
     scan_flops = {name for name, (master, _) in instances.items() if kind(master) == "scan"}

@@ -22,7 +22,7 @@ done
 for file in "$STDCELL"/asap7sc7p5t_{AO,OA,INVBUF,SIMPLE}_RVT_TT_201020.v \
             "$STDCELL"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$STDCELL"/empty.v \
             "$ROOT"/tb/scan_shift_tb.sv "$ROOT"/tb/models/fakeram_256x64.sv \
-            "$ROOT"/tb/models/fakeregfile_128x64.sv "$STITCH_LOG"; do
+            "$ROOT"/tb/models/fakeregfile_128x64.sv $STITCH_LOG; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$OUT"
@@ -41,8 +41,14 @@ fi
 
 # CHAINS
 status=0
+# SCAN_STITCH_LOG may list the placement log and then the clock-tree log,
+# whose restitching report stands over the first.
+logs=()
+for log in $STITCH_LOG; do
+  logs+=(--stitch-log "$log")
+done
 python3 "$ROOT"/scripts/scan_chains.py "$NETLIST" --table "$OUT"/chains.txt \
-  --report "$OUT"/chains.rpt --stitch-log "$STITCH_LOG" || status=1
+  --report "$OUT"/chains.rpt "${logs[@]}" || status=1
 
 # CELL MODELS
 # The kit ships RVT models only, so the LVT and SLVT names are made from them.
