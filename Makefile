@@ -23,7 +23,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.hash constraints/func.sdc constraints/flow.sd
                    flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spare_cells.tcl \
                    flow/scan_stitch.tcl flow/connect_supplies.tcl
-CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl flow/memory_clock.tcl
+CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl flow/memory_clock.tcl \
+                   flow/scan_restitch.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.hash flow/route_layers.tcl
 ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco_timing.tcl
 FINISH_INPUTS    = $(STAMPS)/eco.hash flow/final_prepare.tcl
@@ -210,7 +211,7 @@ own-checks: $(OWN_CHECKS)
 own-scan-shift:
 	@mkdir -p $(OWN)
 	FLOW_HOME=$(FLOW_HOME) SCAN_DB=$(abspath $(FINAL_DB)) \
-	  SCAN_STITCH_LOG=$(abspath $(WORK))/logs/asap7/cclm_sync/base/3_3_place_gp.log \
+	  SCAN_STITCH_LOG="$(addprefix $(abspath $(WORK))/logs/asap7/cclm_sync/base/,3_3_place_gp.log 4_1_cts.log)" \
 	  SCAN_OUT=$(abspath $(OWN))/scan_shift scripts/scan_shift.sh > $(OWN)/scan_shift.log 2>&1 \
 	  || { tail -5 $(OWN)/scan_shift.log; exit 1; }
 	@tail -1 $(OWN)/scan_shift.log

@@ -270,6 +270,9 @@ estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/memory_clock.tcl
 place_memory_clock_buffers $block $::memory_clock_buffers 20 45
 
+# SCAN CHAINS BY LEAF (flow/scan_restitch.tcl)
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+
 # SETUP AND HOLD
 # Both corners are loaded, so hold is repaired at SS and FF together. The
 # memories' 50 ps hold at their inputs comes from their Liberty views.
