@@ -555,6 +555,29 @@ handoff-manifest:
 	    done; } > manifest.tmp && mv manifest.tmp manifest.txt
 	@echo "handoff: $(REVISION_DIR), $$(($$(wc -l < $(REVISION_DIR)/manifest.txt) - 1)) files"
 
+# SOC VIEWS
+# The hand-off views read back as the SoC reads them: two blocks, one for each
+# decoder core, from the LEF and the Liberty of one corner, every port group
+# timed against its budget (scripts/soc_views.tcl). One revision and one
+# corner a session. SOC_HANDOFF names another folder of revision folders.
+SOC_HANDOFF ?= $(HANDOFF)
+SOC_OUT      = build/soc_views
+
+.PHONY: soc-views
+soc-views: soc-views-cclm_sync-slow soc-views-cclm_sync-fast soc-views-cclm_sync_respin-slow soc-views-cclm_sync_respin-fast
+	cat $(addprefix $(SOC_OUT)/,cclm_sync-slow.rpt cclm_sync-fast.rpt cclm_sync_respin-slow.rpt cclm_sync_respin-fast.rpt) \
+	  > $(SOC_OUT)/soc_views.rpt
+	@echo "soc views: $(SOC_OUT)/soc_views.rpt"
+
+soc-views-%:
+	@mkdir -p $(SOC_OUT)
+	rm -f $(SOC_OUT)/$*.rpt
+	revision=$$(echo $* | sed 's/-[a-z]*$$//'); corner=$$(echo $* | sed 's/.*-//'); \
+	  test -f signoff/$$revision.toml || { echo "soc-views: no revision $$revision"; exit 1; }; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/soc_views.tcl) RUN_LOG_NAME_STEM=soc_views_$* CORNERS=$$corner NUM_CORES=2 \
+	    SOC_HANDOFF=$(abspath $(SOC_HANDOFF))/$$revision SOC_REVISION=$$revision SOC_CONFIG=$(abspath signoff/$$revision.toml) \
+	    SOC_WORK=$(abspath $(SOC_OUT)) SOC_REPORT=$(abspath $(SOC_OUT))/$*.rpt
+
 # The respin's RTL and bench: the frozen files with the patches of eco/
 # applied in name order to a copy, which eco/respin_design.json names for
 # the respin's own sign-off configuration.

@@ -1,0 +1,512 @@
+# INPUTS
+foreach name {SOC_HANDOFF SOC_REVISION SOC_CONFIG SOC_WORK SOC_REPORT CORNERS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+if {[llength $::env(CORNERS)] != 1} {
+  error "one corner a session, not '$::env(CORNERS)'"
+}
+set timing_corner $::env(CORNERS)
+set view [dict get {slow ss fast ff} $timing_corner]
+set revision $::env(SOC_REVISION)
+set liberty $::env(SOC_HANDOFF)/${revision}_$view.lib
+set lef $::env(SOC_HANDOFF)/$revision.lef
+set netlist $::env(SOC_HANDOFF)/$revision.v
+foreach file [list $liberty $lef $netlist $::env(SOC_CONFIG)] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "soc views: missing or empty file $file"
+  }
+}
+file mkdir $::env(SOC_WORK)
+file delete $::env(SOC_REPORT)
+
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+
+# BUDGETS
+set clocks [dict create]
+set budgets {}
+set drivers {}
+set loads {}
+set allowed [dict create]
+set resets {}
+set records [exec python3 $::env(PROJECT_DIR)/scripts/soc_budgets.py $::env(SOC_CONFIG) func]
+foreach record [split $records \n] {
+  switch -- [lindex $record 0] {
+    clock { dict set clocks [lindex $record 1] [lrange $record 2 end] }
+    budget { lappend budgets [lrange $record 1 end] }
+    driver { lappend drivers [lrange $record 1 end] }
+    load { lappend loads [lrange $record 1 end] }
+    reset { set resets [lindex $record 1] }
+    unread_input - constant_output {
+      foreach name [lindex $record 1] {
+        dict set allowed $name [lindex $record 0]
+      }
+    }
+    default { error "soc views: unread budget line '$record'" }
+  }
+}
+
+# A bus matches by its name as well as by its bits. The first entry that
+# matches counts, in the order of the limits file.
+proc matches {patterns port} {
+  regsub {\[[0-9]+\]$} $port "" bus
+  foreach pattern $patterns {
+    if {[string match $pattern $port] || [string match $pattern $bus]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc first_match {records port} {
+  foreach record $records {
+    if {[matches [lindex $record 0] $port]} {
+      return [lrange $record 1 end]
+    }
+  }
+  return {}
+}
+
+proc port_budget {port direction} {
+  foreach record $::budgets {
+    lassign $record patterns record_direction low high unit
+    if {$record_direction eq $direction && [matches $patterns $port]} {
+      return [list $low $high $unit]
+    }
+  }
+  return {}
+}
+
+# AHB, the interrupt and scan chain 0 run on hclk, every other port on clk.
+proc port_clock {port} {
+  if {[string match {h*} $port] || $port eq "irq" || [regexp {^scan_(in|out)\[0\]$} $port]} {
+    return hclk
+  }
+  return clk
+}
+
+proc port_group {port direction} {
+  set suffix [dict get {input in output out} $direction]
+  if {[regexp {^((rec|dbf)_[a-z]+)_} $port -> prefix]} {
+    return "$prefix $suffix"
+  }
+  switch -glob -- $port {
+    rst_n - hresetn { return "reset $suffix" }
+    h* - irq { return "ahb $suffix" }
+    scan_* - test_mode { return "test $suffix" }
+  }
+  return "other $suffix"
+}
+
+# BLOCK PORTS
+# The hand-off netlist declares every port before its first wire.
+set declarations {}
+set ports [dict create]
+set file [open $netlist]
+while {[gets $file text] >= 0} {
+  if {[regexp {^\s*module\s+([A-Za-z_]\w*)} $text -> cell_name]} {
+    continue
+  }
+  if {[regexp {^\s*(wire|endmodule)\M} $text]} {
+    break
+  }
+  if {![regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_]\w*)\s*;} $text -> direction high low name]} {
+    continue
+  }
+  lappend declarations [list $direction $name $high $low]
+  if {$high eq ""} {
+    dict set ports $name $direction
+    continue
+  }
+  for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+    dict set ports "$name\[$bit\]" $direction
+  }
+}
+close $file
+if {![info exists cell_name] || [dict size $ports] == 0} {
+  error "soc views: no module ports in $netlist"
+}
+foreach clock [dict keys $clocks] {
+  if {![dict exists $ports $clock]} {
+    error "soc views: clock $clock is not a port of $cell_name in $netlist"
+  }
+}
+
+# LIBERTY PINS
+# The timer fills in a bus bit that has no pin group of its own, so the pin
+# groups are read from the text.
+set file [open $liberty]
+set text [read $file]
+close $file
+if {![regexp [format {\n\s*cell\s*\(\s*"?%s"?\s*\)\s*\{} $cell_name] $text]} {
+  error "soc views: $liberty has no cell $cell_name"
+}
+set starts [regexp -all -indices -inline {\mpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $text]
+set liberty_pins [dict create]
+set clock_tree [dict create]
+for {set index 0} {$index < [llength $starts]} {incr index 2} {
+  lassign [lindex $starts $index] from
+  lassign [lindex $starts $index+1] name_from name_to
+  set to [expr {$index + 2 < [llength $starts] ? [lindex $starts $index+2 0] - 1 : [string length $text] - 1}]
+  set name [string range $text $name_from $name_to]
+  set group [string range $text $from $to]
+  if {![regexp {direction\s*:\s*(\w+)\s*;} $group -> direction]} {
+    error "soc views: pin $name of $liberty has no direction"
+  }
+  dict set liberty_pins $name $direction
+  foreach arc [regexp -all -inline -indices {timing\s*\(\s*\)\s*\{} $group] {
+    set body [string range $group [lindex $arc 1] end]
+    if {[regexp {^[^\}]*timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"([-+0-9.eE]+)"} $body -> bound value]} {
+      dict set clock_tree $name $bound $value
+    }
+  }
+}
+
+foreach port [dict keys $ports] {
+  if {![dict exists $liberty_pins $port]} {
+    fail "Liberty: no pin $port"
+  } elseif {[dict get $liberty_pins $port] ne [dict get $ports $port]} {
+    fail "Liberty: pin $port is an [dict get $liberty_pins $port], the netlist's an [dict get $ports $port]"
+  }
+}
+foreach pin [dict keys $liberty_pins] {
+  if {![dict exists $ports $pin]} {
+    fail "Liberty: pin $pin is not a port of the netlist"
+  }
+}
+foreach clock [dict keys $clocks] {
+  if {![dict exists $clock_tree $clock min] || ![dict exists $clock_tree $clock max]} {
+    error "soc views: clock pin $clock of $liberty has no min and max clock tree path"
+  }
+}
+
+# LEF PINS
+# Every port is a pin with shapes on the edge that the interface gives it:
+# west luma and chroma on the west edge, east on the east edge, the rest on
+# the south edge.
+read_lef $::env(TECH_LEF)
+read_lef $lef
+set master [[ord::get_db] findMaster $cell_name]
+if {$master eq "NULL"} {
+  error "soc views: $lef has no macro $cell_name"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set lef_pins [dict create]
+set supplies {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend supplies $name
+    continue
+  }
+  dict set lef_pins $name [string tolower [$mterm getIoType]]
+  if {[llength [$mterm getMPins]] == 0 || [[$mterm getBBox] dx] == 0} {
+    fail "LEF: pin $name has no shape"
+    continue
+  }
+  set box [$mterm getBBox]
+  set distances [dict create \
+    west [$box xMin] east [expr {[$master getWidth] - [$box xMax]}] \
+    south [$box yMin] north [expr {[$master getHeight] - [$box yMax]}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  set wanted [expr {[string match rec_* $name] ? "west" : [string match dbf_* $name] ? "east" : "south"}]
+  if {$edge ne $wanted} {
+    fail "LEF: pin $name is on the $edge edge, not the $wanted"
+  }
+}
+foreach port [dict keys $ports] {
+  if {![dict exists $lef_pins $port]} {
+    fail "LEF: no pin $port"
+  } elseif {[dict get $lef_pins $port] ne [dict get $ports $port]} {
+    fail "LEF: pin $port is an [dict get $lef_pins $port], the netlist's an [dict get $ports $port]"
+  }
+}
+foreach pin [dict keys $lef_pins] {
+  if {![dict exists $ports $pin]} {
+    fail "LEF: pin $pin is not a port of the netlist"
+  }
+}
+if {[lsort $supplies] ne {VDD VSS}} {
+  fail "LEF: supply pins [lsort $supplies], not VDD and VSS"
+}
+
+# LIBRARIES
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_liberty -corner $timing_corner $liberty
+if {[llength [get_lib_cells -quiet */$cell_name]] != 1} {
+  error "soc views: the timer found no single cell $cell_name in $liberty"
+}
+
+# TOP NETLIST
+# Two blocks, one for each decoder core, share the core and fabric clocks.
+# Every other pin of core N is the top port coreN_PIN.
+set cores {core0 core1}
+set top cclm_pair
+set top_ports [dict keys $clocks]
+set body {}
+foreach core $cores {
+  set connections {}
+  foreach declaration $declarations {
+    lassign $declaration direction name high low
+    set range [expr {$high eq "" ? "" : "\[$high:$low\] "}]
+    if {[dict exists $clocks $name]} {
+      lappend connections ".$name\($name\)"
+      continue
+    }
+    lappend top_ports ${core}_$name
+    lappend body "  $direction $range${core}_$name;"
+    lappend connections ".$name\(${core}_$name\)"
+  }
+  lappend instances "  $cell_name u_$core (\n    [join $connections ",\n    "]);"
+}
+set top_netlist $::env(SOC_WORK)/${revision}_$view.v
+set file [open $top_netlist w]
+puts $file "module $top ([join $top_ports {, }]);"
+foreach clock [dict keys $clocks] {
+  puts $file "  input $clock;"
+}
+puts $file [join $body \n]
+puts $file [join $instances \n]
+puts $file "endmodule"
+close $file
+
+read_verilog $top_netlist
+link_design $top
+foreach core $cores {
+  set instance [[ord::get_db_block] findInst u_$core]
+  if {$instance eq "NULL" || [[$instance getMaster] getName] ne $cell_name} {
+    error "soc views: instance u_$core of $cell_name missing after linking"
+  }
+}
+
+# CLOCKS
+foreach clock [dict keys $clocks] {
+  lassign [dict get $clocks $clock] period hold setup
+  create_clock -name $clock -period $period [get_ports $clock]
+  set_clock_uncertainty -setup $setup [get_clocks $clock]
+  set_clock_uncertainty -hold $hold [get_clocks $clock]
+}
+set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $clocks] {list -group $clock}]]
+
+# The SoC's tree reaches each block's clock pin before the registers beside
+# the block, by the midpoint of the view's clock tree path, so that port
+# budgets count from about the mean arrival at the block's registers.
+set offsets [dict create]
+foreach clock [dict keys $clocks] {
+  set offset [expr {([dict get $clock_tree $clock min] + [dict get $clock_tree $clock max]) / 2.0}]
+  dict set offsets $clock $offset
+  foreach core $cores {
+    set_clock_latency [expr {-$offset}] [get_pins u_$core/$clock]
+  }
+}
+
+# MODE
+# Functional mode holds the scan enable and the test mode low.
+set held {scan_en test_mode}
+foreach core $cores {
+  foreach port $held {
+    set_case_analysis 0 [get_ports ${core}_$port]
+  }
+}
+
+# DERATES
+# The sign-off's 5% on every delay, the block's arcs as any cell's
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT BUDGETS, DRIVERS AND LOADS
+set port_budgets [dict create]
+foreach port [dict keys $ports] {
+  if {[dict exists $clocks $port]} {
+    continue
+  }
+  set direction [dict get $ports $port]
+  set clock [port_clock $port]
+  set budget [port_budget $port $direction]
+  if {$budget ne ""} {
+    lassign $budget low high unit
+    if {$unit eq "pct"} {
+      set period [lindex [dict get $clocks $clock] 0]
+      set low [expr {$low * $period / 100.0}]
+      set high [expr {$high * $period / 100.0}]
+    }
+    dict set port_budgets $port [list $clock $low $high]
+  }
+  set driver [first_match $drivers $port]
+  set load [first_match $loads $port]
+  foreach core $cores {
+    set top_port [get_ports ${core}_$port]
+    if {$budget ne "" && $direction eq "input"} {
+      set_input_delay -clock $clock -max $high $top_port
+      set_input_delay -clock $clock -min $low $top_port
+    } elseif {$budget ne ""} {
+      set_output_delay -clock $clock -max $high $top_port
+      set_output_delay -clock $clock -min $low $top_port
+    }
+    if {$driver ne "" && $direction eq "input"} {
+      set_driving_cell -lib_cell [lindex $driver 0] $top_port
+    }
+    if {$load ne ""} {
+      set_load [lindex $load 0] $top_port
+    }
+  }
+}
+
+# PORT TIMING
+# Each port's worst setup and hold path: from an input to the view's check
+# at the block's pin or through the block to an output, and into an output
+# from the block's clock or from an input of the same cycle. Groups keep the
+# worst of each figure with its port.
+set groups [dict create]
+set through [dict create]
+proc keep {key value port {least 1}} {
+  upvar 1 record record
+  if {![dict exists $record $key] || ($least ? $value < [lindex [dict get $record $key] 0] : $value > [lindex [dict get $record $key] 0])} {
+    dict set record $key [list $value $port]
+  }
+}
+
+foreach port [lsort -dictionary [dict keys $ports]] {
+  if {[dict exists $clocks $port]} {
+    continue
+  }
+  regsub {\[[0-9]+\]$} $port "" bus
+  set direction [dict get $ports $port]
+  set group [port_group $port $direction]
+  if {[string match "other *" $group]} {
+    fail "$port: in no port group of the interface"
+    continue
+  }
+  set without_arcs [expr {$port in $held || [dict exists $allowed $port] || [dict exists $allowed $bus]}]
+  foreach core $cores {
+    set record [expr {[dict exists $groups $group $core] ? [dict get $groups $group $core] : {ports 0 idle 0}}]
+    dict incr record ports
+    if {$without_arcs} {
+      dict incr record idle
+      dict set groups $group $core $record
+      continue
+    }
+    if {![dict exists $port_budgets $port]} {
+      fail "$core $port: no budget in the limits"
+      dict set groups $group $core $record
+      continue
+    }
+    lassign [dict get $port_budgets $port] clock
+    set offset [dict get $offsets $clock]
+    set top_port [get_ports ${core}_$port]
+    foreach kind {max min} {
+      set check [dict get {max setup min hold} $kind]
+      set paths [expr {$direction eq "input" ? [find_timing_paths -from $top_port -path_delay $kind] \
+        : [find_timing_paths -to $top_port -path_delay $kind]}]
+      # A reset is released through its synchronizer with no hold check.
+      if {[llength $paths] == 0} {
+        if {!($kind eq "min" && $port in $resets)} {
+          fail "$core $port: no $check arc"
+        }
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      keep ${check}_slack $slack $port
+      if {$slack < 0} {
+        fail [format "%s %s: %s slack %.1f ps against its budget" $core $port $check $slack]
+      }
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set startpoint [get_full_name [get_property $path startpoint]]
+      lassign [dict get $clocks [get_property [get_property $path endpoint_clock] name]] period hold_uncertainty setup_uncertainty
+      if {$direction eq "input" && [string match u_$core/* $endpoint]} {
+        # The view's check at the block's pin, from the required time
+        if {$kind eq "max"} {
+          keep setup_at_pin [expr {$period - $offset - $setup_uncertainty - ($arrival + $slack)}] $port 0
+        } else {
+          keep hold_at_pin [expr {$arrival - $slack + $offset - $hold_uncertainty}] $port 0
+        }
+      } elseif {$direction eq "output" && [string match u_$core/* $startpoint]} {
+        set clock_to_output [expr {$arrival + $offset}]
+        keep ${kind}_clock_to_output $clock_to_output $port [expr {$kind eq "min"}]
+        if {$clock_to_output <= 0} {
+          fail [format "%s %s: clock to output %.1f ps" $core $port $clock_to_output]
+        }
+      } else {
+        # An input of the same cycle through the block to an output
+        set arrivals [lmap point [get_property $path points] {
+          if {![string match u_$core/* [get_full_name [get_property $point pin]]]} {
+            continue
+          }
+          get_property $point arrival
+        }]
+        set pair "$core [string map [list ${core}_ {}] "$startpoint to $endpoint"]"
+        dict set through $pair $kind [format "%.1f ps (%s slack %.1f)" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $check $slack]
+      }
+    }
+    dict set groups $group $core $record
+  }
+}
+
+# REPORT
+set corner_name [dict get {slow SS fast FF} $timing_corner]
+set lines [list "SoC views of $revision at $corner_name, two instances (u_core0, u_core1), this corner alone" \
+  "views: $liberty, $lef" "ports: $netlist" "top: $top_netlist" \
+  [format "pins: %d ports in the netlist, %d Liberty pins, %d LEF signal pins and %s; block %.3f x %.3f um" \
+    [dict size $ports] [dict size $liberty_pins] [dict size $lef_pins] [join [lsort $supplies] { and }] $width $height]]
+foreach clock [dict keys $clocks] {
+  lassign [dict get $clocks $clock] period hold_uncertainty setup_uncertainty
+  lappend lines [format "%s: %g ps, uncertainty %g ps setup and %g ps hold; view clock tree path %.1f to %.1f ps, so the clock pin is reached %.1f ps before the registers beside the block" \
+    $clock $period $setup_uncertainty $hold_uncertainty [dict get $clock_tree $clock min] [dict get $clock_tree $clock max] [dict get $offsets $clock]]
+}
+lappend lines "derates 0.95 early and 1.05 late on every delay, the view's arcs included; ports with no arc are unread, constant or held by the mode" ""
+
+proc budget_text {group} {
+  set texts {}
+  dict for {port budget} $::port_budgets {
+    if {[port_group $port [dict get $::ports $port]] eq $group} {
+      lappend texts [format "%s %g to %g" {*}$budget]
+    }
+  }
+  return [join [lsort -unique $texts] ", "]
+}
+proc figure {record key} {
+  return [expr {[dict exists $record $key] ? [list [format %.1f [lindex [dict get $record $key] 0]] [lindex [dict get $record $key] 1]] : {- -}}]
+}
+foreach {direction heading} {in {setup at pin} out {clock to output}} {
+  lappend lines [format "%-14s %-5s %5s %6s  %-26s %8s %-20s %8s %-20s %-20s %-20s" \
+    "[dict get {in inputs out outputs} $direction]" core ports no-arc "budget (ps)" setup "worst port" hold "worst port" \
+    [dict get {in "setup at pin" out "clock to output max"} $direction] [dict get {in "hold at pin" out "clock to output min"} $direction]]
+  foreach group [lsort [dict keys $groups "* $direction"]] {
+    foreach core $cores {
+      set record [dict get $groups $group $core]
+      set keys [dict get {in {setup_at_pin hold_at_pin} out {max_clock_to_output min_clock_to_output}} $direction]
+      lappend lines [format "%-14s %-5s %5d %6d  %-26s %8s %-20s %8s %-20s %-20s %-20s" [lindex $group 0] $core \
+        [dict get $record ports] [dict get $record idle] [budget_text $group] \
+        {*}[figure $record setup_slack] {*}[figure $record hold_slack] \
+        [join [figure $record [lindex $keys 0]]] [join [figure $record [lindex $keys 1]]]]
+    }
+  }
+  lappend lines ""
+}
+dict for {pair figures} $through {
+  lappend lines "same cycle, $pair through the block: [join [lmap kind {max min} {expr {[dict exists $figures $kind] ? "$kind [dict get $figures $kind]" : [continue]}}] {, }]"
+}
+lappend lines ""
+if {[llength $failures] > 0} {
+  lappend lines {*}[lmap failure $failures {string cat "FAIL " $failure}]
+  lappend lines "SOC VIEWS FAIL: $revision at $corner_name, [llength $failures] failures"
+} else {
+  lappend lines "SOC VIEWS PASS: $revision at $corner_name"
+}
+set file [open $::env(SOC_REPORT) w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+if {[llength $failures] > 0} {
+  error "soc views: [llength $failures] failures, $::env(SOC_REPORT)"
+}
