@@ -145,6 +145,30 @@ close $file
 if {![regexp [format {\n\s*cell\s*\(\s*"?%s"?\s*\)\s*\{} $cell_name] $text]} {
   error "soc views: $liberty has no cell $cell_name"
 }
+# The view must be of its corner: nominal voltage and temperature as the
+# corner's standard cell library gives them.
+set cell_library [lindex $::env([string toupper $timing_corner]_LIB_FILES) 0]
+set channel [open $cell_library rb]
+if {[string match *.gz $cell_library]} {
+  zlib push gunzip $channel
+}
+set header [read $channel 100000]
+close $channel
+foreach quantity {voltage temperature} {
+  if {![regexp "nom_$quantity\\s*:\\s*(\[-0-9.\]+)" $header -> wanted]} {
+    error "soc views: $cell_library has no nom_$quantity"
+  }
+  if {![regexp "nom_$quantity\\s*:\\s*(\[-0-9.\]+)" $text -> found]} {
+    error "soc views: $liberty has no nom_$quantity"
+  }
+  if {$found != $wanted} {
+    fail "Liberty: nom_$quantity $found, the $timing_corner corner's $wanted"
+  }
+}
+if {![regexp {\n\s*area\s*:\s*([0-9.]+)\s*;} $text -> liberty_area]} {
+  error "soc views: $liberty has no cell area"
+}
+
 set starts [regexp -all -indices -inline {\mpin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $text]
 set liberty_pins [dict create]
 set clock_tree [dict create]
@@ -231,6 +255,9 @@ foreach pin [dict keys $lef_pins] {
   if {![dict exists $ports $pin]} {
     fail "LEF: pin $pin is not a port of the netlist"
   }
+}
+if {abs($width * $height - $liberty_area) > 0.01} {
+  fail [format "Liberty: cell area %.3f um2, the LEF outline %.3f um2" $liberty_area [expr {$width * $height}]]
 }
 if {[lsort $supplies] ne {VDD VSS}} {
   fail "LEF: supply pins [lsort $supplies], not VDD and VSS"
