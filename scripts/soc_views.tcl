@@ -315,25 +315,27 @@ foreach core $cores {
 }
 
 # CLOCKS
+# Each clock reaches the blocks' clock pins at time 0 and is propagated, so
+# that the timer adds the view's clock tree path inside the blocks; as an
+# ideal clock it would take the tree out of the view's arcs. The registers
+# beside the blocks are a virtual clock of the same period, reached later by
+# the midpoint of the view's clock tree path, which stands for the mean
+# arrival that the port budgets count from.
+set offsets [dict create]
+set clock_groups {}
 foreach clock [dict keys $clocks] {
   lassign [dict get $clocks $clock] period hold setup
-  create_clock -name $clock -period $period [get_ports $clock]
-  set_clock_uncertainty -setup $setup [get_clocks $clock]
-  set_clock_uncertainty -hold $hold [get_clocks $clock]
-}
-set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $clocks] {list -group $clock}]]
-
-# The SoC's tree reaches each block's clock pin before the registers beside
-# the block, by the midpoint of the view's clock tree path, so that port
-# budgets count from about the mean arrival at the block's registers.
-set offsets [dict create]
-foreach clock [dict keys $clocks] {
   set offset [expr {([dict get $clock_tree $clock min] + [dict get $clock_tree $clock max]) / 2.0}]
   dict set offsets $clock $offset
-  foreach core $cores {
-    set_clock_latency [expr {-$offset}] [get_pins u_$core/$clock]
-  }
+  create_clock -name $clock -period $period [get_ports $clock]
+  set_propagated_clock [get_clocks $clock]
+  create_clock -name soc_$clock -period $period
+  set_clock_latency $offset [get_clocks soc_$clock]
+  set_clock_uncertainty -setup $setup [get_clocks [list $clock soc_$clock]]
+  set_clock_uncertainty -hold $hold [get_clocks [list $clock soc_$clock]]
+  lappend clock_groups -group [list $clock soc_$clock]
 }
+set_clock_groups -asynchronous {*}$clock_groups
 
 # MODE
 # Functional mode holds the scan enable and the test mode low.
@@ -372,11 +374,11 @@ foreach port [dict keys $ports] {
   foreach core $cores {
     set top_port [get_ports ${core}_$port]
     if {$budget ne "" && $direction eq "input"} {
-      set_input_delay -clock $clock -max $high $top_port
-      set_input_delay -clock $clock -min $low $top_port
+      set_input_delay -clock soc_$clock -max $high $top_port
+      set_input_delay -clock soc_$clock -min $low $top_port
     } elseif {$budget ne ""} {
-      set_output_delay -clock $clock -max $high $top_port
-      set_output_delay -clock $clock -min $low $top_port
+      set_output_delay -clock soc_$clock -max $high $top_port
+      set_output_delay -clock soc_$clock -min $low $top_port
     }
     if {$driver ne "" && $direction eq "input"} {
       set_driving_cell -lib_cell [lindex $driver 0] $top_port
@@ -399,6 +401,26 @@ proc keep {key value port {least 1}} {
   if {![dict exists $record $key] || ($least ? $value < [lindex [dict get $record $key] 0] : $value > [lindex [dict get $record $key] 0])} {
     dict set record $key [list $value $port]
   }
+}
+
+# The timer frees its paths at the next search, so each one is read at once:
+# slack, arrival at the end, the endpoint's name without the core's prefix,
+# and the time spent inside the block.
+proc worst_paths {core args} {
+  set found {}
+  foreach path [find_timing_paths {*}$args] {
+    set arrivals [lmap point [get_property $path points] {
+      if {![string match u_$core/* [get_full_name [get_property $point pin]]]} {
+        continue
+      }
+      get_property $point arrival
+    }]
+    lappend found [dict create slack [get_property $path slack] \
+      arrival [get_property [lindex [get_property $path points] end] arrival] \
+      endpoint [string map [list ${core}_ {}] [get_full_name [get_property $path endpoint]]] \
+      inside [expr {[llength $arrivals] > 1 ? [lindex $arrivals end] - [lindex $arrivals 0] : 0}]]
+  }
+  return $found
 }
 
 foreach port [lsort -dictionary [dict keys $ports]] {
@@ -427,52 +449,48 @@ foreach port [lsort -dictionary [dict keys $ports]] {
       continue
     }
     lassign [dict get $port_budgets $port] clock
-    set offset [dict get $offsets $clock]
     set top_port [get_ports ${core}_$port]
     foreach kind {max min} {
       set check [dict get {max setup min hold} $kind]
-      set paths [expr {$direction eq "input" ? [find_timing_paths -from $top_port -path_delay $kind] \
-        : [find_timing_paths -to $top_port -path_delay $kind]}]
-      # A reset is released through its synchronizer with no hold check.
-      if {[llength $paths] == 0} {
-        if {!($kind eq "min" && $port in $resets)} {
-          fail "$core $port: no $check arc"
-        }
-        continue
-      }
-      set path [lindex $paths 0]
-      set slack [get_property $path slack]
-      set arrival [get_property [lindex [get_property $path points] end] arrival]
-      keep ${check}_slack $slack $port
-      if {$slack < 0} {
-        fail [format "%s %s: %s slack %.1f ps against its budget" $core $port $check $slack]
-      }
-      set endpoint [get_full_name [get_property $path endpoint]]
-      set startpoint [get_full_name [get_property $path startpoint]]
-      lassign [dict get $clocks [get_property [get_property $path endpoint_clock] name]] period hold_uncertainty setup_uncertainty
-      if {$direction eq "input" && [string match u_$core/* $endpoint]} {
-        # The view's check at the block's pin, from the required time
-        if {$kind eq "max"} {
-          keep setup_at_pin [expr {$period - $offset - $setup_uncertainty - ($arrival + $slack)}] $port 0
-        } else {
-          keep hold_at_pin [expr {$arrival - $slack + $offset - $hold_uncertainty}] $port 0
-        }
-      } elseif {$direction eq "output" && [string match u_$core/* $startpoint]} {
-        set clock_to_output [expr {$arrival + $offset}]
-        keep ${kind}_clock_to_output $clock_to_output $port [expr {$kind eq "min"}]
-        if {$clock_to_output <= 0} {
-          fail [format "%s %s: clock to output %.1f ps" $core $port $clock_to_output]
-        }
+      if {$direction eq "input"} {
+        set paths [worst_paths $core -from $top_port -to [get_pins u_$core/$port] -path_delay $kind]
+        set through_paths [worst_paths $core -from $top_port -to [all_outputs] -path_delay $kind]
       } else {
-        # An input of the same cycle through the block to an output
-        set arrivals [lmap point [get_property $path points] {
-          if {![string match u_$core/* [get_full_name [get_property $point pin]]]} {
-            continue
+        set paths [worst_paths $core -from [get_clocks $clock] -to $top_port -path_delay $kind]
+        set through_paths {}
+      }
+
+      # A reset is released through its synchronizer with no hold check.
+      if {[llength $paths] == 0 && !($kind eq "min" && $port in $resets)} {
+        fail "$core $port: no $check arc"
+      }
+      foreach path [concat $paths $through_paths] {
+        keep ${check}_slack [dict get $path slack] $port
+        if {[dict get $path slack] < 0} {
+          fail [format "%s %s: %s slack %.1f ps against its budget" $core $port $check [dict get $path slack]]
+        }
+      }
+
+      # The view's check, and its clock to output, against the clock at the
+      # block's pin, which is at 0
+      lassign [dict get $clocks $clock] period hold_uncertainty setup_uncertainty
+      foreach path $paths {
+        dict with path {}
+        if {$direction eq "output"} {
+          keep ${kind}_clock_to_output $arrival $port [expr {$kind eq "min"}]
+          if {$arrival <= 0} {
+            fail [format "%s %s: clock to output %.1f ps" $core $port $arrival]
           }
-          get_property $point arrival
-        }]
-        set pair "$core [string map [list ${core}_ {}] "$startpoint to $endpoint"]"
-        dict set through $pair $kind [format "%.1f ps (%s slack %.1f)" [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $check $slack]
+        } elseif {$kind eq "max"} {
+          keep setup_at_pin [expr {$period - $setup_uncertainty - ($arrival + $slack)}] $port 0
+        } else {
+          keep hold_at_pin [expr {$arrival - $slack - $hold_uncertainty}] $port 0
+        }
+      }
+
+      foreach path $through_paths {
+        dict with path {}
+        dict set through "$core $port to $endpoint" $kind [format "%.1f ps (%s slack %.1f)" $inside $check $slack]
       }
     }
     dict set groups $group $core $record
@@ -487,10 +505,11 @@ set lines [list "SoC views of $revision at $corner_name, two instances (u_core0,
     [dict size $ports] [dict size $liberty_pins] [dict size $lef_pins] [join [lsort $supplies] { and }] $width $height]]
 foreach clock [dict keys $clocks] {
   lassign [dict get $clocks $clock] period hold_uncertainty setup_uncertainty
-  lappend lines [format "%s: %g ps, uncertainty %g ps setup and %g ps hold; view clock tree path %.1f to %.1f ps, so the clock pin is reached %.1f ps before the registers beside the block" \
-    $clock $period $setup_uncertainty $hold_uncertainty [dict get $clock_tree $clock min] [dict get $clock_tree $clock max] [dict get $offsets $clock]]
+  lappend lines [format "%s: %g ps, uncertainty %g ps setup and %g ps hold; view clock tree path %.1f to %.1f ps, so soc_%s (the registers beside the blocks) at %.1f ps" \
+    $clock $period $setup_uncertainty $hold_uncertainty [dict get $clock_tree $clock min] [dict get $clock_tree $clock max] $clock [dict get $offsets $clock]]
 }
-lappend lines "derates 0.95 early and 1.05 late on every delay, the view's arcs included; ports with no arc are unread, constant or held by the mode" ""
+lappend lines "clocks propagated, at 0 at the blocks' clock pins; derates 0.95 early and 1.05 late on every delay, the view's arcs included" \
+  "setup and hold at the pin and clock to output against the clock at the block's pin; ports with no arc are unread, constant or held by the mode" ""
 
 proc budget_text {group} {
   set texts {}
