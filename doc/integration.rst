@@ -390,6 +390,87 @@ its FF view had the smaller clock-to-output on each of its 540 arcs, and its
 abstract put every ``rec_`` pin on the west edge, every ``dbf_`` pin on the
 east edge and the rest on the south edge.
 
+Views read back
+~~~~~~~~~~~~~~~
+
+``make soc-views`` reads the hand-off folders as the SoC's timer would, in a
+session for each revision and corner (``scripts/soc_views.tcl``). It does not
+write the folders. A missing or empty LEF, Liberty or netlist stops the
+session, and so does a file that the tools cannot parse.
+
+Each session first holds the files to one another:
+
+* the netlist's port declarations, the Liberty pins and the LEF pins name
+  the same 610 signals with the same directions, and the LEF has ``VDD`` and
+  ``VSS`` as well;
+* every LEF pin has a shape on its edge (``rec_`` west, ``dbf_`` east, the
+  rest south);
+* the Liberty has the nominal voltage and temperature of its corner's cell
+  library, and the LEF outline as its area.
+
+It then writes a top netlist with two instances, ``u_core0`` and
+``u_core1``, one for each decoder core. They share ``clk`` and ``hclk``, and
+every other pin becomes a top port of its own. The top is linked against the
+LEF and timed with the Liberty of the corner under these constraints:
+
+* clocks, uncertainty, port budgets, the input driver and the loads from the
+  specification's limits, with AHB, ``irq`` and chain 0 on ``hclk`` and the
+  other ports on ``clk``;
+* the resets' release at the input delay of the ``func`` constraints, since
+  the limits give ``rst_n`` none, with no hold check;
+* ``scan_en`` and ``test_mode`` held at 0, and 5% derates on every delay;
+* both clocks propagated and at time 0 on the blocks' clock pins, and the
+  registers beside the blocks on a virtual clock (``soc_clk``,
+  ``soc_hclk``) at the midpoint of the view's clock tree path, for the
+  mean arrival that the budgets count from, which the view does not give.
+
+The clocks must be propagated. With an ideal clock the timer takes the
+view's clock tree path out of its arcs, and in our first session on these
+views most outputs then missed hold at FF, by up to 121 ps.
+
+Every port that the sign-off configuration does not allow to stay unread or
+constant must have a setup and a hold check at its pin, or a path from its
+clock, and each must meet its budget. For each port group of the interface
+and each instance, the report (``build/soc_views/soc_views.rpt``) gives the
+worst setup and hold slack with its port, the largest setup and hold time
+that the view asks at an input, the clock-to-output range, and the
+same-cycle path from ``rec_luma_first`` to ``rec_luma_ready``. A failure is
+listed by port and ends the session with ``SOC VIEWS FAIL``.
+
+Both instances gave the same figures. On the base views written from the
+final database of run 032 (commit ``67a1b33``, the same mean arrivals as
+run 031):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - worst input setup slack
+     - +19.6 ps, ``rec_luma_first`` through to ``rec_luma_ready``
+     - +87.6 ps, the same path
+   * - worst input hold slack
+     - +100.4 ps, ``rec_luma_first``
+     - +54.7 ps, ``hwdata[0]``
+   * - worst output setup slack
+     - +158.3 ps, ``dbf_luma_first``
+     - +297.5 ps, ``dbf_luma_valid``
+   * - worst output hold slack
+     - +118.8 ps, ``dbf_luma_data[43]``
+     - +45.5 ps, ``dbf_luma_data[69]``
+   * - ``rec_luma_first`` to ``rec_luma_ready`` inside the block
+     - 102.1 to 119.5 ps
+     - 56.5 to 64.3 ps
+
+The views do not time the inputs as the block's own sign-off does.
+``write_timing_model`` takes the derates out while it writes the arcs, and
+the timer derates no setup or hold arc unless told to. The 5% therefore
+reaches the clock-to-output arcs but not the internal data and clock paths
+behind an input's check, so the inputs read better in the views than in the
+block. The inputs' final check at the SoC is therefore flat timing with the
+netlist and the SPEF.
+
 What is not signed off
 ----------------------
 

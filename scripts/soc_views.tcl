@@ -524,14 +524,14 @@ proc figure {record key} {
   return [expr {[dict exists $record $key] ? [list [format %.1f [lindex [dict get $record $key] 0]] [lindex [dict get $record $key] 1]] : {- -}}]
 }
 foreach {direction heading} {in {setup at pin} out {clock to output}} {
-  lappend lines [format "%-14s %-5s %5s %6s  %-26s %8s %-20s %8s %-20s %-20s %-20s" \
+  lappend lines [format "%-11s %-5s %5s %6s  %-31s %8s %-21s %8s %-21s %-26s %-26s" \
     "[dict get {in inputs out outputs} $direction]" core ports no-arc "budget (ps)" setup "worst port" hold "worst port" \
     [dict get {in "setup at pin" out "clock to output max"} $direction] [dict get {in "hold at pin" out "clock to output min"} $direction]]
   foreach group [lsort [dict keys $groups "* $direction"]] {
     foreach core $cores {
       set record [dict get $groups $group $core]
       set keys [dict get {in {setup_at_pin hold_at_pin} out {max_clock_to_output min_clock_to_output}} $direction]
-      lappend lines [format "%-14s %-5s %5d %6d  %-26s %8s %-20s %8s %-20s %-20s %-20s" [lindex $group 0] $core \
+      lappend lines [format "%-11s %-5s %5d %6d  %-31s %8s %-21s %8s %-21s %-26s %-26s" [lindex $group 0] $core \
         [dict get $record ports] [dict get $record idle] [budget_text $group] \
         {*}[figure $record setup_slack] {*}[figure $record hold_slack] \
         [join [figure $record [lindex $keys 0]]] [join [figure $record [lindex $keys 1]]]]
