@@ -315,12 +315,11 @@ foreach core $cores {
 }
 
 # CLOCKS
-# Each clock reaches the blocks' clock pins at time 0 and is propagated, so
-# that the timer adds the view's clock tree path inside the blocks; as an
-# ideal clock it would take the tree out of the view's arcs. The registers
-# beside the blocks are a virtual clock of the same period, reached later by
-# the midpoint of the view's clock tree path, which stands for the mean
-# arrival that the port budgets count from.
+# Each clock is propagated and reaches the blocks' clock pins at time 0. An
+# ideal clock would make the timer take the view's clock tree path out of its
+# arcs. The registers beside the blocks are a virtual clock, reached at the
+# midpoint of the view's clock tree path, which stands for the mean arrival
+# that the port budgets count from.
 set offsets [dict create]
 set clock_groups {}
 foreach clock [dict keys $clocks] {
@@ -390,10 +389,9 @@ foreach port [dict keys $ports] {
 }
 
 # PORT TIMING
-# Each port's worst setup and hold path: from an input to the view's check
-# at the block's pin or through the block to an output, and into an output
-# from the block's clock or from an input of the same cycle. Groups keep the
-# worst of each figure with its port.
+# Each input's worst setup and hold path to the view's check at its pin and
+# through the block to an output, and each output's from its clock. Groups
+# keep the worst of each figure with its port.
 set groups [dict create]
 set through [dict create]
 proc keep {key value port {least 1}} {
