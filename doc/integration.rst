@@ -437,31 +437,47 @@ that the view asks at an input, the clock-to-output range, and the
 same-cycle path from ``rec_luma_first`` to ``rec_luma_ready``. A failure is
 listed by port and ends the session with ``SOC VIEWS FAIL``.
 
-Both instances gave the same figures. On the base views written from the
-final database of run 032 (commit ``67a1b33``, the same mean arrivals as
-run 031):
+Both instances gave the same figures. The base views were written from the
+final database of run 032 (commit ``67a1b33``, with the mean arrivals of run
+031). The respin's came from ``make respin`` on that database, stopped after
+its three routing rounds (0 violations, no V1 left to block) because the
+router's checker that follows grew past 18 GB. Its final report and GDS were
+then made without the line-end step, and the respin check passed (0 cells
+added, removed, resized or moved, 0 unrouted nets).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - SS
-     - FF
-   * - worst input setup slack
-     - +19.6 ps, ``rec_luma_first`` through to ``rec_luma_ready``
-     - +87.6 ps, the same path
-   * - worst input hold slack
-     - +100.4 ps, ``rec_luma_first``
-     - +54.7 ps, ``hwdata[0]``
-   * - worst output setup slack
-     - +158.3 ps, ``dbf_luma_first``
-     - +297.5 ps, ``dbf_luma_valid``
-   * - worst output hold slack
-     - +118.8 ps, ``dbf_luma_data[43]``
-     - +45.5 ps, ``dbf_luma_data[69]``
-   * - ``rec_luma_first`` to ``rec_luma_ready`` inside the block
-     - 102.1 to 119.5 ps
-     - 56.5 to 64.3 ps
+   * - worst slack (port)
+     - base, SS
+     - base, FF
+     - respin, SS
+     - respin, FF
+   * - input setup
+     - +19.6 ps (1)
+     - +87.6 ps (1)
+     - +19.6 ps (1)
+     - +87.6 ps (1)
+   * - input hold
+     - +100.4 ps (``rec_luma_first``)
+     - +54.7 ps (``hwdata[0]``)
+     - +46.9 ps (``hwdata[1]``)
+     - +17.6 ps (``hwdata[1]``)
+   * - output setup
+     - +158.3 ps (``dbf_luma_first``)
+     - +297.5 ps (``dbf_luma_valid``)
+     - +158.3 ps
+     - +297.5 ps
+   * - output hold
+     - +118.8 ps (``dbf_luma_data[43]``)
+     - +45.5 ps (``dbf_luma_data[69]``)
+     - +118.8 ps
+     - +45.5 ps
+
+(1) The same-cycle path from ``rec_luma_first`` to ``rec_luma_ready``, which
+spends 102.1 to 119.5 ps inside the block at SS and 56.5 to 64.3 ps at FF.
+In the respin, ``hwdata[1]`` reaches the spare flop that holds the
+``EVENTS[1]`` clear, and it has the least hold slack of any input.
 
 The views do not time the inputs as the block's own sign-off does.
 ``write_timing_model`` takes the derates out while it writes the arcs, and
