@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-# usage: soc_budgets.py CONFIG MODE
-# Prints one Tcl list a line for scripts/soc_views.tcl: the mode's clocks,
-# port budgets, drivers and loads from the specification's limits, the ports
-# that the configuration allows to stay unread or constant, and its resets.
+# usage: soc_budgets.py CONFIG MODE (one Tcl list a line)
 import pathlib
 import re
 import sys
