@@ -502,7 +502,10 @@ does not cover, or covers with a stated limit:
 * ASAP7 has one extraction rule set, so SS and FF share one SPEF.
 * The clock nets run at default spacing and couple more to their
   neighbours; no signal-integrity analysis covers it.
-* The hand-off views have not been read by an SoC timing run.
+* The hand-off views are read back by ``make soc-views`` (two instances,
+  one corner a session), which is no flat timing of the SoC. The views read
+  the inputs better than the block's own timing does, because
+  ``write_timing_model`` drops the derates (see Views read back).
 * The block has 65,719 placed cells against the estimate of 48,000.
 
 The memories' figures are estimates throughout, since they rest on typical
