@@ -241,7 +241,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      set_backpressure(0, 100, 100);
      wait_idle("two regions");
      expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_0200, "STATUS after two regions");
-@@ -2466,9 +2554,9 @@
+@@ -2466,14 +2554,17 @@
      expect_irq(1'b0, "CONFIG cleared after the cuts");
    endtask
  
@@ -252,9 +252,19 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
 +  // edge that starts an AHB transfer, which moves the free at its grant across the cycle in which
 +  // the transfer reaches the core. A STATUS read and an EVENTS write started from the same edge reach the core
    // in the same cycle, so the read sweep tells from the freed count whether that cycle came after
-   // the free. Where it did not, the write of one must leave region_done set.
+-  // the free. Where it did not, the write of one must leave region_done set.
++  // the free. Where it did not, the write of one must leave region_done set. The slot is freed in
++  // the first cycle in which STATUS shows its reads_done, and a read served in the free cycle
++  // returns the state before it, so exactly one offset, the one after those that saw the free,
++  // reads the slot still valid with reads_done set. A free one cycle late shows it at two.
    localparam int RACE_OFFSETS = 16;
-@@ -2481,9 +2569,8 @@
+ 
+-  task automatic race_trial(input bit write, input int offset, output bit outcome);
++  task automatic race_trial(input bit write, input int offset, output bit outcome, output logic [31:0] status);
+     logic [31:0] status_before;
+     logic [31:0] data;
+     int          waits;
+@@ -2481,9 +2572,8 @@
  
      at_negedge();
      stim.add_synthetic_region(0, 1'b1, 0);
@@ -266,7 +276,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
        @(posedge clk);
      end
      wait_cycles(20);
-@@ -2491,7 +2578,15 @@
+@@ -2491,7 +2581,15 @@
  
      @(posedge hclk);
      base = cycle;
@@ -283,7 +293,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
      if (write) begin
        ahb_write_word(ADDR_EVENTS, 32'h1, waits);
      end else begin
-@@ -2501,7 +2596,6 @@
+@@ -2501,7 +2599,6 @@
        @(posedge clk);
      end
      wait_cycles(20);
@@ -291,7 +301,64 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
  
      if (write) begin
        ahb_read(ADDR_EVENTS, data, waits);
-@@ -2665,8 +2759,8 @@
+@@ -2510,26 +2607,38 @@
+     end else begin
+       outcome = data[15:8] != status_before[15:8];
+     end
++    status = data;
+   endtask
+ 
+   task automatic case_events_race();
+-    bit seen[RACE_OFFSETS];
+-    bit kept[RACE_OFFSETS];
+-    int seen_count;
++    bit          seen[RACE_OFFSETS];
++    bit          kept[RACE_OFFSETS];
++    bit          reads_done_seen[RACE_OFFSETS];
++    logic [31:0] status;
++    int          seen_count, reads_done_count, reads_done_offset;
++    string       reads_done_note;
+ 
+     write_reg(ADDR_EVENTS, 32'h1);
+     expect_read(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS before the race sweep");
+     seen_count = 0;
++    reads_done_count = 0;
++    reads_done_offset = -1;
+     for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+-      race_trial(1'b0, offset, seen[offset]);
++      race_trial(1'b0, offset, seen[offset], status);
+       seen_count += seen[offset];
++      reads_done_seen[offset] = !seen[offset] && (status[1:0] & status[3:2]) != 2'b00;
++      if (reads_done_seen[offset]) begin
++        reads_done_count++;
++        reads_done_offset = offset;
++      end
+     end
+     for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+-      race_trial(1'b1, offset, kept[offset]);
++      race_trial(1'b1, offset, kept[offset], status);
+     end
+     for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+-      $display("race offset %0d: STATUS read %s the free, region_done %0d after the write of one", offset,
+-               seen[offset] ? "saw" : "came before", kept[offset]);
++      reads_done_note = reads_done_seen[offset] ? " with reads_done set" : "";
++      $display("race offset %0d: STATUS read %s the free%s, region_done %0d after the write of one", offset,
++               seen[offset] ? "saw" : "came before", reads_done_note, kept[offset]);
+       if (kept[offset] == seen[offset]) begin
+         error($sformatf("EVENTS write of one with the free released %0d cycles after its hclk edge: region_done %0d",
+                         offset, kept[offset]));
+@@ -2538,6 +2647,10 @@
+     if (seen_count == 0 || seen_count == RACE_OFFSETS) begin
+       error("the race sweep did not cross the cycle in which the transfer reaches the core");
+     end
++    if (reads_done_count != 1 || reads_done_offset < 1 || !seen[reads_done_offset - 1]) begin
++      error($sformatf("the STATUS read saw the slot valid with reads_done at %0d offsets, the last %0d, expected one, next to those that saw the free",
++                      reads_done_count, reads_done_offset));
++    end
+   endtask
+ 
+   // A STATUS read and the first offer of a new region start a swept number of cycles apart, from
+@@ -2665,8 +2778,8 @@
    // Two regions of one LM block each are followed by a region of one pass-through block, whose start
    // is swept over the cycles around the last east beat of the second region. The reads of the first
    // region are still running at the grant of the second, and at one offset the end of the second
@@ -302,7 +369,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    localparam int MEET_FIRST = -16;
    localparam int MEET_OFFSETS = 12;
  
-@@ -2701,7 +2795,7 @@
+@@ -2701,7 +2814,7 @@
        end
        wait_cycles(40);
        read_status(status);
@@ -311,7 +378,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
          error($sformatf("one-block region started %0d cycles from the last east beat of the region before it: STATUS 0x%08h",
                          offset, status));
        end
-@@ -2852,6 +2946,353 @@
+@@ -2852,6 +2965,353 @@
      case_idle_free();
    endtask
  
@@ -665,7 +732,7 @@ diff -ruN a/tb/cclm_sync_tb.sv b/tb/cclm_sync_tb.sv
    // MAIN
    initial begin
      int timeout_us;
-@@ -2886,6 +3327,7 @@
+@@ -2886,6 +3346,7 @@
        "order_violation": test_order_violation();
        "review": test_review();
        "protocol": test_protocol();
