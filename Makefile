@@ -293,11 +293,19 @@ grant-loop-%:
 # reads the database and writes nothing beside it.
 RESPIN_DB ?= $(RESULTS)/5_route.odb
 
+# A gate of the change file can take the spare that a variable of the
+# respin's sign-off configuration names (held_flop, the hclk flop of change
+# (b)), so that the respin and its sign-off read one name. The dry run gets
+# the configuration's [vars] as NAME=VALUE words.
+RESPIN_CONFIG    = signoff/cclm_sync_respin.toml
+RESPIN_VARS     := $(shell python3 -c 'import sys, tomllib; print(" ".join(f"{key}={value}" for key, value in tomllib.load(open(sys.argv[1], "rb")).get("vars", {}).items()))' $(RESPIN_CONFIG))
+RESPIN_HELD_FLOP = $(patsubst held_flop=%,%,$(filter held_flop=%,$(RESPIN_VARS)))
+
 .PHONY: respin-dry-run
 respin-dry-run:
 	@test -f $(RESPIN_DB) || { echo "respin-dry-run: no database $(RESPIN_DB)"; exit 1; }
 	@mkdir -p build/respin
-	RESPIN_DB=$(abspath $(RESPIN_DB)) RESPIN_CHANGES=$(abspath eco/respin_changes.tcl) \
+	RESPIN_DB=$(abspath $(RESPIN_DB)) RESPIN_CHANGES=$(abspath eco/respin_changes.tcl) RESPIN_VARS='$(RESPIN_VARS)' \
 	  openroad -no_init -exit -threads 1 flow/respin_dry_run.tcl > build/respin/dry_run.log 2>&1; \
 	  status=$$?; grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' build/respin/dry_run.log; exit $$status
 
@@ -340,7 +348,7 @@ respin:
 	mkdir -p build/respin/results
 	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.tcl) RUN_LOG_NAME_STEM=6_0_respin \
 	  RESPIN_DB=$(abspath $(RESPIN_BASE)/$(RESPIN_STAGE).odb) RESPIN_SDC=$(abspath $(RESPIN_BASE)/$(RESPIN_STAGE).sdc) \
-	  RESPIN_CHANGES=$(abspath $(RESPIN_CHANGES)) RESPIN_SKIP_ROUTE=$(RESPIN_SKIP_ROUTE)
+	  RESPIN_CHANGES=$(abspath $(RESPIN_CHANGES)) RESPIN_SKIP_ROUTE=$(RESPIN_SKIP_ROUTE) RESPIN_VARS='$(RESPIN_VARS)'
 ifneq ($(RESPIN_SKIP_ROUTE),1)
 	python3 scripts/def_wiring.py hold $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
 	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF)
@@ -476,7 +484,7 @@ handoff-cclm_sync: finish
 
 # The respin is made again whenever the base's final database or the respin's
 # own inputs are newer than its result.
-RESPIN_INPUTS = $(RESPIN_CHANGES) flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl \
+RESPIN_INPUTS = $(RESPIN_CHANGES) $(RESPIN_CONFIG) flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl \
                 flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
                 scripts/v1_guard.py scripts/line_ends.py
 
@@ -526,7 +534,7 @@ handoff-views:
 # and the list of nets it touched come from the run that made the respin.
 RESPIN_LOGS    = $(WORK)/logs/asap7/cclm_sync/respin
 RESPIN_REPORTS = $(WORK)/reports/asap7/cclm_sync/respin
-RESPIN_SCRIPT  = flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl $(RESPIN_CHANGES) \
+RESPIN_SCRIPT  = flow/respin.tcl flow/respin_dry_run.tcl flow/respin_check.tcl $(RESPIN_CHANGES) $(RESPIN_CONFIG) \
                  flow/respin_route_held.tcl flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py \
                  scripts/v1_guard.py scripts/line_ends.py $(filter-out eco/respin_bench.patch,$(RESPIN_PATCHES))
 RESPIN_RECORD  = $(RESPIN_BASE)/$(RESPIN_STAGE).odb $(RESPIN_BASE)/$(RESPIN_STAGE).sdc $(RESPIN_LOGS)/6_0_respin.log \
@@ -641,13 +649,17 @@ signoff-respin: finish
 	$(MAKE) --no-print-directory -k respin-signoff-command xor-below-v1-selftest xor-below-v1
 
 # The hclk spare that the respin takes for EVENTS[1] of a host write is a
-# crossing of its own, and its name comes from the respin's log.
+# crossing of its own. The respin takes the one that the configuration names,
+# and a respin made under another name stops the sign-off here.
 RESPIN_LOG = $(WORK)/logs/asap7/cclm_sync/respin/6_0_respin.log
 
 respin-signoff-command:
-	held_flop=$$(awk '$$1 == "held_clear_n" && NF == 2 {print $$2}' $(RESPIN_LOG) | tail -1); \
+	@held_flop=$$(awk '$$1 == "held_clear_n" && NF == 2 {print $$2}' $(RESPIN_LOG) | tail -1); \
 	  test -n "$$held_flop" || { echo "respin: no spare for held_clear_n in $(RESPIN_LOG)"; exit 1; }; \
-	  signoff run signoff/cclm_sync_respin.toml --out build/signoff/cclm_sync_respin -j 8 -D held_flop=$$held_flop
+	  test "$$held_flop" = "$(RESPIN_HELD_FLOP)" || \
+	    { echo "respin: held_clear_n took $$held_flop, but $(RESPIN_CONFIG) names held_flop '$(RESPIN_HELD_FLOP)'"; exit 1; }; \
+	  echo "respin: held_clear_n took $$held_flop, as $(RESPIN_CONFIG) names"
+	signoff run $(RESPIN_CONFIG) --out build/signoff/cclm_sync_respin -j 8
 
 # XOR BELOW V1
 # Every GDS layer under V1 of the base and the respin, flat from the top

@@ -10,8 +10,9 @@
 # Gate functions and the spare cells that can serve them are listed in the
 # dry-run script; port_inv is an inverter cell proper, for a port's first gate. Pins are existing input pins moved from one net to another,
 # checked against the net they hold in the base. A flop names the register
-# that it is placed beside. Names with brackets are braced, so that the list
-# keeps their backslashes.
+# that it is placed beside. A gate may also name a variable of the respin's
+# sign-off configuration, whose value is the spare that the gate must take.
+# Names with brackets are braced, so that the list keeps their backslashes.
 
 # CHANGE A
 # The slot is freed at its reads_done event. Every pin that reads east_done or
@@ -35,7 +36,8 @@ dict set respin_changes a {
 # hwdata[1] is unread in the base, so its port has no buffer: a spare
 # inverter cell (port_inv) and a second inverting gate stand for one, and
 # their delay keeps the port's minimum input delay of 0 clear of the held
-# flop's hold check.
+# flop's hold check. The sign-off names the held flop in a crossing, so it
+# takes the spare that the configuration's held_flop names.
 dict set respin_changes b {
   title "sticky ordering-error flag, EVENTS[1], ORed into the interrupt"
   swaps {}
@@ -45,7 +47,7 @@ dict set respin_changes b {
     {start_host_n       inv   {net:u_cdc/_083_}}
     {capture_low        nor2  {gate:start_host_n gate:hwdata1_buffered}}
     {held_clear_next    aoi21 {gate:start_host_n gate:held_clear_n gate:capture_low}}
-    {held_clear_n       flop  {gate:held_clear_next} hclk {u_cdc/held_data$}}
+    {held_clear_n       flop  {gate:held_clear_next} hclk {u_cdc/held_data$} held_flop}
 
     {events_address     nor2  {{pin:u_cdc/held_addr\[0\]$:QN} {pin:u_cdc/held_addr\[1\]$:QN}}}
     {write_served       nor2  {pin:u_cdc/held_write$:QN net:u_cdc/_089_}}

@@ -9,6 +9,19 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set gate_limit 30
 set errors {}
 
+# CONFIGURATION VARIABLES
+# RESPIN_VARS holds the [vars] of the respin's sign-off configuration as
+# NAME=VALUE words, for the gates that take a named spare.
+set configured [dict create]
+foreach word [expr {[info exists ::env(RESPIN_VARS)] ? $::env(RESPIN_VARS) : ""}] {
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(.+)$} $word -> key value]} {
+    puts "ERROR RESPIN_VARS: '$word' is not NAME=VALUE"
+    lappend errors "RESPIN_VARS $word"
+    continue
+  }
+  dict set configured $key $value
+}
+
 # Each connection is {change instance pin target}, the target being
 # {net NAME} or {output INSTANCE GATE}, the Y of a spare gate or the QN of a
 # spare flop that serves GATE.
@@ -355,15 +368,16 @@ foreach change [lsort [dict keys $respin_changes]] {
   }
 
   # SPARE CHOICE
-  # Gates with the fewest spare kinds choose first, each the nearest free spare.
+  # Gates that name a configuration variable take that spare first. The others
+  # follow, those with the fewest spare kinds first, each the nearest free spare.
   set order [lsort -integer -index 0 [lmap gate $gates {
-    list [llength [dict get $implementations [lindex $gate 1]]] $gate
+    list [expr {[lindex $gate 5] ne "" ? 0 : [llength [dict get $implementations [lindex $gate 1]]]}] $gate
   }]]
   set chosen [dict create]
   set flops 0
   foreach item $order {
     set gate [lindex $item 1]
-    lassign $gate name function connections domain
+    lassign $gate name function connections domain beside variable
     if {![dict exists $implementations $function]} {
       lappend change_errors "$name: no spare serves $function"
       continue
@@ -396,6 +410,44 @@ foreach change [lsort [dict keys $respin_changes]] {
         incr index
       }
     }
+
+    # A named spare must exist, serve the function, be free and, for a flop,
+    # be clocked from the gate's clock. The nearest free spare is only reported.
+    if {$variable ne ""} {
+      if {$best eq ""} {
+        set nearest "no free spare serves it"
+      } else {
+        set nearest [format "the nearest free spare is %s, %.1f um from its logic" [[lindex $best 1 0] getName] $best_distance]
+      }
+      set wanted [expr {[dict exists $configured $variable] ? [dict get $configured $variable] : ""}]
+      set kinds [lmap implementation [dict get $implementations $function] {lindex $implementation 0}]
+      set index [lsearch -exact [lmap entry $free {[lindex $entry 0] getName}] $wanted]
+      set best ""
+      set problem ""
+      if {$wanted eq ""} {
+        set problem "the respin's configuration sets no $variable"
+      } elseif {[$block findInst $wanted] eq "NULL"} {
+        set problem "$variable names $wanted, which is not in the database"
+      } elseif {![regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)$} $wanted -> kind] || $kind ni $kinds} {
+        set problem "$variable names $wanted, which is no spare for $function"
+      } elseif {$index < 0} {
+        set problem "$variable names $wanted, which is already used"
+      } elseif {$kind eq "flop" && [lindex $free $index 3] ne $domain} {
+        set clock [expr {[lindex $free $index 3] ne "" ? [lindex $free $index 3] : "no clock port"}]
+        set problem "$variable names $wanted, which is clocked from $clock, not $domain"
+      } else {
+        set entry [lindex $free $index]
+        set pins [lindex [lsearch -inline -exact -index 0 [dict get $implementations $function] $kind] 1]
+        set best [list $index $entry $pins]
+        set best_distance [distance [lindex $entry 4] [list $x $y]]
+        lappend lines "  spare of $name from $variable: $wanted ($nearest)"
+      }
+      if {$problem ne ""} {
+        lappend change_errors "$name: $problem ($nearest)"
+        continue
+      }
+    }
+
     if {$best eq ""} {
       lappend change_errors "$name: no free spare for $function[expr {$domain ne "" ? " on $domain" : ""}]"
       continue

@@ -72,12 +72,13 @@ names = ["hresp"]
 reason = "every access completes with OKAY, as the interface specifies"
 
 # The hclk spare flop that holds EVENTS[1] of a host write (held_order_clear
-# of the patched RTL) follows the base's placement, so make signoff-respin
-# passes the name from the respin's log. The default is the dry run's choice
-# on run 012's database, and run 013's was spare_04_00_flop. A name that
+# of the patched RTL). The respin takes the spare named here, and its dry run
+# stops when that spare is missing, used or not clocked from hclk, naming the
+# nearest free one. spare_03_00_flop is the one that run 031's respin took on
+# the base of a0fc0db. A base placed anew can need another name. A name that
 # takes no crossing fails, and so does the held bit's crossing left unlisted.
 [vars]
-held_flop = "spare_02_00_flop"
+held_flop = "spare_03_00_flop"
 
 # CROSSINGS
 [[crossing]]
