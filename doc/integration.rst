@@ -357,6 +357,9 @@ The respin's folder holds the script that made it and its inputs:
      - resolves the changes on the database and chooses the spares
    * - ``respin_changes.tcl``
      - the two changes at gate level
+   * - ``cclm_sync_respin.toml``
+     - the respin's sign-off configuration, whose ``held_flop`` names the
+       ``hclk`` spare that change (b) takes (``spare_03_00_flop``)
    * - ``respin_a_free_at_reads_done.patch``, ``respin_b_order_error.patch``
      - the RTL changes that the gates implement
    * - ``respin_check.tcl``
@@ -368,7 +371,8 @@ The respin's folder holds the script that made it and its inputs:
        touched
 
 The scripts run inside the flow (``make respin RESPIN_BASE=FOLDER`` in this
-repository). The spare-cell map of the respin marks the spares taken.
+repository), which passes the configuration's ``held_flop`` to the dry run
+as ``RESPIN_VARS``. The spare-cell map of the respin marks the spares taken.
 
 What is tested
 ~~~~~~~~~~~~~~

@@ -298,9 +298,62 @@ mutants survive. Their reasons above were written for the base. Neither
 change touches the logic they name, although change (a) moves the free at
 which the bottom-row copy starts. No drawn mutant falls on the changed
 logic, so twelve hand mutants of it were run on the copy (record of run
-017). All fail the bench but one, which frees the slot one cycle later than
-the RTL does. The interface states no cycle count from the last CCLM read to
-the free, so it is left as a survivor.
+017). Up to commit ``67a1b33`` one of them survived, the free one cycle
+later than the RTL (``slot_free`` from ``free_pending`` alone).
+
+The patched bench now checks the cycle of the free. Change (a) frees a slot
+at its ``reads_done`` event (specification, Respin changes), which the bench
+takes as the first cycle in which ``STATUS`` shows that bit, and a read
+served in the free cycle returns the state before the free. A ``STATUS``
+read therefore sees the slot valid with ``reads_done`` set in exactly one
+core cycle, once the region's luma is complete and its slot is the older
+one. The race sweep of run ``ahb`` releases a region's
+only descriptor at 16 offsets from the ``hclk`` edge of a ``STATUS`` read,
+with ``hclk`` locked to ``clk``. On the patched RTL exactly one offset reads
+the slot that way, the one next to the offsets that saw the free (offset 4).
+With the late free two offsets do, and run ``ahb`` fails
+(``the STATUS read saw the slot valid with reads_done at 2 offsets``).
+
+On commit ``d5a2ec5`` every hand mutant fails. The mutants were made again
+by hand, since run 017 kept no copies, one change a copy of the patched
+RTL, each run through the 12 runs from the command lines that ``signoff``
+leaves beside its logs. The copy without a change passes all 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs that fail
+   * - flag set term stuck at 0
+     - ``resets``, ``ahb``, ``respin``
+   * - held ``EVENTS[1]`` write bit stuck at 0 in the clear
+     - ``ahb``, ``respin``
+   * - the same bit stuck at 1 (any ``EVENTS`` write clears)
+     - ``respin``
+   * - held ``EVENTS[1]`` write bit inverted
+     - ``respin``
+   * - flag without its core reset
+     - ``resets``, ``ahb``, ``respin``
+   * - flag left out of ``irq_core``
+     - ``resets``, ``ahb``, ``respin``
+   * - ``EVENTS[1]`` read stuck at 0
+     - ``resets``, ``ahb``, ``respin``
+   * - the clear wins over a set in the same cycle
+     - ``respin`` (set-against-clear sweep only)
+   * - ``held_unstarted`` without the same-cycle term
+     - ``workload``, ``dep4x4``, ``review``, ``resets``, ``ahb``, ``respin``
+   * - ``reads_done`` left out of ``free_pending``
+     - every run but ``latency`` and ``dep4x4`` (the streams stop)
+   * - the free without the luma-complete term
+     - ``review`` (ends without a verdict), ``ahb``, ``protocol``
+   * - the free one cycle late (``free_pending`` alone)
+     - ``ahb`` (race sweep only)
+
+``make respin-coverage`` on the same commit passed lock, design, bench (16
+items), coverage and mutants in 9 minutes with two jobs: 100% of 1,212 lines
+and 534 branches, 26 of 30 mutants over all modules (one more proved
+equivalent) and 16 of 20 in control, with the same eight survivors as the
+base.
 
 On commit ``a7ee943``, with the patches written again on the bench of design
 review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. On commit
@@ -319,11 +372,11 @@ Respin sign-off
   settings in the flow variant ``respin_rtl``. Its netlist is the respin's
   ``files.synth``, against which the equivalence check compares.
 * ``make respin`` runs on the base's ``6_final.odb``.
-* ``signoff run signoff/cclm_sync_respin.toml`` runs with ``held_flop`` set
-  to the ``hclk`` spare that the respin's log names for ``held_clear_n``.
-  That flop holds ``EVENTS[1]`` of a host write, and the spare is chosen on
-  the base's placement (``spare_02_00_flop`` on run 012's database,
-  ``spare_04_00_flop`` on run 013's).
+* ``signoff run signoff/cclm_sync_respin.toml`` runs as it stands. Its
+  ``held_flop`` names the ``hclk`` spare that holds ``EVENTS[1]`` of a host
+  write, and the respin takes that spare for ``held_clear_n``, so the
+  respin and its sign-off read one name. make stops before the sign-off if
+  the respin's log names another spare for ``held_clear_n``.
 * The XOR self-test runs on the base's GDS, then the XOR below V1.
 
 Each of the last three runs whatever the one before gave, and the base's
@@ -337,6 +390,52 @@ patched copy as its design, a ``[frozen]`` table against the base's
 ``flag_next`` on its D pin. Its paths from ``hclk`` are bounded by one
 ``clk`` period without a hold check, in both modes, as the base bounds the
 core registers that take the held request.
+
+Held flop
+~~~~~~~~~
+
+The dry run takes each spare as the nearest free one of its kind to the
+logic that it joins. The ``hclk`` flop of change (b) is named in the
+respin's crossing entry, so it takes the spare that ``held_flop`` names
+instead. Its gate in the change file carries the variable's name, and make
+passes the configuration's ``[vars]`` to the dry run and the respin. The
+dry run fails when the named spare is missing, already used, of another
+kind or not clocked from ``hclk``, and its error names the nearest free
+spare. That spare follows the placement of ``u_cdc``. It was
+``spare_02_00_flop`` on run 012's database, ``spare_04_00_flop`` on run
+013's, and ``spare_03_00_flop`` on the bases of runs 020, 025, 028 and 031,
+so a base placed anew can need another name.
+
+We ran ``make respin-dry-run`` on the placed database of run 032
+(``3_place.odb``, built from commit ``67a1b33``, whose flow is that of
+``a0fc0db``) with the configuration's name and with bad ones. Each bad one
+ends in ``RESPIN DRY RUN FAIL: 3 errors`` with exit 1, since the two gates
+that read the flop are left without a spare as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``held_flop``
+     - dry run
+   * - ``spare_03_00_flop``
+     - pass, the nearest free spare, 8.3 um from its logic
+   * - ``spare_99_00_flop``
+     - fail, not in the database
+   * - ``spare_03_01_flop``
+     - fail, clocked from ``clk``, not ``hclk``
+   * - ``spare_03_00_nand2``
+     - fail, no spare for a flop
+   * - not set
+     - fail, the respin's configuration sets no ``held_flop``
+   * - ``spare_03_00_flop``, on a copy of the database with that flop's D
+       moved off its tie net
+     - fail, already used (the nearest free spare is then
+       ``spare_04_00_flop``, 10.9 um)
+
+A respin log that names ``spare_02_00_flop`` for ``held_clear_n`` stops
+``make respin-signoff-command`` before the sign-off (``respin: held_clear_n
+took spare_02_00_flop, but signoff/cclm_sync_respin.toml names held_flop
+'spare_03_00_flop'``), and so does a missing log.
 
 Before a routed respin exists we checked what the respin's synthesized
 netlist allows. ``make respin-synth`` took 4 minutes 20 s on two cores at
