@@ -437,6 +437,20 @@ A respin log that names ``spare_02_00_flop`` for ``held_clear_n`` stops
 took spare_02_00_flop, but signoff/cclm_sync_respin.toml names held_flop
 'spare_03_00_flop'``), and so does a missing log.
 
+On run 032's final database the dry run took ``spare_03_00_flop`` again,
+the nearest free ``hclk`` flop at 8.3 um. ``make respin RESPIN_CORES=4`` of
+commit ``ebb5db1`` on that database took 25 minutes: 17 spares and 36 pins
+for change (b), 4 pins for change (a), 47 nets touched, routing rounds with
+20, 1 and 0 predicted M1 shapes, 17 line ends lengthened, and ``RESPIN CHECK
+PASS`` (154,442 instances, none added, removed, resized or moved). Its log
+names the configuration's spare for ``held_clear_n``. ``signoff run
+signoff/cclm_sync_respin.toml --only crossings`` on its result then passed
+without ``-D`` (6 of 6 items, ``spare_03_00_flop`` to ``spare_03_01_flop``
+taken as qualified), and with ``-D held_flop=spare_02_00_flop``, the former
+default, it failed with that crossing unlisted and the name matching no
+crossing. ``make xor-below-v1`` on the two GDS files passed (20 layers,
+77 s on two threads). The respin's other checks were not run on it.
+
 Before a routed respin exists we checked what the respin's synthesized
 netlist allows. ``make respin-synth`` took 4 minutes 20 s on two cores at
 commit ``dd94074``, and ``held_order_clear`` and ``order_error`` are among
