@@ -874,7 +874,11 @@ The base revision is built so that each change of the next stepping is a
 rewiring of at most 30 spare gates.
 
 * (a) The slot is freed at its ``reads_done`` event instead of after its last
-  quad leaves east.
+  quad leaves east, once the region's luma is complete and its slot is the
+  older one. The free falls in the first core cycle in which ``STATUS``
+  shows ``reads_done``, and a read served in that cycle returns the state
+  before the free, so a ``STATUS`` read sees the slot valid with
+  ``reads_done`` set in exactly one core cycle.
 * (b) A sticky ordering-error flag in the core is set at the end of every
   cycle in which ``held_unstarted`` is 1, is cleared by writing 1 to
   ``EVENTS[1]`` unless it is set in the same cycle, is ORed into the core

@@ -302,12 +302,11 @@ logic, so twelve hand mutants of it were run on the copy (record of run
 later than the RTL (``slot_free`` from ``free_pending`` alone).
 
 The patched bench now checks the cycle of the free. Change (a) frees a slot
-at its ``reads_done`` event (specification, Respin changes), which the bench
-takes as the first cycle in which ``STATUS`` shows that bit, and a read
-served in the free cycle returns the state before the free. A ``STATUS``
-read therefore sees the slot valid with ``reads_done`` set in exactly one
-core cycle, once the region's luma is complete and its slot is the older
-one. The race sweep of run ``ahb`` releases a region's
+in the first cycle in which ``STATUS`` shows ``reads_done``, and a read
+served in the free cycle returns the state before the free, so a ``STATUS``
+read sees the slot valid with ``reads_done`` set in exactly one core cycle
+(specification, Respin changes). Up to commit ``c8e23ee`` the specification
+said only that the slot is freed at the event. The race sweep of run ``ahb`` releases a region's
 only descriptor at 16 offsets from the ``hclk`` edge of a ``STATUS`` read,
 with ``hclk`` locked to ``clk``. On the patched RTL exactly one offset reads
 the slot that way, the one next to the offsets that saw the free (offset 4).
