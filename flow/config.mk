@@ -71,12 +71,13 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export TNS_END_PERCENT          = 100
 # Run 011 ended 10.9 ps short of setup at SS and 0.35 ps short of hold at FF
 # after routing, and 28 pins over the slew limit that the estimates had met:
-# repair now aims past each by a margin (ps and percent). Detailed routing
-# took 6.2 ps of hold in run 013 (+8.0 ps at global routing, +1.8 ps routed),
-# under the ECO's 5 ps, so its ECO added 11 delay cells, and the ECO's
-# routing sweeps the whole block again (about as long as the first routing
-# iteration). The hold margin covers both: 5 + 6.2 ps and 2.8 ps of spread.
-export HOLD_SLACK_MARGIN        = 14
+# repair now aims past each by a margin (ps and percent). The hold margin
+# was 14 ps from run 020 to run 031, to cover routing's loss and the ECO's
+# own margin, and it gave 5,079 of run 032's hold buffers, where 9 ps gives
+# none to the scan links within one leaf (+9.9 ps and more at FF without a
+# buffer). Routing then takes up to 6 ps from most endpoints, and the ECO
+# mends the few that fall under its margin on the routed database.
+export HOLD_SLACK_MARGIN        = 9
 export SETUP_SLACK_MARGIN       = 20
 export SLEW_MARGIN              = 20
 export CAP_MARGIN               = 20
@@ -108,9 +109,11 @@ export VIA_IN_PIN_MAX_LAYER  = M1
 
 # ECO
 # Timing that routing leaves negative is repaired on the routed database with
-# its extracted parasitics, up to these margins (ps).
+# its extracted parasitics, up to these margins (ps). The hold margin keeps
+# the block's hold at FF above the 4 to 6 ps that flat timing at the SoC
+# reads worse.
 export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 7
 
 # FINISH
 # The memories have no layout of their own, and M8 and M9 need a resistance
