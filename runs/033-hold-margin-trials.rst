@@ -31,7 +31,7 @@ commit ``67a1b33`` unless stated.
      - 53.4%
      - links on one leaf 7,454 -> 11,603 of 12,809, scan shift passes on all
        eight chains
-   * - cand1: both, from synthesis (commit ``4f72c24`` with 9 ps)
+   * - cand1: both, from synthesis (commit ``93e3bdc`` with 9 ps)
      - 543 (442 insertions at the tree, 58 at global routing)
      - 52.5%
      - 0 overflow; routed below
