@@ -25,7 +25,8 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.hash flow/after_global_place.tcl flow/spa
                    flow/scan_stitch.tcl flow/connect_supplies.tcl
 CTS_INPUTS       = $(STAMPS)/place.hash flow/clock_prepare.tcl flow/clock_repair.tcl flow/memory_clock.tcl
 ROUTE_INPUTS     = $(STAMPS)/cts.hash flow/route_layers.tcl
-ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco_timing.tcl
+ECO_INPUTS       = $(STAMPS)/route.hash flow/eco_extract.tcl flow/eco_timing.tcl flow/respin_route_held.tcl \
+                   flow/respin_apply_wires.py flow/respin_drc.tcl scripts/def_wiring.py scripts/line_ends.py
 FINISH_INPUTS    = $(STAMPS)/eco.hash flow/final_prepare.tcl
 
 .PHONY: all synth floorplan place cts route eco finish reports image check-floorplan ci ci-bench ci-flow model bench clean-flow FORCE
@@ -82,15 +83,61 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # The ECO starts from the router's own database each time, and its result
 # takes the place of the routed database that the final stage reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_connected.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(RESULTS)/5_4_eco_connected.odb ]; then $(MAKE) --no-print-directory eco-route; fi
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_after \
 	  ECO_DB=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	cp $< $@
+
+# The nets of the ECO's new and sized cells (5_4_eco_nets.txt), routed as the
+# respin routes its own: every other net held as special wiring in one
+# routing session, the routed wires written into the database that the ECO
+# left before routing, then the router's checker around them with every net
+# regular, and line ends lengthened at its corner-spacing markers (at most
+# ECO_LINE_END_PASSES times). The V1 guard of the respin has no part here,
+# since the ECO changes every layer.
+ECO_LINE_END_PASSES ?= 3
+ECO_TECH_LEF         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base
+
+.PHONY: eco-route eco-apply
+eco-route:
+	python3 scripts/def_wiring.py hold $(RESULTS)/5_4_eco_connected.def $(REPORTS)/5_4_eco_nets.txt \
+	  $(RESULTS)/5_4_eco_held.def $(ECO_TECH_LEF)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/respin_route_held.tcl) RUN_LOG_NAME_STEM=5_4_eco_route HELD_LABEL=eco \
+	  HELD_DEF=$(abspath $(RESULTS))/5_4_eco_held.def HELD_ROUTED_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
+	  HELD_DRC=$(abspath $(REPORTS))/5_4_eco_drc.rpt
+	rm -f $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_drc_rects.txt $(REPORTS)/5_4_eco_check_*.rpt
+	touch $(REPORTS)/5_4_eco_line_ends.txt
+	python3 scripts/def_wiring.py boxes $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_boxes.txt
+	set -e; for pass in $(shell seq 1 $(ECO_LINE_END_PASSES)); do \
+	  $(MAKE) --no-print-directory eco-apply ECO_APPLY_STEM=5_4_eco_apply_$$pass; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/respin_drc.tcl) RUN_LOG_NAME_STEM=5_4_eco_check_$$pass \
+	    DRC_DB=$(abspath $(RESULTS))/5_4_eco.odb DRC_NETS=$(abspath $(REPORTS))/5_4_eco_nets.txt \
+	    DRC_BOXES=$(abspath $(REPORTS))/5_4_eco_boxes.txt DRC_REPORT=$(abspath $(REPORTS))/5_4_eco_check_$$pass \
+	    DRC_RECTS=$(abspath $(REPORTS))/5_4_eco_drc_rects.txt > /dev/null; \
+	  grep "^respin_drc: .* markers on touched nets" $(ECO_LOGS)/5_4_eco_check_$$pass.log; \
+	  before=$$(wc -l < $(REPORTS)/5_4_eco_line_ends.txt); \
+	  python3 scripts/line_ends.py $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(ECO_TECH_LEF) \
+	    $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_check_$$pass-*.rpt > $(REPORTS)/5_4_eco_line_ends_$$pass.log; \
+	  tail -1 $(REPORTS)/5_4_eco_line_ends_$$pass.log; \
+	  if [ $$(wc -l < $(REPORTS)/5_4_eco_line_ends.txt) -eq $$before ]; then break; fi; \
+	  if [ $$pass -eq $(ECO_LINE_END_PASSES) ]; then \
+	    $(MAKE) --no-print-directory eco-apply ECO_APPLY_STEM=5_4_eco_apply_last; \
+	  fi; \
+	done
+
+eco-apply:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/respin_apply_wires.py) RUN_LOG_NAME_STEM=$(ECO_APPLY_STEM) \
+	  APPLY_DB=$(abspath $(RESULTS))/5_4_eco_connected.odb APPLY_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
+	  APPLY_NETS=$(abspath $(REPORTS))/5_4_eco_nets.txt APPLY_OUT=$(abspath $(RESULTS))/5_4_eco.odb \
+	  APPLY_CHECK=$(abspath $(RESULTS))/5_4_eco.def APPLY_KEEP= APPLY_TECH_LEF=$(ECO_TECH_LEF) \
+	  APPLY_PATCHES=$(abspath $(REPORTS))/5_4_eco_line_ends.txt
 
 # The final report writes the netlist, DEF and SPEF; the GDS is streamed from
 # its DEF.

@@ -234,19 +234,6 @@ proc fill_around {block x y} {
   return $removed
 }
 
-proc net_of_pin {block name} {
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
 proc routing_eco {block delay_cells resized} {
   # The delay cells are made in the database directly: insert_buffer stops
   # with EST-0104 while the global router is in incremental mode.
@@ -316,6 +303,14 @@ proc routing_eco {block delay_cells resized} {
     }
   }
 
+  # FILL BACK
+  # Only the windows are empty, so only they are filled. This is the last
+  # session that places cells: the routed wires are written into its
+  # database afterwards (make eco).
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
   # WIRES
   set touched [lsort -unique $nets]
   set destroyed 0
@@ -326,80 +321,121 @@ proc routing_eco {block delay_cells resized} {
     }
   }
   puts "Wires taken off for the ECO: $destroyed of [llength $touched] nets"
+
+  # NEIGHBOURS
+  # Every net that is not routed again is held as special wiring, which the
+  # router cannot move. A held M1 or M2 wire, V1 or V2 over a new or resized
+  # cell would keep the router from its pins, so such nets lose their wires
+  # and are routed again as well.
+  set grow [[[ord::get_db_tech] findLayer M2] getPitchY]
+  set boxes [lmap inst $eco_cells {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+  }]
+  set neighbours [nets_crossing $block $boxes {M1 M2} $touched]
+  foreach net $neighbours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Neighbours routed again: [llength $neighbours] nets over the new and sized cells"
+  global_route -end_incremental
+
   set listing [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
-  foreach net $touched {
+  foreach net [concat $touched $neighbours] {
     puts $listing [$net getName]
   }
   close $listing
-  global_route -end_incremental
-  global_connect
+}
 
-  # The router's arguments are the flow's own (scripts/detail_route.tcl).
-  set arguments {}
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  lappend arguments -verbose 1 -drc_report_iter_step 5 \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  if {[env_var_equals ECO_DRY_RUN 1]} {
-    puts "ECO_DRY_RUN: detailed routing left out"
-    return
-  }
-
-  # A neighbour's pin can lose its access points to a new cell (DRT-1231),
-  # on a net that the ECO did not touch. Such a net loses its wires too, and
-  # the router runs again, at most twice. The error carries only its number,
-  # so the pins are read from the router's own lines.
-  set started [clock seconds]
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set blocked {}
-    set lines [concat [regexp -all -inline {No access point for (\S+/[^/\s]+) } $log] \
-                 [regexp -all -inline {Pin (\S+/[^/\s]+) does not have access point} $log]]
-    foreach {line name} $lines {
-      set net [net_of_pin $block $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        lappend blocked $net
+# The nets, other than those in skip, with a segment on one of the layers or
+# a via from one of them that overlaps one of the boxes. The boxes are
+# binned on a 5 um grid, since a block has millions of shapes.
+proc nets_crossing {block boxes layers skip} {
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend bins $i,$j $box
       }
     }
-    set blocked [lsort -unique $blocked]
-    if {$message ne "DRT-1231" || $attempt >= 2 || [llength $blocked] == 0} {
-      error "ECO: detailed routing failed: $message"
-    }
-    puts "ECO: routing stopped with $message; wires taken off [llength $blocked] more nets:\
-      [join [lmap net $blocked {$net getName}] {, }]"
-    global_route -start_incremental
-    foreach net $blocked {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
   }
-  puts "ECO routing time: [expr {[clock seconds] - $started}] s"
-  if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
+  set skipped [dict create]
+  foreach net $skip {
+    dict set skipped $net 1
   }
 
-  # FILL BACK
-  # Only the windows are empty, so only they are filled.
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skipped $net]} {
+      continue
+    }
+    $paths begin $wire
+    set crosses 0
+    while {!$crosses && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} {
+          continue
+        }
+        set sx1 [$shape xMin]
+        set sy1 [$shape yMin]
+        set sx2 [$shape xMax]
+        set sy2 [$shape yMax]
+        for {set i [expr {$sx1 / $bin}]} {$i <= $sx2 / $bin} {incr i} {
+          for {set j [expr {$sy1 / $bin}]} {$j <= $sy2 / $bin} {incr j} {
+            if {![dict exists $bins $i,$j]} {
+              continue
+            }
+            foreach box [dict get $bins $i,$j] {
+              lassign $box x1 y1 x2 y2
+              if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
+                set crosses 1
+              }
+            }
+          }
+        }
+        if {$crosses} {
+          lappend found $net
+          break
+        }
+      }
+    }
+  }
+  return $found
 }
 
+# ROUTING
+# With new or sized cells, the session ends with the database before
+# detailed routing (5_4_eco_connected) and the nets to route, in place of the
+# ECO's database. make eco routes those nets as the respin routes its own,
+# with every other net held, and writes their wires into that database as
+# 5_4_eco.odb. A routing of the whole block (run 013: 403 violations in its
+# first iteration after 15 minutes, 25 GB) is so avoided.
 if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
   routing_eco $block $delay_cells $resized
-} elseif {$need_sizing} {
-  global_route -end_incremental
+  slack_line "before the routing (new and sized nets without wires)"
+  write_db $::env(RESULTS_DIR)/5_4_eco_connected.odb
+  write_def $::env(RESULTS_DIR)/5_4_eco_connected.def
+} else {
+  if {$need_sizing} {
+    global_route -end_incremental
+  }
+  slack_line "after the ECO (new and sized nets without extracted parasitics)"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 }
-slack_line "after the ECO (new and sized nets without extracted parasitics)"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -45,8 +45,10 @@ foreach line [split [string trim [read [open $::env(DRC_NETS)]]] "\n"] {
 set grow [expr {$dbu}]
 set boxes {}
 foreach line [split [string trim [read [open $::env(DRC_BOXES)]]] "\n"] {
-  if {[llength $line] != 5} { error "respin_drc: line not 'net x1 y1 x2 y2' in $::env(DRC_BOXES): $line" }
-  lassign $line name x1 y1 x2 y2
+  # split, not read as a list: a name can carry escaped brackets
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 5} { error "respin_drc: line not 'net x1 y1 x2 y2' in $::env(DRC_BOXES): $line" }
+  lassign $words name x1 y1 x2 y2
   if {![dict exists $touched $name]} { error "respin_drc: $name in $::env(DRC_BOXES) is no touched net" }
   lappend boxes [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
 }
@@ -107,8 +109,13 @@ foreach box $boxes {
   foreach {- type sources x1 y1 x2 y2 layer} $markers {
     set names {}
     foreach source $sources {
-      # the report escapes the brackets of a bus bit
-      if {[string match net:* $source]} { lappend names [string map {\\[ [ \\] ]} [string range $source 4 end]] }
+      # The report escapes the brackets of a bus bit, and a name that the
+      # database holds escaped (blk_group\[0\]) reads the same.
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        if {![dict exists $touched $name]} { set name [string map {\\[ [ \\] ]} $name] }
+        lappend names $name
+      }
     }
     set ours [lmap name $names { expr {[dict exists $touched $name] ? $name : [continue]} }]
     if {$ours eq ""} { continue }

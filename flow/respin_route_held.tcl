@@ -10,9 +10,12 @@
 # from the same DEF with a V1 blockage at each (make respin). Held neighbours
 # that the router's checker named after a round (flow/respin_drc.tcl) come
 # as regular wiring beside the touched nets, with their base wires.
+# The ECO stage routes its new and sized cells' nets in the same way (make
+# eco), so that a few delay cells do not send the router over the whole block.
 #   HELD_DEF         the DEF with the held nets
 #   HELD_ROUTED_DEF  the DEF written after detailed routing
 #   HELD_DRC         the router's violation report
+#   HELD_LABEL       the prefix of this session's messages (respin, eco)
 source $::env(SCRIPTS_DIR)/load.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -23,6 +26,10 @@ if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
 }
 read_def $::env(HELD_DEF)
 set block [ord::get_db_block]
+set label respin
+if {[env_var_exists_and_non_empty HELD_LABEL]} {
+  set label $::env(HELD_LABEL)
+}
 
 set routed 0
 foreach net [$block getNets] {
@@ -30,7 +37,7 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-puts "respin: $routed nets to route, the others held"
+puts "$label: $routed nets to route, the others held"
 
 # GLOBAL ROUTING
 # The flow's own layers and capacities (the platform's fastroute.tcl and
@@ -59,22 +66,22 @@ lappend arguments -droute_end_iter 24
 
 set started [clock seconds]
 detailed_route {*}$arguments
-puts "respin: detailed routing took [expr {[clock seconds] - $started}] s"
+puts "$label: detailed routing took [expr {[clock seconds] - $started}] s"
 set left 0
 if {[file exists $::env(HELD_DRC)]} {
   set left [regexp -all {violation type:} [read [open $::env(HELD_DRC)]]]
 }
-puts "respin: $left violations left by the router"
+puts "$label: $left violations left by the router"
 
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
       && [$net getWire] eq "NULL"} {
-    puts "respin: net [$net getName] has no wires"
+    puts "$label: net [$net getName] has no wires"
     incr unrouted
   }
 }
 if {$unrouted > 0} {
-  error "respin: $unrouted nets left without wires"
+  error "$label: $unrouted nets left without wires"
 }
 write_def $::env(HELD_ROUTED_DEF)

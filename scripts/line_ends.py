@@ -79,7 +79,9 @@ def main():
         for kind, sources, *box, layer in markers:
             if kind != "Corner Spacing":
                 continue
-            nets = [source[4:].replace("\\[", "[").replace("\\]", "]")
+            # the report escapes a bus bit's brackets; a name that the
+            # database holds escaped reads the same
+            nets = [source[4:] if source[4:] in touched else source[4:].replace("\\[", "[").replace("\\]", "]")
                     for source in sources.split() if source.startswith("net:")]
             ours = [net for net in nets if net in touched]
             if not ours:
