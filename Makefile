@@ -105,13 +105,19 @@ ECO_LINE_END_PASSES ?= 3
 ECO_TECH_LEF         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base
 
-.PHONY: eco-route eco-apply
+.PHONY: eco-route eco-check eco-apply
 eco-route:
 	python3 scripts/def_wiring.py hold $(RESULTS)/5_4_eco_connected.def $(REPORTS)/5_4_eco_nets.txt \
 	  $(RESULTS)/5_4_eco_held.def $(ECO_TECH_LEF)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/respin_route_held.tcl) RUN_LOG_NAME_STEM=5_4_eco_route HELD_LABEL=eco \
 	  HELD_DEF=$(abspath $(RESULTS))/5_4_eco_held.def HELD_ROUTED_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
 	  HELD_DRC=$(abspath $(REPORTS))/5_4_eco_drc.rpt
+	$(MAKE) --no-print-directory eco-check
+
+# The checker's boxes are cut into tiles of ECO_CHECK_TILE um (flow/respin_drc.tcl).
+ECO_CHECK_TILE ?= 25
+
+eco-check:
 	rm -f $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_drc_rects.txt $(REPORTS)/5_4_eco_check_*.rpt
 	touch $(REPORTS)/5_4_eco_line_ends.txt
 	python3 scripts/def_wiring.py boxes $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_boxes.txt
@@ -120,7 +126,7 @@ eco-route:
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/respin_drc.tcl) RUN_LOG_NAME_STEM=5_4_eco_check_$$pass \
 	    DRC_DB=$(abspath $(RESULTS))/5_4_eco.odb DRC_NETS=$(abspath $(REPORTS))/5_4_eco_nets.txt \
 	    DRC_BOXES=$(abspath $(REPORTS))/5_4_eco_boxes.txt DRC_REPORT=$(abspath $(REPORTS))/5_4_eco_check_$$pass \
-	    DRC_RECTS=$(abspath $(REPORTS))/5_4_eco_drc_rects.txt > /dev/null; \
+	    DRC_RECTS=$(abspath $(REPORTS))/5_4_eco_drc_rects.txt DRC_TILE=$(ECO_CHECK_TILE) > /dev/null; \
 	  grep "^respin_drc: .* markers on touched nets" $(ECO_LOGS)/5_4_eco_check_$$pass.log; \
 	  before=$$(wc -l < $(REPORTS)/5_4_eco_line_ends.txt); \
 	  python3 scripts/line_ends.py $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(ECO_TECH_LEF) \

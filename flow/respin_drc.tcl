@@ -52,6 +52,7 @@ foreach line [split [string trim [read [open $::env(DRC_BOXES)]]] "\n"] {
   if {![dict exists $touched $name]} { error "respin_drc: $name in $::env(DRC_BOXES) is no touched net" }
   lappend boxes [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
 }
+set net_boxes $boxes
 proc overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -78,6 +79,38 @@ while {$merged} {
   }
   set boxes $result
 }
+
+# TILES
+# With DRC_TILE (um), a box is cut into tiles of at most that side, which
+# overlap by 2 um so that a marker on one tile's edge lies inside the next,
+# and only tiles that meet a net's own box are checked. The checker's memory
+# grows with a box's area: on cclm_sync a 60 um box took 14 GB and a box over
+# the whole block 35 GB, which the nets of an ECO, spread over the block,
+# merge into.
+if {[info exists ::env(DRC_TILE)] && $::env(DRC_TILE) ne ""} {
+  set side [expr {round($::env(DRC_TILE) * $dbu)}]
+  set tiles {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set columns [expr {($x2 - $x1 + $side - 1) / $side}]
+    set rows [expr {($y2 - $y1 + $side - 1) / $side}]
+    set width [expr {($x2 - $x1 + $columns - 1) / $columns}]
+    set height [expr {($y2 - $y1 + $rows - 1) / $rows}]
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        set tile [list [expr {max($x1, $x1 + $i * $width - $grow)}] [expr {max($y1, $y1 + $j * $height - $grow)}] \
+                    [expr {min($x2, $x1 + ($i + 1) * $width + $grow)}] [expr {min($y2, $y1 + ($j + 1) * $height + $grow)}]]
+        foreach net_box $net_boxes {
+          if {[overlap $tile $net_box]} {
+            lappend tiles $tile
+            break
+          }
+        }
+      }
+    }
+  }
+  set boxes $tiles
+}
 puts "respin_drc: [dict size $touched] touched nets, [llength $boxes] boxes to check"
 
 # The checker works on the global router's cells.
@@ -92,6 +125,7 @@ if {[$block getGCellGrid] eq "NULL"} {
 # CHECK
 set rects {}
 set found 0
+set seen [dict create]
 set index 0
 foreach box $boxes {
   incr index
@@ -129,6 +163,9 @@ foreach box $boxes {
       puts "respin_drc: $type on $layer at ($x1, $y1) - ($x2, $y2) lies on the edge of box $index; not counted"
       continue
     }
+    set key [list $type $layer $mx1 $my1 $mx2 $my2]
+    if {[dict exists $seen $key]} { continue }
+    dict set seen $key 1
     incr found
     puts "respin_drc: $type on $layer at ($x1, $y1) - ($x2, $y2): [join $names { and }]"
     set routing [$tech findLayer $layer]
