@@ -99,8 +99,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # routing session, the routed wires written into the database that the ECO
 # left before routing, then the router's checker around them with every net
 # regular, and line ends lengthened at its corner-spacing markers (at most
-# ECO_LINE_END_PASSES times). The V1 guard of the respin has no part here,
-# since the ECO changes every layer.
+# ECO_LINE_END_PASSES times). Markers of other kinds are left to the
+# sign-off's routing check. The V1 guard of the respin has no part here,
+# since the ECO changes every layer. Run 032 routed 68 delay cells and their
+# neighbours so, 299 nets in 22 minutes on four threads and 17 GB.
 ECO_LINE_END_PASSES ?= 3
 ECO_TECH_LEF         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base

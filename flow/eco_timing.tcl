@@ -424,8 +424,9 @@ proc nets_crossing {block boxes layers skip} {
 # detailed routing (5_4_eco_connected) and the nets to route, in place of the
 # ECO's database. make eco routes those nets as the respin routes its own,
 # with every other net held, and writes their wires into that database as
-# 5_4_eco.odb. A routing of the whole block (run 013: 403 violations in its
-# first iteration after 15 minutes, 25 GB) is so avoided.
+# 5_4_eco.odb. The router here swept the whole block again (run 013: 403
+# violations at 30% of its first iteration after 15 minutes, 25 GB), and
+# moved nets that the ECO did not touch.
 if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
   routing_eco $block $delay_cells $resized
   slack_line "before the routing (new and sized nets without wires)"

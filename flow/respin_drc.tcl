@@ -22,6 +22,8 @@
 #   DRC_REPORT  the checker's reports, one for each box: DRC_REPORT-N.rpt
 #   DRC_RECTS   the blockages (layer and box in database units, one a line),
 #               appended to
+#   DRC_TILE    the side (um) of the tiles that the boxes are cut into
+#               (optional; the ECO stage sets it)
 # It prints each marker that names a touched net and ends with a line
 # 'respin_drc: N markers on touched nets, M blockages added'. This steers the
 # respin's routing; the sign-off's routing check of the respin remains the
@@ -84,9 +86,9 @@ while {$merged} {
 # With DRC_TILE (um), a box is cut into tiles of at most that side, which
 # overlap by 2 um so that a marker on one tile's edge lies inside the next,
 # and only tiles that meet a net's own box are checked. The checker's memory
-# grows with a box's area: on cclm_sync a 60 um box took 14 GB and a box over
-# the whole block 35 GB, which the nets of an ECO, spread over the block,
-# merge into.
+# grows with a box's area (run 032 on cclm_sync: 3.8 GB for a 22 um box,
+# 14 GB for a 62 um box), and the boxes of an ECO's nets, spread over the
+# block, merge into one over the whole block, which took 35 GB there.
 if {[info exists ::env(DRC_TILE)] && $::env(DRC_TILE) ne ""} {
   set side [expr {round($::env(DRC_TILE) * $dbu)}]
   set tiles {}
