@@ -101,8 +101,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 # regular, and line ends lengthened at its corner-spacing markers (at most
 # ECO_LINE_END_PASSES times). Markers of other kinds are left to the
 # sign-off's routing check. The V1 guard of the respin has no part here,
-# since the ECO changes every layer. Run 032 routed 68 delay cells and their
-# neighbours so, 299 nets in 22 minutes on four threads and 17 GB.
+# since the ECO changes every layer. Run 032 routed the 136 nets of 68 delay
+# cells so in 12 minutes on four threads (11 GB), and the checker and line
+# ends took 10 minutes more (two passes, 5 GB).
 ECO_LINE_END_PASSES ?= 3
 ECO_TECH_LEF         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base

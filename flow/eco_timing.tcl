@@ -322,101 +322,13 @@ proc routing_eco {block delay_cells resized} {
   }
   puts "Wires taken off for the ECO: $destroyed of [llength $touched] nets"
 
-  # NEIGHBOURS
-  # Every net that is not routed again is held as special wiring, which the
-  # router cannot move. A held M1 or M2 wire, V1 or V2 over a new or resized
-  # cell would keep the router from its pins, so such nets lose their wires
-  # and are routed again as well.
-  set grow [[[ord::get_db_tech] findLayer M2] getPitchY]
-  set boxes [lmap inst $eco_cells {
-    set box [$inst getBBox]
-    list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
-  }]
-  set neighbours [nets_crossing $block $boxes {M1 M2} $touched]
-  foreach net $neighbours {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "Neighbours routed again: [llength $neighbours] nets over the new and sized cells"
   global_route -end_incremental
 
   set listing [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
-  foreach net [concat $touched $neighbours] {
+  foreach net $touched {
     puts $listing [$net getName]
   }
   close $listing
-}
-
-# The nets, other than those in skip, with a segment on one of the layers or
-# a via from one of them that overlaps one of the boxes. The boxes are
-# binned on a 5 um grid, since a block has millions of shapes.
-proc nets_crossing {block boxes layers skip} {
-  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-        dict lappend bins $i,$j $box
-      }
-    }
-  }
-  set skipped [dict create]
-  foreach net $skip {
-    dict set skipped $net 1
-  }
-
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  set found {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $skipped $net]} {
-      continue
-    }
-    $paths begin $wire
-    set crosses 0
-    while {!$crosses && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [odb::dbWirePathShape_shape_get $item]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ni $layers} {
-          continue
-        }
-        set sx1 [$shape xMin]
-        set sy1 [$shape yMin]
-        set sx2 [$shape xMax]
-        set sy2 [$shape yMax]
-        for {set i [expr {$sx1 / $bin}]} {$i <= $sx2 / $bin} {incr i} {
-          for {set j [expr {$sy1 / $bin}]} {$j <= $sy2 / $bin} {incr j} {
-            if {![dict exists $bins $i,$j]} {
-              continue
-            }
-            foreach box [dict get $bins $i,$j] {
-              lassign $box x1 y1 x2 y2
-              if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
-                set crosses 1
-              }
-            }
-          }
-        }
-        if {$crosses} {
-          lappend found $net
-          break
-        }
-      }
-    }
-  }
-  return $found
 }
 
 # ROUTING
@@ -427,6 +339,11 @@ proc nets_crossing {block boxes layers skip} {
 # 5_4_eco.odb. The router here swept the whole block again (run 013: 403
 # violations at 30% of its first iteration after 15 minutes, 25 GB), and
 # moved nets that the ECO did not touch.
+# Only the ECO's own nets are routed. The held wires over a new cell left
+# its pins enough access in run 032 (a pin without access stops the router
+# with DRT-1231, and the stage with it). Routing again every net with M1 or
+# M2 wiring over the new cells as well (163 more nets there) took twice as
+# long and left same-net spacing markers on three of them.
 if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
   routing_eco $block $delay_cells $resized
   slack_line "before the routing (new and sized nets without wires)"
