@@ -332,18 +332,18 @@ proc routing_eco {block delay_cells resized} {
 }
 
 # ROUTING
-# With new or sized cells, the session ends with the database before
-# detailed routing (5_4_eco_connected) and the nets to route, in place of the
-# ECO's database. make eco routes those nets as the respin routes its own,
-# with every other net held, and writes their wires into that database as
-# 5_4_eco.odb. The router here swept the whole block again (run 013: 403
-# violations at 30% of its first iteration after 15 minutes, 25 GB), and
-# moved nets that the ECO did not touch.
-# Only the ECO's own nets are routed. The held wires over a new cell left
-# its pins enough access in run 032 (a pin without access stops the router
-# with DRT-1231, and the stage with it). Routing again every net with M1 or
-# M2 wiring over the new cells as well (163 more nets there) took twice as
-# long and left same-net spacing markers on three of them.
+# With new or sized cells, the session ends with the database before detailed
+# routing (5_4_eco_connected) and the list of nets to route, in place of the
+# ECO's database. make eco routes only those nets, as the respin routes its
+# own, with every other net held, and writes their wires into that database
+# as 5_4_eco.odb. Routed in this session, they took the router over the whole
+# block again (run 013: 403 violations at 30% of the first iteration after
+# 15 minutes, 25 GB).
+# The held wires over a new cell left its pins enough access in run 032; a
+# pin without access stops the router with DRT-1231, and the stage with it.
+# Routing again every net with M1 or M2 wiring over the new cells as well
+# (163 more nets there) took twice as long and left same-net spacing markers
+# on three of them.
 if {[llength $delay_cells] > 0 || [llength $resized] > 0} {
   routing_eco $block $delay_cells $resized
   slack_line "before the routing (new and sized nets without wires)"
