@@ -22,6 +22,8 @@
 #   DRC_REPORT  the checker's reports, one for each box: DRC_REPORT-N.rpt
 #   DRC_RECTS   the blockages (layer and box in database units, one a line),
 #               appended to
+#   DRC_TILE    the side (um) of the tiles that the boxes are cut into
+#               (optional; the ECO stage sets it)
 # It prints each marker that names a touched net and ends with a line
 # 'respin_drc: N markers on touched nets, M blockages added'. This steers the
 # respin's routing; the sign-off's routing check of the respin remains the
@@ -45,11 +47,14 @@ foreach line [split [string trim [read [open $::env(DRC_NETS)]]] "\n"] {
 set grow [expr {$dbu}]
 set boxes {}
 foreach line [split [string trim [read [open $::env(DRC_BOXES)]]] "\n"] {
-  if {[llength $line] != 5} { error "respin_drc: line not 'net x1 y1 x2 y2' in $::env(DRC_BOXES): $line" }
-  lassign $line name x1 y1 x2 y2
+  # split, not read as a list: a name can carry escaped brackets
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] != 5} { error "respin_drc: line not 'net x1 y1 x2 y2' in $::env(DRC_BOXES): $line" }
+  lassign $words name x1 y1 x2 y2
   if {![dict exists $touched $name]} { error "respin_drc: $name in $::env(DRC_BOXES) is no touched net" }
   lappend boxes [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
 }
+set net_boxes $boxes
 proc overlap {a b} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -76,6 +81,38 @@ while {$merged} {
   }
   set boxes $result
 }
+
+# TILES
+# With DRC_TILE (um), a box is cut into tiles of at most that side, which
+# overlap by 2 um so that a marker on one tile's edge lies inside the next,
+# and only tiles that meet a net's own box are checked. The checker's memory
+# grows with a box's area (run 032 on cclm_sync: 3.8 GB for a 22 um box,
+# 14 GB for a 62 um box), and the boxes of an ECO's nets, spread over the
+# block, merge into one over the whole block, which took 35 GB there.
+if {[info exists ::env(DRC_TILE)] && $::env(DRC_TILE) ne ""} {
+  set side [expr {round($::env(DRC_TILE) * $dbu)}]
+  set tiles {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set columns [expr {($x2 - $x1 + $side - 1) / $side}]
+    set rows [expr {($y2 - $y1 + $side - 1) / $side}]
+    set width [expr {($x2 - $x1 + $columns - 1) / $columns}]
+    set height [expr {($y2 - $y1 + $rows - 1) / $rows}]
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        set tile [list [expr {max($x1, $x1 + $i * $width - $grow)}] [expr {max($y1, $y1 + $j * $height - $grow)}] \
+                    [expr {min($x2, $x1 + ($i + 1) * $width + $grow)}] [expr {min($y2, $y1 + ($j + 1) * $height + $grow)}]]
+        foreach net_box $net_boxes {
+          if {[overlap $tile $net_box]} {
+            lappend tiles $tile
+            break
+          }
+        }
+      }
+    }
+  }
+  set boxes $tiles
+}
 puts "respin_drc: [dict size $touched] touched nets, [llength $boxes] boxes to check"
 
 # The checker works on the global router's cells.
@@ -90,6 +127,7 @@ if {[$block getGCellGrid] eq "NULL"} {
 # CHECK
 set rects {}
 set found 0
+set seen [dict create]
 set index 0
 foreach box $boxes {
   incr index
@@ -107,8 +145,13 @@ foreach box $boxes {
   foreach {- type sources x1 y1 x2 y2 layer} $markers {
     set names {}
     foreach source $sources {
-      # the report escapes the brackets of a bus bit
-      if {[string match net:* $source]} { lappend names [string map {\\[ [ \\] ]} [string range $source 4 end]] }
+      # The report escapes the brackets of a bus bit, and a name that the
+      # database holds escaped (blk_group\[0\]) reads the same.
+      if {[string match net:* $source]} {
+        set name [string range $source 4 end]
+        if {![dict exists $touched $name]} { set name [string map {\\[ [ \\] ]} $name] }
+        lappend names $name
+      }
     }
     set ours [lmap name $names { expr {[dict exists $touched $name] ? $name : [continue]} }]
     if {$ours eq ""} { continue }
@@ -122,6 +165,9 @@ foreach box $boxes {
       puts "respin_drc: $type on $layer at ($x1, $y1) - ($x2, $y2) lies on the edge of box $index; not counted"
       continue
     }
+    set key [list $type $layer $mx1 $my1 $mx2 $my2]
+    if {[dict exists $seen $key]} { continue }
+    dict set seen $key 1
     incr found
     puts "respin_drc: $type on $layer at ($x1, $y1) - ($x2, $y2): [join $names { and }]"
     set routing [$tech findLayer $layer]
