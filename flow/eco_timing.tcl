@@ -339,7 +339,7 @@ proc routing_eco {block delay_cells resized} {
 # as 5_4_eco.odb. Routed in this session, they took the router over the whole
 # block again (run 013: 403 violations at 30% of the first iteration after
 # 15 minutes, 25 GB).
-# The held wires over a new cell left its pins enough access in run 032; a
+# The held wires over a new cell left its pins enough access in run 034; a
 # pin without access stops the router with DRT-1231, and the stage with it.
 # Routing again every net with M1 or M2 wiring over the new cells as well
 # (163 more nets there) took twice as long and left same-net spacing markers

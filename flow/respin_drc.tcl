@@ -86,7 +86,7 @@ while {$merged} {
 # With DRC_TILE (um), a box is cut into tiles of at most that side, which
 # overlap by 2 um so that a marker on one tile's edge lies inside the next,
 # and only tiles that meet a net's own box are checked. The checker's memory
-# grows with a box's area (run 032 on cclm_sync: 3.8 GB for a 22 um box,
+# grows with a box's area (run 034 on cclm_sync: 3.8 GB for a 22 um box,
 # 14 GB for a 62 um box), and the boxes of an ECO's nets, spread over the
 # block, merge into one over the whole block, which took 35 GB there.
 if {[info exists ::env(DRC_TILE)] && $::env(DRC_TILE) ne ""} {
