@@ -81,8 +81,37 @@ proc port_net_arrival {net} {
   return $earliest
 }
 
+# SUBTREES
+# A flop belongs to the clock gate nearest above it. The copies of a gate
+# and the gates of one generate loop are taken together (indices as [*]).
+set subtree_names {}
+proc subtree_of {net} {
+  global subtree_names
+  set key [$net getName]
+  if {![dict exists $subtree_names $key]} {
+    set name ungated
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set name [regsub -all {\\?\[[0-9]+\\?\]} [regsub {/u_icg(_copy_[0-9]+)?$} [$inst getName] {}] {[*]}]
+      } elseif {[$inst findITerm A] ne "NULL" && [[$inst findITerm A] getNet] ne "NULL"} {
+        set name [subtree_of [[$inst findITerm A] getNet]]
+      }
+    }
+    dict set subtree_names $key $name
+  }
+  return [dict get $subtree_names $key]
+}
+
 # INSERTION DELAY
 set rows {}
+set subtrees {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sources [get_property $clock sources]
@@ -115,6 +144,7 @@ foreach clock [all_clocks] {
       error "$name: no clock arrival at [get_full_name $pin]"
     }
     lappend delays $arrival
+    dict lappend subtrees [list $name [subtree_of [[sta::sta_to_db_pin $pin] getNet]]] $arrival
   }
   set delays [lsort -real $delays]
   set total 0.0
@@ -195,6 +225,20 @@ dict for {name checks} $local {
   dict for {check entry} $checks {
     puts $report [format "  %-10s %-5s %s -> %s" $name $check [lindex $entry 1] [lindex $entry 2]]
   }
+}
+puts $report ""
+puts $report "Subtrees, by the clock gate nearest above each flop:"
+puts $report [format "  %-10s %-56s %6s %8s %8s %8s %8s" clock subtree sinks minimum mean maximum skew]
+set table {}
+dict for {key delays} $subtrees {
+  set delays [lsort -real $delays]
+  lappend table [list {*}$key [llength $delays] [lindex $delays 0] \
+    [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [lindex $delays end]]
+}
+foreach entry [lsort -index 0 [lsort -integer -decreasing -index 2 $table]] {
+  lassign $entry name subtree count minimum mean maximum
+  puts $report [format "  %-10s %-56s %6d %8.1f %8.1f %8.1f %8.1f" $name $subtree $count \
+    $minimum $mean $maximum [expr {$maximum - $minimum}]]
 }
 close $report
 
