@@ -20,8 +20,7 @@ proc memory_clock_net_driver {net} {
   return NULL
 }
 
-# The clock nets above a leaf net, nearest first, as far as buffers go. The
-# clock port's net ends the chain, since no cell drives it.
+# The clock nets above a leaf net, nearest first, as far as buffers go.
 proc memory_clock_ancestors {leaf_net levels} {
   set chain {}
   set net $leaf_net
@@ -35,7 +34,7 @@ proc memory_clock_ancestors {leaf_net levels} {
       break
     }
     set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [memory_clock_net_driver $net] eq "NULL"} {
+    if {$net eq "NULL"} {
       break
     }
     lappend chain $net

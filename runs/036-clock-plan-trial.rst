@@ -143,5 +143,6 @@ Not done and weaknesses
   it stops with ``clk port net drives delaybuf_50_clk, neither a clock gate
   nor a flop``.
 
-The planned tree is merged after release 1.1's commit and is not in run
-035's flow.
+The planned tree stays on the branch ``clock-plan`` (commit ``de9fcb8``)
+until it has run together with the restitch; it is not in run 035's flow
+nor in the main line. The subtree table of ``scripts/clock_skew.tcl`` is.
