@@ -11,7 +11,7 @@ fabric clock.
 
 ![layout of the final database](doc/img/placed.png)
 
-Run 028's final database (`make image IMAGE_STAGE=6_final`): above-row
+Run 035's final database (`make image IMAGE_STAGE=6_final`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -19,182 +19,117 @@ downsampler, olive the scoreboard, blue the AHB registers and crossings,
 orange the top-level buffers, grey the clock tree, and black the spare
 groups on their 18 by 10 grid.
 
+## Releases
+
+| release | commit | base | respin | what changed |
+| --- | --- | --- | --- | --- |
+| 1.0 | a0fc0db (tag `release-1.0`) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
+| 1.1 (candidate) | 191ec05 | SIGNOFF PASS with `--record`, run 035; `--release` RESULT_BASE_RELEASE | RESULT_RESPIN | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
+
+Release 1.1 is an all-layer revision of the base for a tape-out that has not
+taken 1.0's base. Where the first wafers carry 1.0's base, 1.0's base and
+respin stay the pair for the next stepping; `git checkout a0fc0db && make
+signoff` rebuilds 1.0's figures and hand-off (run 032 repeated its final
+database byte for byte on another machine). The commits after 191ec05
+change records, documents and scripts that `make signoff` of 191ec05 did
+not run: the ECO that routes only its own nets (run 034) is in the main line
+and has not had a full run; the planned `clk` tree (run 036) is on the branch
+`clock-plan` only.
+
 ## Targets and measured figures
 
-Figures are from run 031 in `runs/`, a `make signoff` on 12 threads from a
-clean checkout of commit a0fc0db without a restart, base and respin
-(`runs/031-eighth-signoff.rst`). Its base database is byte for byte run
-028's (commit 1b67aad), so the rows that name run 028 hold for run 031;
-where named, figures come from runs 025 (fff0741) and 026 (08d5f43).
-Timing is `signoff`'s, on extracted parasitics, one corner at a time with
-5% OCV. The bench figures come from the same `signoff` runs.
+Base figures are from run 035 in `runs/`, a `make signoff` on 12 threads
+from a clean checkout of commit 191ec05 without a restart
+(`runs/035-ninth-signoff.rst`); release 1.0's are in
+`runs/031-eighth-signoff.rst` and in the same record's comparison table.
+Timing is `signoff`'s, on extracted parasitics, one corner at a time with 5%
+OCV. The bench figures come from the same `signoff` runs.
 
 | target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup, `func`, 909 ps | 0 ps | +7.4 ps at SS, +71.1 at TT, +93.3 at FF | run 028 |
-| hold, both modes | 0 ps | +20.1 ps at SS, +12.9 at TT, +8.1 at FF | run 028 |
-| setup, `shift`, 10 ns | 0 ps | +4,840.9 ps at SS | run 028 |
-| clock slew | 60 ps at TT | 44.4 ps, 0 of 12,821 clock pins over (run 026: 66.8 ps) | run 028 |
-| port skew, `clk` | 45.5 ps (5% of the period) at every corner | 35.8 ps at SS, 32.6 at TT, 30.9 at FF (run 025: 54.8 ps at SS) | run 028 |
-| luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload`, run 028 |
-| chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload`, run 028 |
-| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency`, run 028 |
-| cells, spares included | about 48,000 (estimate) | 65,719 placed, tree (2,276), spares and 5,623 hold buffers included | run 028 |
-| cell area, memories | | 9,965 um2 of cells, 5,337 um2 of memories | run 028 |
-| utilization | 53% | 54.3% | run 028 |
+| setup, `func`, 909 ps | 0 ps | +11.2 ps at SS, +69.5 at TT, +92.1 at FF (1.0: +7.4 at SS) | run 035 |
+| hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +23.1 ps at SS, +13.0 at TT, +6.5 at FF (1.0: +8.1 at FF) | run 035 |
+| setup, `shift`, 10 ns | 0 ps | +4,838.5 ps at SS, +4,903.1 at FF | run 035 |
+| clock slew | 60 ps at TT | 41.2 ps | run 035 |
+| port skew, `clk` | 45.5 ps (5% of the period) at every corner | 38.7 ps | run 035 |
+| luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload`, run 035 |
+| chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload`, run 035 |
+| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency`, run 035 |
+| cells, spares included | about 48,000 (estimate) | 60,626 placed (1.0: 65,719), 559 hold buffers (1.0: 5,623) and 1,729 tree buffers and inverters included | run 035, `make hold-buffers`' count |
+| cell area, memories | | 9,443.8 um2 of cells (1.0: 9,964.7), 5,337.0 um2 of memories | run 035 |
+| utilization | 53% | 52.5% (1.0: 54.3%) | run 035, `scripts/check_floorplan.tcl` |
 | outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (aspect 1.599, core 214.596 x 132.57 um) | run 025 |
-| signal routing | M2 to M7 | M2 to M7, 0 violations, 426.5 mm and 647,311 vias | run 028 |
-| static IR drop | 2% a rail | 1.89% (13.2 mV) | run 028 |
-| power, workload at TT | | 84.4 mW (68.7 mW of it the memories, as Liberty and the specification state) | run 028 |
-| clock skew | | 74.8 ps | run 028 |
-| `clk` insertion delay (min, mean, max) | | 315.2, 353.6, 389.6 ps at SS (skew 74.3); 177.5, 205.3, 240.2 ps at FF (skew 62.7) | run 028, `make clock-skew` |
-| `hclk` insertion delay (min, mean, max) | | 83.2, 84.3, 85.4 ps at SS; 45.3, 46.6, 47.7 ps at FF | run 028, `make clock-skew` |
-| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 1.94% of 64,843 placed instances, farthest point 16.1 um | run 028, own check |
-| SLVT share | 35% at most | 14.1% of 64,843 logic cells | run 028, own check |
-| line and branch coverage | 90% | 100% and 100% | run 028 |
-| mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 028 |
-| respin copy: runs, coverage, mutants | as the base | 12 of 12 runs, 100% and 100%, 26 and 16 | `make respin-coverage` on commit b8986d9 |
-| make signoff, base part | | 2 hours 43 minutes (2 hours 2 minutes to GDS) | run 025 (run 026 shared its cores) |
-| make signoff, base and respin | about four hours | 3 hours 58 minutes (1 hour 51 minutes to the base's GDS) | run 031 |
-| respin: setup, `func` | 0 ps | +7.4 ps at SS, +71.1 at TT, +93.3 at FF | run 031 |
-| respin: setup, `shift` | 0 ps | +4,840.9 ps at SS, +4,904.3 at FF | run 031 |
-| respin: hold, both modes | 0 ps | +20.1 ps at SS, +12.8 at TT, +8.0 at FF | run 031 |
-| respin: grant loop setup at SS | 100 ps, kept for change (a) | +179.4 ps (base +179.6); into `free_pending` and `slot_free` +211.8 ps (base +66.5) | run 031, `make grant-loop` |
-| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins | run 031 |
-| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (154,442 instances each) | run 031, respin check and `frozen` |
-| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | run 031 |
+| signal routing | M2 to M7 | M2 to M7, 0 DRC violations, 424.0 mm and 617,203 vias | run 035 |
+| static IR drop | 2% a rail | 1.89% (13.2 mV) | run 035 |
+| power, workload at TT | | 84.3 mW (68.7 mW of it the memories, as Liberty and the specification state; leakage 1.4 mW) | run 035 |
+| `clk` insertion delay (min, mean, max) | | 310.1, 349.4, 391.1 ps at SS (skew 81.0); 175.8, 203.0, 239.7 ps at FF (skew 63.9) | run 035, `make clock-skew` |
+| `hclk` insertion delay (min, mean, max) | | 80.2, 81.7, 83.9 ps at SS; 43.8, 45.3, 47.4 ps at FF | run 035, `make clock-skew` |
+| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 2.11% of 59,750 placed instances, farthest point 16.1 um | run 035, own check |
+| SLVT share | 35% at most | 15.4% of 59,750 logic cells | run 035, own check |
+| line and branch coverage | 90% | 100% of 1,204 lines and 529 branches | run 035 |
+| mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 035 |
+| respin copy: runs, coverage, mutants | as the base | 16 of 16 runs, 100% of 1,212 lines and 534 branches, 26 and 16 | `make respin-coverage` on commit d5a2ec5 |
+| make signoff, base to GDS | about four hours for the whole | 1 hour 14 minutes (ECO 31 minutes of it) | run 035 |
+| make signoff, base and respin | about four hours | RESULT_DURATION | run 035 |
+| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins; 47 nets | run 035 |
+| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,807 instances each) | run 035, respin check |
+RESULT_RESPIN_ROWS
 
 ## Status
 
-Both revisions pass their sign-off on the databases of run 031, a `make
-signoff` on 12 threads from a clean checkout of a0fc0db without a restart
-(`runs/031-eighth-signoff.rst`):
+RESULT_STATUS
 
-- `cclm_sync`: **SIGNOFF PASS** (29 passed; frozen, antenna, rebuilt,
-  levels and faults not applicable), the lock compared and `record`
-  passing against `runs/signoff.csv`; the project's own checks and the
-  clock measurement passed. `signoff run signoff/cclm_sync.toml --release`
-  on the same build: **SIGNOFF PASS** with the release bars. Its final
-  database is byte for byte run 028's.
-- `cclm_sync_respin`: in `make signoff`, 29 checks passed and one failed,
-  `record`, since `runs/signoff.csv` had no row for the respin yet; frozen,
-  equivalence to the patched RTL, routing, electrical, slack, clocks, LVS,
-  DRC and IR drop passed, and the XOR below V1 against the base passed on
-  all 20 layers. `signoff run signoff/cclm_sync_respin.toml --record` on the
-  same build then ended in **SIGNOFF PASS** (29 passed; antenna, rebuilt,
-  levels, faults and record not applicable) and wrote the respin's row of
-  `runs/signoff.csv`.
-- `make handoff-cclm_sync` and `make handoff-cclm_sync_respin` in the same
-  checkout wrote both hand-off folders (10 and 30 files).
-
-**Release 1.0** is commit a0fc0db: its `make signoff` from a clean
-checkout (run 031) gave the figures of both revisions that name run 031
-(and those that name run 028, whose base database it repeats byte for
-byte), and `signoff run --release` on both configurations in that checkout, with
-the respin's row of `runs/signoff.csv` written by its record run, ended in
-**SIGNOFF PASS** (`cclm_sync`: 29 passed; `cclm_sync_respin`: 30 passed,
-record compared). The commits after a0fc0db add only records, documents
-and the `make grant-loop` measurement, which `make signoff` does not run.
-
-The clocks check closed at its fourth attempt: run 020 missed the clock
-slew (78.4 ps), run 025 the port skew of `clk` (54.8 ps, a BUFx4 level
-from the wide-leaf cut of 7dd3f37), run 026 the clock slew again (66.8 ps,
-a one-group leaf left on its far driver by the buffer copies of a85bee7);
-with the driver of a cut leaf moved to its group's centre (da16f79), run
-028 has 44.4 ps of clock slew at TT and 35.8 ps of port skew at SS.
-
-Every check passes in runs 028 and 031, the five checks that failed in run 011
-among them: slack (the context-to-model path met by 10 SLVT swaps in the
-ECO stage), electrical, IR drop (1.89%), DRC (0 violations, M6.W.2 gone
-with shorter via stacks) and rtl on the final netlist, and the project's
-own checks (scan shift, four-state run, floorplan and SLVT, spare cells).
-
-What changed since run 011, each with its reason in `runs/` or the
-specification:
-
-- four RTL changes after the freeze (d0678aa, fae472b, 8ddb834, 350309b),
-  the last of which makes `rec_cdesc_ready` a register output, proven
-  against the frozen scoreboard by `scripts/prove_ready_change.sh ad3f5b9`;
-- in the flow: flip-flops mapped before Yosys's bit-level passes, `scan_en`
-  timed at the shift period, M8 and M9 straps every 10.8 um with shorter
-  M5-to-M8 via stacks, buffered scan ports, a buffer for each memory's
-  clock pins (`flow/memory_clock.tcl`), global-routing capacity moved from
-  M2-M4 to M5-M7, placement density 0.54, a hold margin of 14 ps, V1
-  restricted to the pins' M1 and the clock nets at the default rule (run
-  022; 19% of the V1 pads still reach past the pin, run 024), and
-  an ECO stage that swaps threshold voltages, sizes and adds delay cells and
-  routes only where it changed something;
-- detailed routing now takes about an hour with 0 violations (run 013: 4
-  hours 4 minutes; run 025: 58 minutes). The first iteration costs a third
-  of the CPU time with the same violations, most likely because the clock
-  nets lost the tree's double-spacing rule (`runs/020-fourth-signoff.rst`);
-- wide clock leaves cut into groups of at most 25 um (7dd3f37, a85bee7).
-
-Earlier runs on the way: run 012 (stopped in detailed routing), run 013
-(routed in 4 hours, its ECO unfinished), runs 018 and 019 (the descriptor
-ready at global routing), run 021 (hand-off views on a stand-in), run 022
-(the respin's XOR below V1 on the flow's `gcd` example), run 020 (all but
-the clock slew passed), run 023 (the wide-leaf cut at global routing), run
-024 (the respin rerouted the whole block).
-
-Closed at this point:
+Closed:
 
 - the specification, the interface, the design review table (R1 to R20) and
   the integration notes in `doc/`;
-- the two Murphi models of the region protocol (`make model`), whose two
-  findings (free only once the region's luma is complete, and only the older
-  slot) are in the RTL;
+- the two Murphi models of the region protocol (`make model`);
 - the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
   cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed four
   times since (d0678aa, fae472b, 8ddb834, 350309b);
-- the bench: all eleven runs pass, with 100% line and branch coverage, both
-  mutant bars and the rate and latency goals met, in run 028's sign-off and
-  in CI's bench step (on ea03e15 with the cases of design review R17 and
-  R20);
-- the base's sign-off in run 031's `make signoff` (SIGNOFF PASS, record
-  passing; run 028's `--record` run wrote `runs/signoff.csv` from the same
-  database) and with `--release`: lock, placement, size, grid, structure,
-  design, crossings, equivalence, parasitics, electrical, slack, corners,
-  LVS (metal traced to pins; the kit has no LVS deck), macros, coverage,
-  bench, power, constrained, exceptions, clocks, SDC, routing, gatesim,
-  rtl, IR drop, DRC, mutants, goals and record;
-- the own checks on run 031's final database: scan shift through all eight
-  chains, the four-state Icarus run, floorplan and SLVT (54.3%, 1.599, 14.1%
-  SLVT) and spare cells (1,260 in 180 groups);
-- the metal-only respin in run 031: change (a) in 4 moved pins, change (b)
-  in 17 spare cells (15 gates, 2 flops), no cell added, removed, resized or
-  moved, 47 nets rerouted in three held-net rounds with the V1 guard and 17
-  lengthened line ends, every check of its sign-off passed but the record,
-  which its `--record` run then wrote (above), and the XOR below V1 empty;
-- the hand-off of both revisions from run 031's clean checkout;
-- the 53% outline, derived from run 010 (54.3% in run 028 with 5,623 hold
-  buffers).
+- the bench: all runs pass, with 100% line and branch coverage, both mutant
+  bars and the rate and latency goals met, in run 035's sign-off;
+- release 1.0 (run 031) and release 1.1's base (run 035), each with every
+  `signoff` check passing and the own checks (scan shift through all eight
+  chains, four-state run, floorplan and SLVT, spare cells);
+- utilization under 53%: 52.5% in run 035, from the hold margin (1.40
+  points of 1.0's hold buffers, run 032) and the scan order (0.31 points);
+- the respin's bench now fails the hand mutant that frees one cycle late,
+  and the respin takes the `hclk` flop that its configuration names;
+- the scan ports' nets keep their ports' names from the stitching on;
+- the hand-off views are read back by `make soc-views` (two instances, one
+  corner a session, every port group against its budget).
 
 Open:
 
-- the ECO stage's in-session retry after DRT-1231 would route the whole
-  block again (the fault of run 024); no ECO since run 020 needed it, and it
-  has not been changed;
-- one hand mutant of respin change (a), a free one cycle later, survives
-  the respin's bench (`runs/017-respin-bench.rst`);
-- the cell count is about 37% over the estimate of 48,000 (65,719 in runs 028 and 031), because the
-  neighbor context, the model unit and the flip-flops (12,653 against about
-  7,500 planned) are larger than the plan's estimate, and the 14 ps hold
-  margin added 3,256 hold buffers over run 013; no ``LANES`` setting comes
-  nearer;
+- the ECO in 191ec05 still routes the whole block once it adds a cell, and
+  in run 035 it did so after DRT-1231 (31 minutes, ending at 21 router
+  markers that the sign-off's routing and DRC checks did not flag). The main
+  line's ECO routes only its own nets (run 034, and 11 minutes on run 035's
+  routed database), but has not had a full `make signoff`;
+- the `clk` tree is 1.0's: 81.0 ps of spread and 349 ps mean insertion at
+  SS. The planned tree (run 036: 33.4 ps and 272 ps at the tree stage, 251
+  um2 less) is on the branch `clock-plan`, untried with the chains stitched
+  by leaf and not routed;
+- area recovery by downsizing gave nothing measurable (`repair_timing
+  -recover_power`, run 033) and is not in the flow;
+- hold at FF is +6.5 ps, 0.5 ps above the 6 ps kept for flat timing at the
+  SoC;
+- the cell count is 26% over the estimate of 48,000 (60,626 in run 035),
+  because the neighbor context, the model unit and the flip-flops (12,653
+  against about 7,500 planned) are larger than the plan's estimate; no
+  ``LANES`` setting comes nearer;
 - eight mutants survive (listed in `doc/verification.rst`), each traced to
   logic that legal traffic cannot reach or that only changes timing;
-- the scan ports' nets are renamed in the finish stage; the stitching
-  script that leaves them misnamed is unchanged;
+- the hand-off views read the inputs better than the block's own timing
+  (``write_timing_model`` drops the derates), and no flat timing of the SoC
+  has read the block;
 - the clock nets at default spacing couple more to their neighbours, and no
   signal-integrity analysis covers it;
 - design review R20: an engine that offers a region's first luma block only
   with its first descriptor keeps 256 cycles a region only where the
-  descriptor port has room. At 4 lanes the queue was full at 11 of 16 region
-  starts of case `workload`, and the chroma rate fell from 513.71 to 522.43
-  cycles a region (case `start_together` of run `review`, CI's bench step on
-  ea03e15). The integration notes state it and tell the luma engine never to
-  wait on the descriptor port; the case has not run at 8 lanes;
+  descriptor port has room (case `start_together` of run `review`); the case
+  has not run at 8 lanes;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
