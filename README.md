@@ -24,7 +24,7 @@ groups on their 18 by 10 grid.
 | release | commit | base | respin | what changed |
 | --- | --- | --- | --- | --- |
 | 1.0 | a0fc0db (tag `release-1.0`) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
-| 1.1 (candidate) | 191ec05 | SIGNOFF PASS with `--record`, run 035; `--release` RESULT_BASE_RELEASE | RESULT_RESPIN | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
+| 1.1 (candidate) | 191ec05 | SIGNOFF PASS with `--record`, run 035; `--release` running at the last commit | respin check PASS, XOR self-test PASS; its sign-off running at the last commit | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
 
 Release 1.1 is an all-layer revision of the base for a tape-out that has not
 taken 1.0's base. Where the first wafers carry 1.0's base, 1.0's base and
@@ -70,14 +70,19 @@ OCV. The bench figures come from the same `signoff` runs.
 | mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 035 |
 | respin copy: runs, coverage, mutants | as the base | 16 of 16 runs, 100% of 1,212 lines and 534 branches, 26 and 16 | `make respin-coverage` on commit d5a2ec5 |
 | make signoff, base to GDS | about four hours for the whole | 1 hour 14 minutes (ECO 31 minutes of it) | run 035 |
-| make signoff, base and respin | about four hours | RESULT_DURATION | run 035 |
+| make signoff, base and respin | about four hours | not finished at the last commit | run 035 |
 | respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins; 47 nets | run 035 |
 | respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,807 instances each) | run 035, respin check |
-RESULT_RESPIN_ROWS
 
 ## Status
 
-RESULT_STATUS
+Release 1.1's base passes its sign-off in run 035 (`make signoff` of
+191ec05): every check but `record`, which failed only on the cell area that
+the job set out to move (9,443.8 um2 against 9,964.7), and then
+`signoff run signoff/cclm_sync.toml --record` on the same build: **SIGNOFF
+PASS** (28 passed), with its row in `runs/signoff.csv`. Its `--release` run
+and the respin's sign-off were running when this was written; release 1.1 is
+not released until both revisions pass `--release`.
 
 Closed:
 
