@@ -648,12 +648,13 @@ and ``test_mode`` are 1. Chain 0 holds the ``hclk`` flops and chains 1 to 7 the
 ``clk`` flops. The reset synchronizers' flops are the only unscanned
 registers. Clock gates are ICGs whose test enable is ``scan_en``. Scan ports are
 declared in the RTL with ``scan_out`` tied low; the chains are stitched after
-global placement, spare flops included. The ``clk`` flops are cut into seven
-strips of equal count from west to east, and each chain runs up the west half
-of its strip and down the east half, in bands 10 um high within which the
-flops of one clock net follow each other. Shift links then mostly join flops
-of one tree branch, which keeps hold repair on the 12,800 shift paths small.
-In run 010 chain 0 holds 49 flops and chains 1 to 7 hold 1,819 to 1,825.
+global placement, spare flops included, in seven strips of equal count from
+west to east, and stitched again once the clock tree is built. The second
+stitching walks each clock tree from the port, nearest flop or subtree first,
+and cuts the order into the same chain lengths, so that 11,603 of the 12,809
+shift links join flops of one leaf (run 035). A link within one leaf needs
+no hold buffer at the flow's 9 ps margin.
+In run 035 chain 0 holds 55 flops and chains 1 to 7 hold 1,818 to 1,824.
 
 The flow runs with one SDC, which leaves ``scan_en`` and ``test_mode`` free
 so that the scan enable is buffered and the shift paths get hold repair. Its
