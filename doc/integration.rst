@@ -510,7 +510,8 @@ does not cover, or covers with a stated limit:
   one corner a session), which is no flat timing of the SoC. The views read
   the inputs better than the block's own timing does, because
   ``write_timing_model`` drops the derates (see Views read back).
-* The block has 65,719 placed cells against the estimate of 48,000.
+* The block has 60,626 placed cells in release 1.1 (run 035; 65,719 in
+  release 1.0) against the estimate of 48,000.
 
 The memories' figures are estimates throughout, since they rest on typical
 Liberty.
