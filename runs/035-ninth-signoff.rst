@@ -143,3 +143,32 @@ the same 16 delay cells, their nets routed with every other net held (58,
 touched nets and one line end lengthened, hold +7.1 ps after the ECO on the
 flow's own extraction, and the final report and GDS, 11 minutes in all
 against 31 for the whole-block routing above. ``signoff`` was not run on it.
+
+Respin
+------
+
+The respin part of ``make signoff`` ran on the new base from 19:43 (patched
+copy 19:44, its synthesis 19:46, respin 19:46 to 20:01, respin sign-off to
+20:13, XOR self-test and XOR below V1 to 20:19); ``make signoff`` ended at
+20:26, 2 h 15 min after its start.
+
+* Dry run and respin: change (a) 0 spare cells of 30, 4 pins; change (b)
+  17 of 30 (15 gates, 2 flops), 36 pins; 47 nets touched. The ``hclk`` flop
+  is ``spare_03_00_flop``, which the configuration names and which is also
+  the nearest free one (8.3 um).
+* Three held-net rounds: 17, 4 and 0 predicted M1 shapes; the checker's 9
+  corner-spacing markers on touched nets gave 9 lengthened line ends, then 0.
+* ``RESPIN CHECK PASS``: 149,807 instances in both, 0 added, removed,
+  resized or moved, 0 unrouted nets.
+* XOR below V1 of run 035's base GDS against its respin GDS: ``XOR BELOW V1
+  PASS`` on 20 layers; the self-test passed (each bad copy fails, the
+  unchanged copies pass).
+* ``SIGNOFF FAIL cclm_sync_respin (not signed off): 29 passed; failed:
+  record``, on the same figure as the base (``cell_area_um2: 9443.8,
+  recorded as 9964.7``). Frozen (0 changes), equivalence to the patched RTL
+  (273 of 273 outputs, 12,732 of 12,732 register next states), routing (0
+  violations), DRC, slack, clocks, bench (16 runs), coverage and mutants
+  passed.
+* Respin slack equals the base's: setup ``func`` +11.3, +69.5, +92.1 ps
+  (SS, TT, FF), ``shift`` +4,838.5 ps at SS; hold +23.1, +13.0, +6.5 ps in
+  both modes.
