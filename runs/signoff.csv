@@ -25,19 +25,19 @@ cclm_sync_respin,bench_chroma_cycles_per_region,513.71
 cclm_sync_respin,bench_dep4x4_cycles_per_region,749
 cclm_sync_respin,bench_lanes,4
 cclm_sync_respin,bench_luma_cycles_per_region,500.07
-cclm_sync_respin,cell_area_um2,9964.66
+cclm_sync_respin,cell_area_um2,9443.76
 cclm_sync_respin,chroma_cycles_per_region_at_8_lanes,256.855
 cclm_sync_respin,core_area_um2,28449
 cclm_sync_respin,die_area_um2,29967.4
 cclm_sync_respin,die_aspect_west_east,1.59921
 cclm_sync_respin,excepted_endpoints,148
 cclm_sync_respin,exceptions,22
-cclm_sync_respin,hold_slack_ns,0.008036
+cclm_sync_respin,hold_slack_ns,0.006471
 cclm_sync_respin,luma_cycles_per_region_at_8_lanes,250.035
 cclm_sync_respin,max_delays_ns,13.409
 cclm_sync_respin,period_ns,0.909
-cclm_sync_respin,power_mw,84.3623
-cclm_sync_respin,setup_slack_ns,0.0074
+cclm_sync_respin,power_mw,84.2871
+cclm_sync_respin,setup_slack_ns,0.01125
 cclm_sync_respin,synth_cells,56184
 cclm_sync_respin,timed_endpoints,53062
-cclm_sync_respin,wire_length_um,426979
+cclm_sync_respin,wire_length_um,424449

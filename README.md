@@ -24,7 +24,7 @@ groups on their 18 by 10 grid.
 | release | commit | base | respin | what changed |
 | --- | --- | --- | --- | --- |
 | 1.0 | a0fc0db (tag `release-1.0`) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
-| 1.1 (candidate) | 191ec05 | SIGNOFF PASS with `--record`, run 035; `--release` running at the last commit | respin check PASS, XOR self-test PASS; its sign-off running at the last commit | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
+| 1.1 | 191ec05 | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` running at this commit, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
 
 Release 1.1 is an all-layer revision of the base for a tape-out that has not
 taken 1.0's base. Where the first wafers carry 1.0's base, 1.0's base and
@@ -70,19 +70,36 @@ OCV. The bench figures come from the same `signoff` runs.
 | mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% (26 and 17) | run 035 |
 | respin copy: runs, coverage, mutants | as the base | 16 of 16 runs, 100% of 1,212 lines and 534 branches, 26 and 16 | `make respin-coverage` on commit d5a2ec5 |
 | make signoff, base to GDS | about four hours for the whole | 1 hour 14 minutes (ECO 31 minutes of it) | run 035 |
-| make signoff, base and respin | about four hours | not finished at the last commit | run 035 |
+| make signoff, base and respin | about four hours | 2 hours 15 minutes | run 035 |
 | respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins; 47 nets | run 035 |
-| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,807 instances each) | run 035, respin check |
+| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,807 instances each) | run 035, respin check and `frozen` |
+| respin: setup, `func` | 0 ps | +11.3 ps at SS, +69.5 at TT, +92.1 at FF | run 035 |
+| respin: hold, both modes | 0 ps | +23.1 ps at SS, +13.0 at TT, +6.5 at FF | run 035 |
+| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | run 035 |
 
 ## Status
 
-Release 1.1's base passes its sign-off in run 035 (`make signoff` of
-191ec05): every check but `record`, which failed only on the cell area that
-the job set out to move (9,443.8 um2 against 9,964.7), and then
-`signoff run signoff/cclm_sync.toml --record` on the same build: **SIGNOFF
-PASS** (28 passed), with its row in `runs/signoff.csv`. Its `--release` run
-and the respin's sign-off were running when this was written; release 1.1 is
-not released until both revisions pass `--release`.
+Both revisions of release 1.1 pass their sign-off on the databases of run
+035, a `make signoff` on 12 threads from a clean checkout of 191ec05 without
+a restart, 2 hours 15 minutes for base and respin
+(`runs/035-ninth-signoff.rst`):
+
+- `cclm_sync`: in `make signoff` every check passed but `record`, which
+  failed only on the cell area that the job set out to move (9,443.8 um2,
+  recorded 9,964.7); the project's own checks and the clock measurement
+  passed. `signoff run signoff/cclm_sync.toml --record` on the same build:
+  **SIGNOFF PASS** (28 passed), with its row in `runs/signoff.csv`; then
+  `--release`: **SIGNOFF PASS** (29 passed).
+- `cclm_sync_respin`: in `make signoff` 29 checks passed and `record` failed
+  on the same figure; frozen, equivalence to the patched RTL, routing, DRC,
+  slack, clocks, bench, coverage and mutants passed, the respin check
+  passed (no cell added, removed, resized or moved) and the XOR below V1
+  against the new base passed on all 20 layers. `--record` on the same
+  build: **SIGNOFF PASS** (29 passed), with its row; `--release`:
+  running at this commit.
+
+Release 1.0 stays as it was: commit a0fc0db, run 031, both revisions
+SIGNOFF PASS with `--release`.
 
 Closed:
 
