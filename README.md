@@ -188,6 +188,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS, then `signoff run signoff/cclm_sync.toml`, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement and `make signoff-respin`, each run whatever the one before gave, and the verdicts of both revisions at the end |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run signoff/cclm_sync_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS and at FF on the final database with its SPEF, one corner a session, in `build/clock_skew/clock_skew.rpt`; a measurement, not a sign-off check (`CLOCK_DB=... CLOCK_PARASITICS=placement` for an unrouted database) |
+| `make hold-buffers` | where the hold buffers come from: each buffer of the clock-tree and final databases by the pin that it protects, the endpoints short of 14 ps with the buffers taken out (a session for each mode and corner), the buffers that repair adds at 0, 5 and 14 ps, and the hold that routing takes, summed up by `scripts/hold_table.py` in `build/hold_buffers/hold_table.rst`; a measurement, not a sign-off check |
 | `make grant-loop` | the worst setup and hold slack of the scoreboard's grant loop, and into the registers that respin change (a) rewires, on the final database of each revision at SS and at FF, one corner a session, in `build/grant_loop/grant_loop.rpt`; a measurement, not a sign-off check |
 | `make handoff` | the hand-off of both revisions in `build/handoff/cclm_sync` and `build/handoff/cclm_sync_respin` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC per mode, spare-cell map, manifest; the respin script and its inputs); `make handoff-cclm_sync` or `make handoff-cclm_sync_respin` for one. Each builds its final database first when it is missing or out of date |
 | `make soc-views` | the hand-off views read back as the SoC reads them: a timing session for each revision and corner with two instances of the block from its LEF and Liberty, in which every pin must agree with the netlist and every port group must meet its budget, in `build/soc_views/soc_views.rpt`; reads the folders of `make handoff` and fails on a missing or unreadable file (`SOC_HANDOFF=...` for other folders) |
