@@ -172,3 +172,11 @@ copy 19:44, its synthesis 19:46, respin 19:46 to 20:01, respin sign-off to
 * Respin slack equals the base's: setup ``func`` +11.3, +69.5, +92.1 ps
   (SS, TT, FF), ``shift`` +4,838.5 ps at SS; hold +23.1, +13.0, +6.5 ps in
   both modes.
+
+Hand-off and views read back
+----------------------------
+
+``make handoff`` in run 035's checkout wrote both folders (10 and 31 files;
+mean ``clk`` latency 297.8 ps at SS and 182.1 ps at FF in the views), and
+``make soc-views`` on them passed for both revisions at SS and FF (``SOC
+VIEWS PASS``, four sessions). ``make grant-loop`` was not run on this build.
