@@ -180,3 +180,12 @@ Hand-off and views read back
 mean ``clk`` latency 297.8 ps at SS and 182.1 ps at FF in the views), and
 ``make soc-views`` on them passed for both revisions at SS and FF (``SOC
 VIEWS PASS``, four sessions). ``make grant-loop`` was not run on this build.
+
+Release runs
+------------
+
+On run 035's build, after the record runs: ``signoff run
+signoff/cclm_sync.toml --release``: ``SIGNOFF PASS cclm_sync: 29 passed``;
+``signoff run signoff/cclm_sync_respin.toml --release``: ``SIGNOFF PASS
+cclm_sync_respin: 30 passed`` (record compared). The record and release runs
+shared the cores with each other, the hand-off and a CI run (timings only).

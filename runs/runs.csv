@@ -33,4 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 031-eighth-signoff,2026-12-22,a0fc0db,sign-off (SS; make signoff from a clean checkout without a restart in 3 h 58 min: base SIGNOFF PASS and --release PASS; respin FAIL on record only then --record SIGNOFF PASS; XOR below V1 PASS),7.4,0.0,8.1,0,0,65719,9965
 032-hold-buffers,2026-12-22,67a1b33,make finish (release 1.0's flow rebuilt on a new machine in 55.6 min; final database byte for byte run 031's) and make hold-buffers (5 623 hold buffers: 95% on scan links; 638/1 282/5 079 added at 0/5/14 ps),7.4,0.0,8.1,0,0,65719,9965
 033-hold-margin-trials,2026-12-22,93e3bdc,detailed route of cand1 (chains by leaf and 9 ps hold margin; 543 hold buffers at global routing; 52.5% there); setup at SS and hold at FF from its extraction before any ECO,14.2,0.0,4.7,0,0,60610,9443
-035-ninth-signoff,2026-12-22,191ec05,sign-off of release 1.1's base (make signoff from a clean checkout; base SIGNOFF FAIL on record only (cell area moved) then --record SIGNOFF PASS; 52.5% utilization; 559 hold buffers; ECO routed the whole block after DRT-1231),11.2,0.0,6.5,0,0,60626,9444
+035-ninth-signoff,2026-12-22,191ec05,sign-off (SS; make signoff from a clean checkout in 2 h 15 min: base and respin FAIL on record only (cell area moved) then --record SIGNOFF PASS and --release SIGNOFF PASS on both; 52.5% utilization; 559 hold buffers; XOR below V1 PASS; ECO routed the whole block after DRT-1231),11.2,0.0,6.5,0,0,60626,9444

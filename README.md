@@ -24,7 +24,7 @@ groups on their 18 by 10 grid.
 | release | commit | base | respin | what changed |
 | --- | --- | --- | --- | --- |
 | 1.0 | a0fc0db (tag `release-1.0`) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
-| 1.1 | 191ec05 | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` running at this commit, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
+| 1.1 | 191ec05 | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
 
 Release 1.1 is an all-layer revision of the base for a tape-out that has not
 taken 1.0's base. Where the first wafers carry 1.0's base, 1.0's base and
@@ -96,8 +96,15 @@ a restart, 2 hours 15 minutes for base and respin
   passed (no cell added, removed, resized or moved) and the XOR below V1
   against the new base passed on all 20 layers. `--record` on the same
   build: **SIGNOFF PASS** (29 passed), with its row; `--release`:
-  running at this commit.
+  **SIGNOFF PASS** (30 passed, record compared).
 
+**Release 1.1** is commit 191ec05 (annotated tag `release-1.1`): its
+`make signoff` from a clean checkout (run 035) gave the figures above, and
+`--release` on both configurations in that checkout ended in **SIGNOFF
+PASS**. The hand-off of both revisions was written there (`make handoff`,
+10 and 31 files) and read back by `make soc-views` (PASS at SS and FF). The
+commits after 191ec05 add records, documents, `runs/signoff.csv`'s rows and
+the main line's ECO of run 034, which `make signoff` of 191ec05 did not run.
 Release 1.0 stays as it was: commit a0fc0db, run 031, both revisions
 SIGNOFF PASS with `--release`.
 
