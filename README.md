@@ -24,7 +24,7 @@ groups on their 18 by 10 grid.
 | release | commit | base | respin | what changed |
 | --- | --- | --- | --- | --- |
 | 1.0 | a0fc0db (tag `release-1.0`) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
-| 1.1 | 191ec05 | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
+| 1.1 | 191ec05 (tag `release-1.1`) | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5); same RTL and the same two metal-only changes |
 
 Release 1.1 is an all-layer revision of the base for a tape-out that has not
 taken 1.0's base. Where the first wafers carry 1.0's base, 1.0's base and
@@ -118,8 +118,9 @@ Closed:
   times since (d0678aa, fae472b, 8ddb834, 350309b);
 - the bench: all runs pass, with 100% line and branch coverage, both mutant
   bars and the rate and latency goals met, in run 035's sign-off;
-- release 1.0 (run 031) and release 1.1's base (run 035), each with every
-  `signoff` check passing and the own checks (scan shift through all eight
+- both revisions of release 1.0 (run 031) and of release 1.1 (run 035),
+  each with every `signoff` check passing, `--release` included, and the
+  own checks (scan shift through all eight
   chains, four-state run, floorplan and SLVT, spare cells);
 - utilization under 53%: 52.5% in run 035, from the hold margin (1.40
   points of 1.0's hold buffers, run 032) and the scan order (0.31 points);
