@@ -9,7 +9,8 @@ if {[llength $flag_pins] != 1} {
 # The flag flop takes the held address, write bit and EVENTS[1] bit once the
 # synchronized request has arrived, like the core registers in into_clk, so
 # it gets the same bound of one clk period from hclk and no hold check, in
-# every mode: the functional mode's 909 ps and scan shift's 10,000 ps.
+# every mode: the functional mode's clk period (909 or 833 ps by grade) and
+# scan shift's 10,000 ps.
 set flag_flop [get_cells -of_objects $flag_pins]
 set clk_period [get_property [get_clocks clk] period]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to $flag_flop

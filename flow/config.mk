@@ -23,6 +23,11 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# The flow builds for the 1.2 GHz grade: constraints/func.sdc takes clk's
+# period from CLK_PERIOD_PS, and the 1.1 GHz part is judged on the same
+# databases at 909 ps by its own sign-off configurations.
+export CLK_PERIOD_PS = 833
+
 export NUM_CORES ?= 8
 export OR_SEED    = 7
 export SKIP_REPORT_METRICS = 1
@@ -34,7 +39,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_canonicalize.tcl
 export ADDER_MAP_FILE          =
-export ABC_CLOCK_PERIOD_IN_PS  = 909
+export ABC_CLOCK_PERIOD_IN_PS  = $(CLK_PERIOD_PS)
 
 # dfflibmap takes one Liberty file, so it names the LVT flops outright.
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

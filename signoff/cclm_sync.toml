@@ -11,6 +11,7 @@ gds = "build/orfs/results/asap7/cclm_sync/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"

@@ -26,6 +26,7 @@ reason = "metal-only respin: both changes are made of spare cells and of pins mo
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc", "eco/respin_crossings.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
