@@ -23,9 +23,11 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 set_false_path -hold -from [get_ports scan_en] -to [all_registers]
 
 # Sign-off times the scan enable only in shift, at 10 ns, since func holds it
-# at 0. Its setup paths take that period here (11 periods of clk, 4 of hclk),
-# or repair chases the clock gates' SE pins at the functional period.
-set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -hold 10 -from [get_ports scan_en] -to [get_clocks clk]
+# at 0. Its setup paths take the whole periods that fit in 10 ns here (11 of
+# clk at 909 ps, 12 at 833, and 4 of hclk), or repair chases the clock gates'
+# SE pins at the functional period.
+set scan_en_periods [expr {int(10000 / $clk_period)}]
+set_multicycle_path -setup $scan_en_periods -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold [expr {$scan_en_periods - 1}] -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
 set_multicycle_path -hold 3 -from [get_ports scan_en] -to [get_clocks hclk]
