@@ -118,9 +118,9 @@ export VIA_IN_PIN_MAX_LAYER  = M1
 # Timing that routing leaves negative is repaired on the routed database with
 # its extracted parasitics, up to these margins (ps). The hold margin keeps
 # the block's hold at FF above the 4 to 6 ps that flat timing at the SoC
-# reads worse.
+# reads worse. At 7 ps run 041 ended at 5.99 ps at FF, at a memory input.
 export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_MARGIN  = 7
+export ECO_HOLD_MARGIN  = 9
 
 # FINISH
 # The memories have no layout of their own, and M8 and M9 need a resistance
