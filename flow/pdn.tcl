@@ -35,11 +35,23 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORIES
-# The memories' supply pins are M4 bars across their width, reached from the
-# M5 straps that pass over them.
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_128x64} -halo {4.0 4.0 4.0 4.0}
-add_pdn_connect -grid memories -layers {M4 M5}
+# The memories' supply pins are M4 bars across their width. Over the
+# above-row memories they are reached from the core's M5 straps.
+define_pdn_grid -name above_row -voltage_domains CORE -macro \
+  -cells {fakeram_256x64} -halo {4.0 4.0 4.0 4.0}
+add_pdn_connect -grid above_row -layers {M4 M5}
+
+# Each region memory is 8.36 um wide, so the core's 5.4 um pitch leaves a
+# single M5 strap of each net over it. That strap and its four stacks to M8
+# carried the memory's whole current (11.5 mA on run 041's workload), and
+# run 041 read its worst static drop there (1.89% at u_ds_ram2). The
+# memories therefore get straps of their own every 1.8 um, each with its own
+# stacks, and the core grid leaves M5 and M6 over their band to this grid.
+define_pdn_grid -name region -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64} -halo {4.0 4.0 4.0 4.0}
+add_pdn_stripe -grid region -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
+add_pdn_connect -grid region -layers {M4 M5}
+add_pdn_connect -grid region -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # M8 AND M9 RESISTANCE
 # The platform gives M8 and M9 no resistance, which stops the flow's drop
