@@ -287,18 +287,26 @@ FINAL_DB = $(RESULTS)/6_final.odb
 OWN      = build/signoff/own
 OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
 
-# The respin follows the base's checks, and -k lets every step run whatever
-# failed before it, so the verdicts at the end cover both revisions.
+# One layout is signed off at two speed grades: the 1.1 GHz part (cclm_sync,
+# 909 ps) and the 1.2 GHz grade (cclm_sync_1200, 833 ps), each revision's
+# pair of configurations reading the same databases. The respin follows the
+# base's checks, and -k lets every step run whatever failed before it, so
+# the verdicts at the end cover both revisions at both grades.
+BASE_CONFIGS   = cclm_sync cclm_sync_1200
+RESPIN_CONFIGS = cclm_sync_respin cclm_sync_1200_respin
+
 .PHONY: signoff signoff-command signoff-verdicts own-checks $(OWN_CHECKS)
 signoff: finish
 	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew signoff-respin; \
 	  status=$$?; $(MAKE) --no-print-directory signoff-verdicts; exit $$status
 
-signoff-command:
-	signoff run signoff/cclm_sync.toml --out build/signoff/cclm_sync -j 8
+signoff-command: $(addprefix signoff-config-,$(BASE_CONFIGS))
+
+signoff-config-%:
+	signoff run signoff/$*.toml --out build/signoff/$* -j 8
 
 signoff-verdicts:
-	@for name in cclm_sync cclm_sync_respin; do \
+	@for name in $(BASE_CONFIGS) $(RESPIN_CONFIGS); do \
 	  python3 -c 'import json, sys; print(sys.argv[2] + ": " + json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$name/report.json $$name 2>/dev/null || echo "$$name: no sign-off report"; \
 	done
@@ -458,7 +466,6 @@ RESPIN_DB ?= $(RESULTS)/5_route.odb
 # the configuration's [vars] as NAME=VALUE words.
 RESPIN_CONFIG    = signoff/cclm_sync_respin.toml
 RESPIN_VARS     := $(shell python3 -c 'import sys, tomllib; print(" ".join(f"{key}={value}" for key, value in tomllib.load(open(sys.argv[1], "rb")).get("vars", {}).items()))' $(RESPIN_CONFIG))
-RESPIN_HELD_FLOP = $(patsubst held_flop=%,%,$(filter held_flop=%,$(RESPIN_VARS)))
 
 .PHONY: respin-dry-run
 respin-dry-run:
@@ -845,23 +852,27 @@ respin-patches:
 # whatever the one before gave.
 .PHONY: signoff-respin respin-signoff-command
 signoff-respin: finish
-	rm -rf build/signoff/cclm_sync_respin build/respin/xor_below_v1.rpt
+	rm -rf $(addprefix build/signoff/,$(RESPIN_CONFIGS)) build/respin/xor_below_v1.rpt
 	$(MAKE) --no-print-directory respin-synth
 	$(MAKE) --no-print-directory respin RESPIN_BASE=$(RESULTS) RESPIN_STAGE=6_final
 	$(MAKE) --no-print-directory -k respin-signoff-command xor-below-v1-selftest xor-below-v1
 
 # The hclk spare that the respin takes for EVENTS[1] of a host write is a
 # crossing of its own. The respin takes the one that the configuration names,
-# and a respin made under another name stops the sign-off here.
+# and a respin made under another name, or a grade's configuration that
+# names another, stops the sign-off here.
 RESPIN_LOG = $(WORK)/logs/asap7/cclm_sync/respin/6_0_respin.log
+RESPIN_HELD_FLOPS := $(foreach config,$(RESPIN_CONFIGS),$(config)=$(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb")).get("vars", {}).get("held_flop", ""))' signoff/$(config).toml))
 
 respin-signoff-command:
 	@held_flop=$$(awk '$$1 == "held_clear_n" && NF == 2 {print $$2}' $(RESPIN_LOG) | tail -1); \
 	  test -n "$$held_flop" || { echo "respin: no spare for held_clear_n in $(RESPIN_LOG)"; exit 1; }; \
-	  test "$$held_flop" = "$(RESPIN_HELD_FLOP)" || \
-	    { echo "respin: held_clear_n took $$held_flop, but $(RESPIN_CONFIG) names held_flop '$(RESPIN_HELD_FLOP)'"; exit 1; }; \
-	  echo "respin: held_clear_n took $$held_flop, as $(RESPIN_CONFIG) names"
-	signoff run $(RESPIN_CONFIG) --out build/signoff/cclm_sync_respin -j 8
+	  for pair in $(RESPIN_HELD_FLOPS); do \
+	    test "$$held_flop" = "$${pair#*=}" || \
+	      { echo "respin: held_clear_n took $$held_flop, but signoff/$${pair%%=*}.toml names held_flop '$${pair#*=}'"; exit 1; }; \
+	  done; \
+	  echo "respin: held_clear_n took $$held_flop, as $(RESPIN_CONFIGS) name"
+	$(MAKE) --no-print-directory -k $(addprefix signoff-config-,$(RESPIN_CONFIGS))
 
 # XOR BELOW V1
 # Every GDS layer under V1 of the base and the respin, flat from the top
