@@ -258,7 +258,7 @@ ci-checks: ci-check-func ci-check-shift check-floorplan
 # shift check frees the scan enable again (see flow/ci_checks.tcl).
 ci-check-%:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_$* \
-	  CHECK_DB=$(CHECK_DB) CHECK_SDC=$(abspath constraints)/$*.sdc \
+	  CHECK_DB=$(CHECK_DB) CHECK_SDC=$(abspath constraints)/$*.sdc CLK_PERIOD_PS=$(GRADE_PERIOD) \
 	  CHECK_FREE="$(if $(filter shift,$*),scan_en)" FLOW_SDC=$(dir $(CHECK_DB))2_floorplan.sdc
 
 # TEST COMMAND
@@ -342,11 +342,21 @@ own-spare-cells:
 	  || { tail -10 $(OWN)/spare_cells.log; exit 1; }
 	@grep -E "^spare cells|CHECK" $(OWN)/spare_cells.log
 
+# SPEED GRADES
+# Every measurement that reads constraints/func.sdc names the clk period in
+# ps on its command line. The flow's environment always carries the period
+# that it builds for (flow/config.mk), so a session that named none would
+# take that grade without saying so. GRADE_PERIOD is the 1.2 GHz grade that
+# the flow builds for, GRADE_PERIODS both grades.
+GRADE_PERIOD  = 833
+GRADE_PERIODS = 909 833
+
 # CLOCK MEASUREMENT
 # Insertion delay and skew of each clock for the README, at SS and at FF in
 # a session each, on the final database with its extracted parasitics. This
 # is no sign-off check. Shift mode clocks from the same two ports, so the
-# func constraints serve for both. ASAP7 has one extraction rule set, so the
+# func constraints serve for both, read at the grade that the flow builds
+# for. ASAP7 has one extraction rule set, so the
 # final SPEF serves both corners. CLOCK_PARASITICS=placement estimates the
 # wires instead, for a database that is not routed yet.
 CLOCK_DB         = $(FINAL_DB)
@@ -362,9 +372,10 @@ clock-skew-%:
 	@mkdir -p $(CLOCK_OUT)
 	rm -f $(CLOCK_OUT)/$*.rpt
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) RUN_LOG_NAME_STEM=clock_skew_$* CORNERS=$* \
-	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SDC=$(abspath constraints/func.sdc) \
+	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SDC=$(abspath constraints/func.sdc) CLK_PERIOD_PS=$(GRADE_PERIOD) \
 	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
 	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
+	sed -i '1a constraints read with clk at $(GRADE_PERIOD) ps (CLK_PERIOD_PS), the 1.2 GHz grade' $(CLOCK_OUT)/$*.rpt
 
 # HOLD BUFFERS
 # Where the hold buffers come from (scripts/hold_buffers.tcl): each buffer of
@@ -373,18 +384,21 @@ clock-skew-%:
 # buffers taken out (a session for each corner and mode), and the buffers
 # that hold repair adds there at 0, 5, 9 and 14 ps of margin, with both corners
 # loaded as in the flow. scripts/hold_table.py sums them up. A measurement,
-# not a sign-off check.
+# not a sign-off check, with the constraints at the grade that the flow
+# builds for.
 HOLD_CTS_DB   = $(RESULTS)/4_cts.odb
 HOLD_FINAL_DB = $(RESULTS)/6_final.odb
 HOLD_OUT      = build/hold_buffers
 HOLD_MARGINS  = 0 5 9 14
-HOLD_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) NUM_CORES=4
+HOLD_RUN      = $(ORFS) run RUN_SCRIPT=$(abspath scripts/hold_buffers.tcl) NUM_CORES=4 \
+                HOLD_PERIOD_PS=$(GRADE_PERIOD) CLK_PERIOD_PS=$(GRADE_PERIOD)
 
 .PHONY: hold-buffers
 hold-buffers: $(addprefix hold-endpoints-,slow-func fast-func slow-shift fast-shift) \
               $(addprefix hold-repair-,$(HOLD_MARGINS)) hold-trace-cts hold-trace-final \
               $(addprefix hold-loss-,cts-slow cts-fast final-slow final-fast)
-	python3 scripts/hold_table.py $(HOLD_OUT) $(HOLD_MARGINS) > $(HOLD_OUT)/hold_table.rst
+	{ echo "Constraints read with clk at $(GRADE_PERIOD) ps (CLK_PERIOD_PS), the 1.2 GHz grade"; echo; \
+	  python3 scripts/hold_table.py $(HOLD_OUT) $(HOLD_MARGINS); } > $(HOLD_OUT)/hold_table.rst
 	@cat $(HOLD_OUT)/hold_table.rst
 
 $(HOLD_OUT)/stripped.odb: $(HOLD_CTS_DB)
@@ -427,32 +441,39 @@ hold-trace-final:
 
 # GRANT LOOP
 # The worst setup and hold slack of the scoreboard's grant loop, which
-# respin change (a) changes, on the final database of each revision, at SS
-# and at FF in a session each (scripts/grant_loop.tcl). A measurement for
-# the README, not a sign-off check.
-GRANT_OUT = build/grant_loop
+# respin change (a) changes, on the final database of each revision, at each
+# grade's clk period, at SS and at FF in a session each
+# (scripts/grant_loop.tcl). The loop must keep GRANT_SETUP_BAR of setup at SS
+# for change (a), judged at the faster grade's period (GRANT_BAR_PERIOD);
+# the other figures are measurements for the README, not sign-off checks.
+GRANT_OUT        = build/grant_loop
+GRANT_SETUP_BAR  = 100
+GRANT_BAR_PERIOD = 833
 GRANT_cclm_sync        = $(RESULTS)/6_final
 GRANT_cclm_sync_respin = $(WORK)/results/asap7/cclm_sync/respin/6_final
 GRANT_SDC_cclm_sync        = constraints/func.sdc
 GRANT_SDC_cclm_sync_respin = constraints/func.sdc eco/respin_crossings.sdc
+GRANT_RUNS = $(foreach revision,cclm_sync cclm_sync_respin,$(foreach period,$(GRADE_PERIODS),$(revision)-$(period)-slow $(revision)-$(period)-fast))
+GRANT_REVISION = $(word 1,$(subst -, ,$*))
+GRANT_PERIOD   = $(word 2,$(subst -, ,$*))
+GRANT_CORNER   = $(word 3,$(subst -, ,$*))
 
 .PHONY: grant-loop
-grant-loop: grant-loop-cclm_sync-slow grant-loop-cclm_sync-fast grant-loop-cclm_sync_respin-slow grant-loop-cclm_sync_respin-fast
-	cat $(addprefix $(GRANT_OUT)/,cclm_sync-slow.rpt cclm_sync-fast.rpt cclm_sync_respin-slow.rpt cclm_sync_respin-fast.rpt) \
-	  > $(GRANT_OUT)/grant_loop.rpt
+grant-loop: $(addprefix grant-loop-,$(GRANT_RUNS))
+	cat $(addprefix $(GRANT_OUT)/,$(addsuffix .rpt,$(GRANT_RUNS))) > $(GRANT_OUT)/grant_loop.rpt
+	@grep "^GRANT LOOP" $(GRANT_OUT)/grant_loop.rpt
 	@echo "grant loop: $(GRANT_OUT)/grant_loop.rpt"
 
 grant-loop-%:
+	@test -n "$(GRANT_$(GRANT_REVISION))" -a -n "$(filter $(GRANT_PERIOD),$(GRADE_PERIODS))" -a -n "$(filter $(GRANT_CORNER),slow fast)" \
+	  || { echo "grant-loop: $* is not REVISION-PERIOD-CORNER of a revision, a grade ($(GRADE_PERIODS)) and slow or fast"; exit 1; }
 	@mkdir -p $(GRANT_OUT)
 	rm -f $(GRANT_OUT)/$*.rpt
-	revision=$$(echo $* | sed 's/-[a-z]*$$//'); corner=$$(echo $* | sed 's/.*-//'); \
-	  case $$revision in cclm_sync) stem=$(GRANT_cclm_sync); sdc="$(GRANT_SDC_cclm_sync)";; \
-	    cclm_sync_respin) stem=$(GRANT_cclm_sync_respin); sdc="$(GRANT_SDC_cclm_sync_respin)";; \
-	    *) echo "grant-loop: no revision $$revision"; exit 1;; esac; \
-	  stem=$$(realpath -m $$stem); \
-	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/grant_loop.tcl) RUN_LOG_NAME_STEM=grant_loop_$* CORNERS=$$corner NUM_CORES=2 \
-	    GRANT_DB=$$stem.odb GRANT_PARASITICS=$$stem.spef \
-	    GRANT_SDC="$$(for f in $$sdc; do printf '%s ' $(CURDIR)/$$f; done)" GRANT_REPORT=$(abspath $(GRANT_OUT))/$*.rpt
+	stem=$$(realpath -m $(GRANT_$(GRANT_REVISION))); \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/grant_loop.tcl) RUN_LOG_NAME_STEM=grant_loop_$* CORNERS=$(GRANT_CORNER) NUM_CORES=2 \
+	    GRANT_DB=$$stem.odb GRANT_PARASITICS=$$stem.spef GRANT_PERIOD_PS=$(GRANT_PERIOD) CLK_PERIOD_PS=$(GRANT_PERIOD) \
+	    GRANT_SETUP_BAR=$(if $(and $(filter $(GRANT_BAR_PERIOD),$(GRANT_PERIOD)),$(filter slow,$(GRANT_CORNER))),$(GRANT_SETUP_BAR)) \
+	    GRANT_SDC="$(foreach file,$(GRANT_SDC_$(GRANT_REVISION)),$(CURDIR)/$(file))" GRANT_REPORT=$(abspath $(GRANT_OUT))/$*.rpt
 
 # RESPIN
 # The dry run of the two respin changes on a base database (RESPIN_DB): the
@@ -630,8 +651,11 @@ respin-spare-cells:
 # HAND-OFF VIEWS
 # Each revision is handed off from its final database into a folder of its
 # own under build/handoff: GDS, abstract LEF, netlist, a timing view, the
-# mean clock arrivals and a SPEF for SS and FF, the constraints of each
-# mode, the spare-cell map and a manifest. Every view comes from a session of its own, one corner or one
+# mean clock arrivals and a SPEF for SS and FF, the shift constraints and
+# the func constraints of each speed grade (REVISION_func_909.sdc and
+# REVISION_func_833.sdc, the period written out), the spare-cell map and a
+# manifest. The timing views are written at the grade that the flow builds
+# for and serve both (flow/handoff_views.tcl). Every view comes from a session of its own, one corner or one
 # mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). The mode
 # sessions load both corners, so that each port budget counts from the
 # register nearest the mean clock arrival at SS and FF alike. ASAP7 has
@@ -681,11 +705,13 @@ handoff-views:
 	rm -rf $(REVISION_DIR)
 	mkdir -p $(REVISION_DIR)
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_slow \
-	  CORNERS=slow $(REVISION_ENV)
+	  CORNERS=slow HANDOFF_PERIOD_PS=$(GRADE_PERIOD) CLK_PERIOD_PS=$(GRADE_PERIOD) $(REVISION_ENV)
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_fast \
-	  CORNERS=fast $(REVISION_ENV)
-	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_func \
-	  CORNERS='slow fast' HANDOFF_MODE=func $(REVISION_ENV)
+	  CORNERS=fast HANDOFF_PERIOD_PS=$(GRADE_PERIOD) CLK_PERIOD_PS=$(GRADE_PERIOD) $(REVISION_ENV)
+	set -e; for period in $(GRADE_PERIODS); do \
+	  $(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_func_$$period \
+	    CORNERS='slow fast' HANDOFF_MODE=func HANDOFF_PERIOD_PS=$$period CLK_PERIOD_PS=$$period $(REVISION_ENV); \
+	done
 	$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_shift \
 	  CORNERS='slow fast' HANDOFF_MODE=shift $(REVISION_ENV)
 	CHECK_DB=$(abspath $(REVISION_RESULTS))/6_final.odb SPARE_MAP=$(abspath $(REVISION_DIR))/$(REVISION)_spare_cells.csv \
@@ -735,10 +761,12 @@ handoff-manifest:
 # SOC VIEWS
 # The hand-off views read back as the SoC reads them: two blocks, one for each
 # decoder core, from the LEF and the Liberty of one corner, every port group
-# timed against its budget (scripts/soc_views.tcl). One revision and one
-# corner a session. Each port group's worst setup at SS and hold at FF in
-# the views is held to the block's own, from its final database with the
-# SPEF under the func constraints (scripts/block_port_slack.tcl).
+# timed against its budget (scripts/soc_views.tcl). One revision, one grade
+# and one corner a session, each grade with the budgets of its own sign-off
+# configuration and the resets' input delays of its handed-off func
+# constraints. Each port group's worst setup at SS and hold at FF in the
+# views is held to the block's own, from its final database with the SPEF
+# under the configuration's func constraints (scripts/block_port_slack.tcl).
 # SOC_HANDOFF names another folder of revision folders, and
 # SOC_RESULTS_REVISION the folder of a revision's final database.
 SOC_HANDOFF ?= $(HANDOFF)
@@ -746,21 +774,30 @@ SOC_OUT     ?= build/soc_views
 SOC_CORES   ?= 2
 SOC_RESULTS_cclm_sync        ?= $(RESULTS)
 SOC_RESULTS_cclm_sync_respin ?= $(RESPIN_FLOW)
+SOC_RUNS     = $(foreach revision,cclm_sync cclm_sync_respin,$(foreach period,$(GRADE_PERIODS),$(revision)-$(period)-slow $(revision)-$(period)-fast))
 SOC_REVISION = $(word 1,$(subst -, ,$*))
-SOC_CORNER   = $(word 2,$(subst -, ,$*))
+SOC_PERIOD   = $(word 2,$(subst -, ,$*))
+SOC_CORNER   = $(word 3,$(subst -, ,$*))
+# The 1.2 GHz grade's configurations carry _1200 after the design's name.
+GRADE_NAME_909 =
+GRADE_NAME_833 = _1200
+SOC_CONFIG   = signoff/$(patsubst cclm_sync%,cclm_sync$(GRADE_NAME_$(SOC_PERIOD))%,$(SOC_REVISION)).toml
 
 .PHONY: soc-views
-soc-views: soc-views-cclm_sync-slow soc-views-cclm_sync-fast soc-views-cclm_sync_respin-slow soc-views-cclm_sync_respin-fast
-	cat $(addprefix $(SOC_OUT)/,cclm_sync-slow.rpt cclm_sync-fast.rpt cclm_sync_respin-slow.rpt cclm_sync_respin-fast.rpt) \
-	  > $(SOC_OUT)/soc_views.rpt
+soc-views: $(addprefix soc-views-,$(SOC_RUNS))
+	cat $(addprefix $(SOC_OUT)/,$(addsuffix .rpt,$(SOC_RUNS))) > $(SOC_OUT)/soc_views.rpt
+	@grep "^SOC VIEWS" $(SOC_OUT)/soc_views.rpt
 	@echo "soc views: $(SOC_OUT)/soc_views.rpt"
 
 soc-block-%:
-	@test -f signoff/$(SOC_REVISION).toml -a -n "$(SOC_CORNER)" || { echo "soc-block: no revision and corner in $*"; exit 1; }
+	@test -n "$(SOC_RESULTS_$(SOC_REVISION))" -a -n "$(filter $(SOC_PERIOD),$(GRADE_PERIODS))" -a -n "$(filter $(SOC_CORNER),slow fast)" \
+	  || { echo "soc-block: $* is not REVISION-PERIOD-CORNER of a revision, a grade ($(GRADE_PERIODS)) and slow or fast"; exit 1; }
+	@test -f $(SOC_CONFIG) || { echo "soc-block: no configuration $(SOC_CONFIG)"; exit 1; }
 	@mkdir -p $(SOC_OUT)
 	rm -f $(SOC_OUT)/$*-block.txt
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/block_port_slack.tcl) RUN_LOG_NAME_STEM=soc_block_$* \
-	  CORNERS=$(SOC_CORNER) NUM_CORES=$(SOC_CORES) SOC_CONFIG=$(abspath signoff/$(SOC_REVISION).toml) \
+	  CORNERS=$(SOC_CORNER) NUM_CORES=$(SOC_CORES) SOC_CONFIG=$(abspath $(SOC_CONFIG)) \
+	  SOC_PERIOD_PS=$(SOC_PERIOD) CLK_PERIOD_PS=$(SOC_PERIOD) \
 	  SOC_BLOCK_DB=$(abspath $(SOC_RESULTS_$(SOC_REVISION)))/6_final.odb \
 	  SOC_BLOCK_SPEF=$(abspath $(SOC_RESULTS_$(SOC_REVISION)))/6_final.spef \
 	  SOC_BLOCK_REPORT=$(abspath $(SOC_OUT))/$*-block.txt
@@ -769,7 +806,8 @@ soc-views-%: soc-block-%
 	rm -f $(SOC_OUT)/$*.rpt
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/soc_views.tcl) RUN_LOG_NAME_STEM=soc_views_$* \
 	  CORNERS=$(SOC_CORNER) NUM_CORES=$(SOC_CORES) SOC_HANDOFF=$(abspath $(SOC_HANDOFF))/$(SOC_REVISION) \
-	  SOC_REVISION=$(SOC_REVISION) SOC_CONFIG=$(abspath signoff/$(SOC_REVISION).toml) \
+	  SOC_REVISION=$(SOC_REVISION) SOC_CONFIG=$(abspath $(SOC_CONFIG)) \
+	  SOC_PERIOD_PS=$(SOC_PERIOD) CLK_PERIOD_PS=$(SOC_PERIOD) \
 	  SOC_BLOCK_REPORT=$(abspath $(SOC_OUT))/$*-block.txt SOC_WORK=$(abspath $(SOC_OUT)) SOC_REPORT=$(abspath $(SOC_OUT))/$*.rpt
 
 # The respin's RTL and bench: the frozen files with the patches of eco/

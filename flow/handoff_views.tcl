@@ -7,7 +7,10 @@ set view [dict get {slow ss fast ff} $corner]
 set stem $::env(HANDOFF_DIR)/$::env(HANDOFF_NAME)
 
 # CONSTRAINTS
-# The views come from the func constraints without their driving cells.
+# The views come from the func constraints without their driving cells, at
+# the clk period that the caller names (HANDOFF_PERIOD_PS). Every arc counts
+# from the clock pin and every check window from the period, so one view
+# serves both speed grades, and make soc-views times it at each.
 # write_timing_model folds the driver of each input, the clock port's too,
 # into every arc (25 ps on ASAP7), and the SoC's timer adds its own driver on
 # top, which would make hold at the top look better than it is. The drivers,
@@ -32,6 +35,10 @@ proc set_timing_derate {args} {
   lappend ::derates $args
   sdc_set_timing_derate {*}$args
 }
+if {![info exists ::env(HANDOFF_PERIOD_PS)] || $::env(HANDOFF_PERIOD_PS) eq ""} {
+  error "HANDOFF_PERIOD_PS is not set"
+}
+set ::CLK_PERIOD_PS $::env(HANDOFF_PERIOD_PS)
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 # A revision's own constraints (the respin's crossing into its flag flop)
 # follow the mode's.

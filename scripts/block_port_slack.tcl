@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {SOC_BLOCK_DB SOC_BLOCK_SPEF SOC_CONFIG SOC_BLOCK_REPORT CORNERS} {
+foreach name {SOC_BLOCK_DB SOC_BLOCK_SPEF SOC_CONFIG SOC_BLOCK_REPORT SOC_PERIOD_PS CORNERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -16,9 +16,11 @@ file delete $::env(SOC_BLOCK_REPORT)
 
 set sdc_files {}
 set allowed [dict create]
+set mode_vars [dict create]
 foreach record [split [exec python3 $::env(PROJECT_DIR)/scripts/soc_budgets.py $::env(SOC_CONFIG) func] \n] {
   switch -- [lindex $record 0] {
     sdc { set sdc_files [lindex $record 1] }
+    var { dict set mode_vars [lindex $record 1] [lindex $record 2] }
     unread_input - constant_output {
       foreach name [lindex $record 1] { dict set allowed $name 1 }
     }
@@ -26,6 +28,11 @@ foreach record [split [exec python3 $::env(PROJECT_DIR)/scripts/soc_budgets.py $
 }
 if {[llength $sdc_files] == 0} {
   error "block port slack: no func constraints in $::env(SOC_CONFIG)"
+}
+# The clk period is the configuration's own, as the sign-off reads it, and
+# must be the grade that the caller asked for.
+if {![dict exists $mode_vars CLK_PERIOD_PS] || [dict get $mode_vars CLK_PERIOD_PS] != $::env(SOC_PERIOD_PS)} {
+  error "block port slack: $::env(SOC_CONFIG) does not set CLK_PERIOD_PS to $::env(SOC_PERIOD_PS) in func"
 }
 
 # DESIGN
@@ -41,6 +48,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # wrongly until it is.
 read_spef $::env(SOC_BLOCK_SPEF)
 set ::clock_tree_built 1
+dict for {name value} $mode_vars {
+  set ::$name $value
+}
 foreach sdc $sdc_files {
   read_sdc $::env(PROJECT_DIR)/$sdc
 }
@@ -112,7 +122,7 @@ foreach group [lsort [dict keys $groups]] {
 
 # REPORT
 set file [open $::env(SOC_BLOCK_REPORT) w]
-puts $file "# block $::env(SOC_BLOCK_DB) with $::env(SOC_BLOCK_SPEF), func at $corner_name, [join $sdc_files { and }]"
+puts $file "# block $::env(SOC_BLOCK_DB) with $::env(SOC_BLOCK_SPEF), func at $corner_name, clk at $::env(SOC_PERIOD_PS) ps, [join $sdc_files { and }]"
 puts $file [join $lines \n]
 close $file
 puts "block port slack at $corner_name:"

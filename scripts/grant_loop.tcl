@@ -6,10 +6,11 @@
 # loop, so the figure is taken on both revisions, with the worst paths into
 # the registers whose next state the change rewires. A measurement for the
 # README, not a sign-off check: the sign-off's slack check covers every
-# path, this one included.
+# path, this one included. With GRANT_SETUP_BAR set, the loop's setup slack
+# at SS must reach it, as the 100 ps kept for change (a).
 
 # INPUTS
-foreach name {GRANT_DB GRANT_SDC GRANT_PARASITICS GRANT_REPORT CORNERS} {
+foreach name {GRANT_DB GRANT_SDC GRANT_PARASITICS GRANT_REPORT GRANT_PERIOD_PS CORNERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -29,8 +30,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(GRANT_DB)
-# The budgets of the mode's constraints count from the built tree.
+# The budgets of the mode's constraints count from the built tree. The clk
+# period is the grade's, named by the caller, since the flow's environment
+# always carries the grade that it builds for.
 set ::clock_tree_built 1
+set ::CLK_PERIOD_PS $::env(GRANT_PERIOD_PS)
 foreach sdc $::env(GRANT_SDC) {
   read_sdc $sdc
 }
@@ -59,7 +63,11 @@ if {[llength $starts] == 0 || [llength $ends] == 0} {
   error "grant loop: [llength $starts] start and [llength $ends] end registers found"
 }
 
-set lines [list "Grant loop at $corner_name ($::env(CORNERS) corner alone), the SDC's derates kept" \
+set clk_period [get_property [get_clocks clk] period]
+if {abs($clk_period - $::env(GRANT_PERIOD_PS)) > 0.01} {
+  error "grant loop: clk has a period of $clk_period ps, not the $::env(GRANT_PERIOD_PS) ps asked for"
+}
+set lines [list "Grant loop at $corner_name ($::env(CORNERS) corner alone), clk at $::env(GRANT_PERIOD_PS) ps, the SDC's derates kept" \
   "database: $::env(GRANT_DB)" "parasitics: $::env(GRANT_PARASITICS)" "constraints: $::env(GRANT_SDC)" \
   "[llength $starts] start registers, [llength $ends] end points" ""]
 foreach kind {max min} {
@@ -72,6 +80,7 @@ foreach kind {max min} {
   if {![string is double -strict $slack]} {
     error "grant loop: $kind slack unreadable: $slack"
   }
+  set loop_slack($kind) $slack
   lappend lines [format "%-5s slack %8.1f ps  %s -> %s" [dict get {max setup min hold} $kind] $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -92,7 +101,22 @@ foreach kind {max min} {
     [dict get {max setup min hold} $kind] $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+# BAR FOR CHANGE (A)
+set below 0
+if {[info exists ::env(GRANT_SETUP_BAR)] && $::env(GRANT_SETUP_BAR) ne ""} {
+  if {$::env(CORNERS) ne "slow"} {
+    error "grant loop: the setup bar is judged at SS, not at $corner_name"
+  }
+  set bar $::env(GRANT_SETUP_BAR)
+  set below [expr {$loop_slack(max) < $bar}]
+  lappend lines "" [format "GRANT LOOP %s: setup slack %.1f ps at SS with clk at %s ps, bar %s ps kept for respin change (a)" \
+    [expr {$below ? "FAIL" : "PASS"}] $loop_slack(max) $::env(GRANT_PERIOD_PS) $bar]
+}
+
 set out [open $::env(GRANT_REPORT) w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
+if {$below} {
+  error "grant loop: setup slack below the bar, $::env(GRANT_REPORT)"
+}

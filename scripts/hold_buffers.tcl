@@ -264,8 +264,14 @@ if {$task eq "strip"} {
   exit
 }
 
-# Port budgets are taken against the built tree.
+# Port budgets are taken against the built tree. The clk period is named
+# by the caller, since the flow's environment always carries the grade that
+# it builds for.
+if {![info exists ::env(HOLD_PERIOD_PS)] || $::env(HOLD_PERIOD_PS) eq ""} {
+  error "HOLD_PERIOD_PS is not set"
+}
 set ::clock_tree_built 1
+set ::CLK_PERIOD_PS $::env(HOLD_PERIOD_PS)
 foreach sdc $::env(HOLD_SDC) {
   read_sdc $sdc
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: soc_budgets.py CONFIG MODE (one Tcl list a line)
+# usage: soc_budgets.py CONFIG MODE [SDC ...] (one Tcl list a line)
 import pathlib
 import re
 import sys
@@ -27,10 +27,11 @@ def applies(entry, mode):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: soc_budgets.py CONFIG MODE")
+    if len(sys.argv) < 3:
+        sys.exit("usage: soc_budgets.py CONFIG MODE [SDC ...]")
     config_path = pathlib.Path(sys.argv[1])
     mode = sys.argv[2]
+    resolved = [pathlib.Path(path) for path in sys.argv[3:]]
     root = config_path.resolve().parent.parent
     config = load(config_path)
     if "include" not in config:
@@ -74,10 +75,15 @@ def main():
     if len(modes) != 1:
         sys.exit(f"soc_budgets: {config_path} has no single mode {mode}")
     line("sdc", modes[0]["sdc"])
+    for name, value in modes[0].get("vars", {}).items():
+        line("var", name, value)
 
     # RESETS
     # The limits give no budget to rst_n, so a reset's release takes the
-    # input delay that the mode's constraints give it.
+    # input delay that the mode's constraints give it. The func constraints
+    # derive it from the clk period, so it is read from constraints written
+    # out with their figures (the hand-off's REVISION_func_PERIOD.sdc), given
+    # after the mode. Without them only the reset ports are listed.
     resets = []
     for entry in config.get("crossing", []):
         if entry["scheme"] == "reset" and applies(entry, mode):
@@ -85,15 +91,27 @@ def main():
     if not resets:
         return
     line("reset", resets)
-    text = "\n".join((root / sdc).read_text() for sdc in modes[0]["sdc"])
+    if not resolved:
+        return
+    for path in resolved:
+        if not path.is_file():
+            sys.exit(f"soc_budgets: no constraints file {path}")
+    text = "\n".join(path.read_text() for path in resolved)
     for name in resets:
-        delays = []
-        for bound in ("min", "max"):
-            found = re.findall(r"^set_input_delay\s.*-" + bound + r"\s+([0-9.]+)\s+\[get_ports\s+\{?"
-                               + re.escape(name) + r"\}?\]", text, re.M)
-            if len(found) != 1:
-                sys.exit(f"soc_budgets: {len(found)} {bound} input delays of {name} in {modes[0]['sdc']}")
-            delays.append(float(found[0]))
-        line("budget", [name], "input", *delays, "ps")
+        delays = {}
+        for command in re.findall(r"^set_input_delay\s.*\[get_ports\s+\{?" + re.escape(name) + r"\}?\]\s*$", text, re.M):
+            # Braced names may hold brackets, so braces go before brackets.
+            words = re.sub(r"\[[^\]]*\]", " ", re.sub(r"\{[^{}]*\}", "{}", command)).split()
+            values = [word for word in words[1:] if re.fullmatch(r"-?[0-9]+(\.[0-9]*)?", word)]
+            bounds = [bound for bound in ("min", "max") if f"-{bound}" in words] or ["min", "max"]
+            if len(values) != 1:
+                sys.exit(f"soc_budgets: unread input delay of {name}: {command}")
+            for bound in bounds:
+                if bound in delays:
+                    sys.exit(f"soc_budgets: two {bound} input delays of {name} in {' '.join(map(str, resolved))}")
+                delays[bound] = float(values[0])
+        if sorted(delays) != ["max", "min"]:
+            sys.exit(f"soc_budgets: no min and max input delay of {name} in {' '.join(map(str, resolved))}")
+        line("budget", [name], "input", delays["min"], delays["max"], "ps")
 
 main()

@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {SOC_HANDOFF SOC_REVISION SOC_CONFIG SOC_BLOCK_REPORT SOC_WORK SOC_REPORT CORNERS} {
+foreach name {SOC_HANDOFF SOC_REVISION SOC_CONFIG SOC_PERIOD_PS SOC_BLOCK_REPORT SOC_WORK SOC_REPORT CORNERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -14,7 +14,9 @@ set liberty $::env(SOC_HANDOFF)/${revision}_$view.lib
 set lef $::env(SOC_HANDOFF)/$revision.lef
 set netlist $::env(SOC_HANDOFF)/$revision.v
 set arrival_file $::env(SOC_HANDOFF)/${revision}_${view}_clocks.txt
-foreach file [list $liberty $lef $netlist $arrival_file $::env(SOC_CONFIG) $::env(SOC_BLOCK_REPORT)] {
+set period $::env(SOC_PERIOD_PS)
+set constraints $::env(SOC_HANDOFF)/${revision}_func_$period.sdc
+foreach file [list $liberty $lef $netlist $arrival_file $constraints $::env(SOC_CONFIG) $::env(SOC_BLOCK_REPORT)] {
   if {![file isfile $file] || [file size $file] == 0} {
     error "soc views: missing or empty file $file"
   }
@@ -28,13 +30,15 @@ proc fail {text} {
 }
 
 # BUDGETS
+# The grade's limits give the clocks and port budgets, and the grade's func
+# constraints as handed off give the resets' input delays.
 set clocks [dict create]
 set budgets {}
 set drivers {}
 set loads {}
 set allowed [dict create]
 set resets {}
-set records [exec python3 $::env(PROJECT_DIR)/scripts/soc_budgets.py $::env(SOC_CONFIG) func]
+set records [exec python3 $::env(PROJECT_DIR)/scripts/soc_budgets.py $::env(SOC_CONFIG) func $constraints]
 foreach record [split $records \n] {
   switch -- [lindex $record 0] {
     clock { dict set clocks [lindex $record 1] [lrange $record 2 end] }
@@ -42,13 +46,22 @@ foreach record [split $records \n] {
     driver { lappend drivers [lrange $record 1 end] }
     load { lappend loads [lrange $record 1 end] }
     reset { set resets [lindex $record 1] }
-    sdc {}
+    sdc - var {}
     unread_input - constant_output {
       foreach name [lindex $record 1] {
         dict set allowed $name [lindex $record 0]
       }
     }
     default { error "soc views: unread budget line '$record'" }
+  }
+}
+
+if {![dict exists $clocks clk] || [lindex [dict get $clocks clk] 0] != $period} {
+  error "soc views: the limits of $::env(SOC_CONFIG) do not give clk a period of $period ps"
+}
+foreach reset $resets {
+  if {[lsearch -exact -index 0 $budgets [list $reset]] < 0} {
+    error "soc views: no input delay of $reset in $constraints"
   }
 }
 
@@ -317,7 +330,7 @@ foreach core $cores {
   }
   lappend instances "  $cell_name u_$core (\n    [join $connections ",\n    "]);"
 }
-set top_netlist $::env(SOC_WORK)/${revision}_$view.v
+set top_netlist $::env(SOC_WORK)/${revision}_${view}_$period.v
 set file [open $top_netlist w]
 puts $file "module $top ([join $top_ports {, }]);"
 foreach clock [dict keys $clocks] {
@@ -555,8 +568,8 @@ foreach group [lsort [lsort -unique [concat [dict keys $groups] [dict keys $bloc
 
 # REPORT
 set corner_name [dict get {slow SS fast FF} $timing_corner]
-set lines [list "SoC views of $revision at $corner_name, two instances (u_core0, u_core1), this corner alone" \
-  "views: $liberty, $lef" "ports: $netlist" "top: $top_netlist" \
+set lines [list "SoC views of $revision at $corner_name with clk at $period ps ([file tail $::env(SOC_CONFIG)]), two instances (u_core0, u_core1), this corner alone" \
+  "views: $liberty, $lef" "ports: $netlist" "constraints: $constraints" "top: $top_netlist" \
   [format "pins: %d ports in the netlist, %d Liberty pins, %d LEF signal pins and %s; block %.3f x %.3f um" \
     [dict size $ports] [dict size $liberty_pins] [dict size $lef_pins] [join [lsort $supplies] { and }] $width $height]]
 foreach clock [dict keys $clocks] {
@@ -611,9 +624,9 @@ dict for {pair figures} $through {
 lappend lines ""
 if {[llength $failures] > 0} {
   lappend lines {*}[lmap failure $failures {string cat "FAIL " $failure}]
-  lappend lines "SOC VIEWS FAIL: $revision at $corner_name, [llength $failures] failures"
+  lappend lines "SOC VIEWS FAIL: $revision at $corner_name with clk at $period ps, [llength $failures] failures"
 } else {
-  lappend lines "SOC VIEWS PASS: $revision at $corner_name"
+  lappend lines "SOC VIEWS PASS: $revision at $corner_name with clk at $period ps"
 }
 set file [open $::env(SOC_REPORT) w]
 puts $file [join $lines \n]
