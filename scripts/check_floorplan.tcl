@@ -33,16 +33,25 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 
-# The target holds for the routed design. At global placement the tree, the
-# spares and the repair buffers are still to come, and they added 2.8 points
-# in run 011 (50.1% there, 52.9% after global routing), so the band moves down
-# by as much.
-set target 53.0
-if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
-  set target [expr {$target - 2.8}]
+# The target of 53% is a ceiling for the routed design, with a band of 4
+# points below it. At global placement the tree, the spares and the repair
+# buffers are still to come, and they added 2.8 points in run 011 (50.1%
+# there, 52.9% after global routing), so the band moves down by as much.
+# CHECK_UTILIZATION_CEILING can lower the ceiling, never raise it, to see the
+# check fail on a database that meets it.
+set ceiling 53.0
+if {[info exists ::env(CHECK_UTILIZATION_CEILING)] && $::env(CHECK_UTILIZATION_CEILING) ne ""} {
+  set lowered $::env(CHECK_UTILIZATION_CEILING)
+  if {![string is double -strict $lowered] || $lowered > $ceiling} {
+    error "CHECK_UTILIZATION_CEILING is $lowered, where a ceiling of at most $ceiling was expected"
+  }
+  set ceiling $lowered
 }
-if {abs($utilization - $target) > 2.0} {
-  fail [format "utilization %.1f%%, not %.1f +- 2" $utilization $target]
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+  set ceiling [expr {$ceiling - 2.8}]
+}
+if {$utilization > $ceiling || $utilization < $ceiling - 4.0} {
+  fail [format "utilization %.2f%%, not within %.1f to %.1f" $utilization [expr {$ceiling - 4.0}] $ceiling]
 }
 
 # THRESHOLD VOLTAGES
