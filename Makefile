@@ -295,9 +295,9 @@ OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
 BASE_CONFIGS   = cclm_sync cclm_sync_1200
 RESPIN_CONFIGS = cclm_sync_respin cclm_sync_1200_respin
 
-.PHONY: signoff signoff-command signoff-verdicts own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-command signoff-verdicts worst-paths own-checks $(OWN_CHECKS)
 signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew signoff-respin; \
+	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew signoff-respin worst-paths; \
 	  status=$$?; $(MAKE) --no-print-directory signoff-verdicts; exit $$status
 
 signoff-command: $(addprefix signoff-config-,$(BASE_CONFIGS))
@@ -311,6 +311,16 @@ signoff-verdicts:
 	    build/signoff/$$name/report.json $$name 2>/dev/null || echo "$$name: no sign-off report"; \
 	done
 	@echo "xor below V1: $$(tail -1 build/respin/xor_below_v1.rpt 2>/dev/null || echo no report)"
+
+# The worst setup path at SS and hold path at FF of each mode of the four
+# configurations, excerpts of the sign-off's own path reports
+# (scripts/worst_paths.py), which fails where a report is missing or does not
+# give the slack that the sign-off's summary gives.
+worst-paths:
+	python3 scripts/worst_paths.py --out build/signoff/worst_paths.txt \
+	  $(addprefix build/signoff/,$(BASE_CONFIGS) $(RESPIN_CONFIGS)) > build/signoff/worst_paths.log 2>&1 \
+	  || { tail -3 build/signoff/worst_paths.log; exit 1; }
+	@grep -E "^(cclm_sync|[a-z]+, (setup|hold) at)" build/signoff/worst_paths.txt
 
 own-checks: $(OWN_CHECKS)
 	@echo "own checks: $(OWN_CHECKS) passed"
