@@ -14,8 +14,8 @@ set liberty $::env(SOC_HANDOFF)/${revision}_$view.lib
 set lef $::env(SOC_HANDOFF)/$revision.lef
 set netlist $::env(SOC_HANDOFF)/$revision.v
 set arrival_file $::env(SOC_HANDOFF)/${revision}_${view}_clocks.txt
-set period $::env(SOC_PERIOD_PS)
-set constraints $::env(SOC_HANDOFF)/${revision}_func_$period.sdc
+set grade_period $::env(SOC_PERIOD_PS)
+set constraints $::env(SOC_HANDOFF)/${revision}_func_$grade_period.sdc
 foreach file [list $liberty $lef $netlist $arrival_file $constraints $::env(SOC_CONFIG) $::env(SOC_BLOCK_REPORT)] {
   if {![file isfile $file] || [file size $file] == 0} {
     error "soc views: missing or empty file $file"
@@ -56,8 +56,8 @@ foreach record [split $records \n] {
   }
 }
 
-if {![dict exists $clocks clk] || [lindex [dict get $clocks clk] 0] != $period} {
-  error "soc views: the limits of $::env(SOC_CONFIG) do not give clk a period of $period ps"
+if {![dict exists $clocks clk] || [lindex [dict get $clocks clk] 0] != $grade_period} {
+  error "soc views: the limits of $::env(SOC_CONFIG) do not give clk a period of $grade_period ps"
 }
 foreach reset $resets {
   if {[lsearch -exact -index 0 $budgets [list $reset]] < 0} {
@@ -330,7 +330,7 @@ foreach core $cores {
   }
   lappend instances "  $cell_name u_$core (\n    [join $connections ",\n    "]);"
 }
-set top_netlist $::env(SOC_WORK)/${revision}_${view}_$period.v
+set top_netlist $::env(SOC_WORK)/${revision}_${view}_$grade_period.v
 set file [open $top_netlist w]
 puts $file "module $top ([join $top_ports {, }]);"
 foreach clock [dict keys $clocks] {
@@ -568,7 +568,7 @@ foreach group [lsort [lsort -unique [concat [dict keys $groups] [dict keys $bloc
 
 # REPORT
 set corner_name [dict get {slow SS fast FF} $timing_corner]
-set lines [list "SoC views of $revision at $corner_name with clk at $period ps ([file tail $::env(SOC_CONFIG)]), two instances (u_core0, u_core1), this corner alone" \
+set lines [list "SoC views of $revision at $corner_name with clk at $grade_period ps ([file tail $::env(SOC_CONFIG)]), two instances (u_core0, u_core1), this corner alone" \
   "views: $liberty, $lef" "ports: $netlist" "constraints: $constraints" "top: $top_netlist" \
   [format "pins: %d ports in the netlist, %d Liberty pins, %d LEF signal pins and %s; block %.3f x %.3f um" \
     [dict size $ports] [dict size $liberty_pins] [dict size $lef_pins] [join [lsort $supplies] { and }] $width $height]]
@@ -624,9 +624,9 @@ dict for {pair figures} $through {
 lappend lines ""
 if {[llength $failures] > 0} {
   lappend lines {*}[lmap failure $failures {string cat "FAIL " $failure}]
-  lappend lines "SOC VIEWS FAIL: $revision at $corner_name with clk at $period ps, [llength $failures] failures"
+  lappend lines "SOC VIEWS FAIL: $revision at $corner_name with clk at $grade_period ps, [llength $failures] failures"
 } else {
-  lappend lines "SOC VIEWS PASS: $revision at $corner_name with clk at $period ps"
+  lappend lines "SOC VIEWS PASS: $revision at $corner_name with clk at $grade_period ps"
 }
 set file [open $::env(SOC_REPORT) w]
 puts $file [join $lines \n]
