@@ -115,7 +115,8 @@ ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base
 
 .PHONY: eco-route eco-check eco-apply
 eco-route:
-	python3 scripts/def_wiring.py hold $(RESULTS)/5_4_eco_connected.def $(REPORTS)/5_4_eco_nets.txt \
+	python3 scripts/def_wiring.py hold --guards $(REPORTS)/5_4_eco_trunk_guards.txt \
+	  $(RESULTS)/5_4_eco_connected.def $(REPORTS)/5_4_eco_nets.txt \
 	  $(RESULTS)/5_4_eco_held.def $(ECO_TECH_LEF)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/respin_route_held.tcl) RUN_LOG_NAME_STEM=5_4_eco_route HELD_LABEL=eco \
 	  HELD_DEF=$(abspath $(RESULTS))/5_4_eco_held.def HELD_ROUTED_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
@@ -163,15 +164,23 @@ TRUNK_RULE ?= CLOCK_TRUNK
 .PHONY: eco-trunk eco-trunk-neighbours trunk-spacing
 # Nets of the routed database closer to a trunk shape than the rule, which
 # the ECO routes again. The check's status 1 (shapes found) is expected
-# here; any other failure stops the stage.
+# here; any other failure stops the stage. A supply shape cannot be routed
+# again, so its trunk net is, with a blockage over the supply shape grown by
+# the rule's extra spacing (run 042 found two VDD via pads 35.8 nm from a
+# trunk on M3, where the router keeps the rule along wires but not always at
+# corners).
 eco-trunk-neighbours:
 	@mkdir -p $(REPORTS)
 	openroad -no_init -exit -threads 1 -python scripts/trunk_spacing.py $(RESULTS)/5_3_fillcell.odb $(TRUNK_RULE) \
 	  > $(REPORTS)/5_4_eco_trunk_before.rpt 2>&1; status=$$?; \
 	  tail -1 $(REPORTS)/5_4_eco_trunk_before.rpt; \
 	  if [ $$status -gt 1 ]; then exit $$status; fi
-	awk '$$2 == "trunk" {print $$5}' $(REPORTS)/5_4_eco_trunk_before.rpt | sort -u > $(REPORTS)/5_4_eco_trunk_nets.txt
-	@echo "trunk neighbours to route again: $$(wc -l < $(REPORTS)/5_4_eco_trunk_nets.txt)"
+	awk '$$2 == "trunk" {print ($$5 ~ /^(VDD|VSS)$$/) ? $$3 : $$5}' $(REPORTS)/5_4_eco_trunk_before.rpt \
+	  | sort -u > $(REPORTS)/5_4_eco_trunk_nets.txt
+	awk '$$2 == "trunk" && $$5 ~ /^(VDD|VSS)$$/ && $$15 == "dbu" {print $$3, $$1, $$16, $$17, $$18, $$19}' \
+	  $(REPORTS)/5_4_eco_trunk_before.rpt > $(REPORTS)/5_4_eco_trunk_guards.txt
+	@echo "trunk neighbours to route again: $$(wc -l < $(REPORTS)/5_4_eco_trunk_nets.txt)," \
+	  "supply shapes guarded: $$(wc -l < $(REPORTS)/5_4_eco_trunk_guards.txt)"
 
 eco-trunk:
 	$(MAKE) --no-print-directory trunk-spacing TRUNK_DB=$(RESULTS)/5_4_eco.odb TRUNK_REPORT=$(REPORTS)/5_4_eco_trunk_spacing.rpt

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Regular wiring of a DEF file, as OpenROAD's write_def gives it.
 
-    def_wiring.py hold DEF NETS OUT LEF...
+    def_wiring.py hold [--guards GUARDS] DEF NETS OUT LEF...
     def_wiring.py block DEF BLOCKS OUT TECH_LEF [RECTS]
     def_wiring.py boxes DEF NETS OUT
 
@@ -38,6 +38,11 @@ the blockage makes up the rule's. A path marked TAPER is at the default
 width, and one marked TAPERRULE at that rule's. Special wiring takes no
 rule, so hold also writes OUT_rules.txt (the .def dropped), each held net
 with its rule (net rule, one a line) for the routing session to put back.
+
+A supply shape that stands too close to a trunk net cannot be routed again,
+so the trunk net is routed again instead, and each line of GUARDS (trunk
+net, layer, x1 y1 x2 y2 of the supply shape in DEF units) becomes a blockage
+over that shape, grown by the trunk rule's extra spacing on its layer.
 """
 import re
 import sys
@@ -399,7 +404,7 @@ def with_blockages(text, rects):
             + "END BLOCKAGES\n\n" + text[special.start():])
 
 
-def hold(def_path, nets_path, out_path, lef_paths):
+def hold(def_path, nets_path, out_path, lef_paths, guards_path=None):
     text = open(def_path).read()
     routed = set(line.strip() for line in open(nets_path) if line.strip())
     widths = layer_widths(text, lef_paths)
@@ -409,9 +414,12 @@ def hold(def_path, nets_path, out_path, lef_paths):
     held = []
     seen = set()
     guarded = []
+    routed_rules = {}
     for name, entry in entries(text[head.end():tail.start()]):
         seen.add(name)
         net, header, attributes, paths = parse_net(entry)
+        if name in routed:
+            routed_rules[name] = net_rule(attributes)
         if name in routed or not paths:
             kept.append(entry + "\n")
         else:
@@ -444,6 +452,25 @@ def hold(def_path, nets_path, out_path, lef_paths):
                 blockages.append(f"    - LAYER {layer} RECT ( {x1 - grow} {y1 - grow} ) "
                                  f"( {x2 + grow} {y2 + grow} ) ;\n")
 
+    # SUPPLY SHAPES BESIDE A TRUNK ROUTED AGAIN
+    guards = [line.split() for line in open(guards_path) if line.strip()] if guards_path else []
+    if guards:
+        spacings = layer_widths(text, lef_paths, "SPACING")
+    for guard in guards:
+        if len(guard) != 6:
+            raise DefError(f"guard line not read: {' '.join(guard)}")
+        net, layer = guard[0], guard[1]
+        x1, y1, x2, y2 = (int(value) for value in guard[2:])
+        rule = routed_rules.get(net)
+        if net not in routed or rule not in rules:
+            raise DefError(f"guard of {net}: not a routed net with a non-default rule")
+        spacing = rules[rule].get(layer, {}).get("SPACING")
+        if spacing is None or layer not in spacings:
+            raise DefError(f"guard of {net}: no rule spacing on layer {layer}")
+        grow = spacing - spacings[layer]
+        blockages.append(f"    - LAYER {layer} RECT ( {x1 - grow} {y1 - grow} ) "
+                         f"( {x2 + grow} {y2 + grow} ) ;\n")
+
     shead, stail = section(text, "SPECIALNETS")
     specials = int(shead.group(1)) + len(held)
     result = (text[:shead.start()] + f"SPECIALNETS {specials} ;\n"
@@ -456,7 +483,8 @@ def hold(def_path, nets_path, out_path, lef_paths):
     open(re.sub(r"\.def$", "", out_path) + "_rules.txt", "w").write(
         "".join(f"{net} {rule}\n" for net, rule, _ in guarded))
     print(f"def_wiring: {len(held)} nets held as special wiring, {len(kept)} left to the router "
-          f"({len(routed)} to route), {len(blockages)} blockages for the rule spacing of {len(guarded)} held nets")
+          f"({len(routed)} to route), {len(blockages)} blockages for the rule spacing of {len(guarded)} held nets "
+          f"and {len(guards)} supply shapes")
 
 
 def tech_vias(lef_path, cut, bottom):
@@ -582,13 +610,20 @@ def boxes(def_path, nets_path, out_path):
 
 
 if __name__ == "__main__":
+    guards_path = None
+    if "--guards" in sys.argv:
+        position = sys.argv.index("--guards")
+        if position + 1 >= len(sys.argv):
+            sys.exit(__doc__)
+        guards_path = sys.argv[position + 1]
+        del sys.argv[position:position + 2]
     usage = {"hold": None, "block": (6, 7), "boxes": (5,)}
     if len(sys.argv) < 5 or sys.argv[1] not in usage or (usage[sys.argv[1]] and len(sys.argv) not in usage[sys.argv[1]]) \
             or (sys.argv[1] == "hold" and len(sys.argv) < 6):
         sys.exit(__doc__)
     try:
         if sys.argv[1] == "hold":
-            hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+            hold(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:], guards_path)
         elif sys.argv[1] == "boxes":
             boxes(sys.argv[2], sys.argv[3], sys.argv[4])
         else:

@@ -5,7 +5,8 @@
 # a spacing, every wire and via pad of every other net, regular or special,
 # is measured against the trunk's wires and via pads (corner to corner as
 # well as side to side), and each one closer than the rule's spacing is
-# listed. Pin shapes are not measured. Exit 0 when none is found, 1 when
+# listed, with the other shape's box in um and in DEF units. Pin shapes are
+# not measured. Exit 0 when none is found, 1 when
 # some are, 2 when the database cannot be read or no net carries RULE.
 import os
 import sys
@@ -179,7 +180,7 @@ for net in block.getNets():
 
 for distance, layer, trunk_name, name, x1, y1, x2, y2 in sorted(found.values(), key=lambda item: item[1:]):
     print(f"{layer} trunk {trunk_name} other {name} {distance / scale:.4f} um (rule {spacing[layer] / scale:.3f}) "
-          f"at ({x1 / scale:.3f}, {y1 / scale:.3f}) ({x2 / scale:.3f}, {y2 / scale:.3f})")
+          f"at ({x1 / scale:.3f}, {y1 / scale:.3f}) ({x2 / scale:.3f}, {y2 / scale:.3f}) dbu {x1} {y1} {x2} {y2}")
 print(f"trunk_spacing: {len(trunk)} nets carry {rule_name} ({len(trunk_shapes)} shapes on "
       f"{' '.join(sorted(spacing))}), {measured} shapes measured in {time.time() - started:.0f} s, "
       f"{len(found)} closer than the rule")
