@@ -375,9 +375,9 @@ GRADE_PERIODS = 909 833
 # a session each, on the final database with its extracted parasitics. This
 # is no sign-off check. Shift mode clocks from the same two ports, so the
 # func constraints serve for both, read at the grade that the flow builds
-# for. ASAP7 has one extraction rule set, so the
-# final SPEF serves both corners. CLOCK_PARASITICS=placement estimates the
-# wires instead, for a database that is not routed yet.
+# for. ASAP7 has one extraction rule set, so the final SPEF serves both
+# corners. CLOCK_PARASITICS=placement estimates the wires instead, for a
+# database that is not routed yet.
 CLOCK_DB         = $(FINAL_DB)
 CLOCK_PARASITICS = $(RESULTS)/6_final.spef
 CLOCK_OUT        = build/clock_skew
@@ -674,8 +674,8 @@ respin-spare-cells:
 # the func constraints of each speed grade (REVISION_func_909.sdc and
 # REVISION_func_833.sdc, the period written out), the spare-cell map and a
 # manifest. The timing views are written at the grade that the flow builds
-# for and serve both (flow/handoff_views.tcl). Every view comes from a session of its own, one corner or one
-# mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). The mode
+# for and serve both. Every view comes from a session of its own, one corner
+# or one mode at a time (flow/handoff_views.tcl, flow/handoff_sdc.tcl). The mode
 # sessions load both corners, so that each port budget counts from the
 # register nearest the mean clock arrival at SS and FF alike. ASAP7 has
 # one extraction rule set, so both corners take the same SPEF, under a name
