@@ -35,8 +35,10 @@ set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 
 # The target of 53% is a ceiling for the routed design, with a band of 4
 # points below it. At global placement the tree, the spares and the repair
-# buffers are still to come, and they added 2.8 points in run 011 (50.1%
-# there, 52.9% after global routing), so the band moves down by as much.
+# buffers are still to come, and they added 1.2 points in run 041 (50.27%
+# there, 51.45% routed) and 1.3 in run 042 at 833 ps (50.45%, 51.7%), so
+# the band moves down by 1.3 points. Run 011's 2.8 came from a design that
+# missed timing by far.
 # CHECK_UTILIZATION_CEILING can lower the ceiling, never raise it, to see the
 # check fail on a database that meets it.
 set ceiling 53.0
@@ -48,7 +50,7 @@ if {[info exists ::env(CHECK_UTILIZATION_CEILING)] && $::env(CHECK_UTILIZATION_C
   set ceiling $lowered
 }
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
-  set ceiling [expr {$ceiling - 2.8}]
+  set ceiling [expr {$ceiling - 1.3}]
 }
 if {$utilization > $ceiling || $utilization < $ceiling - 4.0} {
   fail [format "utilization %.2f%%, not within %.1f to %.1f" $utilization [expr {$ceiling - 4.0}] $ceiling]
