@@ -371,20 +371,26 @@ GRADE_PERIOD  = 833
 GRADE_PERIODS = 909 833
 
 # CLOCK MEASUREMENT
-# Insertion delay and skew of each clock for the README, at SS and at FF in
-# a session each, on the final database with its extracted parasitics. This
-# is no sign-off check. Shift mode clocks from the same two ports, so the
-# func constraints serve for both, read at the grade that the flow builds
-# for. ASAP7 has one extraction rule set, so the final SPEF serves both
-# corners. CLOCK_PARASITICS=placement estimates the wires instead, for a
-# database that is not routed yet.
+# Insertion delay and skew of each clock for the README, at SS, TT and FF in
+# a session each, on the final database with its extracted parasitics.
+# Shift mode clocks from the same two ports, so the func constraints serve
+# for both, read at the grade that the flow builds for. ASAP7 has one
+# extraction rule set, so the final SPEF serves every corner.
+# CLOCK_PARASITICS=placement estimates the wires instead, for a database that
+# is not routed yet, and CLOCK_PARASITICS=global_routing estimates them from
+# a globally routed database's guides.
+# Each session also gives the slowest clock edge by class of clock pin
+# (flops, clock gates, memory clock pins, spare flops). The TT session fails
+# when a class is slower than CLOCK_EDGE_LIMIT (ps), since the sign-off's
+# clock slew item counts the flops alone.
 CLOCK_DB         = $(FINAL_DB)
 CLOCK_PARASITICS = $(RESULTS)/6_final.spef
 CLOCK_OUT        = build/clock_skew
+CLOCK_EDGE_LIMIT = 60
 
 .PHONY: clock-skew
-clock-skew: clock-skew-slow clock-skew-fast
-	cat $(CLOCK_OUT)/slow.rpt $(CLOCK_OUT)/fast.rpt > $(CLOCK_OUT)/clock_skew.rpt
+clock-skew: clock-skew-slow clock-skew-typical clock-skew-fast
+	cat $(CLOCK_OUT)/slow.rpt $(CLOCK_OUT)/typical.rpt $(CLOCK_OUT)/fast.rpt > $(CLOCK_OUT)/clock_skew.rpt
 	@echo "clock skew: $(CLOCK_OUT)/clock_skew.rpt"
 
 clock-skew-%:
@@ -392,8 +398,8 @@ clock-skew-%:
 	rm -f $(CLOCK_OUT)/$*.rpt
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_skew.tcl) RUN_LOG_NAME_STEM=clock_skew_$* CORNERS=$* \
 	  CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SDC=$(abspath constraints/func.sdc) CLK_PERIOD_PS=$(GRADE_PERIOD) \
-	  CLOCK_PARASITICS=$(if $(filter placement,$(CLOCK_PARASITICS)),placement,$(abspath $(CLOCK_PARASITICS))) \
-	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt
+	  CLOCK_PARASITICS=$(if $(filter placement global_routing,$(CLOCK_PARASITICS)),$(CLOCK_PARASITICS),$(abspath $(CLOCK_PARASITICS))) \
+	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt CLOCK_EDGE_LIMIT=$(CLOCK_EDGE_LIMIT)
 	sed -i '1a constraints read with clk at $(GRADE_PERIOD) ps (CLK_PERIOD_PS), the 1.2 GHz grade' $(CLOCK_OUT)/$*.rpt
 
 # HOLD BUFFERS

@@ -10,10 +10,10 @@ foreach name {CLOCK_DB CLOCK_SDC CLOCK_PARASITICS CLOCK_REPORT CORNERS} {
 if {[llength $::env(CORNERS)] != 1} {
   error "one corner a session, not '$::env(CORNERS)'"
 }
-set corner_name [dict get {slow SS fast FF} $::env(CORNERS)]
+set corner_name [dict get {slow SS typical TT fast FF} $::env(CORNERS)]
 
 set inputs [list $::env(CLOCK_DB) $::env(CLOCK_SDC)]
-if {$::env(CLOCK_PARASITICS) ne "placement"} {
+if {$::env(CLOCK_PARASITICS) ni {placement global_routing}} {
   lappend inputs $::env(CLOCK_PARASITICS)
 }
 foreach file $inputs {
@@ -23,9 +23,30 @@ foreach file $inputs {
 }
 file delete $::env(CLOCK_REPORT)
 
+# Clock edges are judged at TT, where the limit applies.
+if {$corner_name eq "TT"} {
+  if {![info exists ::env(CLOCK_EDGE_LIMIT)] || ![string is double -strict $::env(CLOCK_EDGE_LIMIT)]} {
+    error "CLOCK_EDGE_LIMIT (ps) is not set to a number"
+  }
+  set edge_limit $::env(CLOCK_EDGE_LIMIT)
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The flow defines no typical corner, so the platform's TT views are read
+# here, with the memories' own views, which serve every corner.
+if {$corner_name eq "TT"} {
+  define_corners typical
+  foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    if {![file isfile $file]} {
+      error "Liberty file missing: $file"
+    }
+    read_liberty -corner typical $file
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 read_db $::env(CLOCK_DB)
 read_sdc $::env(CLOCK_SDC)
 set block [ord::get_db_block]
@@ -38,11 +59,24 @@ unset_timing_derate
 # Placement estimates serve only before routing. The tree is routed on M5
 # and above, so its wires are estimated on M5, as in the flow. The clocks
 # must be propagated first: the estimate leaves the nets of an ideal clock
-# without wires.
+# without wires. The global-routing estimate takes the guides that the
+# database carries.
 if {$::env(CLOCK_PARASITICS) eq "placement"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif {$::env(CLOCK_PARASITICS) eq "global_routing"} {
+  set guided 0
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  if {$guided == 0} {
+    error "$::env(CLOCK_DB) carries no global routing guides"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
 } else {
   read_spef $::env(CLOCK_PARASITICS)
 }
@@ -201,6 +235,58 @@ foreach name [dict keys $rows] {
   }
 }
 
+# CLOCK EDGES
+# The slowest transition, rising or falling, at every clock pin of both
+# clocks, by class of pin. Spare flops are told by their group's name.
+set edge_classes {flop {flops} gate {clock gates and copies (CLK)} memory {memory clock pins} spare {spare flops}}
+set edges {}
+proc add_edge {class iterm} {
+  global edges
+  set inst [$iterm getInst]
+  set name "[$inst getName]/[[$iterm getMTerm] getName]"
+  if {[$iterm getNet] eq "NULL"} {
+    error "clock pin $name is not connected"
+  }
+  set slew [get_property [get_pins $name] slew_max]
+  if {![string is double -strict $slew] || $slew <= 0.0} {
+    error "no clock edge at $name"
+  }
+  dict lappend edges $class [list $slew $name [[$iterm getNet] getName]]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        add_edge memory $iterm
+      }
+    }
+  } elseif {[string match ICG* [$master getName]]} {
+    add_edge gate [$inst findITerm CLK]
+  }
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  add_edge [expr {[regexp {^spare_[0-9]+_[0-9]+_flop$} [$inst getName]] ? "spare" : "flop"}] $iterm
+}
+
+set edge_failures {}
+foreach class [dict keys $edge_classes] {
+  if {![dict exists $edges $class]} {
+    error "no clock pins of class '[dict get $edge_classes $class]'"
+  }
+  set sorted [lsort -real -decreasing -index 0 [dict get $edges $class]]
+  dict set edges $class $sorted
+  if {[info exists edge_limit] && [lindex $sorted 0 0] > $edge_limit} {
+    lappend edge_failures [format "%s: %.1f ps at %s" [dict get $edge_classes $class] [lindex $sorted 0 0] [lindex $sorted 0 1]]
+  }
+}
+
 # REPORT
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "Clock insertion delay and skew at $corner_name (ps), $::env(CORNERS) corner alone, no derates"
@@ -240,8 +326,34 @@ foreach entry [lsort -index 0 [lsort -integer -decreasing -index 2 $table]] {
   puts $report [format "  %-10s %-56s %6d %8.1f %8.1f %8.1f %8.1f" $name $subtree $count \
     $minimum $mean $maximum [expr {$maximum - $minimum}]]
 }
+puts $report ""
+puts $report "Slowest clock edge by class of pin, the later of rise and fall at the pin ([expr {[info exists edge_limit] ? "limit $edge_limit ps" : "no limit at $corner_name"}]):"
+puts $report [format "  %-30s %6s %8s %8s %6s  %s" class pins mean worst over "worst pin (net)"]
+dict for {class title} $edge_classes {
+  set sorted [dict get $edges $class]
+  set slews [lmap entry $sorted {lindex $entry 0}]
+  set over [expr {[info exists edge_limit] ? [llength [lmap slew $slews {expr {$slew > $edge_limit ? 1 : [continue]}}]] : "-"}]
+  lassign [lindex $sorted 0] slew name net
+  puts $report [format "  %-30s %6d %8.1f %8.1f %6s  %s (%s)" $title [llength $sorted] \
+    [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] $slew $over $name $net]
+}
+if {[info exists edge_limit]} {
+  puts $report ""
+  if {[llength $edge_failures] > 0} {
+    puts $report "CLOCK EDGE CHECK FAILED at $corner_name, limit $edge_limit ps"
+    foreach failure $edge_failures {
+      puts $report "  $failure"
+    }
+  } else {
+    puts $report "CLOCK EDGE CHECK PASSED at $corner_name, limit $edge_limit ps"
+  }
+}
 close $report
 
 set report [open $::env(CLOCK_REPORT)]
 puts [read $report]
 close $report
+
+if {[llength $edge_failures] > 0} {
+  error "clock edges over $edge_limit ps at $corner_name: [join $edge_failures {; }]"
+}
