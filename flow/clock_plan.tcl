@@ -216,11 +216,15 @@ dict for {inst_name pins} $memory_pins {
 }
 
 # TREE
-# Three levels of four branches from a root at the drivers' centre: each
-# buffer's drivers are cut in two across the longer side of their box, then
-# each half again, into four shares of equal count, and each branch buffer
-# sits at the centre of its share. The 64 taps of the last level each take
-# about one 64th of the group drivers, so that their loads match.
+# Three levels from a root at the drivers' centre, four-way at levels 1 and 2
+# and eight-way at level 3: each buffer's drivers are cut in two across the
+# longer side of their box, then each part again, into shares of equal
+# count, and each branch buffer sits at the centre of its share. The 128
+# taps each take about one 128th of the group drivers, 6 or 7, so that their
+# loads match. With 64 taps of 14 drivers, the taps with most DC clock gates
+# (86 fF of clock pins) and the widest taps (47 um) gave clock gate inputs
+# 78.2 ps at TT on the global-routing estimate, against 60 allowed, and
+# 69.1 ps routed (run 041).
 proc plan_centroid {entries} {
   set sum_x 0
   set sum_y 0
@@ -256,21 +260,26 @@ proc plan_branch {entries level input_net master} {
     }
     return
   }
-  foreach half [plan_halves $entries] {
-    foreach share [plan_halves $half] {
-      if {[llength $share] > 0} {
-        plan_branch $share [expr {$level + 1}] $net $master
-      }
+  foreach share [plan_shares $entries [expr {$level == 2 ? 3 : 2}]] {
+    if {[llength $share] > 0} {
+      plan_branch $share [expr {$level + 1}] $net $master
     }
   }
 }
 
+# Shares of equal count, by halving the given number of times
+proc plan_shares {entries cuts} {
+  set shares [list $entries]
+  for {set cut 0} {$cut < $cuts} {incr cut} {
+    set shares [concat {*}[lmap share $shares {expr {[llength $share] > 1 ? [plan_halves $share] : [list $share]}}]]
+  }
+  return $shares
+}
+
 set root [plan_buffer [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_clock_root [plan_centroid $drivers] $port_net]
 set root_net [[$root findITerm Y] getNet]
-foreach half [plan_halves $drivers] {
-  foreach share [plan_halves $half] {
-    plan_branch $share 1 $root_net $tree_master
-  }
+foreach share [plan_shares $drivers 2] {
+  plan_branch $share 1 $root_net $tree_master
 }
 # A memory buffer on a tap, even at BUFx16f, reached its pins 40 to 58 ps
 # after its input, later than the flops' group drivers (45 ps), so each
