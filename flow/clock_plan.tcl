@@ -278,8 +278,10 @@ proc plan_shares {entries cuts} {
 
 set root [plan_buffer [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_clock_root [plan_centroid $drivers] $port_net]
 set root_net [[$root findITerm Y] getNet]
-foreach share [plan_shares $drivers 2] {
-  plan_branch $share 1 $root_net $tree_master
+foreach half [plan_halves $drivers] {
+  foreach share [plan_halves $half] {
+    plan_branch $share 1 $root_net $tree_master
+  }
 }
 # A memory buffer on a tap, even at BUFx16f, reached its pins 40 to 58 ps
 # after its input, later than the flops' group drivers (45 ps), so each
