@@ -88,9 +88,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_connected.odb $(RESULTS)/5_4_eco_before.spef $(RESULTS)/5_4_eco_after.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
-	$(MAKE) --no-print-directory eco-trunk-neighbours
+	$(MAKE) --no-print-directory eco-trunk-neighbours eco-router-nets
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_TRUNK_NETS=$(abspath $(REPORTS))/5_4_eco_trunk_nets.txt
+	  ECO_TRUNK_NETS=$(abspath $(REPORTS))/5_4_eco_trunk_nets.txt \
+	  ECO_ROUTER_NETS=$(abspath $(REPORTS))/5_4_eco_router_nets.txt
 	if [ -f $(RESULTS)/5_4_eco_connected.odb ]; then $(MAKE) --no-print-directory eco-route; fi
 	$(MAKE) --no-print-directory eco-trunk
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_after \
@@ -161,7 +162,7 @@ eco-apply:
 # runs on the ECO's database and on the respin's final one.
 TRUNK_RULE ?= CLOCK_TRUNK
 
-.PHONY: eco-trunk eco-trunk-neighbours trunk-spacing
+.PHONY: eco-trunk eco-trunk-neighbours eco-router-nets trunk-spacing
 # Nets of the routed database closer to a trunk shape than the rule, which
 # the ECO routes again. The check's status 1 (shapes found) is expected
 # here; any other failure stops the stage. A supply shape cannot be routed
@@ -181,6 +182,14 @@ eco-trunk-neighbours:
 	  $(REPORTS)/5_4_eco_trunk_before.rpt > $(REPORTS)/5_4_eco_trunk_guards.txt
 	@echo "trunk neighbours to route again: $$(wc -l < $(REPORTS)/5_4_eco_trunk_nets.txt)," \
 	  "supply shapes guarded: $$(wc -l < $(REPORTS)/5_4_eco_trunk_guards.txt)"
+
+# The nets of the markers that detailed routing left (5_route_drc.rpt), which
+# the ECO routes again. The report keeps the database's escaped names.
+eco-router-nets:
+	@test -f $(REPORTS)/5_route_drc.rpt || { echo "eco-router-nets: no $(REPORTS)/5_route_drc.rpt"; exit 1; }
+	grep -o 'net:[^ ]*' $(REPORTS)/5_route_drc.rpt | sed -e 's/^net://' | sort -u \
+	  > $(REPORTS)/5_4_eco_router_nets.txt
+	@echo "nets at the router's markers: $$(wc -l < $(REPORTS)/5_4_eco_router_nets.txt)"
 
 eco-trunk:
 	$(MAKE) --no-print-directory trunk-spacing TRUNK_DB=$(RESULTS)/5_4_eco.odb TRUNK_REPORT=$(REPORTS)/5_4_eco_trunk_spacing.rpt

@@ -371,6 +371,30 @@ foreach name [split [string trim [read $listing]] "\n"] {
 close $listing
 puts "Nets closer to the clock trunk than its rule: [llength $::trunk_neighbours]"
 
+# ROUTER MARKERS
+# Detailed routing can end with a marker that its last iterations did not
+# clear (run 042: one M4 end-of-line keep-out between two signal nets, held
+# for 50 iterations). The signal nets of each marker are routed again here
+# with the ECO's nets.
+set marked 0
+set listing [open $::env(ECO_ROUTER_NETS)]
+foreach name [split [string trim [read $listing]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name of a router marker is not in the database"
+  }
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || $net in $::trunk_neighbours} {
+    continue
+  }
+  lappend ::trunk_neighbours $net
+  incr marked
+}
+close $listing
+puts "Nets at the router's markers: $marked"
+
 if {[llength $delay_cells] > 0 || [llength $resized] > 0 || [llength $::trunk_neighbours] > 0} {
   routing_eco $block $delay_cells $resized
   slack_line "before the routing (new and sized nets without wires)"
