@@ -452,17 +452,26 @@ a run of their own.
 Clocks and resets
 -----------------
 
+One layout is signed off in two speed grades, which differ only in the
+period of ``clk``. The reconstruction engines and the deblocking filter run
+on ``clk`` in both, so the port budgets on ``clk`` are shares of its period
+(see Margins). ``hclk``, the shift mode, the uncertainties and the OCV are
+the same in both grades.
+
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
+     - 1.1 GHz part
+     - 1.2 GHz grade
      - logic
    * - ``clk``
-     - 909 ps (1.1 GHz)
+     - 909 ps
+     - 833 ps
      - everything but the AHB subordinate
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``clk``
+     - 2.5 ns, asynchronous to ``clk``
      - AHB subordinate, configuration and interrupt
 
 Both resets are active low, asserted asynchronously and released through a
@@ -507,7 +516,8 @@ All crossings between ``hclk`` and ``clk`` go through ``cclm_cdc``:
 * the core reset state is carried into ``hclk`` the same way.
 
 Each crossing path is bounded in the constraints by a maximum delay of one
-destination period.
+destination period: 909 or 833 ps into ``clk`` by grade, 2.5 ns into
+``hclk``.
 
 Floorplan
 ---------
@@ -519,7 +529,10 @@ first core (209.52 x 129.33 um) was sized from the placed cells of run 006;
 run 010 then reached global routing with 15,066 um2 of cells, taps and
 memories, the clock tree, spare cells and hold buffers included, which is
 55.6% of that core. The present core puts the same area at 53.0%, the
-target (runs/010-first-route.rst, Outline for 53%).
+target (record of run 010, Outline for 53%). ``scripts/check_floorplan.tcl``
+holds the routed design within 49.0 to 53.0% and the design at global
+placement within 47.7 to 51.7%, because the tree, the spares and the repair
+buffers still to come added 1.2 points in run 041 and 1.3 in run 042.
 
 * The six above-row memories stand in a band along the north edge, spread
   over the width with channels between them and rows beyond both ends, so
@@ -537,7 +550,12 @@ target (runs/010-first-route.rst, Outline for 53%).
 * Memories keep halos of 4 um, with soft blockages in the channels between
   them.
 * Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
-  straps, and M8 and M9 straps that are the block's supply pins.
+  straps, and M8 and M9 straps that are the block's supply pins. The
+  core's 5.4 um pitch leaves a single M5 strap of each net over a region
+  memory (8.36 um wide), and that strap carried the worst static drop of
+  release 1.2. Over the band of the region memories the core's M5 and M6
+  therefore give way to a memory grid of M5 straps every 1.8 um, each
+  strap with its stacks to M8 (integration notes, Power and IR drop).
 
 Spare cells
 -----------
@@ -580,7 +598,7 @@ given ``hclk`` alone. Every ``clk`` flop is five cells from the port:
      - the centre of the group drivers
      - fixed
    * - levels 1 to 3
-     - 4, 16 and 64 buffers (BUFx6f to BUFx24)
+     - 4, 16 and 128 buffers (BUFx6f to BUFx24)
      - the centre of their share of the group drivers
      - one delay per level, input to the group drivers' outputs
    * - group drivers
@@ -602,14 +620,18 @@ up, for delay alone.
   cut again, since its driver could not be made slow enough, so 74 of the
   883 groups span more than 38 um (up to 84 um). Those give the slowest
   flop clock edges (57.6 ps at TT on run 037's routed trial and 48.9 ps in
-  run 041, 60 allowed).
+  run 041, 60 allowed, table below).
   The group nearest the gate keeps it. Each further group gets a copy of the gate whose enable and test
   enable (``scan_en``) are the nets of the first. Ungated flops, spare
   flops included, are grouped the same way behind buffers. The 275 gates
   of the RTL become 699 gates and copies.
 * **Shares.** The group drivers are cut in two across the longer side of
-  their box and each half again, three levels deep, so that each of the 64
-  level-3 buffers (taps) drives one 64th of them.
+  their box and each half again, into four shares of equal count at the
+  root and at level 1 and into eight at level 2, so that each of the 128
+  level-3 buffers (taps) drives one 128th of them, 6 or 7 group drivers.
+  Release 1.2 had 64 taps of 14 drivers, and on its routed database the
+  clock gates of the taps with the most DC gates, and of the widest taps
+  (47 um), saw edges of up to 69.1 ps at TT.
 * **Memories.** The fourteen memory clock pins of the ten memories come off
   the ``clk`` net before the tree is built. Each memory gets a buffer beside
   the edge that carries its clock pins, one level above the taps, sized to
@@ -633,7 +655,11 @@ up, for delay alone.
   is safe because no respin reroutes a trunk net, and the XOR below V1
   shows it. The router keeps the rule along wires but can leave a corner
   short of it, so the ECO routes again any net that lies closer to a trunk
-  shape than the rule on the routed database. The held routing sessions of
+  shape than the rule on the routed database. A supply shape cannot be
+  routed again, so where one lies too close the ECO routes the trunk net
+  again, with a blockage over the supply shape grown by the rule's extra
+  spacing (run 042: two VDD via pads on M3 at 35.8 nm from trunk nets,
+  36 nm required). The held routing sessions of
   the ECO and the respin keep the trunk's spacing, and a check after each
   finds any other net's shape closer to a trunk shape than the rule
   allows. The ``hclk`` tree and the
@@ -656,6 +682,42 @@ session, no derates) ``clk`` reaches its 12,764 flops at 231.7/246.9/265.0
 ps (minimum, mean and maximum) at SS and 138.4/149.9/166.8 ps at FF, and
 ``hclk`` its 57 flops at 80.6/82.1/84.2 ps at SS.
 
+These figures come from ``make clock-skew``, which also gives the slowest
+clock edge at SS, TT and FF for each class of clock pin and fails when a
+class is over 60 ps at TT, since the sign-off's clock slew item counts the
+flops alone. The estimates below rebuilt the tree on run 041's placed
+database at 833 ps, with the plan before and after commit ``5fd8963``, and
+read the edges on global routing's guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slowest edge at TT (ps)
+     - release 1.2, 64 taps, routed (run 041)
+     - 64 taps, estimate
+     - 128 taps, estimate
+   * - flops
+     - 48.9
+     - 54.8
+     - 55.9
+   * - clock gates and copies
+     - 69.1
+     - 81.7
+     - 51.0
+   * - memory clock pins
+     - 32.5
+     - 41.2
+     - 40.9
+   * - spare flops
+     - 41.1
+     - 43.3
+     - 42.9
+
+On the same estimate the 128 taps give ``clk`` a spread of 38.6 ps at SS
+and a mean insertion of 281.1 ps, against 36.5 and 286.1 ps with 64 taps.
+The routed figures of the 128-tap tree are those of release 2.0's final
+database (run 043).
+
 Margins
 -------
 
@@ -672,10 +734,13 @@ Margins
      - 269 cycles a region
      - 250.7 and 256.9 (bench ``workload``)
    * - grant loop slack at SS
-     - 100 ps, kept for respin change (a)
-     - 371 ps after placement
-   * - port budgets
-     - 360 ps (west), 410 ps (east)
+     - 100 ps at 833 ps, kept for respin change (a)
+     - 192.9 ps at 833 ps and 268.9 ps at 909 ps on release 1.2's final
+       database (run 041, ``make grant-loop`` of commit ``118217f``)
+   * - port budgets on ``clk``
+     - west 39.6% of the period (360 ps at 909, 330 at 833), east 45.1%
+       (410 and 376), ``rst_n`` 50% (455 and 417), scan ports 25% (228 and
+       209), each rounded up to the ps
      - every port registered at its first or last stage, except
        ``rec_luma_ready`` below
 
@@ -695,8 +760,11 @@ port's input. No output depends on another port's inputs in the same cycle.
      - ``rec_luma_first``
      - room in the intake's port register, ``slot_avail``, core out of reset
 
-The path has 909 - 360 - 360 - 27 = 162 ps at SS for its input buffer,
-logic and output buffer. ``rec_luma_ready`` is the intake's port-slice ready
+The path has 833 - 330 - 330 - 27 = 146 ps at SS in the 1.2 GHz grade for
+its input buffer, logic and output buffer (909 - 360 - 360 - 27 = 162 ps at
+1.1 GHz). Release 1.2's routed database has +12.0 ps on it at 833 ps, and
+the flow built at 833 ps left +27.4 ps (both run 042).
+``rec_luma_ready`` is the intake's port-slice ready
 register ANDed with ``!rec_luma_first || slot_avail`` and the core-reset
 term, so it takes no other port's input and was left as it is.
 ``rec_cdesc_ready`` is the scoreboard's room register ANDed with the
@@ -742,10 +810,11 @@ In run 035 chain 0 holds 55 flops and chains 1 to 7 hold 1,818 to 1,824.
 
 The flow runs with one SDC, which leaves ``scan_en`` and ``test_mode`` free
 so that the scan enable is buffered and the shift paths get hold repair. Its
-paths from ``scan_en`` carry a setup multicycle of 11 ``clk`` periods (4 of
-``hclk``), which is the 10 ns that sign-off's ``shift`` mode gives them,
-because the enable changes only between shift and capture and ``func`` holds
-it at 0 by case analysis. Without it, repair after global routing chased the
+paths from ``scan_en`` carry a setup multicycle of the whole ``clk``
+periods that fit in the 10 ns that sign-off's ``shift`` mode gives them (12
+at 833 ps, the grade that the flow builds for, and 11 at 909 ps) and of 4
+``hclk`` periods, because the enable changes only between shift and capture
+and ``func`` holds it at 0 by case analysis. Without it, repair after global routing chased the
 clock gates' SE pins at 909 ps (run 011). Sign-off times these paths in
 ``shift`` at 10 ns, with nothing relaxed.
 
@@ -1134,3 +1203,13 @@ Changes after the freeze:
        one whose ``held_unstarted`` counts every waiting descriptor (run
        ``ahb``). The grant-loop model passes with the same-cycle start. The
        ready has not been through place and route.
+
+The 1.2 GHz grade needed no RTL change. Run 042 read release 1.2's routed
+database at 833 ps: setup at SS was -57.5 ps, with 557 endpoints short in
+seven path groups, the worst in the reads of the chroma neighbor stores
+into the model unit. That database had been repaired only to 909 ps, and no
+group was short by more than a threshold swap or a size step on a few of
+its stages gives. The flow built the same RTL at 833 ps in the same run and
+closed every group (worst +4.2 ps, the store reads), with 16.2% of the
+cells SLVT and 51.7% utilization. The RTL, the pipeline table and the
+respin's patches therefore stay as frozen for release 1.2.
