@@ -23,7 +23,8 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - core clock, 1.1 GHz
+     - core clock, 909 ps in the 1.1 GHz part and 833 ps in the 1.2 GHz
+       grade
    * - ``rst_n``
      - in
      - 1
