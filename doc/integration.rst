@@ -11,6 +11,12 @@ pins and outline:
   database by a metal-only change on spare cells. Only V1 and the layers
   above it differ from the base.
 
+The same layout of each revision is signed off in two speed grades, which
+differ only in the period of ``clk``: the 1.1 GHz part (909 ps, sign-off
+configurations ``cclm_sync`` and ``cclm_sync_respin``) and the 1.2 GHz
+grade (833 ps, ``cclm_sync_1200`` and ``cclm_sync_1200_respin``). The flow
+builds for the 1.2 GHz grade.
+
 The respin frees a region's downsampled-luma context after the last CCLM
 read of it, and adds the sticky ordering-error flag ``EVENTS[1]``, which is
 read and cleared over AHB and ORed into ``irq``. A SoC netlist instantiates
@@ -34,20 +40,20 @@ its supply pins.
    * - pins
      - edge
      - count
-     - input delay
-     - output delay
+     - budget at 909 ps
+     - budget at 833 ps
      - load
    * - ``rec_luma_*``, ``rec_cdesc_*``, ``rec_cdata_*``
      - west
      - 183, 27, 46
      - 360 ps
-     - 360 ps
+     - 330 ps
      - 5 fF
    * - ``dbf_luma_*``, ``dbf_chroma_*``
      - east
      - 183, 54
      - 410 ps
-     - 410 ps
+     - 376 ps
      - 15 fF
    * - AHB and ``irq``
      - south
@@ -58,28 +64,34 @@ its supply pins.
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - south
      - 4
-     - resets: one period into their synchronizers
-     -
+     - ``rst_n`` 455 ps, ``hresetn`` 1.25 ns; each at most one period of
+       its clock into its synchronizer
+     - ``rst_n`` 417 ps, ``hresetn`` 1.25 ns; the same bounds
      - 5 fF
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - 18
-     - 25% of the period
-     - 25% of the period
+     - 228 ps on ``clk``, 625 ps on ``hclk``
+     - 209 ps on ``clk``, 625 ps on ``hclk``
      - 5 fF
 
-The counts are those of the abstract written in run 021 (610 signal pins).
-Budgets count from the mean clock arrival at the block's registers, and
-inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``. In ``shift`` every
-functional port has 2.5 ns each way.
+Each budget is the input delay of the group's inputs and the output delay
+of its outputs. The engines and the filter run on ``clk`` in both grades,
+so the west and east budgets are 39.6% and 45.1% of its period, ``rst_n``
+half of it and the scan ports a quarter, rounded up to the ps. The counts
+are those of the abstract written in run 021 (610 signal pins). Budgets
+count from the mean clock arrival at the block's registers, and inputs are
+taken as driven by a ``BUFx4_ASAP7_75t_R``. In ``shift`` every functional
+port has 2.5 ns each way.
 
 Same-cycle port paths
 ~~~~~~~~~~~~~~~~~~~~~
 
 One output depends on an input of the same cycle: ``rec_luma_ready`` follows
 ``rec_luma_first``, because a region's first block waits for a free slot.
-Between the two 360 ps budgets the path has 909 - 360 - 360 - 27 = 162 ps at
-SS for the block's input buffer, logic and output buffer. The reconstruction
+Between the two west budgets the path has 833 - 330 - 330 - 27 = 146 ps at
+SS in the 1.2 GHz grade (909 - 360 - 360 - 27 = 162 ps at 1.1 GHz) for the
+block's input buffer, logic and output buffer. The reconstruction
 engines must therefore drive ``rec_luma_first`` from a register at their edge
 and take ``rec_luma_ready`` into a register.
 
@@ -147,7 +159,7 @@ Clocks, resets and scan
      - reset
      - scan chains
    * - ``clk``
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz), 833 ps (1.2 GHz grade)
      - ``rst_n``
      - 1 to 7
    * - ``hclk``
@@ -193,16 +205,35 @@ M9 straps.
 Sign-off holds the static drop to 2% of the supply on each rail. It feeds
 each net over its M9 pins along their whole length and takes the power of
 the bench's workload at the typical corner, with each above-row memory at
-3 mW and each region memory at 2 mW. Drops add across the hierarchy, so the
+3 mW and each region memory at 2 mW. The workload runs at the ``clk``
+period of the configuration's design file (``design.json`` at 0.909 ns,
+``design_1200.json`` at 0.833 ns), so each grade is judged at its own
+power. Drops add across the hierarchy, so the
 SoC must keep the drop of its own grid down to the M9 straps within a budget
 of its own, outside the block's 2%, and must feed every M9 strap. Fewer
 straps, or feeds at points only, raise the drop inside the block above what
 sign-off measures.
 
 Run 011 measured 2.15% on ``VDD`` and 2.16% on ``VSS`` at a region memory
-(``u_ds_ram2``), over the limit, with the workload at 86.4 mW. The grid has
-changed since (M5 straps fed every 10.8 um instead of 21.6 um, with the M8
-and M9 straps at that pitch) and no run has measured it yet.
+(``u_ds_ram2``), over the limit, with the workload at 86.4 mW. With the M5
+straps fed every 10.8 um instead of 21.6 um, release 1.2 read 1.89% at the
+same memory with the workload at 84.1 mW (run 041). The core's 5.4 um strap
+pitch leaves a single M5 strap of each net over a region memory, which is
+8.36 um wide, and that strap and its four stacks to M8 carried the whole
+memory's current. The workload's power grows with the clock, and with the
+workload at 89.3 mW at 833 ps the same grid read 2.016% on ``VDD`` and
+1.908% on ``VSS`` at that memory in the sign-off of run 042, which failed
+its ``ir`` check.
+
+The region memories therefore have a grid of their own: M5 straps every
+1.8 um over each memory, each with its stacks to M8, in place of the core's
+M5 and M6 over their band. A static drop analysis of our own on run 041's
+database with this grid read 1.20% on ``VDD`` and 1.23% on ``VSS`` at
+92 mW, with the worst drop now at the cell rows (commit ``e8ec379``).
+Release 2.0's sign-off (run 043) gives the drop per rail on this grid at
+each grade's power. Every drop here is an estimate, because the
+memories' share of the power is the fixed figure above and not the power
+of a memory model.
 
 Memories
 --------
@@ -240,7 +271,8 @@ and the file.
        and M9 straps, obstructions over the whole block on M1 to M9, so no
        SoC wire crosses the block
    * - ``REV_ss.lib``, ``REV_ff.lib``
-     - timing views of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - timing views of ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       for both grades
    * - ``REV_ss_clocks.txt``, ``REV_ff_clocks.txt``
      - mean arrival of ``clk`` and ``hclk`` at the registers, in ps from
        the clock pin, for which the views' input checks are written
@@ -248,8 +280,9 @@ and the file.
      - final netlist, without fill, tap and decap cells
    * - ``REV_ss.spef``, ``REV_ff.spef``
      - parasitics extracted from the final layout
-   * - ``REV_func.sdc``, ``REV_shift.sdc``
-     - constraints of each mode, written on the final database
+   * - ``REV_func_909.sdc``, ``REV_func_833.sdc``, ``REV_shift.sdc``
+     - constraints of ``func`` at each grade's ``clk`` period and of
+       ``shift``, written on the final database
    * - ``REV_spare_cells.csv``
      - spare-cell map: group, kind, instance, cell, place, state (free or
        taken), the net that a taken spare drives (for a flop, its D net) and
@@ -274,6 +307,11 @@ clock-to-output. Load each into its own corner of the SoC's timer
 * The views model ``func``. The arcs count from the clock pins and carry
   the block's clock tree, with source latency 0, and each clock pin gives
   its range as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+* The views are written once, from the ``func`` constraints at 833 ps, and
+  serve both grades, because every arc counts from the clock pin and every
+  check's window from the period, which the SoC's timer brings with its own
+  clock. On run 041's final database the SS view written at 833 ps matched
+  the one written at 909 ps within 0.0001 ps (commit ``118217f``).
 * ``REV_ss_clocks.txt`` and ``REV_ff_clocks.txt`` give the mean arrival of
   ``clk`` and ``hclk`` at the block's registers, measured from the clock
   pin. The port budgets count from it, so the SoC's tree must reach the
@@ -311,8 +349,9 @@ every group better in hold at FF, by up to 57 ps (run 040). The script
 therefore times each input edge again, nominally as the model did and then
 with the block's derates and drivers, and writes each check arc from the
 second timing. The nominal
-timing gives the window from launch to check of each clock (882 ps for
-setup on ``clk``, 10 ps for hold). The resets are bounded by a maximum delay
+timing gives the window from launch to check of each clock (for setup on
+``clk`` 882 ps at 909 ps and 806 ps at 833 ps, and 10 ps for hold). The
+resets are bounded by a maximum delay
 that ignores the capturing clock tree, which no check arc expresses, so
 their arc takes the clock's window. Each session logs the register that the
 budgets count from and the range of the changes.
@@ -417,7 +456,8 @@ handoff-cclm_sync_respin`` ran in the same checkout: 10 files for the base
 (8 minutes, two threads) and 30 for the respin, its script folder
 included. The respin's constraints and views carry the flag flop's crossing
 (``eco/respin_crossings.sdc``): its bound is one ``clk`` period, 909 ps in
-``func`` and 10 ns in ``shift``. The respin's spare-cell map marks 17
+``func`` then, the grade's period in each grade's ``func`` constraints now,
+and 10 ns in ``shift``. The respin's spare-cell map marks 17
 spares taken. Each view session loads one corner. The views themselves are
 not judged by the sign-off (no ``[[rebuilt]]`` view is listed), and no SoC
 timing run has read them.
@@ -432,7 +472,8 @@ Views read back
 ~~~~~~~~~~~~~~~
 
 ``make soc-views`` reads the hand-off folders as the SoC's timer would, in a
-session for each revision and corner (``scripts/soc_views.tcl``). It does not
+session for each revision, grade and corner (``scripts/soc_views.tcl``),
+eight in all. It does not
 write the folders, but it reads each revision's final database
 (``SOC_RESULTS_cclm_sync`` and ``SOC_RESULTS_cclm_sync_respin``, by default
 the flow's). A missing or empty LEF, Liberty, netlist, mean arrival file or
@@ -455,10 +496,11 @@ every other pin becomes a top port of its own. The top is linked against the
 LEF and timed with the Liberty of the corner under these constraints:
 
 * clocks, uncertainty, port budgets, the input driver and the loads from the
-  specification's limits, with AHB, ``irq`` and chain 0 on ``hclk`` and the
-  other ports on ``clk``;
-* the resets' release at the input delay of the ``func`` constraints, since
-  the limits give ``rst_n`` none, with no hold check;
+  limits of the grade's sign-off configuration, with AHB, ``irq`` and chain
+  0 on ``hclk`` and the other ports on ``clk``;
+* the resets' release at the input delay of the grade's handed-off
+  ``func`` constraints, since the limits give ``rst_n`` none, with no hold
+  check;
 * ``scan_en`` and ``test_mode`` held at 0, and 5% derates on every delay;
 * both clocks propagated and at time 0 on the blocks' clock pins, and the
   registers beside the blocks on a virtual clock (``soc_clk``,
@@ -478,8 +520,9 @@ same-cycle path from ``rec_luma_first`` to ``rec_luma_ready``. A failure is
 listed by port and ends the session with ``SOC VIEWS FAIL``.
 
 The views must read no port group better than the block does. Before each
-session, ``make soc-block-REV-CORNER`` times the revision's final database
-with its SPEF under the ``func`` constraints, as the sign-off reads them
+session, ``make soc-block-REV-PERIOD-CORNER`` times the revision's final
+database with its SPEF under the ``func`` constraints at that grade's
+period, as the grade's sign-off configuration reads them
 with the built tree, and writes the worst setup and hold slack of each
 port group (``scripts/block_port_slack.tcl``). An input group takes every
 path from its ports, the same-cycle path included, and an output group the
@@ -584,14 +627,17 @@ driver into its routed port net, which is faster than the SoC's driver
 into the pin, and the outputs 33 to 57 ps worse, because the block
 captures them at its reference register's late arrival. The respin gave
 the same table within 0.1 ps, but for ``hwdata[1]``, the worst AHB input
-in hold at +10.3 ps in the views and in the block.
+in hold at +10.3 ps in the views and in the block. Release 2.0's views are
+compared at both grades in run 043.
 
 What is not signed off
 ----------------------
 
-Both revisions of release 1.2 pass the sign-off on run 041's databases
-(every check but ``record`` in ``make signoff``, then the ``--record``
-runs). What the sign-off does not cover, or covers with a stated limit:
+Both revisions of release 1.2 pass the sign-off at 1.1 GHz on run 041's
+databases (every check but ``record`` in ``make signoff``, then the
+``--record`` runs). Release 2.0 is judged in four configurations, each
+revision at each grade, in run 043. What the sign-off does not cover, or
+covers with a stated limit:
 
 * The memories have typical Liberty only; their timing is derated by 10%
   and every figure that rests on them is an estimate.
@@ -602,14 +648,17 @@ runs). What the sign-off does not cover, or covers with a stated limit:
   and the ``hclk`` tree run at default spacing and couple more to their
   neighbours; no signal-integrity analysis covers it.
 * The hand-off views are read back by ``make soc-views`` (two instances,
-  one corner a session), which is no flat timing of the SoC. Their input
+  one grade and one corner a session), which is no flat timing of the SoC. Their input
   checks are written from the block's own timing at one corner each, so a
   change of the reference register between corners, or an SoC driver
   stronger than the block assumes, is not covered.
 * The block has 58,644 placed cells in release 1.2 (run 041; 60,626 in
   release 1.1 and 65,719 in release 1.0) against the estimate of 48,000.
 * Hold at FF is +5.99 ps in release 1.2, at a memory input, 0.01 ps under
-  the 6 ps that the block keeps for flat timing at the SoC.
+  the 6 ps that the block keeps for flat timing at the SoC. The ECO now
+  repairs hold to a margin of 9 ps instead of 7, and the flow built at
+  833 ps ended at +7.1 ps at FF in both modes (run 042). Hold does not
+  depend on the grade.
 
 The memories' figures are estimates throughout, since they rest on typical
 Liberty.
