@@ -17,7 +17,9 @@ R27 came from a review of the planned ``clk`` tree, which changed the clock
 architecture after release 1.1, made from the requirements, the
 specification's clock and test sections and the flow scripts alone, with
 the cases worked on the clock-tree, global-routing and routed databases of
-run 037's trial 4.
+run 037's trial 4. The 1.2 GHz grade of release 2.0 changed neither the RTL
+nor the pipeline, so it had no review of its own. Its one change to the
+clock plan, 128 taps instead of 64, is given in R23 and R26.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +429,13 @@ run 037's trial 4.
      - None in the release. Cutting them, and ruling out sizes by their
        edge, widened the spread from 33 to 43 to 46 ps at the tree stage
        (run 037, trials 5 to 7). The specification states the wide groups
-       and the figure.
-     - sign-off ``clocks`` slew item at TT on run 041
+       and the figure. Release 2.0 keeps the groups. Its 128 taps leave the
+       flops' slowest edge at 55.9 ps at TT on the global-routing estimate,
+       against 54.8 with 64 taps (run 041's placed database at 833 ps,
+       commit ``5fd8963``), and ``make clock-skew`` now holds the flops to
+       60 ps at TT as a class of their own.
+     - sign-off ``clocks`` slew item at TT on run 041; the flop class of
+       ``make clock-skew`` at TT in run 043
    * - R24
      - The specification said every trunk V1 lies inside a pin's M1. The
        router applies that only to default-rule nets: 97 of 364 trunk V1 on
@@ -451,10 +458,22 @@ run 037's trial 4.
        level-1 inputs at 88 ps at SS, and the clock gates on tap
        ``clknet_clock_3_3`` see 80.4 ps at TT on the global-routing
        estimate (65.0 ps routed).
-     - low (no limit broken)
-     - None. The sign-off's clock slew item counts the flops' clock pins,
-       and buffer and clock gate inputs are held to Liberty's limits.
-     - sign-off ``clocks`` and ``electrical`` on run 041
+     - low (no limit broken); medium in release 2.0, whose target covers
+       every class of clock pin
+     - None in release 1.2. The sign-off's clock slew item counts the
+       flops' clock pins, and buffer and clock gate inputs are held to
+       Liberty's limits. Release 2.0 holds every class of clock pin to
+       60 ps at TT, and run 041's routed database read 69.1 ps at a clock
+       gate on tap ``clknet_clock_3_22`` (``make clock-skew`` of commit
+       ``c970431``). Its taps carried 14 group drivers each, and those
+       with the most DC clock gates, or 47 um wide, were the slowest. The
+       last level of the plan is now eight-way, 128 taps of 6 or 7
+       drivers, and the clock gates' slowest edge at TT fell from 81.7 to
+       51.0 ps on the global-routing estimate (run 041's placed database at
+       833 ps, commit ``5fd8963``).
+     - sign-off ``clocks`` and ``electrical`` on run 041; the 60 ps bar of
+       ``make clock-skew`` at TT, seen to fail on run 041's routed database
+       (clock gates and copies, 29 pins over), for every class in run 043
    * - R27
      - Cases worked without a fault: a gate's groups spread over the block
        (``u_intake/g_slice[0].u_skid_gate``, 14 drivers from x = 2.4 to
