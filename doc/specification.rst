@@ -640,7 +640,9 @@ up, for delay alone.
   memories come 25 to 37 ps ahead of their taps' flops at SS (run 037). The
   memories' read data leaves 218 ps after the clock at SS for the sort and
   the multiplies, so an early clock helps those paths, at the cost of write
-  setup (+23.1 ps at the worst memory input at SS in run 037). The
+  setup (+23.1 ps at the worst memory input at SS in run 037, and +7.7 ps
+  at 833 ps on release 1.2's routed database in run 042, both estimates
+  on the memories' typical Liberty). The
   memories need 50 ps of hold at their inputs at every corner. At FF the
   advance over a memory's own launching flops falls to a few picoseconds,
   so that hold is closed by hold repair, as at any other endpoint. On a
@@ -736,7 +738,8 @@ Margins
    * - grant loop slack at SS
      - 100 ps at 833 ps, kept for respin change (a)
      - 192.9 ps at 833 ps and 268.9 ps at 909 ps on release 1.2's final
-       database (run 041, ``make grant-loop`` of commit ``118217f``)
+       database, 191.4 and 267.4 ps on its respin (run 041, ``make
+       grant-loop`` of commit ``118217f``)
    * - port budgets on ``clk``
      - west 39.6% of the period (360 ps at 909, 330 at 833), east 45.1%
        (410 and 376), ``rst_n`` 50% (455 and 417), scan ports 25% (228 and
