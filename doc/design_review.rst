@@ -458,7 +458,7 @@ clock plan, 128 taps instead of 64, is given in R23 and R26.
        level-1 inputs at 88 ps at SS, and the clock gates on tap
        ``clknet_clock_3_3`` see 80.4 ps at TT on the global-routing
        estimate (65.0 ps routed).
-     - low (no limit broken); medium in release 2.0, whose target covers
+     - low (no limit broken), medium in release 2.0, whose target covers
        every class of clock pin
      - None in release 1.2. The sign-off's clock slew item counts the
        flops' clock pins, and buffer and clock gate inputs are held to

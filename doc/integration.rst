@@ -64,9 +64,9 @@ its supply pins.
    * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
      - south
      - 4
-     - ``rst_n`` 455 ps, ``hresetn`` 1.25 ns; each at most one period of
-       its clock into its synchronizer
-     - ``rst_n`` 417 ps, ``hresetn`` 1.25 ns; the same bounds
+     - ``rst_n`` 455 ps and ``hresetn`` 1.25 ns, each at most one period
+       of its clock into its synchronizer
+     - ``rst_n`` 417 ps and ``hresetn`` 1.25 ns, with the same bounds
      - 5 fF
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
@@ -221,7 +221,7 @@ same memory with the workload at 84.1 mW (run 041). The core's 5.4 um strap
 pitch leaves a single M5 strap of each net over a region memory, which is
 8.36 um wide, and that strap and its four stacks to M8 carried the whole
 memory's current. The workload's power grows with the clock, and with the
-workload at 89.3 mW at 833 ps the same grid read 2.016% on ``VDD`` and
+workload at 89.3 mW at 833 ps release 1.2's grid read 2.016% on ``VDD`` and
 1.908% on ``VSS`` at that memory in the sign-off of run 042, which failed
 its ``ir`` check.
 
@@ -455,9 +455,9 @@ final databases, and ``make handoff-cclm_sync`` and ``make
 handoff-cclm_sync_respin`` ran in the same checkout: 10 files for the base
 (8 minutes, two threads) and 30 for the respin, its script folder
 included. The respin's constraints and views carry the flag flop's crossing
-(``eco/respin_crossings.sdc``): its bound is one ``clk`` period, 909 ps in
-``func`` then, the grade's period in each grade's ``func`` constraints now,
-and 10 ns in ``shift``. The respin's spare-cell map marks 17
+(``eco/respin_crossings.sdc``): its bound is one ``clk`` period in
+``func`` (909 ps in that run, the grade's period since release 2.0) and
+10 ns in ``shift``. The respin's spare-cell map marks 17
 spares taken. Each view session loads one corner. The views themselves are
 not judged by the sign-off (no ``[[rebuilt]]`` view is listed), and no SoC
 timing run has read them.
@@ -648,8 +648,8 @@ covers with a stated limit:
   and the ``hclk`` tree run at default spacing and couple more to their
   neighbours; no signal-integrity analysis covers it.
 * The hand-off views are read back by ``make soc-views`` (two instances,
-  one grade and one corner a session), which is no flat timing of the SoC. Their input
-  checks are written from the block's own timing at one corner each, so a
+  one grade and one corner a session), which is no flat timing of the
+  SoC. Their input checks are written from the block's own timing at one corner each, so a
   change of the reference register between corners, or an SoC driver
   stronger than the block assumes, is not covered.
 * The block has 58,644 placed cells in release 1.2 (run 041; 60,626 in

@@ -516,8 +516,8 @@ All crossings between ``hclk`` and ``clk`` go through ``cclm_cdc``:
 * the core reset state is carried into ``hclk`` the same way.
 
 Each crossing path is bounded in the constraints by a maximum delay of one
-destination period: 909 or 833 ps into ``clk`` by grade, 2.5 ns into
-``hclk``.
+destination period (909 or 833 ps into ``clk`` by grade, 2.5 ns into
+``hclk``).
 
 Floorplan
 ---------
@@ -816,10 +816,10 @@ so that the scan enable is buffered and the shift paths get hold repair. Its
 paths from ``scan_en`` carry a setup multicycle of the whole ``clk``
 periods that fit in the 10 ns that sign-off's ``shift`` mode gives them (12
 at 833 ps, the grade that the flow builds for, and 11 at 909 ps) and of 4
-``hclk`` periods, because the enable changes only between shift and capture
-and ``func`` holds it at 0 by case analysis. Without it, repair after global routing chased the
-clock gates' SE pins at 909 ps (run 011). Sign-off times these paths in
-``shift`` at 10 ns, with nothing relaxed.
+``hclk`` periods, because the enable changes only between shift and
+capture and ``func`` holds it at 0 by case analysis. Without it, repair
+after global routing chased the clock gates' SE pins at 909 ps (run 011).
+Sign-off times these paths in ``shift`` at 10 ns, with nothing relaxed.
 
 Region protocol model check
 ---------------------------
@@ -1208,11 +1208,11 @@ Changes after the freeze:
        ready has not been through place and route.
 
 The 1.2 GHz grade needed no RTL change. Run 042 read release 1.2's routed
-database at 833 ps: setup at SS was -57.5 ps, with 557 endpoints short in
-seven path groups, the worst in the reads of the chroma neighbor stores
-into the model unit. That database had been repaired only to 909 ps, and no
-group was short by more than a threshold swap or a size step on a few of
-its stages gives. The flow built the same RTL at 833 ps in the same run and
+database at 833 ps, where setup at SS was -57.5 ps with 557 endpoints
+short in seven path groups, the worst in the reads of the chroma neighbor
+stores into the model unit. That database had been repaired only to
+909 ps, and no group was short by more than a threshold swap or a size
+step on a few of its stages gives. The flow built the same RTL at 833 ps in the same run and
 closed every group (worst +4.2 ps, the store reads), with 16.2% of the
 cells SLVT and 51.7% utilization. The RTL, the pipeline table and the
 respin's patches therefore stay as frozen for release 1.2.
