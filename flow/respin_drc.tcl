@@ -145,11 +145,16 @@ foreach box $boxes {
   foreach {- type sources x1 y1 x2 y2 layer} $markers {
     set names {}
     foreach source $sources {
-      # The report escapes the brackets of a bus bit, and a name that the
-      # database holds escaped (blk_group\[0\]) reads the same.
+      # The report escapes the brackets of a bus bit, which reading the
+      # sources as a list takes off again, while the touched nets keep the
+      # database's escaped names (bank_rdata\[103\]). Run 042's ECO missed an
+      # end-of-line marker on bank_rdata[103] so, and the sign-off found it.
       if {[string match net:* $source]} {
         set name [string range $source 4 end]
-        if {![dict exists $touched $name]} { set name [string map {\\[ [ \\] ]} $name] }
+        if {![dict exists $touched $name]} {
+          set escaped [string map {[ \\[ ] \\]} $name]
+          if {[dict exists $touched $escaped]} { set name $escaped }
+        }
         lappend names $name
       }
     }
