@@ -114,7 +114,7 @@ ECO_LINE_END_PASSES ?= 3
 ECO_TECH_LEF         = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 ECO_LOGS             = $(WORK)/logs/asap7/cclm_sync/base
 
-.PHONY: eco-route eco-route-again eco-check eco-apply
+.PHONY: eco-route eco-check eco-apply
 eco-route:
 	python3 scripts/def_wiring.py hold --guards $(REPORTS)/5_4_eco_trunk_guards.txt \
 	  $(RESULTS)/5_4_eco_connected.def $(REPORTS)/5_4_eco_nets.txt \
@@ -123,28 +123,6 @@ eco-route:
 	  HELD_DEF=$(abspath $(RESULTS))/5_4_eco_held.def HELD_ROUTED_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
 	  HELD_DRC=$(abspath $(REPORTS))/5_4_eco_drc.rpt HELD_RULES=$(abspath $(RESULTS))/5_4_eco_held_rules.txt
 	$(MAKE) --no-print-directory eco-check
-	$(MAKE) --no-print-directory eco-route-again
-
-# A marker that the line ends do not mend (an end-of-line keep-out, say)
-# stays after the checker's last pass. The ECO's nets are then routed once
-# more, with a blockage at each marker of the first routing, as the respin
-# does in its rounds, and checked again.
-eco-route-again:
-	@last=$$(ls -t $(ECO_LOGS)/5_4_eco_check_*.log | head -1); \
-	  markers=$$(sed -n 's/^respin_drc: \([0-9]*\) markers on touched nets.*/\1/p' $$last); \
-	  if [ -z "$$markers" ]; then echo "eco-route-again: no marker count in $$last"; exit 1; fi; \
-	  echo "markers on the ECO's nets after the checker's last pass: $$markers"; \
-	  if [ $$markers -gt 0 ]; then \
-	    cp $(REPORTS)/5_4_eco_drc_rects.txt $(REPORTS)/5_4_eco_drc_rects_first.txt; \
-	    : > $(REPORTS)/5_4_eco_no_v1_blocks.txt; \
-	    python3 scripts/def_wiring.py block $(RESULTS)/5_4_eco_held.def $(REPORTS)/5_4_eco_no_v1_blocks.txt \
-	      $(RESULTS)/5_4_eco_held_blocked.def $(ECO_TECH_LEF) $(REPORTS)/5_4_eco_drc_rects_first.txt && \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/respin_route_held.tcl) RUN_LOG_NAME_STEM=5_4_eco_route_again HELD_LABEL=eco \
-	      HELD_DEF=$(abspath $(RESULTS))/5_4_eco_held_blocked.def HELD_ROUTED_DEF=$(abspath $(RESULTS))/5_4_eco_routed.def \
-	      HELD_DRC=$(abspath $(REPORTS))/5_4_eco_drc_again.rpt HELD_RULES=$(abspath $(RESULTS))/5_4_eco_held_rules.txt && \
-	    rm -f $(ECO_LOGS)/5_4_eco_check_*.log && \
-	    $(MAKE) --no-print-directory eco-check; \
-	  fi
 
 # The checker's boxes are cut into tiles of ECO_CHECK_TILE um (flow/respin_drc.tcl).
 ECO_CHECK_TILE ?= 25
