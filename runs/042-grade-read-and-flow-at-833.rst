@@ -225,10 +225,14 @@ SIGNOFF FAIL with 26 checks passed and three failed.
   one such marker again, between ``bank_rdata[103]`` and ``bank_rdata[110]``
   at (116.425, 8.868) um. The ECO's checker had listed it in its report but
   counted none, because it matched a marker's bus-bit nets to the touched
-  nets without the database's escaped brackets (fixed in ``654b15e``). Even
-  matched, the ECO only reports a marker of a kind other than corner
-  spacing, and routes no second round for it, so such a marker is still
-  left to the sign-off.
+  nets without the database's escaped brackets (fixed in ``654b15e``).
+  With the names matched, the ECO on this run's database counted 14 and
+  then 1 marker on its nets (the end-of-line keep-out, which no line end
+  mends). A second routing of the ECO's nets with a blockage at each
+  marker of the first, as the respin does in its rounds, left 6 violations
+  in the blocked session and 4 markers on the ECO's nets, so it was taken
+  out again (``db59bae``). A marker of a kind other than corner spacing on
+  the ECO's nets is therefore reported and left to the sign-off.
 - ``ir``: 2.0163% on VDD (14.1 mV at ``u_ds_ram2``), 1.9079% on VSS, at
   89.3 mW on the workload at 833 ps. This is release 1.2's grid at the
   grade's power, which the region memories' own straps of the next run
