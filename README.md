@@ -1,17 +1,20 @@
 # cclm_sync
 
 `cclm_sync` is the cross-component luma/chroma synchronizer of a VVC Main 10
-intra decoder core, implemented in ASAP7 at 1.1 GHz. It sits between the intra
-reconstruction engines (west) and the deblocking filter (east). Luma 4x4 blocks
-pass east and are downsampled into a two-region memory; chroma blocks coded
-with CCLM prediction wait until their luma is done, get their linear model from
-four neighbor pairs and are predicted and reconstructed in the lanes; chroma of
-other modes passes through in descriptor order. Control is AHB-Lite on a 400 MHz
-fabric clock.
+intra decoder core, implemented in ASAP7 in one layout for two speed grades
+of the core clock, 1.2 GHz (833 ps) and 1.1 GHz (909 ps). Release 2.0's
+base signs off at both; its respin does not yet (see Status). It
+sits between the intra reconstruction engines (west) and the deblocking
+filter (east), which run on the same clock. Luma 4x4 blocks pass east and
+are downsampled into a two-region memory; chroma blocks coded with CCLM
+prediction wait until their luma is done, get their linear model from four
+neighbor pairs and are predicted and reconstructed in the lanes; chroma of
+other modes passes through in descriptor order. Control is AHB-Lite on a
+400 MHz fabric clock at both grades.
 
 ![layout of the final database](doc/img/placed.png)
 
-Run 041's final database (`make image IMAGE_STAGE=6_final`): above-row
+Run 043's final database (`make image IMAGE_STAGE=6_final`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -22,7 +25,7 @@ groups on their 18 by 10 grid.
 ![clk tree of the final database](doc/img/clock_tree.png)
 
 The `clk` tree of the same database (`make clock-image`): the root (black),
-4, 16 and 64 buffers of levels 1 to 3 (red, orange, blue), the 883 group
+4, 16 and 128 buffers of levels 1 to 3 (red, orange, blue), the group
 drivers (green), the ten memory buffers and their clock pins (purple), and
 the flops in a pale colour for each level-3 buffer.
 
@@ -33,10 +36,12 @@ the flops in a pale colour for each level-3 buffer.
 | 1.0 | a0fc0db | a0fc0db (tag `release-1.0` in the main repository) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
 | 1.1 | 191ec05 | 191ec05 (tag `release-1.1` in the main repository); its rows landed in 02ca66e | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5) |
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
+| 2.0 | a14b13b | none yet: the respin failed its routing check (see Status) | both grades: every check but `record` passed in `make signoff`, then `--record` SIGNOFF PASS, run 043 | FAIL on `routing` (four end-of-line markers on M3) and `record` at 1.1 GHz, run 043; the same at 1.2 GHz (`cclm_sync_1200_respin`, same database) | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk and its reroute of the router's leftover markers; no RTL change |
 
-All three have the same RTL and the same two metal-only changes. Release
-1.2 is an all-layer revision of the base for a tape-out that has not taken
-1.1's base; where wafers carry an earlier base, that release's base and
+Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
+RTL and the same two metal-only changes. Each later release is an
+all-layer revision of the base for a tape-out that has not taken an
+earlier base; where wafers carry an earlier base, that release's base and
 respin stay the pair for the next stepping. Tags are not carried by a
 clone, so the commits above are the reference.
 
@@ -53,126 +58,160 @@ clone, so the commits above are the reference.
   stage, which stopped at the trunk check, and after the fix (06c564e,
   ECO-stage scripts only) the same build redid the ECO onward. An
   uninterrupted clean run of 06c564e has not been made.
+- **2.0**: not released. Run 043 built a14b13b in one uninterrupted `make
+  signoff` from a clean checkout. Both base configurations passed every
+  check but `record` and then `--record` (their rows are in
+  `runs/signoff.csv`); the respin failed the sign-off's routing check on
+  four end-of-line markers that its held routing left next to a net of
+  change (a). A release commit and `--release` wait for a run whose respin
+  passes.
 
 ## Targets and measured figures
 
-Figures are from run 041 (`runs/041-tenth-signoff.rst`), commit 06c564e on
-12 threads, unless a row names another run. Timing is `signoff`'s, on
-extracted parasitics, one corner at a time with 5% OCV. Release 1.1's
-figures (run 035) are given in brackets where they differ.
+Figures are from run 043 (`runs/043-eleventh-signoff.rst`), an
+uninterrupted `make signoff` of commit a14b13b from a clean checkout on 12
+threads, unless a row names another run. Timing is `signoff`'s, on
+extracted parasitics, one corner at a time with 5% OCV; the 1.1 GHz column
+is `cclm_sync` and the 1.2 GHz column `cclm_sync_1200`, on the same
+databases. Release 1.2's figures (run 041, 1.1 GHz only) are in brackets
+where they differ. Figures that rest on the memories' models (power, IR
+drop, memory access and the memory inputs' hold) are estimates, since the
+memories have typical views and no layout.
 
-| target | limit | measured | from |
-| --- | --- | --- | --- |
-| setup, `func`, 909 ps | 0 ps (job: at least +7.4 at SS) | +18.5 ps at SS, +69.8 at TT, +92.4 at FF (1.1: +11.2 at SS) | run 041 |
-| hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +26.2 ps at SS, +14.8 at TT, +5.99 at FF (1.1: +6.5 at FF) | run 041 |
-| setup, `shift`, 10 ns | 0 ps | +4,839.0 ps at SS, +4,903.4 at FF | run 041 |
-| clock slew | 60 ps at TT | 48.9 ps (1.1: 41.2) | run 041 |
-| port skew, `clk` | 45.5 ps (5% of the period) at every corner | 11.4 ps (1.1: 38.7) | run 041 |
-| `clk` spread at SS | job: at most 40.5 ps | 33.3 ps (1.1: 81.0) | run 041, `make clock-skew` |
-| `clk` insertion delay (min, mean, max) | job: mean under 349.4 ps at SS | 231.7, 246.9, 265.0 ps at SS; 138.4, 149.9, 166.8 ps at FF (spread 28.4) | run 041, `make clock-skew` |
-| `hclk` insertion delay (min, mean, max) | | 80.6, 82.1, 84.2 ps at SS; 44.1, 45.6, 47.6 ps at FF | run 041, `make clock-skew` |
-| luma rate, scaled to 8 lanes | 269 cycles a region | 250.72 | bench `workload`, run 041 |
-| chroma rate, scaled to 8 lanes | 269 cycles a region | 256.86 | bench `workload`, run 041 |
-| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | bench `latency`, run 041 |
-| cells, spares included | about 48,000 (estimate) | 58,644 placed (1.1: 60,626) | run 041 |
-| clock cells, hold buffers | | 994 clock cells of 325.5 um2 (269 `clk` tree buffers, 275 clock gates and 424 copies, 10 memory buffers, 16 of `hclk`; 1.1: 2,569 of 582.2 on the same count) and 440 hold buffers of 44.3 um2 (1.1: 559) | run 041, `make hold-buffers` |
-| cell area, memories | | 9,150.0 um2 of cells (1.1: 9,443.8), 5,337.0 um2 of memories | run 041 |
-| utilization | 53% | 51.5% (1.1: 52.5%) | run 041, `scripts/check_floorplan.tcl` |
-| outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (aspect 1.599, core 214.596 x 132.57 um) | run 025 |
-| signal routing | M2 to M7 | M2 to M7, 0 DRC violations, 417.1 mm and 609,325 vias | run 041 |
-| static IR drop | 2% a rail | 1.89% (13.2 mV) | run 041 |
-| power, workload at TT | | 84.1 mW (clock 5.3, memories 68.7, leakage 1.4; 1.1: 84.3 with 5.5 of clock) | run 041 |
-| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 2.18% of 57,768 placed instances, farthest point 16.1 um | run 041, own check |
-| SLVT share | 35% at most | 15.5% of 57,768 logic cells | run 041, own check |
-| line and branch coverage | 90% | 100% of lines and branches | run 041 |
-| mutants caught | 26 of 30, 14 of 20 control | 86.7% and 85.0% | run 041 |
-| make signoff, base to GDS | about four hours for the whole | 1 hour 10 minutes of stage time (detailed routing 35, ECO 11) | run 041 |
-| make signoff, base and respin | about four hours | 2 hours 15 minutes of work in two parts (1 h 9 min to the ECO's stop, 1 h 6 min from the ECO to the end, the respin part 33 minutes of it) | run 041 |
-| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 36 pins; 47 nets | run 041 |
-| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (148,931 instances each) | run 041, respin check and `frozen` |
-| respin: setup and hold | 0 ps | the base's: setup +18.5 ps at SS, hold +5.99 ps at FF in both modes | run 041 |
-| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | run 041 |
+| target | limit | 1.1 GHz (909 ps) | 1.2 GHz (833 ps) | from |
+| --- | --- | --- | --- | --- |
+| setup, `func` | 0 ps | +48.5 ps at SS, +81.2 at TT, +98.2 at FF (1.2: +18.5 at SS) | +11.5 ps at SS, +65.2 at TT, +82.2 at FF | run 043 |
+| hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +26.7 ps at SS, +17.0 at TT, +6.75 at FF (1.2: +5.99 at FF) | the same | run 043 |
+| setup, `shift`, 10 ns | 0 ps | +4,859.5 ps at SS, +4,909.2 at FF | the same | run 043 |
+| same-cycle path `rec_luma_first` to `rec_luma_ready` | 0 ps (162 ps at 909, 146 at 833 between the budgets) | +48.5 ps at SS | +32.5 ps at SS | run 043 |
+| clock slew (flop clock pins) | 60 ps at TT | 47.1 ps (48.9) | the same | run 043 |
+| slowest clock edge by class of pin | 60 ps at TT (`make clock-skew`) | flops 47.1 ps (48.9), clock gates and copies 41.7 (69.1), memory clock pins 32.8 (32.5), spare flops 38.2 (41.1) at TT; 64.0, 51.1, 43.3 and 55.1 at SS | the same | run 043, `make clock-skew` |
+| port skew, `clk` | 5% of the period at every corner (45.5 and 41.65 ps) | 8.3 ps at SS (11.4) | the same | run 043 |
+| `clk` insertion delay (min, mean, max) and spread | | 224.6, 239.6, 257.4 ps at SS, spread 32.8 (231.7, 246.9, 265.0, spread 33.3); 131.3, 143.9, 159.1 ps at FF, spread 27.8 | the same | run 043, `make clock-skew` |
+| `hclk` insertion delay (min, mean, max) | | 82.8, 84.4, 86.1 ps at SS; 45.3, 47.0, 48.4 ps at FF | the same | run 043, `make clock-skew` |
+| luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, run 043 |
+| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, run 043 |
+| dependent 4x4 blocks | | 752 cycles a region | the same | bench `dep4x4`, run 043 |
+| grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +277.4 ps base, +277.0 respin (268.9, 267.4) | +201.4 ps base, +201.0 respin (release 1.2 read at 833: 192.9, 191.4); hold +9.6 ps at FF | run 043, `make grant-loop` |
+| cells, spares included | about 48,000 (estimate) | 59,351 placed (58,644) | the same | run 043 |
+| clock cells, hold buffers | | 1,060 clock cells of 342.8 um2 (341 tree buffers, 275 clock gates and 427 copies, 10 memory buffers, 7 `hclk` loads; 994 of 325.5) and 397 hold buffers of 37.8 um2 (440 of 44.3) | the same | run 043, `make hold-buffers` |
+| cell area, memories | | 9,231.6 um2 of cells (9,150.0), 5,337.0 um2 of memories | the same | run 043 |
+| utilization | 53.0% at most | 51.7% (51.5%) | the same | run 043, `scripts/check_floorplan.tcl` |
+| outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (aspect 1.599, core 214.596 x 132.57 um) | the same | run 025 |
+| signal routing | M2 to M7 | M2 to M7, 0 DRC violations, 420.7 mm and 614,693 vias | the same | run 043 |
+| static IR drop (estimate) | 2% a rail | 1.13% on VDD, 1.03% on VSS (1.89%) | 1.21% on VDD, 1.10% on VSS | run 043 |
+| power on the workload at TT (estimate) | | 84.6 mW: clock 5.7, memories 68.7, leakage 1.4 (84.1) | 89.8 mW: clock 6.2, memories 72.5, leakage 1.4 | run 043 |
+| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 2.15% of 58,475 placed instances, farthest point 15.8 um | the same | run 043, own check |
+| SLVT share | 35% at most | 16.1% of 58,475 logic cells (15.5%) | the same | run 043, own check |
+| line and branch coverage | 90% | 100% of lines and branches | the same | run 043 |
+| mutants caught | bars of the specification | 86.7%, and 85.0% of the control mutants | the same | run 043 |
+| make signoff, four configurations | about four hours | about 3 hours 7 minutes from a clean checkout: flow to GDS 1 h 36 min (detailed routing 48, ECO 18, beside other jobs), base sign-off at both grades 27, own checks and clock measurement 7, respin part about 55 | | run 043 |
+| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 35 pins | | run 043 |
+| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,191 instances each) | | run 043, respin check and `frozen` |
+| respin: setup and hold | 0 ps | setup +48.5 ps at SS, hold +6.75 ps at FF; routing FAIL (four end-of-line markers on M3) | setup +11.5 ps at SS, hold +6.75 ps at FF (the base database's); routing FAIL as at 1.1 GHz | run 043 |
+| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | | run 043 |
 
 ## Status
 
-Both revisions of release 1.2 pass their sign-off on the databases of run
-041, `make signoff` of 06c564e on 12 threads (`runs/041-tenth-signoff.rst`):
+Release 2.0 is not closed. Run 043 is `make signoff` of a14b13b from a
+clean checkout with an empty build folder on 12 threads, in one
+uninterrupted run (`runs/043-eleventh-signoff.rst`); an earlier clean
+start of 70d6bcc was stopped by hand six minutes in, in placement, to take
+in the ECO's reroute of the router's leftover markers.
 
-- `cclm_sync`: in `make signoff` every check passed but `record`, which
-  failed only on the cell area that the job moved (9,150.0 um2, recorded
-  9,443.8); the project's own checks and the clock measurement passed.
-  `signoff run signoff/cclm_sync.toml --record` on the same build:
-  **SIGNOFF PASS** (28 passed), with its rows in `runs/signoff.csv`.
-- `cclm_sync_respin`: in `make signoff` 29 checks passed and `record` failed
-  on the same figure; frozen, equivalence to the patched RTL, routing, DRC,
-  slack, clocks, bench, coverage and mutants passed, the respin check
-  passed (no cell added, removed, resized or moved), the trunk check passed
-  and the XOR below V1 against the new base passed on all 20 layers.
-  `--record` on the same build: **SIGNOFF PASS** (29 passed), with its rows.
-- `--release` on both configurations in a clean checkout of the release
-  commit 99871af on the same build: **SIGNOFF PASS** (`cclm_sync`: 29
-  passed; `cclm_sync_respin`: 30 passed, record compared).
+- `cclm_sync` (1.1 GHz) and `cclm_sync_1200` (1.2 GHz), the base: every
+  check passed but `record`, which failed only on figures that the job
+  moved (setup slack at 909 ps, +48.5 ps against the recorded +18.5) and
+  on the grade's missing rows. `signoff run --record` on the same build:
+  **SIGNOFF PASS** for both (28 passed each), with their rows in
+  `runs/signoff.csv`. Setup at 833 ps is +11.5 ps at SS, hold +6.75 ps at
+  FF in both modes, the static drop 1.21% at the grade's power.
+- `cclm_sync_respin` and `cclm_sync_1200_respin`: **SIGNOFF FAIL** on
+  `routing`, with four markers on M3 at (51.34, 18.79) um between
+  `net9881`, a net that change (a) reconnects, and its held neighbour
+  `u_chroma/u_context/_04807_` (three end-of-line keep-outs and one
+  end-of-line spacing), and on `record`. The respin's own checker listed
+  the four after its last round, but its rounds mend corner spacing only.
+  Everything else passed: frozen, equivalence to the patched RTL, slack
+  (the base's figures), clocks, bench, coverage and mutants; the respin
+  check (no cell added, removed, resized or moved) and the trunk check
+  after the respin passed too, and so did the XOR below V1 against the
+  new base on all 20 layers.
+- `.ci/run` with an empty HOME passed on 995d5e5 (5 passed, 0 failed).
+- The main line's 1.1 GHz sign-off is therefore worse than release 1.2's
+  for the respin, which release 1.2 (99871af) passed; its base is better
+  (setup +48.5 against +18.5 ps, hold +6.75 against +5.99 ps at FF).
 
-The figures of this README come from run 041 (commit 06c564e) unless a row
-names another run. The hand-off of 1.2 (`make handoff`, `make soc-views`)
-was written on run 041's build after the release commit: both folders
-written, `SOC VIEWS PASS` for both revisions at SS and FF, no port group of
-a view more than 1 ps better than the block (run 041's record).
-
+The figures of this README come from run 043 (commit a14b13b) unless a row
+names another run. Main has moved on since a14b13b with fixes that release
+2.0 does not carry: the router's checker after the held routing now
+matches bus-bit nets by their escaped names (654b15e), and a second routing
+round of the ECO's nets was tried and taken out again (db59bae), both
+from run 042.
 
 Closed:
 
-- the specification, the interface, the design review table (R1 to R27) and
-  the integration notes in `doc/`;
-- the two Murphi models of the region protocol (`make model`);
-- the reference model and the full RTL at ``LANES`` = 4, chosen from the placed
-  cell counts (runs 004 and 006), frozen at commit 1aaa81f, changed four
-  times since (d0678aa, fae472b, 8ddb834, 350309b);
+- the 1.2 GHz grade on the same outline, pins, memories and `LANES`:
+  release 1.2 read at 833 ps (run 042: -57.5 ps, 557 endpoints short, by
+  path group), and every group closed in the flow built at 833 ps with no
+  RTL change, so the pipeline, the latency and the respin's patches are
+  those of release 1.2;
+- the region memories' own supply straps, which took the grade's IR drop
+  from 2.016% (run 042, release 1.2's grid, FAIL) to 1.21%;
+- every class of clock pin under 60 ps at TT (128 taps, the gates' inputs
+  from 69.1 to 41.7 ps), judged by `make clock-skew`;
+- hold at FF +6.75 ps, over the 6 ps kept for flat timing at the SoC;
+- the floorplan check fails above 53.0% on the routed design (seen to
+  fail with a lowered ceiling);
+- the specification, the interface, the design review table (R1 to R27)
+  and the integration notes in `doc/` at both grades;
+- the two Murphi models of the region protocol (`make model`), the
+  reference model and the full RTL at `LANES` = 4, frozen at commit
+  1aaa81f and changed four times since (d0678aa, fae472b, 8ddb834,
+  350309b), none of them for the grade;
 - the bench: all runs pass, with 100% line and branch coverage, both mutant
-  bars and the rate and latency goals met, in run 041's sign-off;
-- both revisions of releases 1.0 (run 031) and 1.1 (run 035), and of 1.2
-  as stated above, with the own checks (scan shift through all eight
-  chains, four-state run, floorplan and SLVT, spare cells);
-- the planned `clk` tree: 33.3 ps of spread and 246.9 ps mean insertion
-  at SS on the routed database (1.1: 81.0 and 349.4), the memory clocks on
-  the plan, the chains stitched along its groups, and the trunk at
-  `CLOCK_TRUNK` through routing, the ECO and the respin, with the trunk
-  check passing after both;
-- the ECO routes only its own nets and the nets that the router left
-  closer to the trunk than its rule (run 041: 15 delay cells, 31 nets,
-  0 checker markers on them);
-- release 1.1's 21 router markers were read (run 039): none describes a
-  shape of its final database;
-- the hand-off views carry the block's mean `clk` arrival and its 5% OCV in
-  the inputs' check arcs, and `make soc-views` compares each port group
-  with the block's own slack (run 040; seen to fail on 1.1's views).
+  bars and the rate and latency goals met, at both grades;
+- both revisions of releases 1.0 (run 031), 1.1 (run 035) and 1.2 (run 041)
+  at 1.1 GHz, with the own checks (scan shift through all eight chains,
+  four-state run, floorplan and SLVT, spare cells).
 
 Open:
 
-- hold at FF is +5.99 ps, 0.01 ps under the 6 ps kept for flat timing at
-  the SoC, on a memory input (`u_above_cr_ram1/wd_in[32]`), whose clock
-  comes only a few picoseconds before its launching flop at FF (design
-  review R22);
-- the slowest flop clock edge (48.9 ps at TT) comes from groups of a few
-  flops spread over up to 84 um, which the plan does not cut (R23);
-- 1.2's run was not one uninterrupted clean `make signoff` (see Releases);
-- area recovery by downsizing gave nothing measurable (`repair_timing
-  -recover_power`, run 033) and is not in the flow, and no pass removes
-  hold buffers;
-- the cell count is 22% over the estimate of 48,000 (58,644 in run 041),
+- the respin's routing at both grades (above), and with it release 2.0's
+  release commit and `--release` runs; the hand-off of run 043 was
+  written but `make soc-views` was not run on it;
+- the thinnest path group at 833 ps is still the read of the neighbor
+  stores into the model (+11.5 ps at SS, from `luma_address_q[2]`), whose
+  address fan-out is the first place to win margin in the RTL if a later
+  layout loses it;
+- the ECO leaves a marker of a kind other than corner spacing on its own
+  nets to the sign-off: run 043's ECO left four on `net1947` on M2 (one
+  same-net metal spacing, three end-of-line keep-outs), which the
+  sign-off's routing check did not count, and a second routing round for
+  such markers made run 042's case worse and was taken out (db59bae);
+- release 2.0 carries the checker that missed bus-bit nets (fixed on main
+  in 654b15e, after the built commit);
+- the cell count is 24% over the estimate of 48,000 (59,351 in run 043),
   because the neighbor context, the model unit and the flip-flops (12,653
   against about 7,500 planned) are larger than the plan's estimate; no
-  ``LANES`` setting comes nearer;
+  `LANES` setting comes nearer;
+- the slowest flop clock edge (47.1 ps at TT, 64.0 at SS) still comes from
+  the wide groups of a few flops, which the plan does not cut (R23);
+- the trunk's rule covers M3 to M7, not M2, and no signal-integrity
+  analysis covers the clocks;
+- area recovery by downsizing gave nothing measurable (run 033) and is not
+  in the flow, and no pass removes hold buffers;
 - eight mutants survive (listed in `doc/verification.rst`), each traced to
   logic that legal traffic cannot reach or that only changes timing;
 - no flat timing of the SoC has read the block, and the views' comparison
-  reads setup at SS and hold at FF only (run 040);
-- the `clk` group nets and the `hclk` tree run at default spacing, and no
-  signal-integrity analysis covers the clocks;
+  reads setup at SS and hold at FF only, and is partly self-confirming,
+  since the view writer fits the same database;
 - design review R20: an engine that offers a region's first luma block only
   with its first descriptor keeps 256 cycles a region only where the
   descriptor port has room (case `start_together` of run `review`); the case
   has not run at 8 lanes;
+- run 043's detailed routing and ECO shared the machine with test runs of
+  run 042's ECO, so their durations are longer than a run alone gives;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
