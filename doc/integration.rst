@@ -628,9 +628,9 @@ driver into its routed port net, which is faster than the SoC's driver
 into the pin, and the outputs 33 to 57 ps worse, because the block
 captures them at its reference register's late arrival. The respin gave
 the same table within 0.1 ps, but for ``hwdata[1]``, the worst AHB input
-in hold at +10.3 ps in the views and in the block. Release 2.0's views
-were written on run 043's build, but ``make soc-views`` has not read them
-yet.
+in hold at +10.3 ps in the views and in the block. Release 2.0's views,
+written on run 043's build, passed ``make soc-views`` for both revisions
+at both grades, at SS and FF.
 
 What is not signed off
 ----------------------

@@ -313,11 +313,14 @@ cycles a region, 100% of lines and branches, mutants 86.7% and 85.0% of
 the control mutants; the same as release 1.2, since the RTL did not
 change.
 
-Not done in this run
---------------------
+Hand-off, and what was not done
+-------------------------------
 
 - No release commit and no ``--release`` run, since the respin failed.
-- ``make handoff`` ran on this build after the base's sign-off; ``make
-  soc-views`` was not run on its views.
+- ``make handoff`` wrote both folders on this build (14 files for the
+  base, 34 for the respin, the ``func`` SDC of each grade beside the
+  ``shift`` one), and ``make soc-views`` passed for both revisions at both
+  grades, SS and FF (``SOC VIEWS PASS`` eight times); the per-group table
+  is in the build's ``soc_views/soc_views.rpt`` and was not copied here.
 - The stage durations of detailed routing and the ECO include the load of
   run 042's ECO tests beside them.

@@ -178,8 +178,9 @@ Closed:
 Open:
 
 - the respin's routing at both grades (above), and with it release 2.0's
-  release commit and `--release` runs; the hand-off of run 043 was
-  written but `make soc-views` was not run on it;
+  release commit and `--release` runs (the hand-off of run 043 was written
+  for both revisions, and `make soc-views` passed at both grades, SS and
+  FF, with no port group reading more than 1 ps better than the block);
 - the thinnest path group at 833 ps is still the read of the neighbor
   stores into the model (+11.5 ps at SS, from `luma_address_q[2]`), whose
   address fan-out is the first place to win margin in the RTL if a later
