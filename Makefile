@@ -272,12 +272,10 @@ ci-global-place:
 # Each mode is checked in a session of its own, beside the floorplan check.
 ci-checks: ci-check-func ci-check-shift check-floorplan
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the
-# shift check frees the scan enable again (see flow/ci_checks.tcl).
 ci-check-%:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks_$* \
 	  CHECK_DB=$(CHECK_DB) CHECK_SDC=$(abspath constraints)/$*.sdc CLK_PERIOD_PS=$(GRADE_PERIOD) \
-	  CHECK_FREE="$(if $(filter shift,$*),scan_en)" FLOW_SDC=$(dir $(CHECK_DB))2_floorplan.sdc
+	  FLOW_SDC=$(dir $(CHECK_DB))2_floorplan.sdc
 
 # TEST COMMAND
 # The model's unit tests, the luma-order assertion check, the four-state run,

@@ -6,21 +6,18 @@ if {[info exists ::env(PROJECT_DIR)]} {
 
 # SCAN ENABLE AND TEST MODE
 # The flow leaves both free, so that repair buffers the scan enable, which
-# reaches every scan flop and clock gate, and shift paths get hold repair.
-# Sign-off holds them in each mode by case analysis.
+# reaches every scan flop and clock gate, and its paths and the shift paths
+# get setup and hold repair. Sign-off's func mode holds both at 0, and its
+# shift mode holds only the test mode.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The scan enable has an input delay against each clock. Only the paths to the
-# flops of the same clock are real, because the tester drives it for each
-# domain with that domain's timing, so the crossed pairs are not timed.
+# The scan enable has an input delay against each clock here, and repair
+# takes the paths to the flops of the same clock. Sign-off's shift mode times
+# it against clk alone, where the path to an hclk flop launches on the later
+# clk tree and has more hold than the hclk pair repaired here.
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-
-# The scan enable changes only between shift and capture, and each sign-off
-# mode holds it constant, so it needs no hold repair. Without this the flow
-# pads every scan flop's SE pin.
-set_false_path -hold -from [get_ports scan_en] -to [all_registers]
 
 # Sign-off times the scan enable only in shift, at 10 ns, since func holds it
 # at 0. Its setup paths take the whole periods that fit in 10 ns here (11 of

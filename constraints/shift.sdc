@@ -15,8 +15,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Shift mode holds the scan enable and the test mode high.
-set_case_analysis 1 [get_ports scan_en]
+# The logic does not read the test mode, so it is held high. The scan enable
+# is left free: OpenSTA times no path from a port held by case analysis, and
+# an ICG whose SE is held at 1 passes no clock edge.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -65,15 +66,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to $hclk_re
 set_false_path -hold -from [get_ports hresetn] -to $hclk_reset_pins
 
 # TEST PORTS
-# Chain 0 shifts on hclk and chains 1 to 7 on clk. The scan enable reaches both domains.
+# Chain 0 shifts on hclk and chains 1 to 7 on clk. The scan enable is timed
+# against clk alone, so its paths to the SE pins of hclk flops and to the
+# test enables of hclk gates are clk to hclk paths with setup and hold.
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$clk_outside -max 2500 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$clk_outside -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_output_delay {*}$clk_outside -max 2500 $core_scan_out
 set_output_delay {*}$clk_outside -min 0 $core_scan_out
-set_input_delay {*}$hclk_outside -max 2500 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 2500 [get_ports {scan_in[0]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$hclk_outside -max 2500 [get_ports {scan_out[0]}]

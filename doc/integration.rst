@@ -82,7 +82,8 @@ half of it and the scan ports a quarter, rounded up to the ps. The counts
 are those of the abstract written in run 021 (610 signal pins). Budgets
 count from the mean clock arrival at the block's registers, and inputs are
 taken as driven by a ``BUFx4_ASAP7_75t_R``. In ``shift`` every functional
-port has 2.5 ns each way.
+port has 2.5 ns each way, and ``scan_en`` has 0 to 2.5 ns against ``clk``
+at the pin, to every scan flop and clock gate of both clocks.
 
 Same-cycle port paths
 ~~~~~~~~~~~~~~~~~~~~~

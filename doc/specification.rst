@@ -815,14 +815,22 @@ the flow's 9 ps margin.
 In run 035 chain 0 holds 55 flops and chains 1 to 7 hold 1,818 to 1,824.
 
 The flow runs with one SDC, which leaves ``scan_en`` and ``test_mode`` free
-so that the scan enable is buffered and the shift paths get hold repair. Its
-paths from ``scan_en`` carry a setup multicycle of the whole ``clk``
-periods that fit in the 10 ns that sign-off's ``shift`` mode gives them (12
-at 833 ps, the grade that the flow builds for, and 11 at 909 ps) and of 4
-``hclk`` periods, because the enable changes only between shift and
-capture and ``func`` holds it at 0 by case analysis. Without it, repair
-after global routing chased the clock gates' SE pins at 909 ps (run 011).
-Sign-off times these paths in ``shift`` at 10 ns, with nothing relaxed.
+so that the scan enable is buffered and its paths and the shift paths get
+setup and hold repair. Its paths from ``scan_en`` carry a setup multicycle
+of the whole ``clk`` periods that fit in the 10 ns that sign-off's ``shift``
+mode gives them (12 at 833 ps, the grade that the flow builds for, and 11 at
+909 ps) and of 4 ``hclk`` periods, because the enable changes only between
+shift and capture and ``func`` holds it at 0 by case analysis. Without it,
+repair after global routing chased the clock gates' SE pins at 909 ps (run
+011). Their hold checks stay at the launch edge.
+
+Sign-off's ``shift`` mode holds only ``test_mode`` by case analysis and leaves
+``scan_en`` free, because OpenSTA times no path from a port that case analysis
+holds. The paths from ``scan_en`` to every scan flop's SE pin and to the test
+enable of every clock gate and copy are therefore timed at 10 ns, setup and
+hold, at both corners, with nothing relaxed. The enable's input delay (0 to
+2.5 ns) counts from ``clk``, so its paths to the ``hclk`` flops are ``clk`` to
+``hclk`` paths.
 
 Region protocol model check
 ---------------------------

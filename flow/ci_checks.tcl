@@ -33,14 +33,6 @@ if {[info exists ::env(FLOW_SDC)]} {
   }
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves every gated register unclocked in shift mode. The ports in CHECK_FREE
-# are freed again before check_setup, so that it times both the functional and
-# the shift paths of that mode's clocks and port delays.
-foreach port [get_ports -quiet [expr {[info exists ::env(CHECK_FREE)] ? $::env(CHECK_FREE) : {}}]] {
-  unset_case_analysis $port
-}
-
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
