@@ -289,6 +289,7 @@ class Region:
     ctu128: int
     tile_top: int
     ctu_row: int
+    tile: object = None    # planes of the region's own tile
 
     @property
     def ctu_luma(self):
@@ -324,6 +325,14 @@ class Plane:
         row[x] = value
 
 
+class Tile:
+    def __init__(self):
+        self.luma = Plane("luma")
+        self.cb = Plane("cb")
+        self.cr = Plane("cr")
+        self.order = Plane("chroma decode order")
+
+
 # PORT MODEL
 
 class CclmSync:
@@ -338,11 +347,10 @@ class CclmSync:
         self.luma_out = []
         self.chroma_out = []
 
+    # Chroma can trail luma into the next tile, so each region keeps the planes of its own tile.
     def _new_tile(self):
-        self.luma = Plane("luma")
-        self.cb = Plane("cb")
-        self.cr = Plane("cr")
-        self.order = Plane("chroma decode order")
+        self.tile = Tile()
+        self.luma = self.tile.luma
 
     # LUMA STREAM
 
@@ -394,7 +402,7 @@ class CclmSync:
         if not block.ctu128 and block.quad != 0:
             raise StreamError("quadrant %d in a 64x64 CTU" % block.quad)
         self.regions.append(Region(seq, block.tag, block.col, block.quad, block.ctu128,
-                                   block.tile_top, ctu_row))
+                                   block.tile_top, ctu_row, self.tile))
 
     # CHROMA STREAMS
 
@@ -430,8 +438,9 @@ class CclmSync:
             if desc.last:
                 self.chroma_region += 1
 
-    def _luma(self, x, y):
-        value = self.luma.get(x, y)
+    @staticmethod
+    def _luma(plane, x, y):
+        value = plane.get(x, y)
         if value is None:
             raise LumaMissing((x, y))
         return value
@@ -458,6 +467,7 @@ class CclmSync:
             raise StreamError("avail_t set on the top row of the tile")
 
     def _block(self, desc, region):
+        tile = region.tile
         x0, y0 = region.chroma_origin
         x_c = x0 + 4 * desc.x
         y_c = y0 + 4 * desc.y
@@ -479,7 +489,7 @@ class CclmSync:
                 x = x_c + 2 * qx + (index & 1)
                 y = y_c + 2 * qy + (index >> 1)
                 if cclm:
-                    luma = ds(self._luma, x, y)
+                    luma = ds(lambda lx, ly: self._luma(tile.luma, lx, ly), x, y)
                     cb_out.append(lane(luma, params_cb, beat.cb[index])[1])
                     cr_out.append(lane(luma, params_cr, beat.cr[index])[1])
                 else:
@@ -495,11 +505,11 @@ class CclmSync:
             for index in range(4):
                 x = x_c + 2 * qx + (index & 1)
                 y = y_c + 2 * qy + (index >> 1)
-                if self.order.get(x, y) is not None:
+                if tile.order.get(x, y) is not None:
                     raise StreamError("chroma sample (%d, %d) decoded twice" % (x, y))
-                self.cb.put(x, y, cb_out[index])
-                self.cr.put(x, y, cr_out[index])
-                self.order.put(x, y, self.block_seq)
+                tile.cb.put(x, y, cb_out[index])
+                tile.cr.put(x, y, cr_out[index])
+                tile.order.put(x, y, self.block_seq)
             out.append(OutputBeat(desc.tag, 2 * desc.x + qx, 2 * desc.y + qy,
                                   int(number == 0), int(number == len(results) - 1), cb_out, cr_out))
         return out
@@ -507,14 +517,16 @@ class CclmSync:
     def selected_samples(self, desc, region, x_c, y_c):
         pos_top, pos_left = select_positions(desc.mode, desc.width, desc.height, desc.avail_t,
                                              desc.avail_l, 4 * desc.avail_tr, 4 * desc.avail_bl)
+        tile = region.tile
+        plane = lambda lx, ly: self._luma(tile.luma, lx, ly)
         ctu_top = y_c % (region.ctu_luma // 2) == 0
         samples = []
         for side, x, y in neighbor_points(x_c, y_c, pos_top, pos_left):
             if side == "above" and ctu_top:
-                luma = ds1(self._luma, x, 2 * y_c - 1)
+                luma = ds1(plane, x, 2 * y_c - 1)
             else:
-                luma = ds(self._luma, x, y)
-            samples.append((luma, self._chroma(self.cb, x, y), self._chroma(self.cr, x, y)))
+                luma = ds(plane, x, y)
+            samples.append((luma, self._chroma(tile.cb, x, y), self._chroma(tile.cr, x, y)))
         return samples
 
     def block_model(self, desc, region, x_c, y_c):

@@ -12,7 +12,7 @@ import cclm_ref as ref
 from cclm_ref import MODE_OTHER, MODE_LM, MODE_LM_L, MODE_LM_T
 
 MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single",
-         "availability", "trailing", "above_macros")
+         "availability", "trailing", "above_macros", "ctu_change")
 CCLM_MODES = (MODE_LM, MODE_LM_L, MODE_LM_T)
 SIZES = (4, 8, 16, 32)
 
@@ -277,6 +277,23 @@ TRAILING_LAYOUTS = (
 ABOVE_MACROS_LAYOUT = (
     (0, 0, 8, 8, MODE_LM_T), (0, 8, 8, 8, MODE_OTHER), (8, 0, 8, 16, MODE_OTHER), (16, 0, 16, 16, MODE_OTHER),
     (0, 16, 32, 8, MODE_OTHER), (0, 24, 32, 4, MODE_OTHER), (0, 28, 32, 4, MODE_OTHER),
+)
+
+
+# Tiles of 64x64 and of 128x128 CTUs in turn, as (CTU size, width, CTU rows).
+# Whatever the column-store rotation at the start, a change of CTU size meets
+# every value of it in both directions, and every tile of 64x64 CTUs ends in a
+# region whose left edge reads a column store.
+CTU_CHANGE_TILES = (
+    (64, 128, 1), (128, 128, 1), (64, 192, 1), (128, 128, 1),
+    (64, 128, 2), (128, 256, 1), (64, 128, 2), (128, 128, 1),
+)
+
+# CCLM blocks down the left edge of every region read the right DS column of
+# the region to their left.
+CTU_CHANGE_LAYOUT = (
+    (0, 0, 8, 8, MODE_LM), (0, 8, 8, 8, MODE_LM_L), (0, 16, 8, 8, MODE_LM), (0, 24, 8, 8, MODE_LM_L),
+    (8, 0, 8, 32, MODE_OTHER), (16, 0, 16, 32, MODE_OTHER),
 )
 
 
@@ -620,6 +637,68 @@ def build_case(args):
     return regions, blocks, luma_blocks, descriptors
 
 
+# A stream of several tiles, each with its own planes and decoding order.
+def build_ctu_change_case(args):
+    rng = random.Random(args.seed)
+    regions = []
+    blocks = []
+    luma_blocks = {}
+    descriptors = {}
+    beat = 0
+    for ctu, tile_width, rows in CTU_CHANGE_TILES:
+        tile_regions = make_regions(ctu, tile_width, rows)
+        for region in tile_regions:
+            region["seq"] += len(regions)
+            region["tag"] = region["seq"] % 4
+        regions.extend(tile_regions)
+        tile_height = rows * ctu
+        luma = [[0] * tile_width for _ in range(tile_height)]
+        for region in tile_regions:
+            fill_region_luma(rng, luma, region, args.mix, 0)
+
+        tile_blocks = []
+        for region in tile_regions:
+            for x, y, w, h, mode in CTU_CHANGE_LAYOUT:
+                block = {"x": x, "y": y, "w": w, "h": h, "mode": mode, "region": region,
+                         "cx": region["lx"] // 2 + x, "cy": region["ly"] // 2 + y, "index": len(blocks)}
+                blocks.append(block)
+                tile_blocks.append(block)
+            blocks[-1]["last"] = 1
+
+        order = OrderMap(tile_width // 2, tile_height // 2)
+        for block in tile_blocks:
+            order.mark(block["cx"], block["cy"], block["w"], block["h"], block["index"])
+            block["beat"] = beat
+            beat += (block["w"] // 2) * (block["h"] // 2)
+        for block in tile_blocks:
+            block["avail_t"], block["avail_l"], block["avail_tr"], block["avail_bl"] = availability(order, block)
+            mode = block["mode"]
+            block["dependent"] = mode != MODE_OTHER and dependent(order, blocks, block, mode)
+            block["previous_holds"] = (mode != MODE_OTHER
+                                       and block["index"] - 1 in neighbor_holders(order, block, mode))
+
+        def ds_at(x, y, luma=luma):
+            return ref.ds(lambda lx, ly: luma[ly][lx], x, y)
+
+        for block in tile_blocks:
+            block["beats"] = chroma_beats(rng, block, ds_at)
+            descriptors[block["index"]] = ref.Descriptor(
+                block["region"]["tag"], block["x"] // 4, block["y"] // 4,
+                SIZES.index(block["w"]), SIZES.index(block["h"]), block["mode"],
+                block["avail_t"], block["avail_l"], block["avail_tr"], block["avail_bl"],
+                block.get("last", 0))
+
+        for region in tile_regions:
+            stream = []
+            for number, (bx, by) in enumerate(luma_order(rng, args.luma_order)):
+                samples = tuple(luma[region["ly"] + 4 * by + j][region["lx"] + 4 * bx + i]
+                                for j in range(4) for i in range(4))
+                stream.append(ref.LumaBlock(region["tag"], int(number == 0), bx, by, region["col"],
+                                            region["quad"], int(ctu == 128), region["tile_top"], samples))
+            luma_blocks[region["seq"]] = stream
+    return regions, blocks, luma_blocks, descriptors
+
+
 # OUTPUT
 
 def write_case(args, command, regions, blocks, luma_blocks, descriptors):
@@ -689,7 +768,7 @@ def print_histogram(args, regions, blocks):
 
 def parse_args(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ctu", type=int, choices=(64, 128), default=128)
+    parser.add_argument("--ctu", type=int, choices=(64, 128), default=128, help="the ctu_change mix sets its own tiles")
     parser.add_argument("--tile-width", type=int, default=256)
     parser.add_argument("--rows", type=int, default=2)
     parser.add_argument("--regions", type=int, default=0, help="keep only the first N regions")
@@ -710,7 +789,8 @@ def parse_args(argv):
 def main(argv):
     args = parse_args(argv)
     command = "python3 model/gen_cases.py " + " ".join(shlex.quote(a) for a in argv)
-    regions, blocks, luma_blocks, descriptors = build_case(args)
+    build = build_ctu_change_case if args.mix == "ctu_change" else build_case
+    regions, blocks, luma_blocks, descriptors = build(args)
     write_case(args, command, regions, blocks, luma_blocks, descriptors)
     print_histogram(args, regions, blocks)
 

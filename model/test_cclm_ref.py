@@ -287,5 +287,23 @@ class AboveMacros(unittest.TestCase):
             self.assertEqual([(x >> 2) & 1 for x in top], [0, 1, 0, 1])
 
 
+
+class TileChange(unittest.TestCase):
+
+    def test_own_tile_planes(self):
+        # chroma of the first tile gives the same output whether or not the next tile's luma came first
+        path = os.path.join(CASES, "ctu_change.stim")
+        with open(path) as stim:
+            luma, descriptors, beats = ref.parse_stim(stim.readlines())
+        second = next(i for i, b in enumerate(luma) if i and b.first and b.tile_top and b.col == 0 and b.quad == 0)
+        regions = sum(b.first for b in luma[:second])
+        count = [i for i, d in enumerate(descriptors) if d.last][regions - 1] + 1
+        beat_count = sum(d.beats for d in descriptors[:count])
+        _, alone = ref.run_streams(luma[:second], descriptors[:count], beats[:beat_count])
+        _, together = ref.run_streams(luma, descriptors, beats)
+        self.assertNotEqual(luma[0].ctu128, luma[second].ctu128)
+        self.assertEqual(together[:len(alone)], alone)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1441,6 +1441,41 @@ module cclm_sync_tb;
     stim.load_case("narrow64");
     stim.load_case("narrow128");
     wait_idle("narrow tiles with east backpressure");
+    set_backpressure(0, 100, 100);
+    case_ctu_size_change();
+  endtask
+
+  // Tiles of 64x64 and 128x128 CTUs follow each other without a core reset. At each change of CTU
+  // size the descriptors of the old tile's last region are held until the new tile's first region
+  // has all its luma in, so that region writes its right DS column while CCLM blocks down the
+  // left edge of the last region are still to be predicted from the column store.
+  task automatic case_ctu_size_change();
+    int luma_first, first_region, regions;
+    bit ctu128 [int];
+
+    at_negedge();
+    luma_first = stim.luma_list.size();
+    first_region = stim.regions_loaded;
+    stim.load_case("ctu_change");
+    regions = stim.load_regions;
+    for (int index = luma_first; index < stim.luma_list.size(); index++) begin
+      if (stim.luma_list[index].beat.first) begin
+        ctu128[stim.luma_list[index].region] = stim.luma_list[index].beat.ctu128;
+      end
+    end
+
+    for (int region = first_region; region + 1 < first_region + regions; region++) begin
+      if (ctu128[region] == ctu128[region + 1]) begin
+        continue;
+      end
+      desc_hold = region;
+      while (luma_next < stim.luma_list.size() && stim.luma_list[luma_next].region <= region + 1) begin
+        @(posedge clk);
+      end
+      at_negedge();
+      desc_hold = NEVER;
+    end
+    wait_idle("CTU size changes between tiles");
   endtask
 
   // Rates run from the end of region 1 to the end of the last region, so the start-up is left out.
