@@ -105,6 +105,12 @@ West luma (``rec_luma``)
      - 1
      - the CTU row is the first of its tile
 
+The region header comes with the first luma block of every region. The CTU
+size (``rec_luma_ctu128``) is the same for every region of a tile and may
+change at the first region of any tile, without a core reset, while regions
+of the previous tile are still in flight. Every 128x128 CTU sends its four
+regions in z-order.
+
 West chroma descriptors (``rec_cdesc``)
 ---------------------------------------
 

@@ -201,16 +201,28 @@ Luma neighbor values are downsampled samples. The model reads them from:
 The in-CTU row store and the column stores are written as the region is
 downsampled. The bottom ``DS`` row of a TL or TR region goes into the in-CTU
 row store, and the right ``DS`` column of every region into a column store.
-With 128x128 CTUs, TL and BL write store 0, and TR and BR write store 1 in
-CTUs of even column and store 2 in CTUs of odd column. TL and BL read the
-store that the previous CTU's TR and BR wrote, TR and BR read store 0. With 64x64 CTUs, region c
-writes store c mod 3 and reads store (c-1) mod 3, where c counts slot
-allocations since the core reset. A count by column would break at the end of
-a CTU row, where the first region of the next row would overwrite the store
-that the previous row's last region still reads. Slot allocation order makes
-these writes safe: a region's luma starts only after the region two places
-earlier has been freed, and that is the last reader of the entries it
-overwrites.
+
+The column store of a region is chosen at its slot allocation from a rotation
+``n`` (0 to 2), which steps at every region of a 64x64 CTU and at every TL
+and TR. Such a region writes store ``n``. BL writes store ``n+1`` and BR
+store ``n+2`` (modulo 3), which are the stores of their CTU's TL and TR.
+Every region reads the store before the one it writes, which is the store of
+its left neighbor. The rotation runs on from the core reset across CTU rows,
+tiles and changes of ``rec_luma_ctu128``, and the choice never depends on the
+region column or the CTU size.
+
+This keeps every write clear of a pending read across any change of CTU size:
+
+* A region's luma starts only after the region two places earlier has been
+  freed, so only the region just before it can still read a column store.
+* That region reads another store than the new region writes, except where
+  BL follows TR. These two use one store on different rows (0 to 31 and 32 to
+  63 by row in the CTU).
+* A region follows its left neighbor directly, except TL and BL. Between the
+  left neighbor and TL only BL and BR of the CTU to the left write, and
+  between the left neighbor and BL only TL and TR of its own CTU. Both pairs
+  write the other rows.
+* The first region of a tile has ``avail_l`` = 0 and reads no column store.
 
 Each slot keeps the ``DS1`` row of a BL, BR or 64x64-CTU region in flops
 (32 x 10 bits). When the slot is freed, the row is copied into the luma

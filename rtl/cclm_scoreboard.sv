@@ -79,7 +79,7 @@ module cclm_scoreboard
   region_hdr_t [SLOTS-1:0] slot_hdr;
   logic [SLOTS-1:0][1:0]   slot_wr_sel;
   logic [SLOTS-1:0][1:0]   slot_rd_sel;
-  logic [1:0]              rotation;               // column store of the next 64x64 CTU
+  logic [1:0]              rotation;               // column store of the next column of regions
   logic                    oldest;                 // slot of the oldest region in flight
   logic [SLOTS-1:0]        free_pending;
   logic [SLOTS-1:0]        luma_complete;
@@ -99,19 +99,28 @@ module cclm_scoreboard
 
   assign alloc_slot_next = alloc_slot ^ alloc;
 
-  // 128x128 CTUs: TL and BL write store 0, TR and BR alternate between 1 and 2 by CTU column.
+  // COLUMN STORE CHOICE
+  // A region writes the store after the one that its left neighbor wrote. The rotation steps at
+  // every 64x64 CTU, TL and TR, and BL and BR take the stores of TL and TR again. The choice does
+  // not look at the CTU column or size, so a change of CTU size between tiles keeps it safe.
+  logic       new_bottom_half;                     // BL or BR of a 128x128 CTU
+  logic [1:0] rotation_next;
+  logic [1:0] rotation_previous;
+
+  assign new_bottom_half = alloc_hdr.ctu128 && alloc_hdr.quad[1];
+  assign rotation_next = rotation == 2'd2 ? 2'd0 : rotation + 2'd1;
+  assign rotation_previous = rotation == 2'd0 ? 2'd2 : rotation - 2'd1;
+
   always_comb begin
-    if (alloc_hdr.ctu128) begin
-      if (alloc_hdr.quad[0]) begin
-        new_wr_sel = alloc_hdr.col[1] ? 2'd2 : 2'd1;
-        new_rd_sel = 2'd0;
-      end else begin
-        new_wr_sel = 2'd0;
-        new_rd_sel = alloc_hdr.col[1] ? 2'd1 : 2'd2;
-      end
-    end else begin
+    if (!new_bottom_half) begin
       new_wr_sel = rotation;
-      new_rd_sel = rotation == 2'd0 ? 2'd2 : rotation - 2'd1;
+      new_rd_sel = rotation_previous;
+    end else if (!alloc_hdr.quad[0]) begin
+      new_wr_sel = rotation_next;
+      new_rd_sel = rotation;
+    end else begin
+      new_wr_sel = rotation_previous;
+      new_rd_sel = rotation_next;
     end
   end
 
@@ -143,8 +152,8 @@ module cclm_scoreboard
       end
       alloc_slot <= alloc_slot_next;
       slot_avail <= !slot_valid_next[alloc_slot_next];
-      if (alloc && !alloc_hdr.ctu128) begin
-        rotation <= rotation == 2'd2 ? 2'd0 : rotation + 2'd1;
+      if (alloc && !new_bottom_half) begin
+        rotation <= rotation_next;
       end
       slot_reads_done <= (slot_reads_done | reads_hit) & ~slot_free;
       if (|slot_free) begin
