@@ -75,8 +75,8 @@ clock plan, 128 taps instead of 64, is given in R23 and R26.
      - high
      - A slot keeps the ``DS1`` bottom row of BL, BR and 64x64-CTU regions and
        copies it to the above-row memories at free. TL and TR write the
-       in-CTU row store. Three column stores rotate (64x64: c mod 3). CTUs of
-       32x32 are not supported.
+       in-CTU row store. Three column stores rotate by column of regions.
+       CTUs of 32x32 are not supported.
      - bench runs ``ctu64`` and ``edges`` (two CTU rows), region-protocol models
    * - R5
      - An 8x8 luma unit at (8,0) sends (12,0) before (8,0). Block (12,0) needs

@@ -54,7 +54,11 @@ Runs
        both outputs, a phase with only ``rec_cdata`` slowed
    * - ``ctu64``
      - 64x64 CTUs, and tiles one and two CTUs wide with and without east
-       backpressure (design review R10)
+       backpressure (design review R10); (case ``ctu_change``) tiles of 64x64
+       and 128x128 CTUs in turn without a core reset, with the last region's
+       descriptors held at each change of CTU size until the next tile's first
+       region has all its luma in, so that region writes its right column
+       while the left-edge CCLM blocks of the last region are still to come
    * - ``edges``
      - a 4096-wide tile over two CTU rows (128 regions), and the regions-freed
        counter past 255
@@ -119,7 +123,12 @@ one before the descriptor ready changes (specification, RTL freeze): on one
 descriptor stream that a source holds until it is taken, descriptors enter
 the queue in the same cycles, and everything behind the port register,
 ``held_unstarted`` and every output but the ready agree. It runs outside CI
-and takes about a minute.
+and takes about a minute. The column-store choice at slot allocation changed
+after commit ``a9df5dc``, and the two copies then differ in ``slot_info``
+from the first allocation, so the proof is run on the scoreboard of that
+commit (``git show a9df5dc:rtl/cclm_scoreboard.sv`` as the second argument).
+The change touches no register of the descriptor port, queue or grant, and
+the bench run ``ctu64`` covers it.
 
 Upstream engines
 ----------------
