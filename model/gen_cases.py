@@ -12,7 +12,7 @@ import cclm_ref as ref
 from cclm_ref import MODE_OTHER, MODE_LM, MODE_LM_L, MODE_LM_T
 
 MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single",
-         "availability", "trailing", "above_macros")
+         "availability", "trailing", "above_macros", "above_merge")
 CCLM_MODES = (MODE_LM, MODE_LM_L, MODE_LM_T)
 SIZES = (4, 8, 16, 32)
 
@@ -280,6 +280,18 @@ ABOVE_MACROS_LAYOUT = (
 )
 
 
+# Region 0 ends with a 32x8 strip at the CTU bottom, and region 1, the CTU
+# below, opens with 4x4 LM and LM_T blocks along its top row. The LM_T block
+# at (4,0) selects x = 5, 7, 9 and 11 of the row above, so its first read
+# meets the strip's bottom row on its way into the Cb and Cr above-row
+# memories, where the even quad of a word waits for the odd one.
+ABOVE_MERGE_LAYOUTS = (
+    ((0, 0, 32, 8, MODE_OTHER), (0, 8, 32, 16, MODE_LM), (0, 24, 32, 8, MODE_OTHER)),
+    tuple((x, 0, 4, 4, MODE_LM if x % 8 == 0 else MODE_LM_T) for x in range(0, 32, 4))
+    + ((0, 4, 32, 4, MODE_OTHER), (0, 8, 32, 8, MODE_OTHER), (0, 16, 32, 16, MODE_OTHER)),
+)
+
+
 def transpose_layout(layout):
     modes = {MODE_LM_T: MODE_LM_L, MODE_OTHER: MODE_OTHER}
     return tuple((y, x, h, w, modes[mode]) for x, y, w, h, mode in layout)
@@ -524,6 +536,8 @@ def build_case(args):
             layout = MASK_LAYOUTS[region["seq"] % len(MASK_LAYOUTS)]
         elif args.mix == "above_macros":
             layout = ABOVE_MACROS_LAYOUT
+        elif args.mix == "above_merge":
+            layout = ABOVE_MERGE_LAYOUTS[region["seq"] % len(ABOVE_MERGE_LAYOUTS)]
         else:
             layout = None
         if layout:

@@ -1641,6 +1641,7 @@ module cclm_sync_tb;
     case_desc_after_ready();
     case_start_together();
     case_luma_behind_descriptor();
+    case_above_merge();
   endtask
 
   // Two 8x4 LM_T blocks with the same position and size but for their above-right count, and a
@@ -1757,6 +1758,14 @@ module cclm_sync_tb;
     end
     luma_limit = NEVER;
     wait_idle("LM_T reads of one above-row memory while the other is written");
+  endtask
+
+  // Region 1 opens with 4x4 LM and LM_T blocks along its CTU top, and region 0, the CTU above,
+  // ends with a 32x8 strip. When the slot above is freed at reads_done, the above reads of these
+  // blocks meet the strip's bottom row on its way into the Cb and Cr above-row memories.
+  task automatic case_above_merge();
+    stim.load_case("above_merge");
+    wait_idle("CTU-top CCLM blocks behind the bottom row of the CTU above");
   endtask
 
   // The descriptor engine raises valid only in the cycle after it has seen ready with valid low, and
