@@ -413,11 +413,11 @@ module cclm_context
 
   // CHROMA ABOVE-ROW WRITE COMBINING
   // The macros are written one cycle after the merge point, from a register,
-  // to keep the lane outputs off the macro inputs. A read in that window
-  // returns the old word, and the model has already taken the merged value.
-  // A word holds four samples, two quads, and the macro has no write mask, so
-  // the even quad's bottom pair waits for the odd quad of the next beat.
+  // to keep the lane outputs off the macro inputs. A word holds four samples,
+  // two quads, and the macro has no write mask, so the even quad's bottom
+  // pair waits for the odd quad of the next beat.
   logic       above_valid;
+  logic       above_even_pending;              // even quad of word {above_col, above_qx[3:1]} not yet written
   logic [5:0] above_col;
   logic [3:0] above_qx;
   cpair_t     above_pair;
@@ -426,8 +426,12 @@ module cclm_context
   always_ff @(posedge clk) begin
     if (rst) begin
       above_valid <= 1'b0;
+      above_even_pending <= 1'b0;
     end else begin
       above_valid <= merge_valid && merge_bottom && merge_ctu_bottom;
+      if (merge_valid && merge_bottom && merge_ctu_bottom) begin
+        above_even_pending <= !merge_qx[0];
+      end
     end
   end
 
@@ -449,6 +453,7 @@ module cclm_context
   logic   chroma_above_write;
   logic   chroma_above_macro;
   logic   chroma_above_busy;
+  logic   chroma_above_hold;
   logic   chroma_above_read;
   logic [1:0]  chroma_above_ce;
   logic [7:0]  chroma_above_addr [2];
@@ -474,6 +479,12 @@ module cclm_context
   assign cr_above_wdata = {24'd0, above_pair[4*BITDEPTH-1:2*BITDEPTH], combine[4*BITDEPTH-1:2*BITDEPTH]};
   assign chroma_above_busy = chroma_above_write && chroma_above_macro == chroma_address[2];
   assign chroma_above_read = model_read && model_read_ready && chroma_source == CHROMA_ABOVE;
+  assign chroma_above_read = model_read && model_read_ready && chroma_source == CHROMA_ABOVE;
+
+  // A model read of a word whose even quad is pending waits until the word is
+  // written. The model snoops only merges after its read stage is loaded, so
+  // an even quad merged earlier would be lost from the old word it reads.
+  assign chroma_above_hold = above_even_pending && chroma_address[10:2] == {above_col, above_qx[3:1]};
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
@@ -536,7 +547,7 @@ module cclm_context
     endcase
   end
 
-  assign chroma_busy = chroma_source == CHROMA_ABOVE && chroma_above_busy;
+  assign chroma_busy = chroma_source == CHROMA_ABOVE && (chroma_above_busy || chroma_above_hold);
   assign model_read_ready = !luma_busy && !chroma_busy;
 
   // MODEL READ DATA
