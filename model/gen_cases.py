@@ -12,7 +12,7 @@ import cclm_ref as ref
 from cclm_ref import MODE_OTHER, MODE_LM, MODE_LM_L, MODE_LM_T
 
 MIXES = ("workload", "dep4x4", "latency", "review", "random", "flat", "lm_only", "mask", "writers", "single",
-         "availability", "trailing", "above_macros", "above_merge")
+         "availability", "trailing", "above_macros", "above_merge", "above_copy")
 CCLM_MODES = (MODE_LM, MODE_LM_L, MODE_LM_T)
 SIZES = (4, 8, 16, 32)
 
@@ -292,6 +292,18 @@ ABOVE_MERGE_LAYOUTS = (
 )
 
 
+# Every region of a tile one 64x64 CTU wide opens with LM_T and LM blocks on
+# its CTU top, and ends with a 32x8 strip. The top blocks select x = 1, 3, 5,
+# 7, 8, 11, 13, 14, 16, 19, 21, 22, 23, 25, 27, 29 and 31 of the row above,
+# which the bottom-row copy of the region above writes into the luma
+# above-row memories.
+ABOVE_COPY_LAYOUT = (
+    (0, 0, 4, 4, MODE_LM_T), (4, 0, 8, 4, MODE_LM_T), (12, 0, 8, 4, MODE_LM_T), (20, 0, 4, 4, MODE_LM),
+    (24, 0, 8, 4, MODE_LM_T), (0, 4, 32, 4, MODE_OTHER), (0, 8, 32, 8, MODE_OTHER), (0, 16, 32, 8, MODE_OTHER),
+    (0, 24, 32, 8, MODE_OTHER),
+)
+
+
 def transpose_layout(layout):
     modes = {MODE_LM_T: MODE_LM_L, MODE_OTHER: MODE_OTHER}
     return tuple((y, x, h, w, modes[mode]) for x, y, w, h, mode in layout)
@@ -536,6 +548,8 @@ def build_case(args):
             layout = MASK_LAYOUTS[region["seq"] % len(MASK_LAYOUTS)]
         elif args.mix == "above_macros":
             layout = ABOVE_MACROS_LAYOUT
+        elif args.mix == "above_copy":
+            layout = ABOVE_COPY_LAYOUT
         elif args.mix == "above_merge":
             layout = ABOVE_MERGE_LAYOUTS[region["seq"] % len(ABOVE_MERGE_LAYOUTS)]
         else:

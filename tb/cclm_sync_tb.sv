@@ -1642,6 +1642,7 @@ module cclm_sync_tb;
     case_start_together();
     case_luma_behind_descriptor();
     case_above_merge();
+    case_above_copy();
   endtask
 
   // Two 8x4 LM_T blocks with the same position and size but for their above-right count, and a
@@ -1766,6 +1767,13 @@ module cclm_sync_tb;
   task automatic case_above_merge();
     stim.load_case("above_merge");
     wait_idle("CTU-top CCLM blocks behind the bottom row of the CTU above");
+  endtask
+
+  // Six CTU rows of a tile one 64x64 CTU wide, each opening with CTU-top LM_T and LM blocks whose
+  // selected luma samples come from the bottom-row copy of the region above, in both slots.
+  task automatic case_above_copy();
+    stim.load_case("above_copy");
+    wait_idle("CTU-top CCLM blocks over the bottom-row copy of either slot");
   endtask
 
   // The descriptor engine raises valid only in the cycle after it has seen ready with valid low, and
