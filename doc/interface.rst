@@ -330,6 +330,8 @@ Requests that meet
      - completes without waiting; a read of ``STATUS`` or ``EVENTS`` returns 0x20 (the ``core_reset`` bit of ``STATUS``); a ``CONFIG`` write updates the ``hclk`` copy, which reaches the core after its reset
    * - a read and a write of one Cb or Cr above-row word in one cycle
      - the write from the merge point takes the cycle; the model's read is issued in the next cycle and returns the new data
+   * - a model read of a Cb or Cr above-row word while a write to it is pending, from the cycle after the word's even quad passes the merge point up to the word's write
+     - the read waits until the word has been written and is issued in the next cycle, so it returns the new word
    * - a model read and a bottom-row copy write of one luma above-row word in one cycle
      - the read goes first and returns the old data, unless the region being copied is older than the reader and holds the word's columns, in which case the read waits until the copy has written the word
    * - luma completing a grain in the cycle its chroma block is checked

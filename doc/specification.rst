@@ -247,6 +247,18 @@ the one directly above (or left of) any later block, so the stores need no
 tags. Blocks on the top row of a CTU read their above neighbors from the
 above-row memories, others from the row store.
 
+From the cycle after a block enters the model's read stage until its
+chroma terms start, the model takes every quad that passes the merge point
+onto one of the block's selected positions, in place of the value that it
+read. A word of the Cb and Cr above-row
+memories holds two quads and the macros have no write mask, so the even
+quad of a word waits in a register for the odd quad, and the word is written
+in the cycle after the odd quad passes the merge point. A model read of a
+word whose even quad is waiting is held until the word has been written,
+because that quad may have passed the merge point before the model could
+take it. In the base revision the luma above-row hazard keeps CTU-top reads
+out of that window, and with respin change (a) they can fall in it.
+
 CCLM derivation
 ---------------
 

@@ -77,7 +77,13 @@ Runs
        of the region to their left, so that their reads of one memory meet
        its writes of the other; (R17 and R20, cases ``desc_after_ready``,
        ``start_together`` and ``luma_behind_descriptor``) upstream engines
-       that tie the west ports, described below
+       that tie the west ports, described below; (case ``above_merge``)
+       4x4 LM and LM_T blocks along the top of the second CTU row of a tile
+       one 64x64 CTU wide, after a 32x8 strip that ends the CTU above, so that
+       with respin change (a) their above reads meet the strip's bottom row
+       while an even quad waits for its word's write; (case ``above_copy``)
+       six CTU rows of such a tile whose CTU-top LM_T and LM blocks select
+       17 of the 32 luma samples of the row above, in regions of both slots
    * - ``resets``
      - ``rst_n`` and ``hresetn`` each alone in mid-traffic, a transfer offered in
        the reset cycle, an access in the first cycle after each reset
@@ -263,6 +269,18 @@ issued an above-row read in such a cycle. In the new case four of the sixteen
 LM_T blocks that read those memories do, and the run ``review`` fails on a
 copy of the design with that mutation made by hand, at the first of them.
 
+The hold of a Cb or Cr above-row read while the even quad of its word is
+pending changed the draw. On commit ``093d199`` the same step gave 100% of
+1,207 lines and 531 branches, 26 of 30 mutants over all modules and 17 of
+20 in control. The grain counter bit of slot 0 is no longer drawn. In its
+place a bit of slot 1's bottom-row flops stuck at 1 survives
+(``bottom_row[162]`` in the copy's word select). In the netlist that bit is
+bit 2 of pair 7, on the select that serves the even pair of a copy word,
+which never picks pair 7, so the mutant changes no output. Case
+``above_copy`` was written for it and checks the copy words of both slots.
+Run ``review`` fails at that case on a copy of the design with bit 2 of
+slot 1's pair 8 stuck at 1 on both pair selects.
+
 Respin
 ------
 
@@ -360,6 +378,14 @@ review R18 and R19, ``make respin-bench`` passed 12 of 12 runs. On commit
 (line numbers only), it passed design and bench (16 of 16 items), and the
 three cases gave the base's results in run ``review``. Coverage and
 mutants were not run again on the respin copy.
+
+No stimulus reaches the hold of a Cb or Cr above-row read behind a pending
+even quad in the base, because the luma above-row hazard keeps every
+CTU-top read of the model out of that window. Case ``above_merge`` checks
+the hold on the patched copy alone, where run ``review`` fails at that case
+without it (the 4x4 LM_T block at (4,0) of the second region reads x = 5
+of the old word). A mutant of the hold drawn on the base would therefore
+survive.
 
 Respin sign-off
 ---------------
