@@ -205,7 +205,8 @@ bits, ``EVENTS`` and the regions-freed count are cleared, and the reset does
 not count as a free. Descriptors accepted before the reset are dropped.
 Afterwards upstream must drop every region that it has in flight and start
 again with the first luma block of a region at the start of a tile, because
-the neighbor state from before the reset is lost. A region that upstream
+the neighbor state from before the reset is lost. The first region after a
+core reset may carry any tag. A region that upstream
 continues without a first luma block never starts. Its first descriptor is
 accepted and waits in the port register until a first luma block with its
 tag is offered, the ready stays low meanwhile, ``held_unstarted`` is 1 in
@@ -232,7 +233,9 @@ East luma (``dbf_luma``)
 The accepted luma blocks in arrival order, with every ``rec_luma`` field
 unchanged (``dbf_luma_data``, ``_x``, ``_y``, ``_first``, ``_tag``, ``_col``,
 ``_quad``, ``_ctu128``, ``_tile_top``), handshake ``dbf_luma_valid`` and
-``dbf_luma_ready``.
+``dbf_luma_ready``. ``dbf_luma_ready`` must not wait on ``dbf_chroma``,
+because a CCLM block can need a luma block that a stalled east side keeps in
+the intake's port register.
 
 East chroma (``dbf_chroma``)
 ----------------------------
@@ -272,7 +275,8 @@ The subordinate decodes ``haddr[11:2]``. Every access acts on the whole word
 whatever ``hsize``; ``hburst``, ``hprot`` and ``hmastlock`` are ignored and
 ``hresp`` is always OKAY. Registers marked core are reached by the request and
 acknowledge handshake: the data phase waits (``hreadyout`` low) until the
-core acknowledges, or completes at once while the core is in reset.
+core acknowledges, for at most the cycles that the specification gives
+(Crossings), or completes at once while the core is in reset.
 
 ``hreadyout`` is high while ``hresetn`` is asserted and until the second
 ``hclk`` edge after its release. A transfer whose address phase completes
@@ -292,7 +296,7 @@ before that edge is ignored.
    * - 0x004
      - ``CONFIG``
      - RW, core
-     - bit 0 ``irq_en_region``, bits 31:1 read 0; read from the ``hclk`` copy
+     - bit 0 ``irq_en_region``. A read completes at once from the ``hclk`` copy, and a write waits for the core.
    * - 0x008
      - ``STATUS``
      - RO, core
@@ -305,6 +309,10 @@ before that edge is ignored.
      - reserved
      - RO
      - read 0, writes ignored
+
+Bits that the table does not list read 0, except bit 5 of an ``EVENTS`` read
+while the core is in reset (see Requests that meet). A slot's ``reads_done``
+is 0 while the slot is not valid.
 
 ``irq`` is a level in the ``hclk`` domain: the core level
 ``(EVENTS[0] & CONFIG[0]) | EVENTS[1]``, registered in the core, through a

@@ -33,10 +33,12 @@ Normal operation
 ----------------
 
 Luma arrives as one 4x4 block of 10-bit samples a cycle. Each accepted block
-is sent east through a three-stage registered pass-through, and is downsampled
-into one quad that is written into the region memory of its slot. The block
-holds two region slots. A grain is done in the cycle after its fourth block is
-written. A region's luma takes 256 cycles.
+is sent east through the intake's port register and a three-stage registered
+pass-through, so that a block accepted in cycle t is on ``dbf_luma``, with
+``dbf_luma_valid`` high, in cycle t+4 when the east side does not stall. It
+is also downsampled into one quad that is written into the region memory of
+its slot. The block holds two region slots. A grain is done once its four
+blocks are written. A region's luma takes 256 cycles.
 
 Chroma arrives as a descriptor for each block on ``rec_cdesc`` and as a stream
 of beats on ``rec_cdata``. At ``LANES`` = 8 a beat carries one Cb quad and one
@@ -74,14 +76,23 @@ Chroma quads. The quads of each chroma block travel on ``rec_cdata`` and
 
 A 4x4 block (2x2 quads) therefore sends quad (0,1), (1,1), (1,0), (0,0). The
 bottom row and the right column are the next blocks' neighbors, so they reach
-the merge point first. Beats of consecutive blocks follow each other with no
-gap on the port. ``dbf_chroma_first`` marks the first beat of a block and
+the merge point first. Beats of consecutive blocks follow each other in the
+stream with no filler beats, and on either port valid may be low between any
+two beats. ``dbf_chroma_first`` marks the first beat of a block and
 ``dbf_chroma_last`` its last (at ``LANES`` = 4, the first Cb beat and the last Cr
 beat).
 
 Chroma blocks. Descriptors arrive in decoding order. A block lies inside its
 region, is 4 to 32 samples wide and high in powers of two, and its position is
 a multiple of 4 samples.
+
+Regions at the picture's edge. A region that lies partly outside the
+picture, as in the bottom CTU row of a 1080-row or 4320-row picture, is sent
+whole on the luma stream, because its slot is freed only once every grain is
+done. Its luma blocks outside the picture carry any samples. Its chroma
+blocks outside the picture may be sent, in any mode, or left out, and the
+last block sent carries ``last``. Every block sent passes east, where the
+deblocking filter drops what lies outside the picture.
 
 Luma downsampling
 -----------------
@@ -108,7 +119,8 @@ Region protocol
 ---------------
 
 Slots. The first block of a region needs a free slot; while none is free,
-``rec_luma_ready`` is low. Slots are allocated and freed in region order. A slot
+``rec_luma_ready`` is low. Regions take slots 0 and 1 in turn, slot 0 first
+after a core reset. Slots are allocated and freed in region order. A slot
 freed in cycle t can be allocated in cycle t+1, and its done bits read as clear
 from t+1.
 
@@ -159,11 +171,21 @@ Free. A descriptor with ``last`` set ends its region. The slot is freed after
 the last quad of that block leaves the east edge, once every grain of the
 region is done, and only if it is the older of the two slots. The grain term
 matters for a region without CCLM blocks, whose chroma can finish before its
-luma. Both terms come from the protocol models below. Each slot also
-shows the event after which no CCLM read of its region remains as the status
-bit ``reads_done``: the region's last block has been granted and every model
-and lane read of its CCLM blocks has been issued. Trailing pass-through beats
-are not waited for, and the events leave in region order.
+luma. Both terms come from the protocol models below. The free is a
+registered pulse. It falls one cycle after the east transfer of that last
+quad, two cycles after the first cycle in which every grain of the region is
+done, and two cycles after a free of the other slot, whichever is latest.
+With the east side not stalling, that is at least six cycles after the
+region's last luma block is accepted.
+
+Each slot also shows the event after which no CCLM read of its region
+remains as the status bit ``reads_done``: the region's last block has been
+granted and every model and lane read of its CCLM blocks has been issued.
+Trailing pass-through beats are not waited for, and the events leave in
+region order. ``STATUS`` shows ``reads_done`` from the third cycle after the
+grant of the region's last block or the issue of the last beat of its last
+CCLM block, whichever is later, and at the earliest one cycle after the
+previous region's.
 
 The ``reads_done`` event of a region never comes before the grant of its last
 block, whatever that block's mode. A pass-through block that ends the region
@@ -382,6 +404,24 @@ of the block's mask, to the block's first east beat. That span includes the
 cycles from acceptance to grant, so the figure bounds the requirement from
 above.
 
+Luma takes these steps after its acceptance at ``rec_luma`` when the east
+side does not stall. A stalled ``dbf_luma`` can keep a block in the intake's
+port register, and its steps then wait with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles after acceptance
+     - step
+   * - 1
+     - block leaves the intake's port register for the pass-through and the
+       downsampler
+   * - 3
+     - quad written into the region memory and counted in its grain
+   * - 4
+     - grain done if this was its fourth block, seen by a grant check in
+       this cycle
+
 Throughput
 ----------
 
@@ -437,6 +477,12 @@ its first chroma block is granted, and its beats pass the lanes.
      - 752
      - 552
 
+Each rate is the cycles from the last luma block accepted (luma) or the last
+chroma beat transferred east (chroma) of the run's second region to that of
+its last region, divided by the number of regions after the second (14 in
+run ``workload``). Run ``dep4x4`` has two regions, so its figure runs from
+the first region to the second.
+
 The 4-lane figures are from commit b7d3750 and the 8-lane figures from commit
 98feb71, both with the bench as committed there.
 
@@ -483,9 +529,10 @@ three cycles of its running clock.
   reset, without waiting for a clock edge, and stays low until two ``clk``
   edges after release. Slots, queues, stores and the pipeline empty. The
   configuration held on the ``hclk`` side survives and is delivered to the
-  core again after the reset. An AHB access that needs the core completes
-  without waiting for it, and a status read then returns ``core_reset`` set and
-  every other field zero.
+  core again after the reset. A ``CONFIG`` write during the redelivery
+  reaches the core after it, so the core keeps the last word written. An AHB
+  access that needs the core completes without waiting for it, and a status
+  read then returns ``core_reset`` set and every other field zero.
 * ``hresetn`` alone: the AHB side accepts nothing (``hreadyout`` high, transfers
   ignored) while the reset is asserted and at the first ``hclk`` edge after the
   release, and ``irq`` is low until the second edge. The ``hclk`` copy of ``CONFIG`` returns to 0, while
@@ -518,6 +565,39 @@ All crossings between ``hclk`` and ``clk`` go through ``cclm_cdc``:
 Each crossing path is bounded in the constraints by a maximum delay of one
 destination period (909 or 833 ps into ``clk`` by grade, 2.5 ns into
 ``hclk``).
+
+A host request is raised at the second ``hclk`` edge after its address
+phase, once the handshake is idle, and the core serves it at the third
+``clk`` edge after that. The data phase completes at the fourth ``hclk``
+edge after that ``clk`` edge. A request waits while the previous one returns to
+zero, and after a core reset the redelivery of ``CONFIG`` goes first. Its
+request is raised at the third ``hclk`` edge after the core leaves reset,
+and the core takes the word at the third ``clk`` edge after that. The
+core's ``CONFIG`` is 0 until then and holds the word from a cycle between
+R+8 and R+11 at 909 ps, and between R+9 and R+12 at 833 ps (cycle R as in
+the interface document).
+
+.. list-table::
+   :header-rows: 1
+
+   * - data phase of an access that needs the core, ``hclk`` cycles
+     - 909 ps
+     - 833 ps
+   * - handshake idle
+     - 6 or 7
+     - 6
+   * - address phase in the last cycle of another such access
+     - up to 8
+     - 6
+   * - address phase at the first ``hclk`` edge that sees the core out of
+       reset, behind the redelivery (the longest)
+     - 13
+     - 10
+
+A data phase of n ``hclk`` cycles has n-1 wait states. The figures hold for
+the RTL, in which each two-stage synchronizer passes a change at the second
+destination edge after it. A synchronizer whose first stage resolves late
+adds a destination cycle.
 
 Floorplan
 ---------

@@ -743,3 +743,8 @@ Not covered
   (run 019).
 * A ``CONFIG`` word has one bit, so "the old or the whole new word" after a cut
   handshake is met trivially.
+* The bench does not check the cycle figures that the specification gives
+  for the luma steps, the free, ``reads_done`` and the register handshake,
+  and it bounds a data phase at 200 ``hclk`` cycles only. Every run starts
+  its regions at tag 0, also after a core reset, and no case holds a region
+  that lies partly outside the picture.
