@@ -86,13 +86,11 @@ Chroma blocks. Descriptors arrive in decoding order. A block lies inside its
 region, is 4 to 32 samples wide and high in powers of two, and its position is
 a multiple of 4 samples.
 
-Regions at the picture's edge. A region that lies partly outside the
-picture, as in the bottom CTU row of a 1080-row or 4320-row picture, is sent
-whole on the luma stream, because its slot is freed only once every grain is
-done. Its luma blocks outside the picture carry any samples. Its chroma
-blocks outside the picture may be sent, in any mode, or left out, and the
-last block sent carries ``last``. Every block sent passes east, where the
-deblocking filter drops what lies outside the picture.
+Regions at the picture's edge. A region that the picture's edge cuts, as in
+the bottom CTU row of a 1080-row or 4320-row picture, is sent whole on both
+streams, because its slot is freed only once every grain is done. Blocks
+outside the picture carry any samples, chroma blocks there are in mode 0,
+and all of them pass east, where the deblocking filter drops them.
 
 Luma downsampling
 -----------------
