@@ -313,7 +313,7 @@ RESPIN_CONFIGS = cclm_sync_respin cclm_sync_1200_respin
 
 .PHONY: signoff signoff-command signoff-verdicts worst-paths own-checks $(OWN_CHECKS)
 signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew signoff-respin worst-paths; \
+	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew scan-enable signoff-respin worst-paths; \
 	  status=$$?; $(MAKE) --no-print-directory signoff-verdicts; exit $$status
 
 signoff-command: $(addprefix signoff-config-,$(BASE_CONFIGS))
@@ -408,6 +408,28 @@ clock-skew-%:
 	  CLOCK_PARASITICS=$(if $(filter placement global_routing,$(CLOCK_PARASITICS)),$(CLOCK_PARASITICS),$(abspath $(CLOCK_PARASITICS))) \
 	  CLOCK_REPORT=$(abspath $(CLOCK_OUT))/$*.rpt CLOCK_EDGE_LIMIT=$(CLOCK_EDGE_LIMIT)
 	sed -i '1a constraints read with clk at $(GRADE_PERIOD) ps (CLK_PERIOD_PS), the 1.2 GHz grade' $(CLOCK_OUT)/$*.rpt
+
+# SCAN ENABLE
+# The paths from scan_en to every SE pin of a scan flop or a clock gate in
+# shift mode, setup at SS and hold at FF, one corner a session on the final
+# database with its SPEF: how many SE pins a timed path reaches and the worst
+# slack, in build/scan_enable/scan_enable.rpt. A measurement for the
+# documents; it fails when an SE pin has no timed path from scan_en.
+SCAN_DB          = $(FINAL_DB)
+SCAN_PARASITICS  = $(RESULTS)/6_final.spef
+SCAN_OUT         = build/scan_enable
+
+.PHONY: scan-enable
+scan-enable: scan-enable-slow scan-enable-fast
+	cat $(SCAN_OUT)/slow.rpt $(SCAN_OUT)/fast.rpt > $(SCAN_OUT)/scan_enable.rpt
+	@cat $(SCAN_OUT)/scan_enable.rpt
+
+scan-enable-%:
+	@mkdir -p $(SCAN_OUT)
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/scan_enable.tcl) RUN_LOG_NAME_STEM=scan_enable_$* CORNERS=$* NUM_CORES=4 \
+	  SCAN_DB=$(abspath $(SCAN_DB)) SCAN_SDC=$(abspath constraints/shift.sdc) \
+	  SCAN_PARASITICS=$(if $(filter placement,$(SCAN_PARASITICS)),placement,$(abspath $(SCAN_PARASITICS))) \
+	  SCAN_REPORT=$(abspath $(SCAN_OUT))/$*.rpt
 
 # HOLD BUFFERS
 # Where the hold buffers come from (scripts/hold_buffers.tcl): each buffer of

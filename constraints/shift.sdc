@@ -93,7 +93,8 @@ set_false_path -hold -from [get_clocks hclk] -to $into_clk
 
 # Into hclk, the first stages of the acknowledge, interrupt and core reset
 # synchronizers, and the AHB read data that takes the held response once the
-# synchronized acknowledge has arrived
-set into_hclk [matching get_cells {u_cdc/u_acknowledge_sync/stage1* u_cdc/u_irq_sync/stage1* u_cdc/u_core_reset_sync/stage1* u_regs/hrdata*}]
+# synchronized acknowledge has arrived. Only their D pins are named, because
+# the scan enable reaches their SE pins from clk and keeps its setup and hold.
+set into_hclk [matching get_pins {u_cdc/u_acknowledge_sync/stage1*/D u_cdc/u_irq_sync/stage1*/D u_cdc/u_core_reset_sync/stage1*/D u_regs/hrdata*/D}]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $into_hclk
 set_false_path -hold -from [get_clocks clk] -to $into_hclk

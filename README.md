@@ -246,9 +246,10 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, `make signoff-respin` and `make worst-paths`, each run whatever the one before gave, and the verdicts of all four configurations at the end |
+| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, the scan enable's paths (`make scan-enable`), `make signoff-respin` and `make worst-paths`, each run whatever the one before gave, and the verdicts of all four configurations at the end |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run` of `signoff/cclm_sync_respin.toml` and `signoff/cclm_sync_1200_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS, TT and FF on the final database with its SPEF, one corner a session, and the slowest clock edge by class of pin (flops, clock gates and copies, memory clock pins, spare flops), in `build/clock_skew/clock_skew.rpt`; fails when a class is over 60 ps at TT (`CLOCK_EDGE_LIMIT`), which the sign-off's clock slew item, counting flops alone, does not judge (`CLOCK_DB=... CLOCK_PARASITICS=placement` or `global_routing` for an unrouted database) |
+| `make scan-enable` | the paths from `scan_en` to every SE pin of a scan flop or clock gate in `shift`, on the final database with its SPEF, one corner a session: the SE pins that a timed path reaches and the worst setup and hold slack at SS and FF, in `build/scan_enable/scan_enable.rpt`; a measurement for the documents, which fails when an SE pin has no timed path from `scan_en` |
 | `make hold-buffers` | where the hold buffers come from: each buffer of the clock-tree and final databases by the pin that it protects (scan links by the level at which their clock paths part), every clock cell by class, the endpoints short of 14 ps with the buffers taken out (a session for each mode and corner), the buffers that repair adds at 0, 5, 9 and 14 ps, and the hold that routing takes, summed up by `scripts/hold_table.py` in `build/hold_buffers/hold_table.rst`; a measurement, not a sign-off check |
 | `make grant-loop` | the worst setup and hold slack of the scoreboard's grant loop, and into the registers that respin change (a) rewires, on the final database of each revision at SS and at FF at both grades (909 and 833 ps), one corner a session, in `build/grant_loop/grant_loop.rpt`; fails when setup at SS at 833 ps keeps less than the 100 ps kept for change (a) |
 | `make handoff` | the hand-off of both revisions in `build/handoff/cclm_sync` and `build/handoff/cclm_sync_respin` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, the `func` SDC of each grade (`REVISION_func_909.sdc`, `REVISION_func_833.sdc`) and the `shift` one, spare-cell map, manifest; the respin script and its inputs); `make handoff-cclm_sync` or `make handoff-cclm_sync_respin` for one. Each builds its final database first when it is missing or out of date |
