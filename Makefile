@@ -318,8 +318,11 @@ signoff: finish
 
 signoff-command: $(addprefix signoff-config-,$(BASE_CONFIGS))
 
+# SIGNOFF_ARGS=--record writes the run's rows into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-config-%:
-	signoff run signoff/$*.toml --out build/signoff/$* -j 8
+	signoff run signoff/$*.toml --out build/signoff/$* -j 8 $(SIGNOFF_ARGS)
 
 signoff-verdicts:
 	@for name in $(BASE_CONFIGS) $(RESPIN_CONFIGS); do \
