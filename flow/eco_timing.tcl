@@ -327,11 +327,32 @@ proc routing_eco {block delay_cells resized} {
 
   global_route -end_incremental
 
+  # NETS THAT LOST THEIR WIRES
+  # The incremental global route takes the wires off every net of a cell
+  # whose master changed while it ran, the sizing's trials that went back
+  # included (run 044: 128 nets left open), so every signal net without wires
+  # now is routed with the ECO's.
+  set lost 0
+  set listed [dict create]
+  foreach net $touched {
+    dict set listed [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![dict exists $listed [$net getName]]} {
+      lappend touched $net
+      incr lost
+    }
+  }
+  puts "Nets without wires after the incremental global route, routed with the ECO's: $lost"
+
   set listing [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
   foreach net $touched {
     puts $listing [$net getName]
   }
   close $listing
+  return [llength $touched]
 }
 
 # ROUTING
@@ -395,15 +416,17 @@ foreach name [split [string trim [read $listing]] "\n"] {
 close $listing
 puts "Nets at the router's markers: $marked"
 
-if {[llength $delay_cells] > 0 || [llength $resized] > 0 || [llength $::trunk_neighbours] > 0} {
-  routing_eco $block $delay_cells $resized
+# A sizing round that changed nothing has still tried masters in the
+# incremental global route, so it goes through the routing ECO as well.
+set routed 0
+if {[llength $delay_cells] > 0 || [llength $resized] > 0 || [llength $::trunk_neighbours] > 0 || $need_sizing} {
+  set routed [routing_eco $block $delay_cells $resized]
+}
+if {$routed > 0} {
   slack_line "before the routing (new and sized nets without wires)"
   write_db $::env(RESULTS_DIR)/5_4_eco_connected.odb
   write_def $::env(RESULTS_DIR)/5_4_eco_connected.def
 } else {
-  if {$need_sizing} {
-    global_route -end_incremental
-  }
   slack_line "after the ECO (new and sized nets without extracted parasitics)"
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 }
