@@ -19,7 +19,12 @@ specification's clock and test sections and the flow scripts alone, with
 the cases worked on the clock-tree, global-routing and routed databases of
 run 037's trial 4. The 1.2 GHz grade of release 2.0 changed neither the RTL
 nor the pipeline, so it had no review of its own. Its one change to the
-clock plan, 128 taps instead of 64, is given in R23 and R26.
+clock plan, 128 taps instead of 64, is given in R23 and R26. Release 2.0
+also carries two RTL mends, the column-store choice at slot allocation and
+the hold of a model read of a Cb or Cr above-row word behind its pending
+even quad. Neither adds a pipeline stage or moves a figure of the plan, and
+they had no review of their own; the bench cases ``ctu_change``,
+``above_merge`` and ``above_copy`` test them.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@
 
 `cclm_sync` is the cross-component luma/chroma synchronizer of a VVC Main 10
 intra decoder core, implemented in ASAP7 in one layout for two speed grades
-of the core clock, 1.2 GHz (833 ps) and 1.1 GHz (909 ps). Release 2.0's
-base signs off at both; its respin does not yet (see Status). It
+of the core clock, 1.2 GHz (833 ps) and 1.1 GHz (909 ps). Release 2.0 is
+not signed off yet (see Status). It
 sits between the intra reconstruction engines (west) and the deblocking
 filter (east), which run on the same clock. Luma 4x4 blocks pass east and
 are downsampled into a two-region memory; chroma blocks coded with CCLM
@@ -36,7 +36,7 @@ the flops in a pale colour for each level-3 buffer.
 | 1.0 | a0fc0db | a0fc0db (tag `release-1.0` in the main repository) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
 | 1.1 | 191ec05 | 191ec05 (tag `release-1.1` in the main repository); its rows landed in 02ca66e | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5) |
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
-| 2.0 | a14b13b | none yet: the respin failed its routing check (see Status) | both grades: every check but `record` passed in `make signoff`, then `--record` SIGNOFF PASS, run 043 | FAIL on `routing` (four end-of-line markers on M3) and `record` at 1.1 GHz, run 043; the same at 1.2 GHz (`cclm_sync_1200_respin`, same database) | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk and its reroute of the router's leftover markers; no RTL change |
+| 2.0 | none yet: run 044 built 7914e52, and its ECO was redone with 6cce8ff (see Status) | none yet | run 044: FAIL at 909 ps on 128 nets that the ECO left open (fixed in 6cce8ff); run 043 (a14b13b, without the mends): `--record` SIGNOFF PASS at both grades | run 043: FAIL on `routing` (four end-of-line markers on M3) at both grades; not run on run 044's layout | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk and its reroute of the router's leftover markers; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
 
 Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
 RTL and the same two metal-only changes. Each later release is an
@@ -58,19 +58,21 @@ clone, so the commits above are the reference.
   stage, which stopped at the trunk check, and after the fix (06c564e,
   ECO-stage scripts only) the same build redid the ECO onward. An
   uninterrupted clean run of 06c564e has not been made.
-- **2.0**: not released. Run 043 built a14b13b in one uninterrupted `make
-  signoff` from a clean checkout. Both base configurations passed every
-  check but `record` and then `--record` (their rows are in
-  `runs/signoff.csv`); the respin failed the sign-off's routing check on
-  four end-of-line markers that its held routing left next to a net of
-  change (a). A release commit and `--release` wait for a run whose respin
-  passes.
+- **2.0**: not released. Run 043 built a14b13b, the grade without the
+  mends: both base configurations gave `--record` SIGNOFF PASS (their rows
+  are in `runs/signoff.csv`), and the respin failed the sign-off's routing
+  check. Run 044 built 7914e52, with the two context mends and the timed
+  scan enable, and its base failed on nets that the ECO left open (see
+  Status). A release commit and `--release` wait for a run in which all
+  four configurations pass.
 
 ## Targets and measured figures
 
 Figures are from run 043 (`runs/043-eleventh-signoff.rst`), an
 uninterrupted `make signoff` of commit a14b13b from a clean checkout on 12
-threads, unless a row names another run. Timing is `signoff`'s, on
+threads, unless a row names another run. That layout has neither of the two
+context mends nor the timed scan enable of the main line, whose own layout
+(run 044) has not passed sign-off yet; rows marked run 044 come from it. Timing is `signoff`'s, on
 extracted parasitics, one corner at a time with 5% OCV; the 1.1 GHz column
 is `cclm_sync` and the 1.2 GHz column `cclm_sync_1200`, on the same
 databases. Release 1.2's figures (run 041, 1.1 GHz only) are in brackets
@@ -83,15 +85,16 @@ memories have typical views and no layout.
 | setup, `func` | 0 ps | +48.5 ps at SS, +81.2 at TT, +98.2 at FF (1.2: +18.5 at SS) | +11.5 ps at SS, +65.2 at TT, +82.2 at FF | run 043 |
 | hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +26.7 ps at SS, +17.0 at TT, +6.75 at FF (1.2: +5.99 at FF) | the same | run 043 |
 | setup, `shift`, 10 ns | 0 ps | +4,859.5 ps at SS, +4,909.2 at FF | the same | run 043 |
+| `scan_en` to every SE pin, `shift`, 10 ns | 0 ps, setup and hold | all 13,521 SE pins timed; setup +6,378.1 ps at SS, hold +22.0 ps at SS and FF (the base's final database after the second ECO) | the same | run 044, `make scan-enable` |
 | same-cycle path `rec_luma_first` to `rec_luma_ready` | 0 ps (162 ps at 909, 146 at 833 between the budgets) | +48.5 ps at SS | +32.5 ps at SS | run 043 |
 | clock slew (flop clock pins) | 60 ps at TT | 47.1 ps (48.9) | the same | run 043 |
 | slowest clock edge by class of pin | 60 ps at TT (`make clock-skew`) | flops 47.1 ps (48.9), clock gates and copies 41.7 (69.1), memory clock pins 32.8 (32.5), spare flops 38.2 (41.1) at TT; 64.0, 51.1, 43.3 and 55.1 at SS | the same | run 043, `make clock-skew` |
 | port skew, `clk` | 5% of the period at every corner (45.5 and 41.65 ps) | 8.3 ps at SS (11.4) | the same | run 043 |
 | `clk` insertion delay (min, mean, max) and spread | | 224.6, 239.6, 257.4 ps at SS, spread 32.8 (231.7, 246.9, 265.0, spread 33.3); 131.3, 143.9, 159.1 ps at FF, spread 27.8 | the same | run 043, `make clock-skew` |
 | `hclk` insertion delay (min, mean, max) | | 82.8, 84.4, 86.1 ps at SS; 45.3, 47.0, 48.4 ps at FF | the same | run 043, `make clock-skew` |
-| luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, run 043 |
-| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, run 043 |
-| dependent 4x4 blocks | | 752 cycles a region | the same | bench `dep4x4`, run 043 |
+| luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, runs 043 and 044 (unchanged by the mends) |
+| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, runs 043 and 044 |
+| dependent 4x4 blocks | | 752 cycles a region (respin 749) | the same | bench `dep4x4`, runs 043 and 044 |
 | grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +277.4 ps base, +277.0 respin (268.9, 267.4) | +201.4 ps base, +201.0 respin (release 1.2 read at 833: 192.9, 191.4); hold +9.6 ps at FF | run 043, `make grant-loop` |
 | cells, spares included | about 48,000 (estimate) | 59,351 placed (58,644) | the same | run 043 |
 | clock cells, hold buffers | | 1,060 clock cells of 342.8 um2 (341 tree buffers, 275 clock gates and 427 copies, 10 memory buffers, 7 `hclk` loads; 994 of 325.5) and 397 hold buffers of 37.8 um2 (440 of 44.3) | the same | run 043, `make hold-buffers` |
@@ -113,41 +116,49 @@ memories have typical views and no layout.
 
 ## Status
 
-Release 2.0 is not closed. Run 043 is `make signoff` of a14b13b from a
-clean checkout with an empty build folder on 12 threads, in one
-uninterrupted run (`runs/043-eleventh-signoff.rst`); an earlier clean
-start of 70d6bcc was stopped by hand six minutes in, in placement, to take
-in the ECO's reroute of the router's leftover markers.
+Release 2.0 is not closed. Since run 043 the main line carries two RTL
+mends and one constraint change, all three in the base:
 
-- `cclm_sync` (1.1 GHz) and `cclm_sync_1200` (1.2 GHz), the base: every
-  check passed but `record`, which failed only on figures that the job
-  moved (setup slack at 909 ps, +48.5 ps against the recorded +18.5) and
-  on the grade's missing rows. `signoff run --record` on the same build:
-  **SIGNOFF PASS** for both (28 passed each), with their rows in
-  `runs/signoff.csv`. Setup at 833 ps is +11.5 ps at SS, hold +6.75 ps at
-  FF in both modes, the static drop 1.21% at the grade's power.
-- `cclm_sync_respin` and `cclm_sync_1200_respin`: **SIGNOFF FAIL** on
-  `routing`, with four markers on M3 at (51.34, 18.79) um between
-  `net9881`, a net that change (a) reconnects, and its held neighbour
-  `u_chroma/u_context/_04807_` (three end-of-line keep-outs and one
-  end-of-line spacing), and on `record`. The respin's own checker listed
-  the four after its last round, but its rounds mend corner spacing only.
-  Everything else passed: frozen, equivalence to the patched RTL, slack
-  (the base's figures), clocks, bench, coverage and mutants; the respin
-  check (no cell added, removed, resized or moved) and the trunk check
-  after the respin passed too, and so did the XOR below V1 against the
-  new base on all 20 layers.
-- `.ci/run` with an empty HOME passed on 995d5e5 (5 passed, 0 failed).
-- The main line's 1.1 GHz sign-off is therefore worse than release 1.2's
-  for the respin, which release 1.2 (99871af) passed; its base is better
-  (setup +48.5 against +18.5 ps, hold +6.75 against +5.99 ps at FF).
+- the scoreboard's column-store choice holds across a change of CTU size
+  between tiles (`rec_luma_ctu128` may change at any tile without a core
+  reset), tested by case `ctu_change`;
+- a model read of a Cb or Cr above-row word waits while the word's even
+  quad is pending in the combining register, which respin change (a)
+  could otherwise meet, tested by cases `above_merge` (it fails on the
+  respin copy without the hold) and `above_copy`;
+- sign-off's `shift` mode leaves `scan_en` free, so that its paths to
+  every SE pin of the scan flops, clock gates and copies are timed, setup
+  and hold, and `make scan-enable` reports them.
 
-The figures of this README come from run 043 (commit a14b13b) unless a row
-names another run. Main has moved on since a14b13b with fixes that release
-2.0 does not carry: the router's checker after the held routing now
-matches bus-bit nets by their escaped names (654b15e), and a second routing
-round of the ECO's nets was tried and taken out again (db59bae), both
-from run 042.
+The bench passes all runs on the base and on the respin copy, with 100% of
+lines and branches and both mutant bars met. Latency (17), both rates and
+`dep4x4` (752) did not move.
+
+Run 044 (`runs/044-twelfth-signoff.rst`) is `make signoff` of 7914e52 from
+a clean checkout with an empty build folder on 12 threads, through the
+final stage. The sign-off part then ran from b6534f1, which adds the
+narrower `shift` crossing exceptions of 54df7c7 (not read by the layout).
+`cclm_sync` failed on `parasitics`, `electrical`, `slack` (hold -3.07 ps at
+FF) and `lvs`, all on 128 nets that the ECO had left without wires. Its
+sizing's trial masters, swapped back inside the incremental global route,
+had cost those nets their wires, and no step routed them again. Commit
+6cce8ff routes every net left without wires with the ECO's nets, and the ECO
+and final stages were redone on the same build. On that database
+`cclm_sync_1200` and `cclm_sync` (run from 6cce8ff without `--record`)
+passed placement, design, size, structure, grid, parasitics, slack (every
+setup and hold item in both modes), corners, LVS, equivalence and, at 909
+ps, crossings. Both failed `electrical`: 61 pins over the 320 ps slew
+limit at SS (worst 347.9 ps at 833 ps), all loads of one net, `net10096`.
+That net is driven by the placement buffer `place10097` (BUFx24, 139 loads),
+which the ECO did not touch. The ECO also left 8 markers on its own nets,
+4 of them end-of-line spacing and keep-out on M3. The runs were stopped at
+the session's end, before their routing, DRC, bench, coverage and mutant
+checks, so neither has a verdict. The respin did not run.
+
+The README's figures come from run 043 (a14b13b) unless a row names run
+044. Run 043's base passed at both grades (`--record` SIGNOFF PASS); its
+respin failed `routing` on four end-of-line markers next to a net of change
+(a).
 
 Closed:
 
@@ -167,31 +178,54 @@ Closed:
   and the integration notes in `doc/` at both grades;
 - the two Murphi models of the region protocol (`make model`), the
   reference model and the full RTL at `LANES` = 4, frozen at commit
-  1aaa81f and changed four times since (d0678aa, fae472b, 8ddb834,
-  350309b), none of them for the grade;
-- the bench: all runs pass, with 100% line and branch coverage, both mutant
-  bars and the rate and latency goals met, at both grades;
+  1aaa81f and changed six times since (d0678aa, fae472b, 8ddb834,
+  350309b, and the context mends c90206e and 088510c), none of them for the
+  grade;
+- the bench: all runs pass on the base and on the respin copy, with 100%
+  line and branch coverage, both mutant bars and the rate and latency
+  goals met, at both grades; a bench case for each context mend failed
+  before it (`ctu_change`, and `above_merge` on the respin copy);
+- the scan enable's paths to every SE pin in `shift`, timed by the
+  sign-off's own `shift` mode (checked by `signoff run --early` on run
+  044's placed database and by `make scan-enable` on its clock-tree
+  database, which failed with the constraints before 54df7c7);
 - both revisions of releases 1.0 (run 031), 1.1 (run 035) and 1.2 (run 041)
   at 1.1 GHz, with the own checks (scan shift through all eight chains,
   four-state run, floorplan and SLVT, spare cells).
 
 Open:
 
-- the respin's routing at both grades (above), and with it release 2.0's
-  release commit and `--release` runs (the hand-off of run 043 was written
-  for both revisions, and `make soc-views` passed at both grades, SS and
-  FF, with no port group reading more than 1 ps better than the block);
+- a sign-off of the main line's layout at all four configurations, and
+  with it release 2.0's release commit, `--release` runs, hand-off and
+  `make soc-views` (run 043's hand-off and views, of a14b13b, passed at
+  both grades, SS and FF);
+- the respin's routing: run 043's respin failed on end-of-line markers
+  next to a net of change (a), which its rounds do not mend (they mend
+  corner spacing only); the respin has not run on run 044's layout;
+- the stage hashes of `make` include the checkout's path, so a second
+  checkout that shares a build folder rebuilds from synthesis (run 044);
 - the thinnest path group at 833 ps is still the read of the neighbor
-  stores into the model (+11.5 ps at SS, from `luma_address_q[2]`), whose
-  address fan-out is the first place to win margin in the RTL if a later
-  layout loses it;
+  stores into the model (+11.5 ps at SS in run 043, from
+  `luma_address_q[2]`); run 044's routed database read -72.3 ps at the
+  ECO's extraction before 169 SLVT swaps and 21 sized cells took it to
+  +16.0 ps, so the address fan-out is the first place to win margin in the
+  RTL;
 - the ECO leaves a marker of a kind other than corner spacing on its own
   nets to the sign-off: run 043's ECO left four on `net1947` on M2 (one
   same-net metal spacing, three end-of-line keep-outs), which the
   sign-off's routing check did not count, and a second routing round for
   such markers made run 042's case worse and was taken out (db59bae);
-- release 2.0 carries the checker that missed bus-bit nets (fixed on main
-  in 654b15e, after the built commit);
+- the slew of `net10096` (139 loads on one BUFx24 placement buffer):
+  347.9 ps at SS against 320 ps in run 044, which neither the flow's repair
+  nor the ECO mends;
+- end-of-line spacing between a routed line end and a held one on the same
+  track: neither the ECO's nor the respin's held routing keeps it, and
+  their rounds mend corner spacing only. Run 044's second ECO left 8
+  markers on its nets, 4 of them of this kind, and run 043's respin failed
+  on it. The next step under consideration is a blockage in front of each
+  held line end near the routed nets, as long as the rule's end-to-end
+  spacing less the minimum spacing. It has not been written into the flow
+  or tried in a routing session;
 - the cell count is 24% over the estimate of 48,000 (59,351 in run 043),
   because the neighbor context, the model unit and the flip-flops (12,653
   against about 7,500 planned) are larger than the plan's estimate; no
@@ -202,8 +236,13 @@ Open:
   analysis covers the clocks;
 - area recovery by downsizing gave nothing measurable (run 033) and is not
   in the flow, and no pass removes hold buffers;
-- eight mutants survive (listed in `doc/verification.rst`), each traced to
-  logic that legal traffic cannot reach or that only changes timing;
+- seven mutants survive (listed in `doc/verification.rst`), each traced to
+  logic that legal traffic cannot reach or that only changes timing; the
+  above-row hold cannot be reached on the base (only the respin opens its
+  window), so a mutant drawn there would survive on the base bench;
+- `scripts/prove_ready_change.sh` proves the descriptor-ready change only
+  on the scoreboard before the column-store mend (a9df5dc) and has not been
+  extended to the new choice;
 - no flat timing of the SoC has read the block, and the views' comparison
   reads setup at SS and hold at FF only, and is partly self-confirming,
   since the view writer fits the same database;
@@ -213,6 +252,7 @@ Open:
   has not run at 8 lanes;
 - run 043's detailed routing and ECO shared the machine with test runs of
   run 042's ECO, so their durations are longer than a run alone gives;
+  run 044's detailed routing ran alone and took 78 minutes (run 043: 48);
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
@@ -246,7 +286,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, the scan enable's paths (`make scan-enable`), `make signoff-respin` and `make worst-paths`, each run whatever the one before gave, and the verdicts of all four configurations at the end |
+| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, the scan enable's paths (`make scan-enable`), `make signoff-respin` and `make worst-paths`, each run whatever the one before gave, and the verdicts of all four configurations at the end; `SIGNOFF_ARGS=--record` records every configuration's rows in the same run |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run` of `signoff/cclm_sync_respin.toml` and `signoff/cclm_sync_1200_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS, TT and FF on the final database with its SPEF, one corner a session, and the slowest clock edge by class of pin (flops, clock gates and copies, memory clock pins, spare flops), in `build/clock_skew/clock_skew.rpt`; fails when a class is over 60 ps at TT (`CLOCK_EDGE_LIMIT`), which the sign-off's clock slew item, counting flops alone, does not judge (`CLOCK_DB=... CLOCK_PARASITICS=placement` or `global_routing` for an unrouted database) |
 | `make scan-enable` | the paths from `scan_en` to every SE pin of a scan flop or clock gate in `shift`, on the final database with its SPEF, one corner a session: the SE pins that a timed path reaches and the worst setup and hold slack at SS and FF, in `build/scan_enable/scan_enable.rpt`; a measurement for the documents, which fails when an SE pin has no timed path from `scan_en` |
