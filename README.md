@@ -155,6 +155,8 @@ which the ECO did not touch. The ECO also left 8 markers on its own nets,
 the session's end, before their routing, DRC, bench, coverage and mutant
 checks, so neither has a verdict. The respin did not run.
 
+`.ci/run` with an empty HOME passed on de155c9 (5 passed, 0 failed).
+
 The README's figures come from run 043 (a14b13b) unless a row names run
 044. Run 043's base passed at both grades (`--record` SIGNOFF PASS); its
 respin failed `routing` on four end-of-line markers next to a net of change
