@@ -121,6 +121,14 @@ export VIA_IN_PIN_MAX_LAYER  = M1
 # reads worse. At 7 ps run 041 ended at 5.99 ps at FF, at a memory input.
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN  = 9
+# A net whose loads see more transition than ECO_SLEW_LIMIT (ps, at either
+# corner, on the ECO's extraction) is split among new buffers of
+# ECO_SLEW_MASTER, at most ECO_SLEW_FANOUT loads each. The limit lies 40 ps
+# under the libraries' 320 ps; the ECO's extraction read the worst net of
+# run 044 at 500 ps where the sign-off's read 389 ps.
+export ECO_SLEW_LIMIT   = 280
+export ECO_SLEW_FANOUT  = 24
+export ECO_SLEW_MASTER  = BUFx6f_ASAP7_75t_SL
 
 # FINISH
 # The memories have no layout of their own, and M8 and M9 need a resistance

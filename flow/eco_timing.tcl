@@ -1,5 +1,6 @@
-# ECO on the routed database: threshold-voltage swaps for setup, delay cells
-# for hold, then a routing ECO for the delay cells and the sized cells. The slack comes from
+# ECO on the routed database: buffers on nets over the slew limit,
+# threshold-voltage swaps for setup, delay cells for hold, then a routing ECO
+# for the new and the sized cells. The slack comes from
 # the extracted SPEF that flow/eco_extract.tcl wrote of the same database;
 # this session never extracts, since a database written after extraction lost
 # M2 shapes from the GDS in run 011.
@@ -58,6 +59,114 @@ proc path_cells {min_max count slack_max} {
     }
   }
   return $cells
+}
+
+# SLEW
+# A net whose loads see more than ECO_SLEW_LIMIT of transition on the
+# extracted wires is split: its loads, sorted along the longer side of their
+# box, go in runs of at most ECO_SLEW_FANOUT to new buffers placed at each
+# run's centre, and the driver keeps only the buffers. Placement's estimate
+# had met the limit on run 044's one such net (138 loads over 20 um of M2
+# and M3 behind a BUFx24), where the sign-off read 348 ps at SS and 389 ps
+# at FF against 320. A net with fewer loads than a run, or a clock net, is
+# not split and is listed, for the sign-off to judge.
+# The split comes ahead of the setup and hold steps, so that they judge the
+# new buffers' delay; its nets have no extracted wires in this session.
+set ::slew_cells {}
+set ::slew_nets {}
+proc split_slew_nets {block} {
+  set limit $::env(ECO_SLEW_LIMIT)
+  set fanout $::env(ECO_SLEW_FANOUT)
+  set master [[ord::get_db] findMaster $::env(ECO_SLEW_MASTER)]
+  if {$master eq "NULL"} {
+    error "ECO: no master $::env(ECO_SLEW_MASTER)"
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "ECO: pin $name is not in the timing graph"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      lappend found [list $net $worst]
+    }
+  }
+  puts "Nets with a load over $limit ps of transition: [llength $found]"
+  set index 0
+  foreach entry $found {
+    lassign $entry net worst
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set clock [expr {[llength $driver] == 1 && [regexp {^(clkbuf|clkload|cts)} \
+                       [file tail [[[lindex $driver 0] getInst] getName]]]}]
+    if {[llength $driver] != 1 || [llength [$net getBTerms]] > 0 || $clock ||
+        [llength $loads] <= $fanout} {
+      puts [format "Slew left on %s: %.1f ps, %d loads, %d drivers, %d ports" [$net getName] \
+              $worst [llength $loads] [llength $driver] [llength [$net getBTerms]]]
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set runs [expr {([llength $loads] + $fanout - 1) / $fanout}]
+    set size [expr {([llength $loads] + $runs - 1) / $runs}]
+    lappend ::slew_nets $net
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set run [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $run {lindex $load 1}]]] / [llength $run])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $run {lindex $load 2}]]] / [llength $run])}]
+      set buffer [odb::dbInst_create $block $master eco_slew_$index]
+      set new_net [odb::dbNet_create $block eco_slew_net_$index]
+      foreach load $run {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend ::slew_cells $buffer
+      lappend ::slew_nets $new_net
+      incr index
+    }
+    puts [format "Slew split %s: %.1f ps, %d loads to %d buffers" [$net getName] $worst \
+            [llength $loads] $runs]
+  }
+  puts "Slew buffers: $index"
+}
+split_slew_nets $block
+if {[llength $::slew_cells] > 0} {
+  slack_line "after the slew split (its nets without extracted wires)"
 }
 
 # SETUP
@@ -156,7 +265,7 @@ proc stronger_masters {db master} {
 set resized {}
 set hold_floor [expr {min($hold_before, 0.0)}]
 set need_sizing [expr {[worst_setup] < $setup_margin}]
-if {$need_sizing || [llength $delay_cells] > 0} {
+if {$need_sizing || [llength $delay_cells] > 0 || [llength $::slew_cells] > 0} {
   global_route -start_incremental
 }
 for {set round 0} {$round < 4 && [worst_setup] < $setup_margin} {incr round} {
@@ -239,8 +348,8 @@ proc routing_eco {block delay_cells resized} {
   # with EST-0104 while the global router is in incremental mode.
   set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
   set index 0
-  set nets {}
-  set eco_cells $resized
+  set eco_cells [concat $resized $::slew_cells]
+  set nets $::slew_nets
   foreach pin $delay_cells {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -419,7 +528,8 @@ puts "Nets at the router's markers: $marked"
 # A sizing round that changed nothing has still tried masters in the
 # incremental global route, so it goes through the routing ECO as well.
 set routed 0
-if {[llength $delay_cells] > 0 || [llength $resized] > 0 || [llength $::trunk_neighbours] > 0 || $need_sizing} {
+if {[llength $delay_cells] > 0 || [llength $resized] > 0 || [llength $::slew_cells] > 0 ||
+    [llength $::trunk_neighbours] > 0 || $need_sizing} {
   set routed [routing_eco $block $delay_cells $resized]
 }
 if {$routed > 0} {
