@@ -128,7 +128,8 @@ eco-route:
 ECO_CHECK_TILE ?= 25
 
 eco-check:
-	rm -f $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_drc_rects.txt $(REPORTS)/5_4_eco_check_*.rpt
+	rm -f $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_line_ends.txt.cut $(REPORTS)/5_4_eco_drc_rects.txt \
+	  $(REPORTS)/5_4_eco_check_*.rpt
 	touch $(REPORTS)/5_4_eco_line_ends.txt
 	python3 scripts/def_wiring.py boxes $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(REPORTS)/5_4_eco_boxes.txt
 	set -e; for pass in $(shell seq 1 $(ECO_LINE_END_PASSES)); do \
@@ -138,11 +139,11 @@ eco-check:
 	    DRC_BOXES=$(abspath $(REPORTS))/5_4_eco_boxes.txt DRC_REPORT=$(abspath $(REPORTS))/5_4_eco_check_$$pass \
 	    DRC_RECTS=$(abspath $(REPORTS))/5_4_eco_drc_rects.txt DRC_TILE=$(ECO_CHECK_TILE) > /dev/null; \
 	  grep "^respin_drc: .* markers on touched nets" $(ECO_LOGS)/5_4_eco_check_$$pass.log; \
-	  before=$$(wc -l < $(REPORTS)/5_4_eco_line_ends.txt); \
+	  before=$$(cksum < $(REPORTS)/5_4_eco_line_ends.txt); \
 	  python3 scripts/line_ends.py $(RESULTS)/5_4_eco_routed.def $(REPORTS)/5_4_eco_nets.txt $(ECO_TECH_LEF) \
 	    $(REPORTS)/5_4_eco_line_ends.txt $(REPORTS)/5_4_eco_check_$$pass-*.rpt > $(REPORTS)/5_4_eco_line_ends_$$pass.log; \
 	  tail -1 $(REPORTS)/5_4_eco_line_ends_$$pass.log; \
-	  if [ $$(wc -l < $(REPORTS)/5_4_eco_line_ends.txt) -eq $$before ]; then break; fi; \
+	  if [ "$$(cksum < $(REPORTS)/5_4_eco_line_ends.txt)" = "$$before" ]; then break; fi; \
 	  if [ $$pass -eq $(ECO_LINE_END_PASSES) ]; then \
 	    $(MAKE) --no-print-directory eco-apply ECO_APPLY_STEM=5_4_eco_apply_last; \
 	  fi; \
@@ -568,6 +569,11 @@ respin-dry-run:
 # one, scripts/line_ends.py lengthens the touched end past the held corner,
 # and the checker runs again (at most RESPIN_LINE_END_PASSES times, until it
 # leaves no marker that the script can take).
+# Before the first round, scripts/end_guard.py puts a blockage in front of
+# each held line end near a touched net, as long as the end-of-line rule's
+# end-to-end spacing less the minimum spacing, since the router keeps only
+# the minimum spacing to special wiring (run 043's respin failed on
+# end-of-line markers between a net of change (a) and a held neighbour).
 # With RESPIN_DRC_BLOCK=1 the checker also runs after each round and puts a
 # blockage at each marker for the next one, which the trials of run 029
 # did not bring to an end (the blockages closed the access of pins in the
@@ -596,8 +602,11 @@ respin:
 ifneq ($(RESPIN_SKIP_ROUTE),1)
 	python3 scripts/def_wiring.py hold $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
 	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF)
+	python3 scripts/end_guard.py $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
+	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF) > $(RESPIN_REPORTS)/respin_end_guard.log
+	tail -1 $(RESPIN_REPORTS)/respin_end_guard.log
 	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt $(RESPIN_REPORTS)/respin_drc_rects.txt \
-	  $(RESPIN_REPORTS)/respin_line_ends.txt
+	  $(RESPIN_REPORTS)/respin_line_ends.txt $(RESPIN_REPORTS)/respin_line_ends.txt.cut
 	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_drc_rects.txt $(RESPIN_REPORTS)/respin_line_ends.txt
 	set -e; for round in $(shell seq 1 $(RESPIN_GUARD_ROUNDS)); do \
 	  held=$(abspath $(RESPIN_FLOW))/respin_held.def; \
@@ -637,13 +646,13 @@ ifneq ($(RESPIN_SKIP_ROUTE),1)
 	  $(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb \
 	    RESPIN_APPLY_STEM=6_0_respin_apply_end_$$pass; \
 	  $(MAKE) --no-print-directory respin-drc RESPIN_DRC_DB=$(abspath $(RESPIN_FLOW))/6_1_fill.odb RESPIN_DRC_STEM=end_$$pass; \
-	  before=$$(wc -l < $(RESPIN_REPORTS)/respin_line_ends.txt); \
+	  before=$$(cksum < $(RESPIN_REPORTS)/respin_line_ends.txt); \
 	  python3 scripts/line_ends.py $(RESPIN_FLOW)/respin_routed.def $(RESPIN_REPORTS)/respin_nets.txt $(RESPIN_TECH_LEF) \
 	    $(RESPIN_REPORTS)/respin_line_ends.txt $(RESPIN_REPORTS)/respin_check_end_$$pass-*.rpt \
 	    > $(RESPIN_REPORTS)/respin_line_ends_$$pass.log; \
 	  cat $(RESPIN_REPORTS)/respin_line_ends_$$pass.log >> $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
 	  tail -1 $(RESPIN_REPORTS)/respin_v1_guard.rpt; \
-	  if [ $$(wc -l < $(RESPIN_REPORTS)/respin_line_ends.txt) -eq $$before ]; then break; fi; \
+	  if [ "$$(cksum < $(RESPIN_REPORTS)/respin_line_ends.txt)" = "$$before" ]; then break; fi; \
 	  if [ $$pass -eq $(RESPIN_LINE_END_PASSES) ]; then \
 	    $(MAKE) --no-print-directory respin-apply RESPIN_APPLY_OUT=$(abspath $(RESPIN_FLOW))/6_1_fill.odb \
 	      RESPIN_APPLY_STEM=6_0_respin_apply_end_last; \

@@ -24,8 +24,22 @@ earlier patch); the patch, a rectangle the width of the layer that overlaps the 
 by 1 nm and reaches half a width past the held corner, is appended to
 PATCHES (net layer x1 y1 x2 y2, DEF units), which flow/respin_apply_wires.py
 writes into the net (APPLY_PATCHES). A marker that does not fit this shape,
-or whose patch is in PATCHES already, is printed and left. The script steers the respin; the router's checker
-after it and the sign-off's routing check judge.
+or whose patch is in PATCHES already, is printed and left.
+
+A lengthened end can come too close to the end of another net further on
+along the same track: in run 045 a patch took a line end of the ECO's net
+from 40 to 27 nm of the next wire's end, where M2 asks for 31 (the
+end-of-line spacing's ENDTOEND), and the checker then gave an end-of-line
+spacing and keep-out marker. For such a marker between the far end of a
+patch in PATCHES and another net, the patch is cut back until the ends are
+one nanometre more than ENDTOEND apart, as long as it still runs past the
+corner that it was made for (by less than half a width); the cut patch
+replaces the old one in PATCHES, and the old one goes into PATCHES.cut, so
+that it is not made again. A marker that does not fit is printed and
+left.
+
+The script steers the respin and the ECO; the router's checker after it
+and the sign-off's routing check judge.
 """
 import os
 import re
@@ -52,6 +66,92 @@ def directions(lef_path):
     return found
 
 
+EOL_KINDS = ("Lef58SpacingEndOfLine", "Lef58EolKeepOut")
+END_TO_END = re.compile(r"SPACING\s+[\d.]+\s+ENDOFLINE\s+[\d.]+\s+WITHIN\s+[\d.]+\s+ENDTOEND\s+([\d.]+)")
+
+
+def end_to_end_rules(lef_path, scale):
+    """layer -> the end-of-line rule's ENDTOEND spacing, DEF units"""
+    rules = {}
+    layer, body = None, []
+    for line in open(lef_path):
+        words = line.split("#")[0].split()
+        if layer is None and len(words) == 2 and words[0] == "LAYER":
+            layer, body = words[1], []
+        elif layer and words[:2] == ["END", layer]:
+            rule = END_TO_END.search(" ".join(body))
+            if rule:
+                rules[layer] = round(float(rule.group(1)) * scale)
+            layer = None
+        elif layer:
+            body.append(line.split("#")[0])
+    return rules
+
+
+def cut_back(markers, touched, known, widths, direction, end_to_end, scale):
+    """Patches cut back from the end-of-line markers at their far ends:
+    a dict from the old PATCHES line to the new one, and the markers left."""
+    cuts, left, seen = {}, 0, set()
+    for kind, sources, box, layer in markers:
+        nets = [source[4:] if source[4:] in touched else source[4:].replace("\\[", "[").replace("\\]", "]")
+                for source in sources.split() if source.startswith("net:")]
+        ours = [net for net in nets if net in touched]
+        if not ours:
+            continue
+        x1, y1, x2, y2 = (round(float(value) * scale) for value in box)
+        where = f"{kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}) of {' and '.join(nets)}"
+        # the checker gives one gap as several markers (the keep-out's
+        # edges, the spacing): one cut serves them all
+        along = (y1, y2) if direction.get(layer) == "VERTICAL" else (x1, x2)
+        key = (layer, tuple(sorted(nets))) + along
+        if key in seen:
+            continue
+        seen.add(key)
+        if len(nets) != 2 or layer not in widths or layer not in direction or layer not in end_to_end:
+            print(f"line_ends: left: {where}: not two nets on a layer with an end-to-end rule")
+            left += 1
+            continue
+        half = widths[layer] // 2
+        vertical = direction[layer] == "VERTICAL"
+        # along: the marker's extent along the track; across: across it
+        b1, b2, a1, a2 = (y1, y2, x1, x2) if vertical else (x1, x2, y1, y2)
+        found = None
+        for line in sorted(known):
+            if line in cuts:
+                line = cuts[line]
+            net, patch_layer, *numbers = line.split()
+            if net not in ours or patch_layer != layer:
+                continue
+            p1, q1, p2, q2 = (int(value) for value in numbers)
+            low, high, c1, c2 = (q1, q2, p1, p2) if vertical else (p1, p2, q1, q2)
+            if c2 < a1 or c1 > a2:
+                continue            # another track
+            if abs(high - b1) <= 1:
+                new_high = b2 - end_to_end[layer] - 1
+                if new_high <= high - half:
+                    continue
+                low_new, high_new = low, new_high
+            elif abs(low - b2) <= 1:
+                new_low = b1 + end_to_end[layer] + 1
+                if new_low >= low + half:
+                    continue
+                low_new, high_new = new_low, high
+            else:
+                continue
+            rect = (c1, low_new, c2, high_new) if vertical else (low_new, c1, high_new, c2)
+            found = (line, f"{net} {layer} {rect[0]} {rect[1]} {rect[2]} {rect[3]}")
+            break
+        if found is None:
+            print(f"line_ends: left: {where}: no patch of a touched net ends at it, or none that can be cut back")
+            left += 1
+            continue
+        old, new = found
+        original = next((key for key, value in cuts.items() if value == old), old)
+        cuts[original] = new
+        print(f"line_ends: {where}: patch {old} cut back to {new}")
+    return cuts, left
+
+
 def main():
     if len(sys.argv) < 6:
         sys.exit(__doc__)
@@ -67,16 +167,24 @@ def main():
     scale = int(units.group(1))
     widths = def_wiring.layer_widths(text, [tech_lef])
     direction = directions(tech_lef)
+    end_to_end = end_to_end_rules(tech_lef, scale)
+    eol_markers = []
 
     patches, left, untouched = [], 0, 0
     seen = set()
     known = set(line.strip() for line in open(patches_path)) if os.path.exists(patches_path) else set()
+    # the patches as first made, before a cut back, so that none is made again
+    cut_path = patches_path + ".cut"
+    known |= set(line.strip() for line in open(cut_path)) if os.path.exists(cut_path) else set()
     for report in reports:
         body = open(report).read()
         markers = MARKER.findall(body)
         if len(markers) != body.count("violation type:"):
             raise def_wiring.DefError(f"{report}: {body.count('violation type:')} markers, {len(markers)} read")
         for kind, sources, *box, layer in markers:
+            if kind in EOL_KINDS:
+                eol_markers.append((kind, sources, box, layer))
+                continue
             if kind != "Corner Spacing":
                 continue
             # the report escapes a bus bit's brackets; a name that the
@@ -169,9 +277,15 @@ def main():
             known.add(line)
             patches.append(line + "\n")
             print(f"line_ends: {where}: {net} lengthened by {rect[2] - rect[0]} x {rect[3] - rect[1]}")
-    with open(patches_path, "a") as handle:
+    existing = [line.strip() for line in open(patches_path)] if os.path.exists(patches_path) else []
+    cuts, eol_left = cut_back(eol_markers, touched, set(existing), widths, direction, end_to_end, scale)
+    with open(patches_path, "w") as handle:
+        handle.writelines(cuts.get(line, line) + "\n" for line in existing)
         handle.writelines(patches)
+    with open(cut_path, "a") as handle:
+        handle.writelines(line + "\n" for line in cuts)
     print(f"line_ends: {untouched} corner markers of untouched nets alone not taken")
+    print(f"line_ends: {len(cuts)} patches cut back, {eol_left} end-of-line markers on touched nets left")
     print(f"line_ends: {len(patches)} line ends lengthened, {left} corner markers on touched nets left")
 
 
