@@ -306,16 +306,24 @@ OWN_CHECKS = own-scan-shift own-four-state own-floorplan own-spare-cells
 
 # One layout is signed off at two speed grades: the 1.1 GHz part (cclm_sync,
 # 909 ps) and the 1.2 GHz grade (cclm_sync_1200, 833 ps), each revision's
-# pair of configurations reading the same databases. The respin follows the
-# base's checks, and -k lets every step run whatever failed before it, so
-# the verdicts at the end cover both revisions at both grades.
+# pair of configurations reading the same databases. -k lets every step run
+# whatever failed before it, so the verdicts at the end cover both revisions
+# at both grades.
 BASE_CONFIGS   = cclm_sync cclm_sync_1200
 RESPIN_CONFIGS = cclm_sync_respin cclm_sync_1200_respin
 
 .PHONY: signoff signoff-command signoff-verdicts worst-paths own-checks $(OWN_CHECKS)
+# The parts run side by side, SIGNOFF_JOBS at a time, the respin first since
+# it takes longest (run 045: about 75 minutes of routing rounds and checks
+# before its two sign-offs); the worst paths read all four configurations
+# once they have ended. Each sign-off run keeps its own folder, and
+# --record writes runs/signoff.csv under a lock.
+SIGNOFF_JOBS ?= 3
+
 signoff: finish
-	$(MAKE) --no-print-directory -k signoff-command own-checks clock-skew scan-enable signoff-respin worst-paths; \
-	  status=$$?; $(MAKE) --no-print-directory signoff-verdicts; exit $$status
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-respin signoff-command own-checks clock-skew scan-enable; \
+	  status=$$?; $(MAKE) --no-print-directory worst-paths || status=1; \
+	  $(MAKE) --no-print-directory signoff-verdicts; exit $$status
 
 signoff-command: $(addprefix signoff-config-,$(BASE_CONFIGS))
 
@@ -569,11 +577,6 @@ respin-dry-run:
 # one, scripts/line_ends.py lengthens the touched end past the held corner,
 # and the checker runs again (at most RESPIN_LINE_END_PASSES times, until it
 # leaves no marker that the script can take).
-# Before the first round, scripts/end_guard.py puts a blockage in front of
-# each held line end near a touched net, as long as the end-of-line rule's
-# end-to-end spacing less the minimum spacing, since the router keeps only
-# the minimum spacing to special wiring (run 043's respin failed on
-# end-of-line markers between a net of change (a) and a held neighbour).
 # With RESPIN_DRC_BLOCK=1 the checker also runs after each round and puts a
 # blockage at each marker for the next one, which the trials of run 029
 # did not bring to an end (the blockages closed the access of pins in the
@@ -602,9 +605,6 @@ respin:
 ifneq ($(RESPIN_SKIP_ROUTE),1)
 	python3 scripts/def_wiring.py hold $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
 	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF)
-	python3 scripts/end_guard.py $(RESPIN_FLOW)/respin_connected.def $(RESPIN_REPORTS)/respin_nets.txt \
-	  $(RESPIN_FLOW)/respin_held.def $(RESPIN_TECH_LEF) > $(RESPIN_REPORTS)/respin_end_guard.log
-	tail -1 $(RESPIN_REPORTS)/respin_end_guard.log
 	rm -f $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_v1_guard.rpt $(RESPIN_REPORTS)/respin_drc_rects.txt \
 	  $(RESPIN_REPORTS)/respin_line_ends.txt $(RESPIN_REPORTS)/respin_line_ends.txt.cut
 	touch $(RESPIN_REPORTS)/respin_v1_blocks.txt $(RESPIN_REPORTS)/respin_drc_rects.txt $(RESPIN_REPORTS)/respin_line_ends.txt
