@@ -16,6 +16,7 @@
 # DEF written from the result must give every routed net the same wiring as
 # the held-net session did, or the script stops.
 import os
+import re
 import sys
 
 import odb
@@ -64,27 +65,106 @@ def pin_net(x, y, via_name):
     fail(f"kept {via_name} at ({x}, {y}) lands on no M1 pin")
 
 
+# A kept via's patch is centred on the via unless that brings one of its
+# ends nearer than M2's end-to-end spacing (ENDTOEND, plus 1 nm) to another
+# net's shape on the same track: the patch then slides along the track as
+# far as the via's own M2 stays covered. The other nets' shapes are the held
+# nets' wiring (the connected database's DEF) and the routed nets'. In a trial
+# on run 044's base the centred patch of u_cdc/_003_ ended 30 nm from the end
+# of the held u_cdc/_094_, where M2 asks for 31, and the checker marked it.
+def end_to_end(lef_path, layer):
+    current, body = None, []
+    for line in open(lef_path):
+        words = line.split("#")[0].split()
+        if current is None and len(words) == 2 and words[0] == "LAYER":
+            current, body = words[1], []
+        elif current and words[:2] == ["END", current]:
+            if current == layer:
+                rule = re.search(r"ENDOFLINE\s+[\d.]+\s+WITHIN\s+[\d.]+\s+ENDTOEND\s+([\d.]+)", " ".join(body))
+                if rule:
+                    return float(rule.group(1))
+                fail(f"no end-to-end rule for {layer} in {lef_path}")
+            current = None
+        elif current:
+            body.append(line.split("#")[0])
+    fail(f"no layer {layer} in {lef_path}")
+
+
+def track_neighbours(tracks, own):
+    """M2 shapes (net, x1, y1, x2, y2) of every net with a point on one of
+    the given track ordinates, from the connected DEF and the routed nets"""
+    connected = os.path.splitext(os.environ["APPLY_DB"])[0] + ".def"
+    text = open(connected).read()
+    lef = os.environ["APPLY_TECH_LEF"]
+    widths = def_wiring.layer_widths(text, [lef])
+    rules = def_wiring.nondefault_rules(text)
+    vias = def_wiring.via_shapes(text, [lef])
+    head, tail = def_wiring.section(text, "NETS")
+    keys = [f" {track} " for track in tracks] + [f" {track} )" for track in tracks]
+    found = []
+    candidates = [(name, entry) for name, entry in def_wiring.entries(text[head.end():tail.start()])
+                  if name not in own and " M2 " in entry and any(key in entry for key in keys)]
+    for name, entry in candidates:
+        net, _, attributes, paths = def_wiring.parse_net(entry)
+        for layer, *box in def_wiring.net_shapes(net, paths, def_wiring.net_rule(attributes), widths, rules, vias):
+            if layer == "M2":
+                found.append((name,) + tuple(box))
+    for name, (_, paths) in routed.items():
+        for layer, *box in def_wiring.net_shapes(name, paths, None, widths, rules, vias):
+            if layer == "M2":
+                found.append((name,) + tuple(box))
+    return found
+
+
+def slide(name, x, y, patch, via_m2, neighbours, spacing):
+    """The shift along x of a kept via's patch, and a note where none serves"""
+    px1, py1, px2, py2 = patch
+    vx1, vx2 = via_m2
+    low, high = vx2 - px2, vx1 - px1          # the via's M2 stays inside the patch
+    for other, x1, y1, x2, y2 in neighbours:
+        if other == name or y1 >= y + py2 or y2 <= y + py1:
+            continue
+        if x1 >= x + px2:
+            high = min(high, x1 - spacing - 1 - (x + px2))
+        elif x2 <= x + px1:
+            low = max(low, x2 + spacing + 1 - (x + px1))
+    if low <= 0 <= high:
+        return 0, None
+    if low <= high:
+        return (low if low > 0 else high), None
+    return 0, "no shift keeps the end-to-end spacing on both sides"
+
+
 kept = {}
 keep_path = os.environ.get("APPLY_KEEP", "")
+keeps = []
 if keep_path:
-    for line in open(keep_path):
-        words = line.split()
-        if len(words) == 4 and words[3] == "keep":
-            x, y, via_name = int(words[0]), int(words[1]), words[2]
-            iterm = pin_net(x, y, via_name)
-            net = iterm.getNet()
-            if net is None:
-                fail(f"kept {via_name} at ({x}, {y}): pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} has no net")
-            if net.getName() not in routed:
-                fail(f"kept {via_name} at ({x}, {y}) is on {net.getName()}, which the respin did not route")
-            patch = def_wiring.keep_patch(os.environ["APPLY_TECH_LEF"],
-                                          def_wiring.tech_vias(os.environ["APPLY_TECH_LEF"], "V1", "M1")[via_name],
-                                          "M2", block.getDefUnits())
-            kept.setdefault(net.getName(), []).extend([
-                ("M1", [("point", x, y, None), ("via", via_name)]),
-                ("M2", [("point", x, y, None), ("rect",) + patch])])
-            print(f"respin_apply_wires: base V1 at ({x}, {y}) kept on "
-                  f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}, net {net.getName()}")
+    keeps = [line.split() for line in open(keep_path)]
+    keeps = [words for words in keeps if len(words) == 4 and words[3] == "keep"]
+if keeps:
+    scale = block.getDefUnits()
+    spacing = round(end_to_end(os.environ["APPLY_TECH_LEF"], "M2") * scale)
+    neighbours = track_neighbours(sorted({int(words[1]) for words in keeps}), set(routed))
+    for words in keeps:
+        x, y, via_name = int(words[0]), int(words[1]), words[2]
+        iterm = pin_net(x, y, via_name)
+        net = iterm.getNet()
+        if net is None:
+            fail(f"kept {via_name} at ({x}, {y}): pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} has no net")
+        if net.getName() not in routed:
+            fail(f"kept {via_name} at ({x}, {y}) is on {net.getName()}, which the respin did not route")
+        via_shapes = def_wiring.tech_vias(os.environ["APPLY_TECH_LEF"], "V1", "M1")[via_name]
+        patch = def_wiring.keep_patch(os.environ["APPLY_TECH_LEF"], via_shapes, "M2", scale)
+        via_m2 = [round(value * scale) for value in via_shapes["M2"][0]]
+        shift, note = slide(net.getName(), x, y, patch, (via_m2[0], via_m2[2]), neighbours, spacing)
+        patch = (patch[0] + shift, patch[1], patch[2] + shift, patch[3])
+        kept.setdefault(net.getName(), []).extend([
+            ("M1", [("point", x, y, None), ("via", via_name)]),
+            ("M2", [("point", x, y, None), ("rect",) + patch])])
+        print(f"respin_apply_wires: base V1 at ({x}, {y}) kept on "
+              f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}, net {net.getName()}, "
+              f"patch {patch[0]} to {patch[2]} about it" + (f" (slid by {shift})" if shift else "")
+              + (f"; {note}" if note else ""))
 patch_path = os.environ.get("APPLY_PATCHES", "")
 if patch_path:
     for line in open(patch_path):
