@@ -38,18 +38,6 @@ replaces the old one in PATCHES, and the old one goes into PATCHES.cut, so
 that it is not made again. A marker that does not fit is printed and
 left.
 
-A held-net routing session can leave a patch rectangle of its own at a
-line end, shorter along the track than the layer is wide (the router's way
-past a neighbour's corner), which the checker with every net regular marks
-as a minimum-width violation and, with the neighbour, an end-of-line
-keep-out (run 046's respin: u_chroma/_0208_ on M3 next to u_cdc/_067_).
-For a minimum-width marker on one touched net, across the whole width of
-its track, the net's own shapes (wires, patches and vias) tell which end of
-the marked piece is the line end: the piece becomes one rectangle that
-reaches from half a width less 1 nm past that end to the layer's MINSIZE
-length into the net's own metal. In a trial on the respin's result that
-rectangle cleared both markers.
-
 The script steers the respin and the ECO; the router's checker after it
 and the sign-off's routing check judge.
 """
@@ -164,78 +152,6 @@ def cut_back(markers, touched, known, widths, direction, end_to_end, scale):
     return cuts, left
 
 
-def min_sizes(lef_path, scale):
-    """layer -> the first MINSIZE length, DEF units"""
-    sizes, layer = {}, None
-    for line in open(lef_path):
-        words = line.split("#")[0].split()
-        if layer is None and len(words) == 2 and words[0] == "LAYER":
-            layer = words[1]
-        elif layer and words[:2] == ["END", layer]:
-            layer = None
-        elif layer and words[:1] == ["MINSIZE"] and len(words) >= 3 and layer not in sizes:
-            sizes[layer] = round(float(words[1]) * scale)
-    return sizes
-
-
-def widen_pieces(markers, touched, routed, text, tech_lef, widths, direction, scale, known):
-    """Patches for minimum-width markers on one touched net: a list of lines,
-    and the number of markers left."""
-    sizes = min_sizes(tech_lef, scale)
-    rules = def_wiring.nondefault_rules(text)
-    vias = def_wiring.via_shapes(text, [tech_lef])
-    lines, left, seen = [], 0, set()
-    for kind, sources, box, layer in markers:
-        nets = [source[4:] if source[4:] in touched else source[4:].replace("\\[", "[").replace("\\]", "]")
-                for source in sources.split() if source.startswith("net:")]
-        if not any(net in touched for net in nets):
-            continue
-        where = f"{kind} on {layer} at ({box[0]}, {box[1]}) - ({box[2]}, {box[3]}) of {' and '.join(nets)}"
-        x1, y1, x2, y2 = (round(float(value) * scale) for value in box)
-        if (layer, x1, y1, x2, y2) in seen:
-            continue
-        seen.add((layer, x1, y1, x2, y2))
-        if len(nets) != 1 or layer not in widths or layer not in direction or layer not in sizes:
-            print(f"line_ends: left: {where}: not one net on a routing layer with a MINSIZE")
-            left += 1
-            continue
-        net = nets[0]
-        width, half = widths[layer], widths[layer] // 2
-        vertical = direction[layer] == "VERTICAL"
-        a1, a2, b1, b2 = (x1, x2, y1, y2) if vertical else (y1, y2, x1, x2)
-        if a2 - a1 != width or b2 - b1 >= width:
-            print(f"line_ends: left: {where}: not a piece across its track shorter than the width")
-            left += 1
-            continue
-        middle = (a1 + a2) // 2
-        shapes = [shape[1:] for shape in def_wiring.net_shapes(net, routed[net][1], None, widths, rules, vias)
-                  if shape[0] == layer]
-
-        def covered(position):
-            point = (middle, position) if vertical else (position, middle)
-            return any(sx1 <= point[0] <= sx2 and sy1 <= point[1] <= sy2 for sx1, sy1, sx2, sy2 in shapes)
-
-        inner_high, inner_low = covered(b2 + 1), covered(b1 - 1)
-        if inner_high == inner_low:
-            print(f"line_ends: left: {where}: the net's metal is on {'both sides' if inner_high else 'neither side'}")
-            left += 1
-            continue
-        if inner_high:
-            low, high = b1 - (half - 1), b2 + sizes[layer]
-        else:
-            low, high = b1 - sizes[layer], b2 + (half - 1)
-        rect = (a1, low, a2, high) if vertical else (low, a1, high, a2)
-        line = f"{net} {layer} {rect[0]} {rect[1]} {rect[2]} {rect[3]}"
-        if line in known:
-            print(f"line_ends: left: {where}: its piece was widened before")
-            left += 1
-            continue
-        known.add(line)
-        lines.append(line + "\n")
-        print(f"line_ends: {where}: {net} made one rectangle {rect[2] - rect[0]} x {rect[3] - rect[1]}")
-    return lines, left
-
-
 def main():
     if len(sys.argv) < 6:
         sys.exit(__doc__)
@@ -253,7 +169,6 @@ def main():
     direction = directions(tech_lef)
     end_to_end = end_to_end_rules(tech_lef, scale)
     eol_markers = []
-    width_markers = []
 
     patches, left, untouched = [], 0, 0
     seen = set()
@@ -269,9 +184,6 @@ def main():
         for kind, sources, *box, layer in markers:
             if kind in EOL_KINDS:
                 eol_markers.append((kind, sources, box, layer))
-                continue
-            if kind == "Min Width":
-                width_markers.append((kind, sources, box, layer))
                 continue
             if kind != "Corner Spacing":
                 continue
@@ -365,9 +277,6 @@ def main():
             known.add(line)
             patches.append(line + "\n")
             print(f"line_ends: {where}: {net} lengthened by {rect[2] - rect[0]} x {rect[3] - rect[1]}")
-    widened, width_left = widen_pieces(width_markers, touched, routed, text, tech_lef, widths, direction,
-                                       scale, known)
-    patches += widened
     existing = [line.strip() for line in open(patches_path)] if os.path.exists(patches_path) else []
     cuts, eol_left = cut_back(eol_markers, touched, set(existing), widths, direction, end_to_end, scale)
     with open(patches_path, "w") as handle:
@@ -376,9 +285,8 @@ def main():
     with open(cut_path, "a") as handle:
         handle.writelines(line + "\n" for line in cuts)
     print(f"line_ends: {untouched} corner markers of untouched nets alone not taken")
-    print(f"line_ends: {len(widened)} pieces made one rectangle, {width_left} minimum-width markers on touched nets left")
     print(f"line_ends: {len(cuts)} patches cut back, {eol_left} end-of-line markers on touched nets left")
-    print(f"line_ends: {len(patches) - len(widened)} line ends lengthened, {left} corner markers on touched nets left")
+    print(f"line_ends: {len(patches)} line ends lengthened, {left} corner markers on touched nets left")
 
 
 if __name__ == "__main__":
