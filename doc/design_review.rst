@@ -440,7 +440,7 @@ they had no review of their own; the bench cases ``ctu_change``,
        commit ``5fd8963``), and ``make clock-skew`` now holds the flops to
        60 ps at TT as a class of their own.
      - sign-off ``clocks`` slew item at TT on run 041; the flop class of
-       ``make clock-skew`` at TT in run 043 (47.1 ps)
+       ``make clock-skew`` at TT in run 043 (47.1 ps) and run 046 (51.3 ps)
    * - R24
      - The specification said every trunk V1 lies inside a pin's M1. The
        router applies that only to default-rule nets: 97 of 364 trunk V1 on
@@ -478,8 +478,8 @@ they had no review of their own; the bench cases ``ctu_change``,
        833 ps, commit ``5fd8963``).
      - sign-off ``clocks`` and ``electrical`` on run 041; the 60 ps bar of
        ``make clock-skew`` at TT, seen to fail on run 041's routed database
-       (clock gates and copies, 29 pins over), for every class in run 043
-       (the gates 41.7 ps, every class under 60 ps)
+       (clock gates and copies, 29 pins over), for every class in runs 043
+       and 046 (the gates 41.7 and 41.1 ps, every class under 60 ps)
    * - R27
      - Cases worked without a fault: a gate's groups spread over the block
        (``u_intake/g_slice[0].u_skid_gate``, 14 drivers from x = 2.4 to

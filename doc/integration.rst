@@ -231,8 +231,8 @@ The region memories therefore have a grid of their own: M5 straps every
 M5 and M6 over their band. A static drop analysis of our own on run 041's
 database with this grid read 1.20% on ``VDD`` and 1.23% on ``VSS`` at
 92 mW, with the worst drop now at the cell rows (commit ``e8ec379``).
-Release 2.0's sign-off (run 043) reads 1.21% on ``VDD`` and 1.10% on
-``VSS`` at 833 ps (89.8 mW on the workload) and 1.13% and 1.03% at 909 ps
+Release 2.0's layout (run 046) reads 1.21% on ``VDD`` and 1.10% on
+``VSS`` at 833 ps (89.8 mW on the workload) and 1.14% and 1.03% at 909 ps
 (84.6 mW). Every drop here is an estimate, because the
 memories' share of the power is the fixed figure above and not the power
 of a memory model.
@@ -639,10 +639,9 @@ What is not signed off
 Both revisions of release 1.2 pass the sign-off at 1.1 GHz on run 041's
 databases (every check but ``record`` in ``make signoff``, then the
 ``--record`` runs). Release 2.0 is judged in four configurations, each
-revision at each grade. In run 043 the base passed at both grades and the
-respin failed the routing check at both, on four end-of-line markers that
-its held routing left on M3 beside a net of change (a), so release 2.0 is
-not signed off. What the sign-off does not cover, or covers with a stated
+revision at each grade. In run 046 the base and the respin passed at both
+grades (``--record``); the release commit's ``--release`` runs have not
+been made yet, so release 2.0 is not released. What the sign-off does not cover, or covers with a stated
 limit:
 
 * The memories have typical Liberty only; their timing is derated by 10%
@@ -658,14 +657,16 @@ limit:
   SoC. Their input checks are written from the block's own timing at one corner each, so a
   change of the reference register between corners, or an SoC driver
   stronger than the block assumes, is not covered.
-* The block has 59,351 placed cells in run 043 (58,644 in release 1.2,
+* The block has 59,033 placed cells in run 046 (58,644 in release 1.2,
   60,626 in release 1.1 and 65,719 in release 1.0) against the estimate of
   48,000.
-* Hold at FF was +5.99 ps in release 1.2, at a memory input, 0.01 ps under
-  the 6 ps that the block keeps for flat timing at the SoC. The ECO now
-  repairs hold to a margin of 9 ps instead of 7, and run 043 ends at
-  +6.75 ps at FF in both modes, at the same memory input. Hold does not
-  depend on the grade.
+* Hold at FF is +5.37 ps in run 046, at a memory input of an above-row
+  memory (``u_above_cb_ram0``, ``wd_in[38]``), 0.63 ps under the 6 ps that
+  the block keeps for flat timing at the SoC (release 1.2: +5.99 ps; run
+  043: +6.75 ps). The ECO repairs hold to a margin of 9 ps, but chooses its
+  endpoints before it routes the nets around them again, and this one lost
+  slack then. An SoC that times the block flat should read this input's
+  hold. Hold does not depend on the grade.
 
 The memories' figures are estimates throughout, since they rest on typical
 Liberty.

@@ -819,11 +819,11 @@ read the edges on global routing's guides.
 
 On the same estimate the 128 taps give ``clk`` a spread of 38.6 ps at SS
 and a mean insertion of 281.1 ps, against 36.5 and 286.1 ps with 64 taps.
-On release 2.0's routed database (run 043, ``make clock-skew``) the
-slowest edges at TT are 47.1 ps at the flops, 41.7 at the clock gates and
-copies, 32.8 at the memory clock pins and 38.2 at the spare flops, and
-``clk`` has a spread of 32.8 ps at SS around a mean insertion of 239.6 ps
-(27.8 and 143.9 ps at FF).
+On release 2.0's routed database (run 046, ``make clock-skew``) the
+slowest edges at TT are 51.3 ps at the flops, 41.1 at the clock gates and
+copies, 32.6 at the memory clock pins and 37.6 at the spare flops, and
+``clk`` has a spread of 31.0 ps at SS around a mean insertion of 239.1 ps
+(25.9 and 144.1 ps at FF).
 
 Margins
 -------

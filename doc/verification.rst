@@ -675,11 +675,23 @@ touched nets; on run 027's result it found the same 19 markers.
 ``scripts/line_ends.py`` then lengthens each touched line end of a marker
 past the other net's corner, and the checker runs again (up to three
 passes): on run 027's routed DEF the markers fell to 1 and then 0
-(``runs/029-respin-checker-trials.rst``). The checker steers; the sign-off's
-routing check of the respin judges, and it has not yet run on a respin with
-lengthened ends. Blockages at the markers before a new round
-(``RESPIN_DRC_BLOCK=1``) did not converge in trials, since they closed pin
-access in change (b)'s spare group.
+(``runs/029-respin-checker-trials.rst``). The same script cuts back a
+lengthened end that the next pass finds nearer than the end-of-line rule's
+end-to-end spacing to another net's end on its track, and makes a router
+piece at a line end that the checker marks below the minimum width into
+one rectangle with the net's own metal; a kept base V1's M2 patch slides
+along its track where, centred, it would end too near another net
+(``flow/respin_apply_wires.py``). The checker steers; the sign-off's
+routing check of the respin judges: in run 046 it passed both respin
+configurations while the checker's last pass still listed two markers at
+``u_chroma/_0208_`` on M3 (a 15 nm router piece and an end-of-line
+keep-out), which the rule on branch ``respin-min-width`` mends (0 markers
+on the same base in a trial). Blockages at the
+markers before a new round (``RESPIN_DRC_BLOCK=1``) did not converge in
+trials, since they closed pin access in change (b)'s spare group, and
+blockages in front of every held line end near the touched nets held the
+router's first round on keep-outs against the blockages themselves (run
+045).
 
 ``make signoff`` runs the self-test on the base's GDS and then the XOR
 after the respin's sign-off run. Neither has yet run inside ``make

@@ -14,7 +14,7 @@ other modes passes through in descriptor order. Control is AHB-Lite on a
 
 ![layout of the final database](doc/img/placed.png)
 
-Run 043's final database (`make image IMAGE_STAGE=6_final`): above-row
+Run 046's final database (`make image IMAGE_STAGE=6_final`): above-row
 memories along the north edge, region memories in the south middle. Purple
 is the neighbor context, brown the model unit, red the lanes, green the rest
 of the chroma path, cyan the luma intake and pass-through, pink the
@@ -36,7 +36,7 @@ the flops in a pale colour for each level-3 buffer.
 | 1.0 | a0fc0db | a0fc0db (tag `release-1.0` in the main repository) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
 | 1.1 | 191ec05 | 191ec05 (tag `release-1.1` in the main repository); its rows landed in 02ca66e | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5) |
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
-| 2.0 | none yet: run 044 built 7914e52, and its ECO was redone with 6cce8ff (see Status) | none yet | run 044: FAIL at 909 ps on 128 nets that the ECO left open (fixed in 6cce8ff); run 043 (a14b13b, without the mends): `--record` SIGNOFF PASS at both grades | run 043: FAIL on `routing` (four end-of-line markers on M3) at both grades; not run on run 044's layout | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk and its reroute of the router's leftover markers; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
+| 2.0 | none yet: run 046 built ef4f751 (see Status) | none yet | run 046: `--record` SIGNOFF PASS at both grades | run 046: `--record` SIGNOFF PASS at both grades, XOR below V1 PASS | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
 
 Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
 RTL and the same two metal-only changes. Each later release is an
@@ -58,66 +58,71 @@ clone, so the commits above are the reference.
   stage, which stopped at the trunk check, and after the fix (06c564e,
   ECO-stage scripts only) the same build redid the ECO onward. An
   uninterrupted clean run of 06c564e has not been made.
-- **2.0**: not released. Run 043 built a14b13b, the grade without the
-  mends: both base configurations gave `--record` SIGNOFF PASS (their rows
-  are in `runs/signoff.csv`), and the respin failed the sign-off's routing
-  check. Run 044 built 7914e52, with the two context mends and the timed
-  scan enable, and its base failed on nets that the ECO left open (see
-  Status). A release commit and `--release` wait for a run in which all
-  four configurations pass.
+- **2.0**: not released. Run 046 built ef4f751: its base passed at both
+  grades with `--record` (the rows are in `runs/signoff.csv`), and its
+  respin passed at both grades as well, with the XOR below V1. The stages
+  from synthesis to routing of run 046 are run 044's clean build of
+  7914e52, whose inputs ef4f751 leaves unchanged; make redid the ECO
+  onward. The release commit carries run 046's rows; its `signoff run
+  --release` at the four configurations, the hand-off and `make soc-views`
+  have not run yet, and no tag `release-2.0` exists.
 
 ## Targets and measured figures
 
-Figures are from run 043 (`runs/043-eleventh-signoff.rst`), an
-uninterrupted `make signoff` of commit a14b13b from a clean checkout on 12
-threads, unless a row names another run. That layout has neither of the two
-context mends nor the timed scan enable of the main line, whose own layout
-(run 044) has not passed sign-off yet; rows marked run 044 come from it. Timing is `signoff`'s, on
-extracted parasitics, one corner at a time with 5% OCV; the 1.1 GHz column
-is `cclm_sync` and the 1.2 GHz column `cclm_sync_1200`, on the same
-databases. Release 1.2's figures (run 041, 1.1 GHz only) are in brackets
-where they differ. Figures that rest on the memories' models (power, IR
-drop, memory access and the memory inputs' hold) are estimates, since the
-memories have typical views and no layout.
+Figures are from run 046 (`runs/046-thirteenth-signoff.rst`), `make
+signoff SIGNOFF_ARGS=--record` of commit ef4f751 on 12 threads, unless a
+row names another run. Run 046 took the databases up to routing from run
+044's clean build of 7914e52 (their inputs are unchanged) and ran the ECO
+onward. Timing is `signoff`'s, on extracted parasitics, one corner at a
+time with 5% OCV; the 1.1 GHz column is `cclm_sync` and the 1.2 GHz column
+`cclm_sync_1200`, on the same databases. Release 1.2's figures (run 041,
+1.1 GHz only) are in brackets where they differ. Figures that rest on the
+memories' models (power, IR drop, memory access and the memory inputs'
+hold) are estimates, since the memories have typical views and no layout.
 
 | target | limit | 1.1 GHz (909 ps) | 1.2 GHz (833 ps) | from |
 | --- | --- | --- | --- | --- |
-| setup, `func` | 0 ps | +48.5 ps at SS, +81.2 at TT, +98.2 at FF (1.2: +18.5 at SS) | +11.5 ps at SS, +65.2 at TT, +82.2 at FF | run 043 |
-| hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +26.7 ps at SS, +17.0 at TT, +6.75 at FF (1.2: +5.99 at FF) | the same | run 043 |
-| setup, `shift`, 10 ns | 0 ps | +4,859.5 ps at SS, +4,909.2 at FF | the same | run 043 |
-| `scan_en` to every SE pin, `shift`, 10 ns | 0 ps, setup and hold | all 13,521 SE pins timed; setup +6,378.1 ps at SS, hold +22.0 ps at SS and FF (the base's final database after the second ECO) | the same | run 044, `make scan-enable` |
-| same-cycle path `rec_luma_first` to `rec_luma_ready` | 0 ps (162 ps at 909, 146 at 833 between the budgets) | +48.5 ps at SS | +32.5 ps at SS | run 043 |
-| clock slew (flop clock pins) | 60 ps at TT | 47.1 ps (48.9) | the same | run 043 |
-| slowest clock edge by class of pin | 60 ps at TT (`make clock-skew`) | flops 47.1 ps (48.9), clock gates and copies 41.7 (69.1), memory clock pins 32.8 (32.5), spare flops 38.2 (41.1) at TT; 64.0, 51.1, 43.3 and 55.1 at SS | the same | run 043, `make clock-skew` |
-| port skew, `clk` | 5% of the period at every corner (45.5 and 41.65 ps) | 8.3 ps at SS (11.4) | the same | run 043 |
-| `clk` insertion delay (min, mean, max) and spread | | 224.6, 239.6, 257.4 ps at SS, spread 32.8 (231.7, 246.9, 265.0, spread 33.3); 131.3, 143.9, 159.1 ps at FF, spread 27.8 | the same | run 043, `make clock-skew` |
-| `hclk` insertion delay (min, mean, max) | | 82.8, 84.4, 86.1 ps at SS; 45.3, 47.0, 48.4 ps at FF | the same | run 043, `make clock-skew` |
-| luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, runs 043 and 044 (unchanged by the mends) |
-| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, runs 043 and 044 |
-| dependent 4x4 blocks | | 752 cycles a region (respin 749) | the same | bench `dep4x4`, runs 043 and 044 |
-| grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +277.4 ps base, +277.0 respin (268.9, 267.4) | +201.4 ps base, +201.0 respin (release 1.2 read at 833: 192.9, 191.4); hold +9.6 ps at FF | run 043, `make grant-loop` |
-| cells, spares included | about 48,000 (estimate) | 59,351 placed (58,644) | the same | run 043 |
-| clock cells, hold buffers | | 1,060 clock cells of 342.8 um2 (341 tree buffers, 275 clock gates and 427 copies, 10 memory buffers, 7 `hclk` loads; 994 of 325.5) and 397 hold buffers of 37.8 um2 (440 of 44.3) | the same | run 043, `make hold-buffers` |
-| cell area, memories | | 9,231.6 um2 of cells (9,150.0), 5,337.0 um2 of memories | the same | run 043 |
-| utilization | 53.0% at most | 51.7% (51.5%) | the same | run 043, `scripts/check_floorplan.tcl` |
+| setup, `func` | 0 ps | +50.8 ps at SS, +82.8 at TT, +99.4 at FF (1.2: +18.5 at SS) | +16.0 ps at SS, +66.8 at TT, +83.4 at FF | run 046 |
+| hold, both modes | 0 ps (6 ps kept for flat timing at the SoC) | +27.4 ps at SS, +16.8 at TT, +5.37 at FF (1.2: +5.99 at FF): 0.63 ps under the 6 ps kept, at a memory input | the same | run 046 |
+| setup, `shift`, 10 ns | 0 ps | +4,861.8 ps at SS, +4,910.4 at FF | the same | run 046 |
+| `scan_en` to every SE pin, `shift`, 10 ns | 0 ps, setup and hold | all 13,521 SE pins timed; setup +6,378.1 ps at SS, hold +21.97 ps at SS and +21.93 at FF | the same | run 046, `make scan-enable` |
+| same-cycle path `rec_luma_first` to `rec_luma_ready` | 0 ps (162 ps at 909, 146 at 833 between the budgets) | +50.8 ps at SS (run 046) | +32.5 ps at SS (run 043; not read in run 046) | runs 046 and 043 |
+| max transition | 320 ps | 258.1 ps at SS, 259.9 at FF | the same | run 046 |
+| clock slew (flop clock pins) | 60 ps at TT | 51.3 ps (48.9) | the same | run 046 |
+| slowest clock edge by class of pin | 60 ps at TT (`make clock-skew`) | flops 51.3 ps (48.9), clock gates and copies 41.1 (69.1), memory clock pins 32.6 (32.5), spare flops 37.6 (41.1) at TT; 62.4, 50.8, 43.0 and 53.2 at SS | the same | run 046, `make clock-skew` |
+| port skew, `clk` | 5% of the period at every corner (45.5 and 41.65 ps) | 15.1 ps at SS (11.4) | the same | run 046 |
+| `clk` insertion delay (min, mean, max) and spread | | 224.7, 239.1, 255.7 ps at SS, spread 31.0 (231.7, 246.9, 265.0, spread 33.3); 132.2, 144.1, 158.1 ps at FF, spread 25.9 | the same | run 046, `make clock-skew` |
+| `hclk` insertion delay (min, mean, max) | | 81.3, 82.8, 84.1 ps at SS; 44.2, 45.8, 47.1 ps at FF | the same | run 046, `make clock-skew` |
+| luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, run 046 |
+| grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, run 046 |
+| dependent 4x4 blocks | | 752 cycles a region (respin 749) | the same | bench `dep4x4`, run 046 (respin: run 043) |
+| grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +277.4 ps base, +277.0 respin (268.9, 267.4) | +201.4 ps base, +201.0 respin (release 1.2 read at 833: 192.9, 191.4); hold +9.6 ps at FF | run 043, `make grant-loop` (not run on run 046's layout) |
+| cells, spares included | about 48,000 (estimate) | 59,033 placed (58,644) | the same | run 046 |
+| clock cells, hold buffers | | run 043: 1,060 clock cells of 342.8 um2 and 397 hold buffers of 37.8 um2 (994 of 325.5; 440 of 44.3); run 046 adds 54 ECO hold delay cells and 11 slew buffers and was not measured with `make hold-buffers` | the same | run 043, `make hold-buffers` |
+| cell area, memories | | 9,204.0 um2 of cells (9,150.0), 5,337.0 um2 of memories | the same | run 046 |
+| utilization | 53.0% at most | 51.6% (51.5%) | the same | run 046, `scripts/check_floorplan.tcl` |
 | outline | 1.6:1, long side west to east | 218.916 x 136.89 um die (aspect 1.599, core 214.596 x 132.57 um) | the same | run 025 |
-| signal routing | M2 to M7 | M2 to M7, 0 DRC violations, 420.7 mm and 614,693 vias | the same | run 043 |
-| static IR drop (estimate) | 2% a rail | 1.13% on VDD, 1.03% on VSS (1.89%) | 1.21% on VDD, 1.10% on VSS | run 043 |
-| power on the workload at TT (estimate) | | 84.6 mW: clock 5.7, memories 68.7, leakage 1.4 (84.1) | 89.8 mW: clock 6.2, memories 72.5, leakage 1.4 | run 043 |
-| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 2.15% of 58,475 placed instances, farthest point 15.8 um | the same | run 043, own check |
-| SLVT share | 35% at most | 16.1% of 58,475 logic cells (15.5%) | the same | run 043, own check |
-| line and branch coverage | 90% | 100% of lines and branches | the same | run 043 |
-| mutants caught | bars of the specification | 86.7%, and 85.0% of the control mutants | the same | run 043 |
-| make signoff, four configurations | about four hours | about 3 hours 7 minutes from a clean checkout: flow to GDS 1 h 36 min (detailed routing 48, ECO 18, beside other jobs), base sign-off at both grades 27, own checks and clock measurement 7, respin part about 55 | | run 043 |
-| respin: spare cells a change | 30 | (a) 0, 4 pins moved; (b) 17 (15 gates, 2 flops), 35 pins | | run 043 |
-| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,191 instances each) | | run 043, respin check and `frozen` |
-| respin: setup and hold | 0 ps | setup +48.5 ps at SS, hold +6.75 ps at FF; routing FAIL (four end-of-line markers on M3) | setup +11.5 ps at SS, hold +6.75 ps at FF (the base database's); routing FAIL as at 1.1 GHz | run 043 |
-| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | | run 043 |
+| signal routing | M2 to M7 | M2 to M7, 0 DRC violations, 416.5 mm and 610,795 vias | the same | run 046 |
+| static IR drop (estimate) | 2% a rail | 1.14% (1.89%) | 1.21% | run 046 |
+| power on the workload at TT (estimate) | | 84.6 mW: clock 5.7, memories 68.7, leakage 1.4 (84.1) | 89.8 mW: clock 6.2, memories 72.5, leakage 1.4 | run 046 |
+| spare cells | about 2% of instances, 20 um reach | 1,260 in 180 groups, 2.17% of 58,157 placed instances, farthest point 16.0 um | the same | run 046, own check |
+| SLVT share | 35% at most | 16.6% of 58,157 logic cells (15.5%) | the same | run 046, own check |
+| line and branch coverage | 90% | 100% of lines and branches | the same | run 046 |
+| mutants caught | bars of the specification | 86.7%, and 85.0% of the control mutants | 86.7%, and 75.0% of the control mutants | run 046 |
+| make signoff, four configurations | about four hours | 2 hours 51 minutes from the ECO on (ECO 45.5 min, finish 7.9, then the base sign-offs (35), the own checks and the respin (about 45 of routing rounds, checks and GDS, then 49 of sign-off) side by side); the stages to routing are run 044's (about 2 hours 20 minutes, detailed routing 78) | | run 046 |
+| respin: spare cells a change | 30 | (a) 0, 4 pin connections; (b) 17 (15 gates, 2 flops), 36 | | run 046 |
+| respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,327 instances each) | | run 046, respin check and `frozen` |
+| respin: setup and hold | 0 ps | setup +50.8 ps at SS, hold +5.37 ps at FF; routing PASS | setup +15.6 ps at SS, hold +5.37 ps at FF; routing PASS | run 046 |
+| respin: layers below V1 changed | none | none, 20 layers compared (XOR BELOW V1 PASS) | | run 046 |
 
 ## Status
 
-Release 2.0 is not closed. Since run 043 the main line carries two RTL
-mends and one constraint change, all three in the base:
+Release 2.0 is not closed: run 046 passed all four configurations with
+`--record` (SIGNOFF PASS), but the `--release` runs of its release commit,
+the hand-off and `make soc-views` have not run yet.
+
+Since run 043 the main line carries two RTL mends and one constraint change,
+all three in the base:
 
 - the scoreboard's column-store choice holds across a change of CTU size
   between tiles (`rec_luma_ctu128` may change at any tile without a core
@@ -134,33 +139,40 @@ The bench passes all runs on the base and on the respin copy, with 100% of
 lines and branches and both mutant bars met. Latency (17), both rates and
 `dep4x4` (752) did not move.
 
-Run 044 (`runs/044-twelfth-signoff.rst`) is `make signoff` of 7914e52 from
-a clean checkout with an empty build folder on 12 threads, through the
-final stage. The sign-off part then ran from b6534f1, which adds the
-narrower `shift` crossing exceptions of 54df7c7 (not read by the layout).
-`cclm_sync` failed on `parasitics`, `electrical`, `slack` (hold -3.07 ps at
-FF) and `lvs`, all on 128 nets that the ECO had left without wires. Its
-sizing's trial masters, swapped back inside the incremental global route,
-had cost those nets their wires, and no step routed them again. Commit
-6cce8ff routes every net left without wires with the ECO's nets, and the ECO
-and final stages were redone on the same build. On that database
-`cclm_sync_1200` and `cclm_sync` (run from 6cce8ff without `--record`)
-passed placement, design, size, structure, grid, parasitics, slack (every
-setup and hold item in both modes), corners, LVS, equivalence and, at 909
-ps, crossings. Both failed `electrical`: 61 pins over the 320 ps slew
-limit at SS (worst 347.9 ps at 833 ps), all loads of one net, `net10096`.
-That net is driven by the placement buffer `place10097` (BUFx24, 139 loads),
-which the ECO did not touch. The ECO also left 8 markers on its own nets,
-4 of them end-of-line spacing and keep-out on M3. The runs were stopped at
-the session's end, before their routing, DRC, bench, coverage and mutant
-checks, so neither has a verdict. The respin did not run.
+The layout of these changes came in three runs. Run 044
+(`runs/044-twelfth-signoff.rst`) built 7914e52 from a clean checkout with
+an empty build folder; its ECO first left 128 nets open (mended in
+6cce8ff), and then its base failed `electrical` on one net of 138 loads
+whose far loads saw 348 ps of transition at SS (389 at FF) through the
+wire. Run 045 (`runs/045-slew-split-eco.rst`) redid the ECO with the slew
+split of e59d087, which takes such a net's loads in runs of at most 24 to
+new buffers (two nets, 11 buffers; it also took the ECO's setup at 833 ps
+from -72.3 to -10.0 ps before any swap). Its base failed `routing` alone,
+on one end-of-line gap of 27 nm on M2 that a lengthened line end of the
+ECO had made; b97fcc7 cuts such a patch back. Run 046
+(`runs/046-thirteenth-signoff.rst`) is `make signoff SIGNOFF_ARGS=--record`
+of ef4f751 on run 044's build, which redid the ECO onward without a stop:
 
-`.ci/run` with an empty HOME passed on de155c9 (5 passed, 0 failed).
+- `cclm_sync` and `cclm_sync_1200`: SIGNOFF PASS (27 passed each), with
+  their rows written to `runs/signoff.csv`;
+- `cclm_sync_respin` and `cclm_sync_1200_respin`: SIGNOFF PASS (28
+  passed each, `frozen` among them), the XOR below V1 PASS on 20 layers,
+  and the respin check: 0 cells added, removed, resized or moved of
+  149,327 instances; change (a) took 0 spares and 4 pin connections,
+  change (b) 17 spares (15 gates, 2 flops) and 36, and `held_clear_n`
+  `spare_03_00_flop`. The respin's own checker ended with two markers at
+  `u_chroma/_0208_` on M3 (a router piece below the minimum width and an
+  end-of-line keep-out with `u_cdc/_067_`), which the sign-off's routing
+  and DRC checks do not count;
+- own checks (scan shift, four-state run, floorplan and SLVT, spare
+  cells), `make clock-skew` and `make scan-enable`: all passed.
 
-The README's figures come from run 043 (a14b13b) unless a row names run
-044. Run 043's base passed at both grades (`--record` SIGNOFF PASS); its
-respin failed `routing` on four end-of-line markers next to a net of change
-(a).
+The figures in this README come from run 046 (ef4f751) unless a row names
+another run. The line-end rule that mends the respin checker's two
+remaining markers (a09ea47) is on branch `respin-min-width` and reverted on
+the main line (0c9f7f5), so that the release commit builds run 046's
+respin; in a trial of the respin on run 046's base with it, the checker
+found 10 markers and then 0.
 
 Closed:
 
@@ -171,11 +183,13 @@ Closed:
   those of release 1.2;
 - the region memories' own supply straps, which took the grade's IR drop
   from 2.016% (run 042, release 1.2's grid, FAIL) to 1.21%;
-- every class of clock pin under 60 ps at TT (128 taps, the gates' inputs
-  from 69.1 to 41.7 ps), judged by `make clock-skew`;
-- hold at FF +6.75 ps, over the 6 ps kept for flat timing at the SoC;
+- every class of clock pin under 60 ps at TT (128 taps), judged by `make
+  clock-skew`;
 - the floorplan check fails above 53.0% on the routed design (seen to
   fail with a lowered ceiling);
+- the transition limit on the routed database: the ECO splits a net whose
+  loads see more than 280 ps on its extraction (run 044: one net at 348
+  ps at SS and 389 at FF; run 046: 258.1 ps at worst);
 - the specification, the interface, the design review table (R1 to R27)
   and the integration notes in `doc/` at both grades;
 - the two Murphi models of the region protocol (`make model`), the
@@ -188,51 +202,46 @@ Closed:
   goals met, at both grades; a bench case for each context mend failed
   before it (`ctu_change`, and `above_merge` on the respin copy);
 - the scan enable's paths to every SE pin in `shift`, timed by the
-  sign-off's own `shift` mode (checked by `signoff run --early` on run
-  044's placed database and by `make scan-enable` on its clock-tree
-  database, which failed with the constraints before 54df7c7);
+  sign-off's own `shift` mode and by `make scan-enable` on the final
+  database (13,521 of 13,521 SE pins), which failed with the constraints
+  before 54df7c7;
 - both revisions of releases 1.0 (run 031), 1.1 (run 035) and 1.2 (run 041)
   at 1.1 GHz, with the own checks (scan shift through all eight chains,
   four-state run, floorplan and SLVT, spare cells).
 
 Open:
 
-- a sign-off of the main line's layout at all four configurations, and
-  with it release 2.0's release commit, `--release` runs, hand-off and
-  `make soc-views` (run 043's hand-off and views, of a14b13b, passed at
-  both grades, SS and FF);
-- the respin's routing: run 043's respin failed on end-of-line markers
-  next to a net of change (a), which its rounds do not mend (they mend
-  corner spacing only); the respin has not run on run 044's layout;
+- release 2.0: `signoff run --release` of the four configurations on the
+  release commit, the hand-off, `make soc-views` and the tag (run 043's
+  hand-off and views, of a14b13b, passed at both grades, SS and FF);
+- the respin's checker leaves two markers at `u_chroma/_0208_` on M3 (a
+  15 nm router piece and an end-of-line keep-out with `u_cdc/_067_`) that
+  the sign-off passes; the rule that mends them waits on branch
+  `respin-min-width` for the revision after 2.0;
+- hold at FF is +5.37 ps in run 046, at a memory input
+  (`u_above_cb_ram0/u_macro/wd_in[38]`), 0.63 ps under the 6 ps that the
+  block keeps for flat timing at the SoC (run 043: +6.75). The ECO chooses
+  its hold endpoints before it routes the nets around them again, and this
+  one lost slack when its driver's net was routed again; the ECO has no
+  second hold round;
 - the stage hashes of `make` include the checkout's path, so a second
   checkout that shares a build folder rebuilds from synthesis (run 044);
-- the thinnest path group at 833 ps is still the read of the neighbor
-  stores into the model (+11.5 ps at SS in run 043, from
-  `luma_address_q[2]`); run 044's routed database read -72.3 ps at the
-  ECO's extraction before 169 SLVT swaps and 21 sized cells took it to
-  +16.0 ps, so the address fan-out is the first place to win margin in the
-  RTL;
-- the ECO leaves a marker of a kind other than corner spacing on its own
-  nets to the sign-off: run 043's ECO left four on `net1947` on M2 (one
-  same-net metal spacing, three end-of-line keep-outs), which the
-  sign-off's routing check did not count, and a second routing round for
-  such markers made run 042's case worse and was taken out (db59bae);
-- the slew of `net10096` (139 loads on one BUFx24 placement buffer):
-  347.9 ps at SS against 320 ps in run 044, which neither the flow's repair
-  nor the ECO mends;
-- end-of-line spacing between a routed line end and a held one on the same
-  track: neither the ECO's nor the respin's held routing keeps it, and
-  their rounds mend corner spacing only. Run 044's second ECO left 8
-  markers on its nets, 4 of them of this kind, and run 043's respin failed
-  on it. The next step under consideration is a blockage in front of each
-  held line end near the routed nets, as long as the rule's end-to-end
-  spacing less the minimum spacing. It has not been written into the flow
-  or tried in a routing session;
-- the cell count is 24% over the estimate of 48,000 (59,351 in run 043),
-  because the neighbor context, the model unit and the flip-flops (12,653
+- run 046 is no uninterrupted `make signoff` from a clean checkout: its
+  stages to routing are run 044's clean build of 7914e52, whose inputs
+  ef4f751 leaves unchanged;
+- the thinnest path group at 833 ps is the read of the neighbor stores into
+  the model (+16.0 ps at SS in run 046); the routed database read -72.3 ps
+  at the ECO's extraction before the slew split and 33 SLVT swaps, so the
+  address fan-out is the first place to win margin in the RTL;
+- the respin's end-of-line guards (blockages in front of held line ends,
+  b97fcc7) were tried and taken out again (6d8280c): the router held
+  end-of-line keep-outs against the blockages themselves and did not end
+  its first round;
+- the cell count is 23% over the estimate of 48,000 (59,033 in run 046),
+  because the neighbor context, the model unit and the flip-flops (12,654
   against about 7,500 planned) are larger than the plan's estimate; no
   `LANES` setting comes nearer;
-- the slowest flop clock edge (47.1 ps at TT, 64.0 at SS) still comes from
+- the slowest flop clock edge (51.3 ps at TT, 62.4 at SS) still comes from
   the wide groups of a few flops, which the plan does not cut (R23);
 - the trunk's rule covers M3 to M7, not M2, and no signal-integrity
   analysis covers the clocks;
@@ -252,9 +261,8 @@ Open:
   with its first descriptor keeps 256 cycles a region only where the
   descriptor port has room (case `start_together` of run `review`); the case
   has not run at 8 lanes;
-- run 043's detailed routing and ECO shared the machine with test runs of
-  run 042's ECO, so their durations are longer than a run alone gives;
-  run 044's detailed routing ran alone and took 78 minutes (run 043: 48);
+- `make grant-loop` and `make hold-buffers` have not run on run 046's
+  layout;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
@@ -288,7 +296,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make ci` | the test command: `signoff` on lock, design and bench, the model's unit tests, the flow through global placement with its checks, and the early sign-off run on the placed database |
 | `make bench` | the testbench runs through `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | the flow stage by stage; a stage reruns when the content of its inputs changes |
-| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, the scan enable's paths (`make scan-enable`), `make signoff-respin` and `make worst-paths`, each run whatever the one before gave, and the verdicts of all four configurations at the end; `SIGNOFF_ARGS=--record` records every configuration's rows in the same run |
+| `make signoff` | the flow to GDS (built for the 1.2 GHz grade), then `signoff run` of `signoff/cclm_sync.toml` (909 ps) and `signoff/cclm_sync_1200.toml` (833 ps) on the base, the project's own checks (scan shift, four-state run, floorplan and SLVT, spare cells), the clock measurement, the scan enable's paths (`make scan-enable`) and `make signoff-respin`, side by side (`SIGNOFF_JOBS`, 3 unless given; the respin first), each run whatever the others gave, then `make worst-paths` and the verdicts of all four configurations; `SIGNOFF_ARGS=--record` records every configuration's rows in the same run |
 | `make signoff-respin` | the respin's netlist (`make respin-synth`), the respin on the base's `6_final.odb`, `signoff run` of `signoff/cclm_sync_respin.toml` and `signoff/cclm_sync_1200_respin.toml`, the XOR self-test on the base's GDS and the XOR below V1 |
 | `make clock-skew` | insertion delay and skew of `clk` and `hclk` at SS, TT and FF on the final database with its SPEF, one corner a session, and the slowest clock edge by class of pin (flops, clock gates and copies, memory clock pins, spare flops), in `build/clock_skew/clock_skew.rpt`; fails when a class is over 60 ps at TT (`CLOCK_EDGE_LIMIT`), which the sign-off's clock slew item, counting flops alone, does not judge (`CLOCK_DB=... CLOCK_PARASITICS=placement` or `global_routing` for an unrouted database) |
 | `make scan-enable` | the paths from `scan_en` to every SE pin of a scan flop or clock gate in `shift`, on the final database with its SPEF, one corner a session: the SE pins that a timed path reaches and the worst setup and hold slack at SS and FF, in `build/scan_enable/scan_enable.rpt`; a measurement for the documents, which fails when an SE pin has no timed path from `scan_en` |
@@ -304,7 +312,7 @@ signed off. `make model` also needs `rumur` (Debian package).
 | `make trunk-spacing TRUNK_DB=... TRUNK_REPORT=...` | every other net's wire or via pad closer to a `CLOCK_TRUNK` shape than the rule allows (`scripts/trunk_spacing.py`); run by the ECO stage and the respin, fails on any |
 | `make four-state`, `make scan-shift` | the four-state Icarus run, and the scan shift simulation of the placed netlist |
 | `make respin-dry-run RESPIN_DB=...` | the two respin changes at gate level on a base database: spares taken, nets joined, pins moved; fails on a missing net or spare and writes nothing |
-| `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again with every other net held as special wiring, in up to six rounds in which `scripts/v1_guard.py` blocks each new V1 whose M1 pad would change the base's M1 and keeps each base V1 whose pad would be lost, then the router's checker around the touched nets and the touched line ends lengthened at its corner-spacing markers (`flow/respin_drc.tcl`, `scripts/line_ends.py`, up to three passes), the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
+| `make respin RESPIN_BASE=...` | the respin on the base's final database in that folder: the dry run's spares and pins reconnected, the touched nets routed again with every other net held as special wiring, in up to six rounds in which `scripts/v1_guard.py` blocks each new V1 whose M1 pad would change the base's M1 and keeps each base V1 whose pad would be lost (its M2 patch slides along its track where, centred, it would end nearer than M2's end-to-end spacing to another net), then the router's checker around the touched nets, the touched line ends lengthened at its corner-spacing markers, a lengthened end cut back where an end-of-line marker finds it too near the next end, and a short router piece at a minimum-width marker made one rectangle (`flow/respin_drc.tcl`, `scripts/line_ends.py`, up to three passes), the flow's final report and GDS in the flow variant `respin`, copied to `build/respin/results`; then `make respin-check` and the respin's spare-cell map (`build/respin/spare_cells.csv`). `RESPIN_SKIP_ROUTE=1` stops before detailed routing |
 | `make respin-check RESPIN_RESULT=...` | fails if a cell of the base is missing, added, moved, flipped or of another master in the result, or if a net is unrouted (`RESPIN_ROUTED=0` for a database that is not routed yet) |
 | `make respin-bench` | the respin's patches of `eco/` applied to a copy in `build/respin/copy`, and the bench run on it through `signoff/cclm_sync_respin.toml` |
 | `make respin-coverage` | the same copy through bench, coverage and mutants of the respin configuration |
