@@ -208,8 +208,12 @@ Trials beside the run
 What was not done
 -----------------
 
-* ``signoff run --release`` on the release commit, the hand-off, ``make
-  soc-views`` and the tag ``release-2.0``.
+* ``signoff run --release`` on the release commit: the four runs were
+  started at 08:38 on ``bf3763f`` in run 046's build (``--out
+  build/release/NAME``, 4 threads each, beside the CI run) and stopped at
+  08:57, 6 to 9 checks in and none failed, since they could not end within
+  the session; they have no verdict. The hand-off, ``make soc-views`` and
+  the tag ``release-2.0`` have not run either.
 * ``make grant-loop`` and ``make hold-buffers`` on this layout.
 * An uninterrupted ``make signoff`` from a clean checkout of one commit:
   the stages to routing are run 044's (``7914e52``).

@@ -36,7 +36,7 @@ the flops in a pale colour for each level-3 buffer.
 | 1.0 | a0fc0db | a0fc0db (tag `release-1.0` in the main repository) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
 | 1.1 | 191ec05 | 191ec05 (tag `release-1.1` in the main repository); its rows landed in 02ca66e | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5) |
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
-| 2.0 | none yet: run 046 built ef4f751 (see Status) | none yet | run 046: `--record` SIGNOFF PASS at both grades | run 046: `--record` SIGNOFF PASS at both grades, XOR below V1 PASS | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
+| 2.0 | ef4f751, run 046 (see Status) | bf3763f, which adds run 046's rows and records to ef4f751; `--release` not run yet, no tag | run 046: `--record` SIGNOFF PASS at both grades | run 046: `--record` SIGNOFF PASS at both grades, XOR below V1 PASS | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
 
 Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
 RTL and the same two metal-only changes. Each later release is an
@@ -63,9 +63,11 @@ clone, so the commits above are the reference.
   respin passed at both grades as well, with the XOR below V1. The stages
   from synthesis to routing of run 046 are run 044's clean build of
   7914e52, whose inputs ef4f751 leaves unchanged; make redid the ECO
-  onward. The release commit carries run 046's rows; its `signoff run
-  --release` at the four configurations, the hand-off and `make soc-views`
-  have not run yet, and no tag `release-2.0` exists.
+  onward. The release commit bf3763f carries run 046's rows; its `signoff
+  run --release` at the four configurations (started once and stopped at
+  the session's end without a verdict), the hand-off and `make soc-views`
+  have not run yet, and no tag `release-2.0` exists. Rebuild it
+  with `git checkout bf3763f && make signoff`.
 
 ## Targets and measured figures
 
