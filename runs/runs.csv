@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,area_um2
 044-twelfth-signoff,2026-12-23,7914e52+6cce8ff ECO,sign-off (partial; the flow from a clean checkout of 7914e52 with the context mends and the timed scan enable; the first ECO left 128 nets open (LVS; parasitics; hold -3.07 ps at FF) from sizing trials in the incremental global route; with 6cce8ff the second ECO routed them: parasitics; slack; LVS and equiv PASS at both grades and electrical FAIL on one 139-load net (347.9 ps slew at SS); 8 markers left by the ECO; runs stopped before routing and bench; respin not run),,,,0,8,,
 045-slew-split-eco,2026-12-24,e59d087 ECO on run 044's layout,sign-off (partial; ECO and finish redone on run 044's build with the slew split (2 nets; 11 buffers; setup -72.3 to +16.0 ps at 833 with 33 swaps): cclm_sync FAIL on routing alone (one end-of-line gap of 27 nm on M2 made by a lengthened line end; 26 passed; electrical PASS; worst slew 258.1 ps at SS); cclm_sync_1200 stopped after slack and electrical PASS; respin not run in the run),50.8,0.0,5.37,0,4,59033,9204.0
 046-thirteenth-signoff,2026-12-24,ef4f751 (stages to routing from run 044),sign-off (SS; make signoff --record of four configurations from the ECO on; parts side by side: all four SIGNOFF PASS; XOR below V1 PASS; slew split of 2 nets; ECO line end cut back; respin checker left 2 markers at u_chroma/_0208_ on M3 that the sign-off passes; hold +5.37 ps at FF under the 6 ps kept; 51.6% utilization),50.8,0.0,5.37,0,0,59033,9204.0
+047-release-2.0-clean-build,2026-12-24,7d3f957,sign-off (SS; make signoff SIGNOFF_ARGS=--release of four configurations from a clean checkout and an empty build folder in one run of 163 minutes: all four SIGNOFF PASS with --release; XOR below V1 PASS; every figure equal to run 046's; release 2.0 closed),50.8,0.0,5.37,0,0,59033,9204.0

@@ -2,8 +2,8 @@
 
 `cclm_sync` is the cross-component luma/chroma synchronizer of a VVC Main 10
 intra decoder core, implemented in ASAP7 in one layout for two speed grades
-of the core clock, 1.2 GHz (833 ps) and 1.1 GHz (909 ps). Release 2.0 is
-not signed off yet (see Status). It
+of the core clock, 1.2 GHz (833 ps) and 1.1 GHz (909 ps). Release 2.0 (commit
+7d3f957) is signed off at both grades, both revisions (run 047). It
 sits between the intra reconstruction engines (west) and the deblocking
 filter (east), which run on the same clock. Luma 4x4 blocks pass east and
 are downsampled into a two-region memory; chroma blocks coded with CCLM
@@ -36,7 +36,7 @@ the flops in a pale colour for each level-3 buffer.
 | 1.0 | a0fc0db | a0fc0db (tag `release-1.0` in the main repository) | SIGNOFF PASS and `--release` PASS, run 031 | SIGNOFF PASS (`--record`) and `--release` PASS, run 031 | first tape-out revision |
 | 1.1 | 191ec05 | 191ec05 (tag `release-1.1` in the main repository); its rows landed in 02ca66e | SIGNOFF PASS (`--record`) and `--release` PASS, run 035 | SIGNOFF PASS (`--record`), `--release` PASS, run 035 | chains stitched by clock leaf after the tree, hold margin 9 ps (was 14), ECO hold margin 7 ps (was 5) |
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
-| 2.0 | ef4f751, run 046 (see Status) | bf3763f, which adds run 046's rows and records to ef4f751; `--release` not run yet, no tag | run 046: `--record` SIGNOFF PASS at both grades | run 046: `--record` SIGNOFF PASS at both grades, XOR below V1 PASS | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
+| 2.0 | 7d3f957 (code of ef4f751), run 047 | 7d3f957 (tag `release-2.0` in the main repository), which adds run 046's rows and records to ef4f751 | SIGNOFF PASS (`--record`, run 046) and `--release` PASS at both grades, run 047 | SIGNOFF PASS (`--record`, run 046) and `--release` PASS at both grades, XOR below V1 PASS, run 047 | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
 
 Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
 RTL and the same two metal-only changes. Each later release is an
@@ -58,16 +58,12 @@ clone, so the commits above are the reference.
   stage, which stopped at the trunk check, and after the fix (06c564e,
   ECO-stage scripts only) the same build redid the ECO onward. An
   uninterrupted clean run of 06c564e has not been made.
-- **2.0**: not released. Run 046 built ef4f751: its base passed at both
-  grades with `--record` (the rows are in `runs/signoff.csv`), and its
-  respin passed at both grades as well, with the XOR below V1. The stages
-  from synthesis to routing of run 046 are run 044's clean build of
-  7914e52, whose inputs ef4f751 leaves unchanged; make redid the ECO
-  onward. The release commit bf3763f carries run 046's rows; its `signoff
-  run --release` at the four configurations (started once and stopped at
-  the session's end without a verdict), the hand-off and `make soc-views`
-  have not run yet, and no tag `release-2.0` exists. Rebuild it
-  with `git checkout bf3763f && make signoff`.
+- **2.0**: `git checkout 7d3f957 && make signoff SIGNOFF_ARGS=--release`.
+  Run 047 was exactly that, from a clean checkout with an empty build
+  folder on a new machine, in one uninterrupted run of 163 minutes: all
+  four configurations SIGNOFF PASS with `--release`, the XOR below V1
+  PASS, and every figure equal to run 046's (`--record` of ef4f751, whose
+  code 7d3f957 carries unchanged).
 
 ## Targets and measured figures
 
@@ -98,7 +94,7 @@ hold) are estimates, since the memories have typical views and no layout.
 | luma and chroma rate, scaled to 8 lanes | 269 cycles a region | 250.72 and 256.86 | the same | bench `workload`, run 046 |
 | grant to first CCLM quad east | 24 cycles | 17 (bounds it from above) | the same | bench `latency`, run 046 |
 | dependent 4x4 blocks | | 752 cycles a region (respin 749) | the same | bench `dep4x4`, run 046 (respin: run 043) |
-| grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +277.4 ps base, +277.0 respin (268.9, 267.4) | +201.4 ps base, +201.0 respin (release 1.2 read at 833: 192.9, 191.4); hold +9.6 ps at FF | run 043, `make grant-loop` (not run on run 046's layout) |
+| grant loop setup at SS, base and respin | 100 ps kept for respin change (a), judged at 833 ps | +254.9 ps base, +254.8 respin | +178.9 ps base, +178.8 respin; hold +10.1 ps at FF; into the registers that change (a) rewires +67.8 ps base (from the port `dbf_chroma_ready`), +211.6 respin | run 047, `make grant-loop` |
 | cells, spares included | about 48,000 (estimate) | 59,033 placed (58,644) | the same | run 046 |
 | clock cells, hold buffers | | run 043: 1,060 clock cells of 342.8 um2 and 397 hold buffers of 37.8 um2 (994 of 325.5; 440 of 44.3); run 046 adds 54 ECO hold delay cells and 11 slew buffers and was not measured with `make hold-buffers` | the same | run 043, `make hold-buffers` |
 | cell area, memories | | 9,204.0 um2 of cells (9,150.0), 5,337.0 um2 of memories | the same | run 046 |
@@ -111,7 +107,7 @@ hold) are estimates, since the memories have typical views and no layout.
 | SLVT share | 35% at most | 16.6% of 58,157 logic cells (15.5%) | the same | run 046, own check |
 | line and branch coverage | 90% | 100% of lines and branches | the same | run 046 |
 | mutants caught | bars of the specification | 86.7%, and 85.0% of the control mutants | 86.7%, and 75.0% of the control mutants | run 046 |
-| make signoff, four configurations | about four hours | 2 hours 51 minutes from the ECO on (ECO 45.5 min, finish 7.9, then the base sign-offs (35), the own checks and the respin (about 45 of routing rounds, checks and GDS, then 49 of sign-off) side by side); the stages to routing are run 044's (about 2 hours 20 minutes, detailed routing 78) | | run 046 |
+| make signoff, four configurations | about four hours | 2 hours 43 minutes from a clean checkout (synthesis to clock tree 21 min, routing 54, ECO 24, finish 4, then the base sign-offs (20), the own checks and the respin (41 to its GDS, then 20 of sign-off) side by side) on 12 threads; run 046 took 2 hours 51 minutes from the ECO on, on the earlier machine | | run 047 |
 | respin: spare cells a change | 30 | (a) 0, 4 pin connections; (b) 17 (15 gates, 2 flops), 36 | | run 046 |
 | respin: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (149,327 instances each) | | run 046, respin check and `frozen` |
 | respin: setup and hold | 0 ps | setup +50.8 ps at SS, hold +5.37 ps at FF; routing PASS | setup +15.6 ps at SS, hold +5.37 ps at FF; routing PASS | run 046 |
@@ -119,9 +115,16 @@ hold) are estimates, since the memories have typical views and no layout.
 
 ## Status
 
-Release 2.0 is not closed: run 046 passed all four configurations with
-`--record` (SIGNOFF PASS), but the `--release` runs of its release commit,
-the hand-off and `make soc-views` have not run yet.
+Release 2.0 is closed at 7d3f957: run 047 (`runs/047-release-2.0-clean-build.rst`),
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty
+build folder, gave SIGNOFF PASS with `--release` for `cclm_sync`,
+`cclm_sync_1200`, `cclm_sync_respin` and `cclm_sync_1200_respin`, and the
+XOR below V1 PASS, with every figure equal to run 046's. `.ci/run` with an
+empty HOME passed on 7d3f957 (`ci: 5 passed, 0 failed`).
+The hand-off (`make handoff`) and `make soc-views` of run 047's databases
+were started after it and had not ended when this README was written; run
+043's hand-off and views, of a14b13b, are the last that passed, at both
+grades, SS and FF.
 
 Since run 043 the main line carries two RTL mends and one constraint change,
 all three in the base:
@@ -169,7 +172,8 @@ of ef4f751 on run 044's build, which redid the ECO onward without a stop:
 - own checks (scan shift, four-state run, floorplan and SLVT, spare
   cells), `make clock-skew` and `make scan-enable`: all passed.
 
-The figures in this README come from run 046 (ef4f751) unless a row names
+The figures in this README come from run 046 (ef4f751), which run 047
+(7d3f957, the same code) repeated figure for figure, unless a row names
 another run. The line-end rule that mends the respin checker's two
 remaining markers (a09ea47) is on branch `respin-min-width` and reverted on
 the main line (0c9f7f5), so that the release commit builds run 046's
@@ -213,9 +217,8 @@ Closed:
 
 Open:
 
-- release 2.0: `signoff run --release` of the four configurations on the
-  release commit, the hand-off, `make soc-views` and the tag (run 043's
-  hand-off and views, of a14b13b, passed at both grades, SS and FF);
+- the hand-off and `make soc-views` of release 2.0's databases (run 047)
+  have no result yet;
 - the respin's checker leaves two markers at `u_chroma/_0208_` on M3 (a
   15 nm router piece and an end-of-line keep-out with `u_cdc/_067_`) that
   the sign-off passes; the rule that mends them waits on branch
@@ -228,9 +231,6 @@ Open:
   second hold round;
 - the stage hashes of `make` include the checkout's path, so a second
   checkout that shares a build folder rebuilds from synthesis (run 044);
-- run 046 is no uninterrupted `make signoff` from a clean checkout: its
-  stages to routing are run 044's clean build of 7914e52, whose inputs
-  ef4f751 leaves unchanged;
 - the thinnest path group at 833 ps is the read of the neighbor stores into
   the model (+16.0 ps at SS in run 046); the routed database read -72.3 ps
   at the ECO's extraction before the slew split and 33 SLVT swaps, so the
@@ -263,8 +263,6 @@ Open:
   with its first descriptor keeps 256 cycles a region only where the
   descriptor port has room (case `start_together` of run `review`); the case
   has not run at 8 lanes;
-- `make grant-loop` and `make hold-buffers` have not run on run 046's
-  layout;
 - a floorplan run once crashed inside the scan swap and did not repeat
   (run 004).
 
