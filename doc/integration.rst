@@ -639,10 +639,10 @@ What is not signed off
 Both revisions of release 1.2 pass the sign-off at 1.1 GHz on run 041's
 databases (every check but ``record`` in ``make signoff``, then the
 ``--record`` runs). Release 2.0 is judged in four configurations, each
-revision at each grade. In run 046 the base and the respin passed at both
-grades (``--record``); the release commit's ``--release`` runs have not
-been made yet, so release 2.0 is not released. What the sign-off does not cover, or covers with a stated
-limit:
+revision at each grade. In run 047, a clean build of the release commit
+``7d3f957``, the base and the respin passed at both grades with
+``--release``, with the figures of run 046. What the sign-off does not
+cover, or covers with a stated limit:
 
 * The memories have typical Liberty only; their timing is derated by 10%
   and every figure that rests on them is an estimate.
