@@ -114,5 +114,8 @@ After the run, on the same build
   change (a) rewires keep +67.8 ps at SS at 833 ps from
   ``dbf_chroma_ready`` on the base (a port budget) and +211.6 ps on the
   respin.
-* ``make handoff`` and ``make soc-views``: see the README's Status for
-  whether they ended within the session.
+* ``make handoff`` (14:02 to about 14:28): ``build/handoff/cclm_sync``, 13
+  files, and ``build/handoff/cclm_sync_respin``, 34 files, each with its
+  manifest; the timing views are written one corner a session.
+* ``make soc-views`` (to 14:33): SOC VIEWS PASS for ``cclm_sync`` and
+  ``cclm_sync_respin`` at SS and FF, with clk at 909 ps and at 833 ps.

@@ -121,10 +121,10 @@ build folder, gave SIGNOFF PASS with `--release` for `cclm_sync`,
 `cclm_sync_1200`, `cclm_sync_respin` and `cclm_sync_1200_respin`, and the
 XOR below V1 PASS, with every figure equal to run 046's. `.ci/run` with an
 empty HOME passed on 7d3f957 (`ci: 5 passed, 0 failed`).
-The hand-off (`make handoff`) and `make soc-views` of run 047's databases
-were started after it and had not ended when this README was written; run
-043's hand-off and views, of a14b13b, are the last that passed, at both
-grades, SS and FF.
+On run 047's build, `make handoff` wrote both revisions' folders (13 and
+34 files with their manifests, a `func` SDC for each grade), and `make
+soc-views` gave SOC VIEWS PASS for both revisions at both grades, SS and FF.
+The timing views are written one corner a session.
 
 Since run 043 the main line carries two RTL mends and one constraint change,
 all three in the base:
@@ -217,8 +217,6 @@ Closed:
 
 Open:
 
-- the hand-off and `make soc-views` of release 2.0's databases (run 047)
-  have no result yet;
 - the respin's checker leaves two markers at `u_chroma/_0208_` on M3 (a
   15 nm router piece and an end-of-line keep-out with `u_cdc/_067_`) that
   the sign-off passes; the rule that mends them waits on branch
