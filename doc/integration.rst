@@ -630,8 +630,8 @@ into the pin, and the outputs 33 to 57 ps worse, because the block
 captures them at its reference register's late arrival. The respin gave
 the same table within 0.1 ps, but for ``hwdata[1]``, the worst AHB input
 in hold at +10.3 ps in the views and in the block. Release 2.0's views,
-written on run 043's build, passed ``make soc-views`` for both revisions
-at both grades, at SS and FF.
+written on run 047's build of the release commit, passed ``make
+soc-views`` for both revisions at both grades, at SS and FF.
 
 What is not signed off
 ----------------------
