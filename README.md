@@ -120,7 +120,8 @@ Release 2.0 is closed at 7d3f957: run 047 (`runs/047-release-2.0-clean-build.rst
 build folder, gave SIGNOFF PASS with `--release` for `cclm_sync`,
 `cclm_sync_1200`, `cclm_sync_respin` and `cclm_sync_1200_respin`, and the
 XOR below V1 PASS, with every figure equal to run 046's. `.ci/run` with an
-empty HOME passed on 7d3f957 (`ci: 5 passed, 0 failed`).
+empty HOME passed on 7d3f957 and again on 38ade53, which adds only
+records and documents (`ci: 5 passed, 0 failed` each).
 On run 047's build, `make handoff` wrote both revisions' folders (13 and
 34 files with their manifests, a `func` SDC for each grade), and `make
 soc-views` gave SOC VIEWS PASS for both revisions at both grades, SS and FF.
