@@ -1317,8 +1317,20 @@ Changes after the freeze:
        runs), on a copy whose room ignores a waiting descriptor (9 runs), on
        one whose started bits survive a core reset (run ``resets``) and on
        one whose ``held_unstarted`` counts every waiting descriptor (run
-       ``ahb``). The grant-loop model passes with the same-cycle start. The
-       ready has not been through place and route.
+       ``ahb``). The grant-loop model passes with the same-cycle start.
+   * - ``c90206e``
+     - the scoreboard chooses a region's luma column store at slot
+       allocation from a rotation of region columns, not from the CTU size
+       and column (Luma neighbor stores)
+     - Legal input gave wrong chroma: when the CTU size changed between
+       tiles while a region's left-edge CCLM blocks were still queued, the
+       next tile's first region wrote the column store that they read.
+   * - ``088510c``, merged in ``dc73049``
+     - a model read of a Cb or Cr above-row word is held while the word's
+       even quad is pending in the combining register (Chroma neighbor
+       stores)
+     - Legal input gave wrong chroma in the respin: a CTU-top CCLM block
+       read a word whose even quad was waiting to be written.
 
 The 1.2 GHz grade needed no RTL change. Run 042 read release 1.2's routed
 database at 833 ps, where setup at SS was -57.5 ps with 557 endpoints

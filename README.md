@@ -38,8 +38,10 @@ the flops in a pale colour for each level-3 buffer.
 | 1.2 | 06c564e | 99871af (tag `release-1.2` in the main repository), which adds run 041's rows to 06c564e | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | SIGNOFF PASS (`--record`) and `--release` PASS, run 041 | the planned `clk` tree with the memory clocks on it, the chains stitched along it, the trunk at double spacing on M3 to M7, the ECO that routes only its own nets |
 | 2.0 | 7d3f957 (code of ef4f751), run 047 | 7d3f957 (tag `release-2.0` in the main repository), which adds run 046's rows and records to ef4f751 | SIGNOFF PASS (`--record`, run 046) and `--release` PASS at both grades, run 047 | SIGNOFF PASS (`--record`, run 046) and `--release` PASS at both grades, XOR below V1 PASS, run 047 | the 1.2 GHz grade beside the 1.1 GHz part on one layout: the flow built at 833 ps, the region memories' own supply straps, 128 clock taps, the ECO's guards for the trunk, its reroute of the router's leftover markers and its split of nets over the slew limit; the column-store choice that holds across a change of CTU size, the hold of an above-row read behind a pending even quad, the scan enable timed in `shift` |
 
-Releases 1.0 to 1.2 are signed off at 1.1 GHz only. All four have the same
-RTL and the same two metal-only changes. Each later release is an
+Releases 1.0 to 1.2 are signed off at 1.1 GHz only. Releases 1.0 to 1.2
+have the same RTL, and release 2.0 adds the column-store choice and the
+hold of an above-row read. All four carry the same two metal-only changes.
+Each later release is an
 all-layer revision of the base for a tape-out that has not taken an
 earlier base; where wafers carry an earlier base, that release's base and
 respin stay the pair for the next stepping. Tags are not carried by a
